@@ -1,0 +1,132 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and
+the plan. Findings R1 to R13 come from that review and S1 to S5 from a second review of the plan, made by reading.
+Each held, and the Design plan and the Interface chapter carry its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Under saturated ingress all four antennas fill their blocks within four beats of each other. Each SRAM holds one
+       block, so the waiting antennas stop the stream and four blocks take 3,072 cycles (500 Msps).
+     - serious
+     - Block grids staggered by 96 samples per antenna, so blocks become ready one FFT slot apart. The block phase
+       uses each block's absolute start sample.
+     - Bench run test=workload prints FIGURE msps 750.0. Bench run test=product_rate sees s_axis_tready never low
+       after start-up.
+   * - R2
+     - A register driving an SRAM input at FF, with the SRAM clock 28 ps late and the typical-only 50 ps hold, misses
+       hold by 61 ps, about 5,000 delay cells over 680 inputs.
+     - serious
+     - SRAM clock pins taken about 80 ps (SS) ahead of their launching registers.
+     - Flow run of the first clock tree, reporting FF hold slack on every SRAM input before repair and the hold
+       buffers that repair adds.
+   * - R3
+     - A delay of -2048 shifts a 16-bin subband's output by one sample, and the real window's response reaches both
+       sides of time zero, so wrapped samples land in the kept output.
+     - serious
+     - A fixed 64-sample bulk delay in the phase ramp centres the response in the dropped quarter, with 32 samples of
+       room either way.
+     - Bench run test=delays at -2048, 0 and +2048, and the model's check of kept samples against a linear
+       convolution.
+   * - R4
+     - Error words for users 3, 7 and 3 in three cycles. The second word for user 3 reads the state before the
+       first is written back, and the first error is lost.
+     - serious
+     - Each incoming user is compared with every word in the update pipeline and takes the matching stage's result.
+     - Bench run test=loops with sequences A,A and A,B,A and A,B,C,A, each checked at user A's next extraction.
+   * - R5
+     - With 16 contexts of 32 bins, subband 0 of a block is fetched from the old active copy and the rest from the new
+       one. Under held back-pressure, shadow writes made after the commit are copied too.
+     - serious
+     - The copy happens at the first context fetch of a block, a pending bit is readable, shadow writes are refused
+       while it is set, and window writes take effect between blocks.
+     - Bench run test=commit, with commits during sustained traffic and every block matching one configuration.
+   * - R6
+     - Reserving egress space per subband for gap-free extraction needs about 72 samples (2,300 flops), and a
+       one-subband buffer drops throughput to 407 Msps.
+     - serious
+     - Back-pressure freezes the whole datapath through its clock-gate and SRAM enables, with a small skid buffer for
+       the stall's latency.
+     - Bench run test=backpressure, with egress ready held low and randomly toggled, nothing lost or repeated.
+   * - R7
+     - 32 contexts of 32 bins need 1,024 bin reads in a 512-cycle block (375 Msps).
+     - minor
+     - A commit of more than 512 bins is refused and flagged.
+     - Bench run test=commit with a refused commit.
+   * - R8
+     - With the unsigned bin index, k0 = 480 and d = 32 start half a turn away from the signed result.
+     - minor
+     - The ramp uses the signed bin index and accumulates through the wrap at bin 511.
+     - Bench run test=subbands, with a subband above bin 256 and one wrapping past bin 511 at non-zero delay.
+   * - R9
+     - Bins 2w and 2w+1 in one word, written 256 cycles apart to an SRAM with no write mask, overwrite each other.
+     - minor
+     - Bins k and k+256, which leave the FFT in consecutive cycles, share word k.
+     - Every bench run, since every block is compared with the model.
+   * - R10
+     - A reset asserted just after an edge leaves a registered err_ready high, and the next edge accepts a word that
+       the reset loses.
+     - minor
+     - Every ready output and m_axis_tvalid is gated with the asynchronously cleared synchronizer output.
+     - Bench run test=resets, asserting each reset at every phase of a transfer.
+   * - R11
+     - A 12-bit delay reaches only +2047, which is 31.984 samples.
+     - minor
+     - A 13-bit delay that saturates at -2048 and +2048.
+     - Bench run test=delays, driving the loop into both limits.
+   * - R12
+     - About 6,700 flops need 4,400 to 5,800 cells of hold buffers, gates and tree against 2,500 planned, which would
+       push NUM_CONTEXTS to 8.
+     - minor
+     - The cell table carries a line for clock and test, and the cost of a context is stated.
+     - Flow run of the first synthesis and placement, counting cells by unit and setting the default of NUM_CONTEXTS.
+   * - R13
+     - Shift mode gave axil_clk 30 ps of setup uncertainty where the requirement is 60 ps in every mode.
+     - minor
+     - Each clock keeps its functional uncertainty in shift.
+     - Sign-off run in shift mode.
+   * - S1
+     - A commit made while the stream is off, or while m_axis_tready is low, stays pending, and a following shadow
+       write waits for an answer without bound. Software that must start the stream itself hangs.
+     - serious
+     - A shadow write while a commit is pending is answered SLVERR at once. A commit is applied at once when the
+       extractor is idle, and COMMIT_PENDING is readable.
+     - Bench run test=commit, with a commit and a shadow write before the stream starts and under held back-pressure.
+   * - S2
+     - An asynchronous reset assertion reaches synchronously reset flops of the AXI4-Lite engine at an arbitrary
+       phase. Some flops clear and others do not, and the running core domain acts on a half-cleared request.
+     - serious
+     - Two more flops after the synchronizer, so assertion reaches the logic on a clock edge. The asynchronous output
+       only gates port ready and valid outputs.
+     - Bench run test=resets, with each reset alone in each cycle of a transfer between the clocks.
+   * - S3
+     - A core reset in mid-traffic after antenna 1's beat makes a counting framer store antenna 2 as antenna 0 until
+       the next reset.
+     - serious
+     - After a core reset the framer discards beats up to and including the first s_axis_tlast. A misplaced tlast is
+       flagged and counted.
+     - Bench run test=resets, with a core reset after each antenna's beat and with misplaced tlast.
+   * - S4
+     - No 16-bin window has a response within 32 samples of its centre. At a delay of +32 samples a side lobe wraps to
+       the far end of the block and reaches kept output.
+     - serious
+     - Settled by a numeric limit on wrapped energy over the whole delay range, which the window shapes meet (see the
+       Arithmetic chapter).
+     - The model's check of wrapped energy against a linear convolution, over the delay range.
+   * - S5
+     - After a mid-traffic reset the first block of antenna 0 holds 128 samples from before the reset, which leave as
+       valid data, and its start sample is open.
+     - minor
+     - Antenna a's first block starts at sample 96a - 128, negative samples read as zero, and the block phase uses
+       the same start sample.
+     - Bench run test=resets and the model, comparing the first block after each reset.

@@ -1,0 +1,12 @@
+=========
+kura-fcrx
+=========
+
+kura-fcrx is a fast-convolution filtered-OFDM uplink receiver for one 100 MHz carrier on four antennas, hardened in
+ASAP7 as one flat macro at 1.0 GHz.
+
+* `Design plan <plan.rst>`_
+* `Arithmetic <arithmetic.rst>`_
+* `Interface <interface.rst>`_
+* `Design review <design_review.rst>`_
+* `Integration notes <integration.rst>`_

@@ -1,0 +1,561 @@
+===========
+Design plan
+===========
+
+kura-fcrx is the fast-convolution filtered-OFDM uplink receiver for one 100 MHz carrier received on four antennas.
+Each antenna is sampled at 122.88 Msps, so the block takes 491.52 Msps in total on one interleaved ingress stream.
+It cuts every antenna's samples into overlapping 512-sample blocks, transforms each block with a 512-point FFT, and
+then, for every configured subband, takes 16 or 32 bins, weights them with a window, turns them by the user's delay
+and returns them to the time domain with a short IFFT. The kept time samples leave on the egress stream, labelled with
+antenna and context. A second-order timing loop per user takes error words from the downstream channel estimator and
+sets the delay that the rotator applies.
+
+The block is hardened in ASAP7 as one flat macro at 1.0 GHz with about 53,000 placed cells and nine SRAMs, and the
+radio-unit SoC carries 16 copies. Bit-exact rules for every rounding, scaling and saturation point are in the
+Arithmetic chapter. Ports and registers are in the Interface chapter.
+
+
+Units and pipeline
+==================
+
+Data passes through the units below in order, one complex sample (16-bit I and Q) per cycle. The cell figures are the
+plan's estimate and add up to 53,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 22 14
+
+   * - Unit
+     - Function
+     - Memories
+     - Cells (estimate)
+   * - framer
+     - Ingress, one circular 512-sample buffer per antenna, staggered block grids, block scheduling
+     - 4 x fakeram_256x64
+     - 2,000
+   * - long FFT
+     - 512 points, radix-2\ :sup:`2` single-path delay feedback, natural order in, bit-reversed order out
+     - fakeregfile_128x64, 2 x fakeregfile_64x64
+     - 19,000
+   * - bin buffer
+     - Ping-pong store of two blocks of 512 bins
+     - 2 x fakeram_256x64
+     - 500
+   * - extractor
+     - Context sequencing, bin addressing, 12-bit window multiply
+     -
+     - 3,000
+   * - rotator
+     - Per-bin phase ramp, block phase, twiddle generation, complex multiply
+     -
+     - 6,000
+   * - short IFFT
+     - 32 points, 16-point mode at equal latency, output reorder
+     -
+     - 9,000
+   * - egress
+     - Quarter drop, skid buffer, stall, AXI4-Stream master
+     -
+     - 1,000
+   * - timing loops
+     - One loop per user, one shared update pipeline with forwarding
+     -
+     - 3,000
+   * - registers
+     - AXI4-Lite engine on axil_clk, register file, contexts and window table on core_clk
+     -
+     - 4,500
+   * - clock and test
+     - Clock gates, reset synchronizers, clock trees, hold buffers for scan shift and the SRAM inputs
+     -
+     - 5,000
+
+The framer streams a block into the FFT at one sample per cycle. The FFT writes its bins into one half of the bin
+buffer while the extractor reads the previous block from the other half. For each enabled context, in ascending
+order, the extractor reads 16 or 32 consecutive bins (wrapping at bin 511) and weights them. The rotator multiplies
+bin l by a phase that grows linearly with the signed bin index. The ramp combines the user's delay, a fixed bulk
+delay of 64 samples that centres the window's two-sided response inside the dropped quarter, and the block phase
+taken from the block's absolute start sample. The short IFFT returns the subband to time, and the egress keeps the
+last three quarters (24 or 12 samples).
+
+The contexts are read once per subband start into a context record that travels with the data. The window
+multiplier, rotator and IFFT use that record, never the register file. Subbands of 16 and 32 bins can follow each
+other with no gap, because the short IFFT has one latency for both sizes.
+
+Every 32-bit complex pipeline register of the FFT, window, rotator and IFFT is named ``pipe_<what>``. These registers
+are placed as slices (see Placement of the datapath).
+
+
+Memories
+========
+
+The nine SRAMs are the ASAP7 kit's abstract memories. Each is reached only through its wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 22 46
+
+   * - Macro
+     - Count
+     - Unit
+     - Contents
+   * - fakeram_256x64 (single port)
+     - 4
+     - framer
+     - Antenna a's last 512 samples. Sample n is in word (n mod 512) >> 1, even samples in bits 31:0, odd samples in bits 63:32.
+   * - fakeregfile_128x64 (two port)
+     - 1
+     - long FFT
+     - The 256-sample delay line of stage 1
+   * - fakeregfile_64x64 (two port)
+     - 2
+     - long FFT
+     - The 128-sample and 64-sample delay lines of stages 2 and 3
+   * - fakeram_256x64 (single port)
+     - 2
+     - bin buffer
+     - One block each. Word k holds bin k in bits 31:0 and bin k+256 in bits 63:32.
+
+Framer buffers
+--------------
+
+Each framer SRAM has one port, shared by the ingress writes and the block read. A 64-bit word holds two samples and
+the memory has no write mask, so the framer gathers an even and an odd sample of one antenna in a register and
+writes the pair as one word. Antenna a's beats arrive at most once every four cycles, so a write is due at most once
+every eight cycles.
+
+A block read takes one word in every second cycle in which the FFT advances, and the other cycles are write slots. A
+completed pair is written in the next write slot, so it waits at most one cycle and the ingress never waits for the
+port. A read and a write never meet in one cycle. When no block is being read, and during a stall, when the block
+read holds with its port disabled, every cycle is a write slot.
+
+A write must never replace a sample that a block still needs. The block read runs at one sample per cycle and the
+writes of that antenna at one sample per four cycles at most, so once a block read has started it stays ahead of the
+writes. Before it starts, the antenna's next pair would land on the block's first word. The framer therefore drops
+s_axis_tready when the next write of any antenna would overwrite a word that its waiting or running block has not
+read yet.
+
+FFT delay lines
+---------------
+
+Stages 1 to 3 of the long FFT keep their delay lines of 256, 128 and 64 samples in the three two-port SRAMs, and
+stages 4 to 9 keep theirs in flops. Each line is a circular buffer. In every cycle in which the FFT advances, the line
+reads the word that leaves it one cycle before that word's address is written with the word that enters, so the read
+and write ports never address one word in the same cycle. The project's simulation models of the two-port SRAMs flag
+a read and a write of one address in one cycle. Each SRAM read reaches its butterfly register in the same cycle, and
+the butterfly registers of stages 1 to 3 are placed at their SRAM's pins.
+
+Bin buffer
+----------
+
+The FFT leaves its output in bit-reversed order. Positions 2m and 2m+1 hold bins bitrev8(m) and bitrev8(m)+256 and
+leave in consecutive cycles. The bin buffer gathers the pair and writes word bitrev8(m) of the half being filled, one
+write every second cycle. Pairing bin k with bin k+256 is what lets a whole word be written at once, because the
+memory has no write mask. The extractor reads bin k from word k mod 256 and picks the half of the word by bit 8 of
+k.
+
+Let block n's last write land in cycle t. Extraction of block n starts in cycle t+1 and reads at most 512 bins, one
+per cycle, so it ends by cycle t+512. Block n+1 fills the other half in the meantime. Block n+2, which fills block n's
+half again, cannot write before cycle t+514, because its first word needs two FFT outputs after block n+1's 512. Each
+single-port SRAM therefore sees either writes or reads in a block slot, never a read and a write in one cycle, and
+the extractor is free for block n+1 when that block's extraction starts.
+
+
+Blocks and throughput
+=====================
+
+Block grid
+----------
+
+Ingress beats carry antennas 0, 1, 2 and 3 in turn, with s_axis_tlast on antenna 3. After a core reset the framer
+discards beats up to and including the first one with s_axis_tlast, and the next beat is antenna 0, sample 0.
+Antenna a's sample n is therefore beat 4n + a.
+
+Antenna a's block j covers samples S to S+511 with S = 96a - 128 + 384j. Blocks advance by 384 samples and overlap
+by 128. A sample with a negative number reads as zero, so the first block of each antenna after a reset contains no
+samples from before it. A block is ready when its last sample has been accepted, and blocks enter the FFT in the
+order (j, a), that is (0,0), (0,1), (0,2), (0,3), (1,0) and so on.
+
+.. list-table:: First blocks after a core reset
+   :header-rows: 1
+
+   * - Antenna
+     - First block covers
+     - Zero samples
+     - Ready at beat
+   * - 0
+     - -128 to 383
+     - 128
+     - 1,532
+   * - 1
+     - -32 to 479
+     - 32
+     - 1,917
+   * - 2
+     - 64 to 575
+     - 0
+     - 2,302
+   * - 3
+     - 160 to 671
+     - 0
+     - 2,687
+
+The start sample S of each block also sets the rotator's block phase (the Arithmetic chapter gives the formula), so
+every antenna's output is one continuous series on a common time grid. Antenna a's egress chunks start 6a output
+samples later than antenna 0's for 32-bin subbands and 3a samples later for 16-bin subbands, since 96 input samples
+are 6 or 3 output samples at those decimations.
+
+Capacity
+--------
+
+The FFT takes a block every 512 cycles, and each block advances one antenna by 384 samples. At 1.0 GHz that gives
+1000 x 384 / 512 = 750 Msps of capacity against the product's 4 x 122.88 = 491.52 Msps, a margin of 53%.
+
+Each antenna's SRAM holds exactly one block, so a block that waits for the FFT stops the interleaved ingress about
+eight beats after it is ready. With unstaggered grids all four antennas would be ready within four beats of each other
+and three of them would wait, which limits throughput to 500 Msps. The 96-sample stagger puts the ready points 385 or
+381 beats apart, 384 on average, so at most one block is ready at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ingress
+     - Beats between blocks
+     - Cycles between blocks
+     - FFT busy
+     - Ingress waits
+   * - Product rate (49.152% of cycles)
+     - 384
+     - 781.25
+     - 66%
+     - never
+   * - Saturated
+     - 384
+     - 512
+     - 100%
+     - yes, down to 0.75 beats per cycle
+
+At the product rate the previous block's read ended about 260 cycles earlier when the next block is ready, so the
+FFT is always free and s_axis_tready stays high after start-up. Under saturated ingress the FFT runs back to back,
+the framer holds the ingress to 384 beats per 512 cycles, and the figure is exactly 750 Msps.
+
+The extractor has the same 512-cycle slot. It reads at most 512 bins per block, one per cycle, with no idle cycle
+between subbands, so 16 contexts of 32 bins fill the slot exactly. A commit whose enabled contexts add up to more than
+512 bins is refused (see the Interface chapter).
+
+The sustained workload measures this. It holds ingress valid and egress ready high with 16 contexts of 32 bins and
+prints ``FIGURE msps X``, with X = 1000 x 384 x N / C, where C is the number of cycles between the first egress beat of
+one block and the first egress beat of the block N later, for N of at least 16 blocks in steady state. X is exactly
+750.0 when no block loses a cycle.
+
+Stall
+-----
+
+Egress back-pressure stops the whole datapath at once. The egress drives a registered ``run`` signal. While run is
+low, every unit from the framer's block read through the IFFT output holds its state through the enables of its clock
+gates and SRAM ports, and it resumes exactly where it stopped when run returns high. The egress lowers run when the
+free space in its skid buffer falls to the number of beats that can still reach it before the freeze takes hold, so
+the skid buffer covers the stall's own latency and no sample is lost or repeated.
+
+Ingress writes into the framer continue during a stall, until an antenna's buffer is full in the sense given under
+Framer buffers. The timing loops and registers never stall, and STATUS.STALLED shows run low.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (port and SDC name)
+     - func period
+     - shift period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - core_clk
+     - 1.000 ns
+     - 10.0 ns
+     - 30 ps
+     - 10 ps
+   * - axil_clk
+     - 2.000 ns
+     - 10.0 ns
+     - 60 ps
+     - 10 ps
+
+axil_clk comes from the same source as core_clk, and each of its rising edges falls on a rising edge of core_clk.
+The two clocks are timed together, with no clock groups, and the crossings between them are ordinary synchronous
+paths. A request passes from the AXI4-Lite engine to the register file as a toggle, and the answer returns as a
+toggle, so a core_clk flop never acts twice on one axil_clk pulse. Each clock keeps its functional uncertainty in
+shift mode. Setup closes at the SS corner (0.63 V, 100 C) and hold at every corner, FF included.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input and output delay
+   * - Ingress (s_axis\_)
+     - core_clk
+     - 350 ps, because the decimator abuts the notch edge
+   * - Egress (m_axis\_)
+     - core_clk
+     - 500 ps
+   * - Timing error (err\_)
+     - core_clk
+     - 550 ps, because the estimator sits across the die
+   * - Configuration (s_axil\_)
+     - axil_clk
+     - 900 ps
+
+Every port is driven by a BUFx2_ASAP7_75t_L and loaded with 5 fF in the constraints. The AXI4-Lite and error ports
+are registered at their pins, so the 900 ps and 550 ps budgets leave 1,100 ps and 450 ps, less uncertainty and setup,
+for the wire between the pin and its register.
+
+
+Resets
+======
+
+core_rst_n and axil_rst_n are active low and asserted asynchronously. Each domain has its own reset synchronizer,
+behind a wrapper, with two outputs:
+
+* rst_n_async, the output of a two-flop synchronizer that is cleared asynchronously. It falls at once and rises two
+  edges after the port is released. It is used only to gate the domain's ready outputs and m_axis_tvalid, so that no
+  port accepts or offers a transfer from the moment the reset is asserted.
+* rst_n_sync, which is rst_n_async delayed by two more plain flops. Every other control flop of the domain is reset
+  synchronously from it. Data-path flops have no reset.
+
+The two extra flops make the assertion reach the logic on a clock edge. Without them an asynchronous fall could
+reach the D inputs of some flops of the protocol engine in time for an edge and miss others, and the other domain,
+which samples those flops as synchronous paths, could act on a half-cleared request. The ASAP7 scan flop has no reset
+pin, which is why the logic is reset synchronously.
+
+A flop behind a clock gate is reset only while its gate is enabled, so every clock gate of a control bank is enabled
+while rst_n_sync is low.
+
+Minimum lengths
+---------------
+
+A reset must stay asserted until the synchronous reset has acted on every control flop and the other domain has
+seen it. The table counts edges of the domain's own clock from the assertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - core_rst_n (core_clk edges)
+     - axil_rst_n (axil_clk edges)
+   * - rst_n_async to rst_n_sync
+     - 2
+     - 2
+   * - Synchronous clear of every control flop, gated banks included
+     - 1
+     - 1
+   * - Reset state seen at an edge of the other domain
+     - 2 (one axil_clk edge)
+     - 1
+   * - Needed
+     - 5
+     - 4
+   * - Minimum length
+     - 16
+     - 8
+
+Both minimums are 16 ns, so one pulse of that length serves both resets, with 11 and 4 edges of margin over the
+need. Both clocks must run during a reset. After the port is released, rst_n_sync rises on the fourth edge, and a port
+takes transfers again once the logic behind it is out of reset.
+
+Reset of one domain alone
+-------------------------
+
+A core reset alone clears the datapath, the framer's alignment, the shadow and active contexts, the loop states and
+every register of the core domain. The window table has no reset and keeps its contents. During the core reset the
+AXI4-Lite engine keeps its ready outputs low and answers a request that it had already passed to the core domain
+with SLVERR. After the reset the framer realigns to the first s_axis_tlast.
+
+An axil reset alone clears the AXI4-Lite protocol engine only. The core domain keeps running with its registers,
+contexts and loops unchanged. It never acts on a request toggle changed by that reset, so the reset starts no
+register access. A request that the core domain had taken before the reset completes there, and its response is
+lost with the engine's state.
+
+
+Modes and test
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - core_clk 1 GHz, axil_clk 500 MHz
+   * - shift
+     - 1
+     - 1
+     - both 100 MHz
+
+Scan is full. There are 16 chains on scan_in[15:0] and scan_out[15:0], and no chain mixes the two clocks. The
+axil_clk flops form chain 15, and the core_clk flops are spread evenly over chains 0 to 14. With about 6,700 flops
+that is about 440 flops a core chain. No chain ends on the first stage of a synchronizer. The chains are stitched by
+location after the first global placement, and scan_en is buffered as a tree. In test_mode the reset synchronizers
+are bypassed, so that the reset ports control their domains directly.
+
+Clock gating is used throughout. Every register bank with a valid or an enable is clocked through the clock-gate
+wrapper (an ICGx2_ASAP7_75t_L), whose test enable is scan_en, so every gate is open during shift.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L with a 1.5:1 bounding box. Its north-east notch, 35% of the width by 50% of the height, belongs
+to the carrier's final decimator. The L keeps 1 - 0.35 x 0.5 = 82.5% of the bounding box. Utilization counts standard
+cells and macros over the L's own area and starts at 54%.
+
+.. list-table:: Outline from the plan's estimate
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells (estimate)
+     - 7,500 um\ :sup:`2`
+   * - 6 x fakeram_256x64 (16.72 x 42.00 um)
+     - 4,213 um\ :sup:`2`
+   * - fakeregfile_128x64 (8.36 x 33.60 um)
+     - 281 um\ :sup:`2`
+   * - 2 x fakeregfile_64x64 (8.36 x 28.00 um)
+     - 468 um\ :sup:`2`
+   * - Cells and macros
+     - 12,463 um\ :sup:`2`
+   * - Area of the L at 54%
+     - 23,079 um\ :sup:`2`
+   * - Bounding box (L / 0.825)
+     - 27,974 um\ :sup:`2`
+   * - Bounding box, width x height
+     - 204.8 x 136.6 um
+   * - Notch, width x height
+     - 71.7 x 68.3 um
+   * - Top arm width
+     - 133.1 um
+
+The macros take 21.5% of the L. These dimensions rest on the plan's estimate of 7,500 um\ :sup:`2` of cells. They are
+replaced by the figure of the first synthesis with scan flops, and the outline becomes a goal at RTL freeze.
+
+Macros
+------
+
+The datapath follows the L. Every SRAM stands in R0 or MY, so that its M4 pins stay horizontal on a vertical edge,
+and every SRAM is flush with the core edge or has at least 14 um of rows beside it, because narrower rows get no tap
+cells.
+
+* The four framer SRAMs stand along the north edge of the top arm, next to the ingress pins, as two mirrored pairs
+  (MY and R0) whose pins face a channel of at least 14 um between them. The pairs stand back to back, so the row
+  takes 4 x 16.72 + 2 x 14 = 94.9 um of the top arm's 133.1 um. The row sits flush with the notch's inner edge, and
+  the 26.3 um of rows under it carry the ingress pins and the block read.
+* The long FFT turns the notch's corner into the foot under the notch (71.7 x 68.3 um). Its three two-port SRAMs stand
+  there with their pins facing the butterflies of stages 1 to 3.
+* The two bin-buffer SRAMs stand in the bottom arm just west of the foot, as a mirrored pair.
+* The extractor, rotator and short IFFT run west along the bottom arm, and the egress sits at the west edge.
+* The register file, contexts and timing loops sit in the 38.2 um left at the west end of the top arm, next to the
+  units that they feed.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - Notch's inner vertical edge
+     - s_axis\_ (ingress)
+   * - West
+     - m_axis\_ (egress)
+   * - South
+     - err\_, s_axil\_, core_clk, axil_clk, core_rst_n, axil_rst_n, scan_en, test_mode, scan_in, scan_out
+
+The ingress pins sit below the framer SRAMs on the notch edge. Pins on a vertical edge use M4 and pins on the south
+edge use M5.
+
+Routing layers
+--------------
+
+Signals use M1 to M7. M8 and M9 carry only the power mesh.
+
+
+Power grid
+==========
+
+The grid has the cell rails along the rows (M1 and M2), M5 and M6 straps over the core that also run across the SRAMs'
+M4 supply pins, and a mesh on M8 and M9. The M9 straps are the block's supply pins. Static IR drop must stay within 3%
+of the supply on each rail, which is 18.9 mV at 0.63 V, with the workload's activity for the standard cells and each
+SRAM counted at 4 mW. The nine SRAMs alone draw 36 mW, about 57 mA at 0.63 V, and seven of them stand in the top
+arm's east end and the foot.
+
+
+Clock tree
+==========
+
+The core_clk tree is rooted at the south edge, next to its pin, and is built with the clock wire estimate on M5. The
+axil_clk tree is small and sits near the south edge. It is balanced to the mean insertion delay of core_clk, so that
+the crossings between the two clocks close as ordinary synchronous paths.
+
+The SRAM views are typical only, so their 50 ps input hold applies at FF too. A clock tree that reaches the SRAM clock
+pins late fails hold at FF on every SRAM input. With 28 ps of late SRAM clock, 27 ps of clock-to-Q, 50 ps of hold and
+10 ps of uncertainty, the slack is -61 ps, which would take about 5,000 delay cells over the 680 SRAM inputs. The SRAM
+clock pins are therefore taken from the tree about 80 ps (SS) before the registers that launch into them. Buffer delays
+at FF are about 0.55 to 0.6 of those at SS in the LVT library, so the offset is about 45 ps at FF.
+
+.. list-table:: SRAM margins with the 80 ps early clock
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Budget
+   * - Hold at an SRAM input
+     - FF
+     - 27 + 45 - 55 - 10 = +7 ps before wire delay, with the 10% derate on the SRAM's 50 ps hold
+   * - Setup at an SRAM input
+     - SS
+     - 1000 - 80 - 55 - 30 = 835 ps for clock-to-Q and wire
+   * - SRAM read to butterfly register
+     - SS
+     - 1000 - 30 - (240 - 80) - 15 = 795 ps for the butterfly, with the 10% derate on the 218 ps access time
+
+The read paths gain the 80 ps, and the SRAM input paths have ample slack to give it up. The first clock-tree run
+reports hold slack at FF on every SRAM input before repair and the number of hold buffers that repair adds there.
+
+
+Cells and libraries
+===================
+
+LVT is the base library, and the flops and the clock tree use it. SLVT cells may take at most 28% of all cells, for the
+radio unit's leakage budget.
+
+Placement of the datapath
+-------------------------
+
+A placement script places the ``pipe_`` registers of the FFT, window multiply, rotator and IFFT as 32-bit slices, one
+bit per row with the I and Q bits in row order, so a slice spans 32 rows (8.64 um). The slices run from the SRAM pins
+along the L to the egress edge, and the placer fits the remaining logic around them. In the routed database, 95% of
+the sliced registers must lie within 1 um of their scripted sites and none beyond 3 um, as the displacement report
+shows.
+
+
+Sizing
+======
+
+NUM_CONTEXTS, a parameter of the top, sets the number of subband contexts and of users, with one timing loop each. It
+may range from 8 to 32 and is 16 for now. It changes the register file, the loop states and the context multiplexers,
+never the datapath or the throughput. A context costs about 250 cells (its shadow and active copies, one user's loop
+state and its multiplexer inputs), so the range moves the count by about -2,000 to +4,000 cells around 16.
+
+After the first synthesis and placement you set the default so that the placed cell count comes nearest 53,000. If
+the count is still far off at 8 or 32, the planned size is corrected in this plan, and the design is neither padded
+nor cut.
