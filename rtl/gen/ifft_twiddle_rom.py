@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Write the twiddle ROMs of the short IFFT (rtl/ifft_twiddle_rom32.sv and rtl/ifft_twiddle_rom8.sv).
+"""Write the first twiddle ROM of the short IFFT (rtl/ifft_twiddle_rom32.sv).
 
-Both ROMs are indexed by the sample's position in its block, not by exponent. The 32-point pair
+The ROM is indexed by the sample's position in its block, not by exponent. The 32-point pair
 uses W32(n3*(k1 + 2*k2)) with p = 16*k1 + 8*k2 + n3. The 16-point mode uses W16(n*k1) with
 p = 8*k1 + n, which equals W32(2*n*k1), the value that the 32-point table holds at the same
-position, so one table serves both sizes. The 8-point pair uses W8(n3*(k1 + 2*k2)) with
-p = 4*k1 + 2*k2 + n3 on the position within the block of 8.
+position, so one table serves both sizes. The W8 multiplier holds its two constants itself,
+and this script checks them against the table.
 Each word is {wi, wr} with wr = round(32767*cos(2*pi*e/N)) and wi = +round(32767*sin(2*pi*e/N)).
 """
 
@@ -37,6 +37,12 @@ def check_short_mode(words):
         k1 = position // 8
         n = position % 8
         assert twiddle(16, n * k1) == words[position], position
+
+
+def check_w8_constants():
+    # the W8 multiplier knows the table as (U, 0), (D, D), (0, U), (-D, D)
+    unity, diagonal = 32767, 23170
+    assert [twiddle(8, e) for e in range(4)] == [(unity, 0), (diagonal, diagonal), (0, unity), (-diagonal, diagonal)]
 
 
 def rom_text(points, words, title):
@@ -74,16 +80,12 @@ def rom_text(points, words, title):
 
 def main():
     folder = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else pathlib.Path(__file__).resolve().parent.parent
-    words32 = table(32)
-    check_short_mode(words32)
-    roms = {
-        32: (words32, "Inverse twiddle ROM, W32 and W16 by position"),
-        8: (table(8), "Inverse twiddle ROM, W8 by position"),
-    }
-    for points, (words, title) in roms.items():
-        path = folder / f"ifft_twiddle_rom{points}.sv"
-        path.write_text(rom_text(points, words, title))
-        print(f"wrote {path}")
+    words = table(32)
+    check_short_mode(words)
+    check_w8_constants()
+    path = folder / "ifft_twiddle_rom32.sv"
+    path.write_text(rom_text(32, words, "Inverse twiddle ROM, W32 and W16 by position"))
+    print(f"wrote {path}")
 
 
 if __name__ == "__main__":
