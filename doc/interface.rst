@@ -506,7 +506,11 @@ Timing constants
      - Value
      - Meaning
    * - EXTRACT_TO_EGRESS
-     - 0
+     - 82
      - core_clk cycles from a subband's first bin read to its first egress beat, with no stall
+   * - FFT_LATENCY
+     - 533
+     - core_clk cycles from sample 0 of a block entering the FFT to the FFT's output position 0, with no stall
 
-The value of EXTRACT_TO_EGRESS is filled in from the RTL's latency.
+EXTRACT_TO_EGRESS is the sum of 13 cycles from the first bin read to the rotator's output and 69 cycles through
+the short IFFT, its reorder and the egress register. Stalled cycles add to both figures one for one.
