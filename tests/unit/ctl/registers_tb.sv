@@ -1,0 +1,835 @@
+// Register file and AXI4-Lite engine unit testbench
+`timescale 1ns / 1ps
+
+module registers_tb;
+
+  parameter int NUM_CONTEXTS = 16;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // core clock and a half-rate clock with aligned rising edges
+  logic core_clk = 1'b0;
+  logic axil_clk = 1'b0;
+
+  always #0.5 core_clk = ~core_clk;
+
+  initial begin
+    #0.5;
+    forever begin
+      axil_clk = 1'b1;
+      #1.0;
+      axil_clk = 1'b0;
+      #1.0;
+    end
+  end
+
+  logic core_rst_n = 1'b0;
+  logic axil_rst_n = 1'b0;
+  logic core_rst_n_async;
+  logic core_rst_n_sync;
+  logic axil_rst_n_async;
+  logic axil_rst_n_sync;
+
+  logic [11:0] awaddr = '0;
+  logic awvalid = 1'b0;
+  logic awready;
+  logic [31:0] wdata = '0;
+  logic [3:0] wstrb = '0;
+  logic wvalid = 1'b0;
+  logic wready;
+  logic [1:0] bresp;
+  logic bvalid;
+  logic bready = 1'b0;
+  logic [11:0] araddr = '0;
+  logic arvalid = 1'b0;
+  logic arready;
+  logic [31:0] rdata;
+  logic [1:0] rresp;
+  logic rvalid;
+  logic rready = 1'b0;
+
+  logic req_toggle;
+  logic req_write;
+  logic [11:0] req_addr;
+  logic [31:0] req_wdata;
+  logic [3:0] req_wstrb;
+  logic ack_toggle;
+  logic ack_error;
+  logic [31:0] ack_rdata;
+
+  logic [NUM_CONTEXTS*18-1:0] ctx_active;
+  logic [4*32*12-1:0] window_table;
+  logic [3:0] kp_shift;
+  logic [3:0] ki_shift;
+  logic set_valid;
+  logic [4:0] set_user;
+  logic [12:0] set_delay;
+  logic [4:0] rd_user;
+  logic [12:0] rd_delay;
+  logic [23:0] rd_freq;
+  logic [NUM_CONTEXTS*13-1:0] delay_all;
+
+  logic [23:0] err_data = '0;
+  logic err_valid = 1'b0;
+  logic err_ready;
+  logic err_dropped;
+  logic tlast_error = 1'b0;
+  logic block_done = 1'b0;
+  logic run = 1'b1;
+  logic blk_sync = 1'b0;
+  logic extractor_idle = 1'b1;
+
+  reset_sync u_core_reset (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .test_mode   (1'b0),
+    .rst_n_async (core_rst_n_async),
+    .rst_n_sync  (core_rst_n_sync)
+  );
+
+  reset_sync u_axil_reset (
+    .clk         (axil_clk),
+    .rst_n       (axil_rst_n),
+    .test_mode   (1'b0),
+    .rst_n_async (axil_rst_n_async),
+    .rst_n_sync  (axil_rst_n_sync)
+  );
+
+  axil_slave u_axil (
+    .clk            (axil_clk),
+    .rst_n_sync     (axil_rst_n_sync),
+    .rst_n_async    (axil_rst_n_async),
+    .scan_en        (1'b0),
+    .core_in_reset  (~core_rst_n_sync),
+    .s_axil_awaddr  (awaddr),
+    .s_axil_awvalid (awvalid),
+    .s_axil_awready (awready),
+    .s_axil_wdata   (wdata),
+    .s_axil_wstrb   (wstrb),
+    .s_axil_wvalid  (wvalid),
+    .s_axil_wready  (wready),
+    .s_axil_bresp   (bresp),
+    .s_axil_bvalid  (bvalid),
+    .s_axil_bready  (bready),
+    .s_axil_araddr  (araddr),
+    .s_axil_arvalid (arvalid),
+    .s_axil_arready (arready),
+    .s_axil_rdata   (rdata),
+    .s_axil_rresp   (rresp),
+    .s_axil_rvalid  (rvalid),
+    .s_axil_rready  (rready),
+    .req_toggle     (req_toggle),
+    .req_write      (req_write),
+    .req_addr       (req_addr),
+    .req_wdata      (req_wdata),
+    .req_wstrb      (req_wstrb),
+    .ack_toggle     (ack_toggle),
+    .ack_error      (ack_error),
+    .ack_rdata      (ack_rdata)
+  );
+
+  reg_file #(
+    .NUM_CONTEXTS (NUM_CONTEXTS)
+  ) u_regs (
+    .clk            (core_clk),
+    .rst_n_sync     (core_rst_n_sync),
+    .scan_en        (1'b0),
+    .axil_in_reset  (~axil_rst_n_sync),
+    .req_toggle     (req_toggle),
+    .req_write      (req_write),
+    .req_addr       (req_addr),
+    .req_wdata      (req_wdata),
+    .req_wstrb      (req_wstrb),
+    .ack_toggle     (ack_toggle),
+    .ack_error      (ack_error),
+    .ack_rdata      (ack_rdata),
+    .ctx_active     (ctx_active),
+    .window_table   (window_table),
+    .kp_shift       (kp_shift),
+    .ki_shift       (ki_shift),
+    .set_valid      (set_valid),
+    .set_user       (set_user),
+    .set_delay      (set_delay),
+    .rd_user        (rd_user),
+    .rd_delay       (rd_delay),
+    .rd_freq        (rd_freq),
+    .tlast_error    (tlast_error),
+    .err_dropped    (err_dropped),
+    .block_done     (block_done),
+    .run            (run),
+    .blk_sync       (blk_sync),
+    .extractor_idle (extractor_idle)
+  );
+
+  timing_loops #(
+    .NUM_CONTEXTS (NUM_CONTEXTS)
+  ) u_loops (
+    .clk         (core_clk),
+    .rst_n_sync  (core_rst_n_sync),
+    .rst_n_async (core_rst_n_async),
+    .scan_en     (1'b0),
+    .err_data    (err_data),
+    .err_valid   (err_valid),
+    .err_ready   (err_ready),
+    .kp_shift    (kp_shift),
+    .ki_shift    (ki_shift),
+    .set_valid   (set_valid),
+    .set_user    (set_user),
+    .set_delay   (set_delay),
+    .rd_user     (rd_user),
+    .rd_delay    (rd_delay),
+    .rd_freq     (rd_freq),
+    .delay_all   (delay_all),
+    .err_dropped (err_dropped)
+  );
+
+  int errors = 0;
+  int checks = 0;
+  int slverr_answers = 0;
+  int okay_answers = 0;
+
+  logic [11:0] unmapped_addresses [7] = '{12'h024, 12'h0fc, 12'h600, 12'h7fc, 12'hffc, 12'h800, 12'h0e0};
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR at %0t: %s", $time, message);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Protocol checks: no request acted on twice, no acknowledge invented
+
+  int outstanding = 0;
+  bit checking = 1'b0;
+  bit core_replied = 1'b0;
+  int issued = 0;
+  int started = 0;
+
+  always @(posedge axil_clk) begin
+    if (checking && axil_rst_n_sync && (u_axil.start_write || u_axil.start_read) && core_rst_n_sync) begin
+      outstanding = outstanding + 1;
+      issued++;
+      core_replied = 1'b0;
+      if (outstanding > 1) begin
+        fail("second request issued before the first was taken");
+      end
+    end
+    if (checking && u_axil.ack_event && !core_replied) begin
+      fail("acknowledge without a core reply");
+    end
+    if (u_axil.ack_event) begin
+      core_replied = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (checking && u_regs.start) begin
+      started++;
+      if (outstanding != 1 || !axil_rst_n_sync) begin
+        fail("core took a request that was not issued");
+      end
+      outstanding = 0;
+    end
+    if (!core_rst_n_sync || !axil_rst_n_sync) begin
+      outstanding = 0;
+    end
+    if (core_rst_n_sync && u_regs.reply) begin
+      core_replied = 1'b1;
+    end
+  end
+
+  // readys low while either domain is in reset
+  bit core_reset_seen = 1'b0;
+
+  always @(posedge axil_clk) begin
+    if (checking && (!axil_rst_n_async || core_reset_seen) && (awready || wready || arready)) begin
+      fail("ready high in reset");
+    end
+    core_reset_seen <= !core_rst_n_sync;
+  end
+
+  always @(negedge core_clk) begin
+    if (!axil_rst_n_async && (awready || wready || arready || bvalid || rvalid)) begin
+      fail("ready or valid high with the AXI4-Lite reset asserted");
+    end
+    if (!core_rst_n_async && err_ready) begin
+      fail("err_ready high with the core reset asserted");
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // AXI4-Lite master, driven and sampled on falling edges
+
+  int timeout_cycles = 200;
+  bit abort = 1'b0;
+
+  task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                            output logic [1:0] resp, output bit done);
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    int waited;
+    @(negedge axil_clk);
+    awaddr = addr;
+    awvalid = 1'b1;
+    wdata = data;
+    wstrb = strb;
+    wvalid = 1'b1;
+    bready = 1'b1;
+    done = 1'b0;
+    resp = 2'bxx;
+    waited = 0;
+    while (!done && waited < timeout_cycles && !abort) begin
+      aw_fire = awvalid && awready;
+      w_fire = wvalid && wready;
+      b_fire = bvalid && bready;
+      if (b_fire) begin
+        resp = bresp;
+      end
+      @(negedge axil_clk);
+      waited++;
+      if (aw_fire) begin
+        awvalid = 1'b0;
+      end
+      if (w_fire) begin
+        wvalid = 1'b0;
+      end
+      if (b_fire) begin
+        bready = 1'b0;
+        done = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic axil_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                           output bit done);
+    bit ar_fire;
+    bit r_fire;
+    int waited;
+    @(negedge axil_clk);
+    araddr = addr;
+    arvalid = 1'b1;
+    rready = 1'b1;
+    done = 1'b0;
+    resp = 2'bxx;
+    data = 'x;
+    waited = 0;
+    while (!done && waited < timeout_cycles && !abort) begin
+      ar_fire = arvalid && arready;
+      r_fire = rvalid && rready;
+      if (r_fire) begin
+        resp = rresp;
+        data = rdata;
+      end
+      @(negedge axil_clk);
+      waited++;
+      if (ar_fire) begin
+        arvalid = 1'b0;
+      end
+      if (r_fire) begin
+        rready = 1'b0;
+        done = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic master_idle();
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    bready = 1'b0;
+    arvalid = 1'b0;
+    rready = 1'b0;
+  endtask
+
+  // write and expect a response
+  task automatic write_expect(input logic [11:0] addr, input logic [31:0] data, input logic [1:0] expected,
+                              input logic [3:0] strb = 4'hf);
+    logic [1:0] resp;
+    bit done;
+    axil_write(addr, data, strb, resp, done);
+    checks++;
+    if (!done) begin
+      fail($sformatf("write %03h: no response", addr));
+    end else if (resp !== expected) begin
+      fail($sformatf("write %03h: response %b expected %b", addr, resp, expected));
+    end
+  endtask
+
+  // read and expect a value and a response
+  task automatic read_expect(input logic [11:0] addr, input logic [31:0] expected, input logic [1:0] expected_resp = OKAY);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    axil_read(addr, data, resp, done);
+    checks++;
+    if (!done) begin
+      fail($sformatf("read %03h: no response", addr));
+    end else if (resp !== expected_resp || data !== expected) begin
+      fail($sformatf("read %03h: %h/%b expected %h/%b", addr, data, resp, expected, expected_resp));
+    end
+  endtask
+
+  task automatic read_value(input logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    bit done;
+    axil_read(addr, data, resp, done);
+    if (!done || resp !== OKAY) begin
+      fail($sformatf("read %03h failed", addr));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Core-side stimulus, driven on falling edges of core_clk
+
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic pulse_blk_sync();
+    @(negedge core_clk);
+    blk_sync = 1'b1;
+    @(negedge core_clk);
+    blk_sync = 1'b0;
+  endtask
+
+  task automatic pulse_tlast(int count);
+    for (int i = 0; i < count; i++) begin
+      @(negedge core_clk);
+      tlast_error = 1'b1;
+    end
+    @(negedge core_clk);
+    tlast_error = 1'b0;
+  endtask
+
+  task automatic pulse_blocks(int count);
+    for (int i = 0; i < count; i++) begin
+      @(negedge core_clk);
+      block_done = 1'b1;
+    end
+    @(negedge core_clk);
+    block_done = 1'b0;
+  endtask
+
+  task automatic send_errors(int user, int count, logic [15:0] value);
+    for (int i = 0; i < count; i++) begin
+      @(negedge core_clk);
+      err_valid = 1'b1;
+      err_data = {5'(user), 3'd0, value};
+    end
+    @(negedge core_clk);
+    err_valid = 1'b0;
+  endtask
+
+  function automatic logic [31:0] context_word(int first_bin, int user, int shape, bit size32, bit enable);
+    return {7'd0, 9'(first_bin), 7'd0, 5'(user), 2'(shape), size32, enable};
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Resets
+
+  task automatic reset_core(int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(cycles);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (!(core_rst_n_sync && axil_rst_n_sync && err_ready) && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // start a request, reset one or both domains after a delay, and check the outcome
+  logic [1:0] transfer_resp;
+  logic [31:0] transfer_data;
+  bit transfer_done;
+  bit transfer_finished;
+
+  task automatic reset_during_transfer(int kind, int delay, bit is_write);
+    int length;
+    int waited;
+    transfer_done = 1'b0;
+    transfer_finished = 1'b0;
+    length = 16 + ($urandom % 4);
+    fork
+      begin
+        if (is_write) begin
+          axil_write(12'h010, 32'h0000_0a03, 4'hf, transfer_resp, transfer_done);
+        end else begin
+          axil_read(12'h000, transfer_data, transfer_resp, transfer_done);
+        end
+        transfer_finished = 1'b1;
+      end
+    join_none
+    core_cycles(delay);
+    if (kind != 0) begin
+      axil_rst_n = 1'b0;
+      abort = 1'b1;
+    end
+    if (kind != 1) begin
+      core_rst_n = 1'b0;
+    end
+    core_cycles(length);
+    if (kind != 0) begin
+      // the master stays idle while its own reset is asserted
+      while (!transfer_finished) begin
+        @(negedge core_clk);
+      end
+      master_idle();
+      abort = 1'b0;
+    end
+    axil_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    if (kind == 0) begin
+      // core reset alone: the engine must answer, with SLVERR unless the core finished first
+      while (!transfer_finished) begin
+        @(negedge core_clk);
+      end
+      checks++;
+      if (!transfer_done) begin
+        fail($sformatf("no response after a core reset at delay %0d", delay));
+      end else if (transfer_resp !== SLVERR && transfer_resp !== OKAY) begin
+        fail($sformatf("response %b after a core reset at delay %0d", transfer_resp, delay));
+      end else if (!is_write && transfer_resp === OKAY && transfer_data !== 32'h4643_5258) begin
+        fail("read data wrong after a core reset");
+      end else if (!is_write && transfer_resp === SLVERR && transfer_data !== 32'd0) begin
+        fail("SLVERR read returned data");
+      end
+      if (transfer_resp === SLVERR) begin
+        slverr_answers++;
+      end else begin
+        okay_answers++;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+
+  initial begin
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [1:0] resp;
+    bit done;
+    int total;
+
+    $display("registers: %0d contexts", NUM_CONTEXTS);
+    master_idle();
+    core_cycles(20);
+    core_rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    wait_ready();
+    checking = 1'b1;
+
+    // identity, defaults and unmapped addresses
+    $display("registers: reset values and address map");
+    read_expect(12'h000, 32'h4643_5258);
+    read_expect(12'h004, 32'd0);
+    read_expect(12'h008, 32'd0);
+    read_expect(12'h00c, 32'd0);
+    read_expect(12'h010, 32'h0000_0804);
+    read_expect(12'h014, 32'(NUM_CONTEXTS));
+    read_expect(12'h018, 32'd0);
+    read_expect(12'h01c, 32'd0);
+    read_expect(12'h020, 32'd0);
+    foreach (unmapped_addresses[i]) begin
+      read_expect(unmapped_addresses[i], 32'd0, SLVERR);
+      write_expect(unmapped_addresses[i], 32'hffff_ffff, SLVERR);
+    end
+    read_expect(12'h100 + 12'(4 * (NUM_CONTEXTS - 1)), 32'd0);
+    read_expect(12'h200 + 12'(4 * (NUM_CONTEXTS - 1)), 32'd0);
+    read_expect(12'h300 + 12'(4 * (NUM_CONTEXTS - 1)), 32'd0);
+    read_expect(12'h380 + 12'(4 * (NUM_CONTEXTS - 1)), 32'd0);
+    if (NUM_CONTEXTS < 32) begin
+      read_expect(12'h100 + 12'(4 * NUM_CONTEXTS), 32'd0, SLVERR);
+      read_expect(12'h200 + 12'(4 * NUM_CONTEXTS), 32'd0, SLVERR);
+      read_expect(12'h300 + 12'(4 * NUM_CONTEXTS), 32'd0, SLVERR);
+      read_expect(12'h380 + 12'(4 * NUM_CONTEXTS), 32'd0, SLVERR);
+      write_expect(12'h100 + 12'(4 * NUM_CONTEXTS), 32'h1, SLVERR);
+      write_expect(12'h300 + 12'(4 * NUM_CONTEXTS), 32'h1, SLVERR);
+    end
+
+    // read-only registers ignore writes
+    write_expect(12'h000, 32'h1234_5678, OKAY);
+    read_expect(12'h000, 32'h4643_5258);
+    write_expect(12'h014, 32'h0, OKAY);
+    read_expect(12'h014, 32'(NUM_CONTEXTS));
+    write_expect(12'h200, 32'h1, OKAY);
+    read_expect(12'h200, 32'h0);
+
+    // loop gains
+    $display("registers: loop gains and wstrb");
+    write_expect(12'h010, 32'hffff_f3f2, OKAY);
+    read_expect(12'h010, 32'h0000_0302);
+    if (kp_shift != 4'd2 || ki_shift != 4'd3) begin
+      fail("loop gain outputs");
+    end
+    write_expect(12'h010, 32'h0000_0000, OKAY, 4'h0);
+    read_expect(12'h010, 32'h0000_0302);
+    write_expect(12'h010, 32'h0000_0804, OKAY, 4'h1);
+    read_expect(12'h010, 32'h0000_0804);
+
+    // shadow contexts, field masks and bin total
+    $display("registers: contexts, bin total and commit");
+    write_expect(12'h100, 32'hffff_ffff, OKAY);
+    read_expect(12'h100, 32'h01ff_01ff);
+    read_expect(12'h020, 32'd32);
+    write_expect(12'h100, 32'h0, OKAY, 4'h0);
+    read_expect(12'h100, 32'h01ff_01ff);
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      write_expect(12'h100 + 12'(4 * c), context_word(32 * c % 512, c, c % 4, 1'b1, 1'b1), OKAY);
+    end
+    total = 32 * NUM_CONTEXTS;
+    read_expect(12'h020, 32'(total));
+
+    // commit refused above 512 bins
+    if (total > 512) begin
+      write_expect(12'h004, 32'h1, OKAY);
+      read_expect(12'h008, 32'h2);
+      read_expect(12'h200, 32'h0);
+      write_expect(12'h008, 32'h2, OKAY);
+      read_expect(12'h008, 32'h0);
+      // 528 bins are refused too, 512 are not
+      for (int c = 16; c < NUM_CONTEXTS; c++) begin
+        write_expect(12'h100 + 12'(4 * c), context_word(32 * c % 512, c, c % 4, 1'b0, c == 16), OKAY);
+      end
+      read_expect(12'h020, 32'd528);
+      write_expect(12'h004, 32'h1, OKAY);
+      read_expect(12'h008, 32'h2);
+      write_expect(12'h008, 32'h2, OKAY);
+      write_expect(12'h140, context_word(0, 16, 0, 1'b0, 1'b0), OKAY);
+      total = 512;
+    end
+
+    // a half-rate mix, and exactly 512 bins at 16 contexts or more
+    for (int c = 0; c < NUM_CONTEXTS && c < 16; c++) begin
+      if (c % 2 == 1 && NUM_CONTEXTS < 16) begin
+        write_expect(12'h100 + 12'(4 * c), context_word(32 * c % 512, c, c % 4, 1'b0, 1'b1), OKAY);
+        total -= 16;
+      end
+    end
+    read_expect(12'h020, 32'(total));
+
+    // commit while the extractor is idle takes effect at once
+    extractor_idle = 1'b1;
+    write_expect(12'h004, 32'h1, OKAY);
+    read_expect(12'h008, 32'h0);
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      read_value(12'h100 + 12'(4 * c), value);
+      read_expect(12'h200 + 12'(4 * c), value);
+      if (ctx_active[18 * c +: 18] !== {value[24:16], value[8:0]}) begin
+        fail($sformatf("ctx_active %0d", c));
+      end
+    end
+
+    // commit while the extractor is busy waits for blk_sync
+    extractor_idle = 1'b0;
+    write_expect(12'h100, context_word(100, 3, 2, 1'b0, NUM_CONTEXTS <= 16), OKAY);
+    read_value(12'h200, previous);
+    write_expect(12'h004, 32'h1, OKAY);
+    read_expect(12'h008, 32'h1);
+    read_value(12'h104, value);
+    write_expect(12'h104, context_word(7, 1, 1, 1'b0, 1'b0), SLVERR);
+    read_expect(12'h104, value);
+    write_expect(12'h004, 32'h1, OKAY);
+    write_expect(12'h104, 32'h0, OKAY, 4'h0);
+    read_expect(12'h008, 32'h1);
+    read_expect(12'h200, previous);
+    read_value(12'h104, value);
+    pulse_blk_sync();
+    read_expect(12'h008, 32'h0);
+    read_expect(12'h200, context_word(100, 3, 2, 1'b0, NUM_CONTEXTS <= 16));
+    read_expect(12'h204, value);
+    write_expect(12'h104, context_word(7, 1, 1, 1'b0, 1'b0), OKAY);
+    read_expect(12'h104, context_word(7, 1, 1, 1'b0, 1'b0));
+
+    // a commit that the extractor makes idle
+    write_expect(12'h004, 32'h1, OKAY);
+    read_expect(12'h008, 32'h1);
+    core_cycles(3);
+    extractor_idle = 1'b1;
+    core_cycles(1);
+    extractor_idle = 1'b0;
+    read_expect(12'h008, 32'h0);
+    read_expect(12'h204, context_word(7, 1, 1, 1'b0, 1'b0));
+
+    // window writes wait in a one-entry buffer
+    $display("registers: window table");
+    write_expect(12'h400, 32'h0000_0abc, OKAY);
+    read_expect(12'h008, 32'h4);
+    write_expect(12'h404, 32'h0000_0123, SLVERR);
+    write_expect(12'h5fc, 32'h0, OKAY, 4'h0);
+    pulse_blk_sync();
+    read_expect(12'h008, 32'h0);
+    read_expect(12'h400, 32'h0000_0abc);
+    extractor_idle = 1'b1;
+    for (int i = 0; i < 128; i++) begin
+      write_expect(12'h400 + 12'(4 * i), 32'hfff0_0000 | 32'((i * 37 + 5) % 4096), OKAY);
+    end
+    for (int i = 0; i < 128; i++) begin
+      read_expect(12'h400 + 12'(4 * i), 32'((i * 37 + 5) % 4096));
+      if (window_table[12 * i +: 12] !== 12'((i * 37 + 5) % 4096)) begin
+        fail($sformatf("window_table entry %0d", i));
+      end
+    end
+    extractor_idle = 1'b0;
+    write_expect(12'h500, 32'h0000_0777, OKAY);
+    read_expect(12'h500, 32'((64 * 37 + 5) % 4096));
+    write_expect(12'h004, 32'h1, OKAY);
+    read_expect(12'h008, 32'h5);
+    pulse_blk_sync();
+    read_expect(12'h008, 32'h0);
+    read_expect(12'h500, 32'h777);
+
+    // stall flag
+    run = 1'b0;
+    read_expect(12'h008, 32'h10);
+    run = 1'b1;
+    read_expect(12'h008, 32'h0);
+
+    // loop delay writes and frequency read back
+    $display("registers: loop delays, frequency, dropped words");
+    write_expect(12'h304, 32'h0000_0100, OKAY);
+    read_expect(12'h304, 32'h0000_0100);
+    read_expect(12'h384, 32'h0);
+    write_expect(12'h308, 32'h0000_0fff, OKAY);
+    read_expect(12'h308, 32'h0000_0800);
+    write_expect(12'h30c, 32'h0000_1000, OKAY);
+    read_expect(12'h30c, 32'hffff_f800);
+    write_expect(12'h310, 32'h0000_1fff, OKAY);
+    read_expect(12'h310, 32'hffff_ffff);
+    if (delay_all[13 * 1 +: 13] !== 13'h100 || delay_all[13 * 3 +: 13] !== 13'h1800) begin
+      fail("delay_all after LOOP_DELAY writes");
+    end
+    send_errors(1, 1, 16'd1000);
+    core_cycles(6);
+    read_value(12'h384, value);
+    if (value != 32'(1000 * 2048 / 256)) begin
+      fail($sformatf("LOOP_FREQ %0d", $signed(value)));
+    end
+    write_expect(12'h304, 32'h0000_0100, OKAY);
+    read_expect(12'h384, 32'h0);
+    send_errors(NUM_CONTEXTS % 32, 5, 16'd5);
+    core_cycles(4);
+    read_expect(12'h00c, (NUM_CONTEXTS < 32) ? 32'd5 : 32'd0);
+    write_expect(12'h00c, 32'h0, OKAY);
+    read_expect(12'h00c, 32'd0);
+    if (NUM_CONTEXTS < 32) begin
+      send_errors(31, 65540, 16'd5);
+      core_cycles(4);
+      read_expect(12'h00c, 32'h0000_ffff);
+      write_expect(12'h00c, 32'h0, OKAY);
+    end
+
+    // tlast errors and blocks
+    $display("registers: counters");
+    pulse_tlast(3);
+    read_expect(12'h018, 32'd3);
+    read_expect(12'h008, 32'h8);
+    write_expect(12'h008, 32'h8, OKAY);
+    read_expect(12'h008, 32'h0);
+    write_expect(12'h018, 32'h0, OKAY);
+    read_expect(12'h018, 32'd0);
+    pulse_tlast(65537);
+    read_expect(12'h018, 32'h0000_ffff);
+    write_expect(12'h018, 32'h0, OKAY);
+    write_expect(12'h008, 32'h8, OKAY);
+    pulse_blocks(70000);
+    read_expect(12'h01c, 32'd70000);
+
+    // a waiting write goes before a waiting read
+    $display("registers: write before read");
+    fork
+      begin
+        logic [1:0] write_resp;
+        bit write_done;
+        axil_write(12'h010, 32'h0000_0506, 4'hf, write_resp, write_done);
+      end
+      begin
+        read_expect(12'h010, 32'h0000_0506);
+      end
+    join
+
+    // a reset of either domain in every cycle of a transfer
+    $display("registers: resets during transfers");
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int delay = 0; delay < 24; delay++) begin
+        for (int is_write = 0; is_write < 2; is_write++) begin
+          wait_ready();
+          write_expect(12'h010, 32'h0000_0102, OKAY);
+          write_expect(12'h104, context_word(9, 2, 3, 1'b1, 1'b1), OKAY);
+          reset_during_transfer(kind, delay, is_write != 0);
+
+          // access in the first cycle after the reset
+          wait_ready();
+          read_expect(12'h000, 32'h4643_5258);
+          read_value(12'h104, value);
+          if (kind == 1) begin
+            // the core domain keeps its registers through an AXI4-Lite reset
+            if (value !== context_word(9, 2, 3, 1'b1, 1'b1)) begin
+              fail("shadow context lost in an AXI4-Lite reset");
+            end
+          end else if (value !== 32'd0) begin
+            fail("shadow context not cleared by a core reset");
+          end
+          read_value(12'h010, value);
+          if (kind != 1 && value !== 32'h0000_0804) begin
+            fail($sformatf("LOOP_GAIN %h after a core reset", value));
+          end
+          if (kind == 1 && value !== 32'h0000_0102 && value !== 32'h0000_0a03) begin
+            fail($sformatf("LOOP_GAIN %h after an AXI4-Lite reset", value));
+          end
+        end
+      end
+    end
+
+    // the counter cleared just before an AXI4-Lite reset is not cleared again afterwards
+    $display("registers: no repeated request after an AXI4-Lite reset");
+    for (int parity = 0; parity < 2; parity++) begin
+      wait_ready();
+      if (parity != 0) begin
+        read_expect(12'h000, 32'h4643_5258);
+      end
+      pulse_tlast(2);
+      write_expect(12'h018, 32'h0, OKAY);
+      @(negedge axil_clk);
+      axil_rst_n = 1'b0;
+      repeat (8) @(negedge axil_clk);
+      axil_rst_n = 1'b1;
+      pulse_tlast(3);
+      wait_ready();
+      core_cycles(20);
+      read_expect(12'h018, 32'd3);
+    end
+
+    // an access in the very first cycle that the engine is ready
+    $display("registers: access right after reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    core_cycles(16);
+    core_rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    fork
+      read_expect(12'h000, 32'h4643_5258);
+      write_expect(12'h010, 32'h0000_0f0f, OKAY);
+    join
+    read_expect(12'h010, 32'h0000_0f0f);
+
+    $display("registers: core resets answered %0d SLVERR and %0d OKAY", slverr_answers, okay_answers);
+    $display("registers: %0d checks, %0d requests issued, %0d taken by the core", checks, issued, started);
+    if (errors == 0) begin
+      $display("registers: PASS");
+      $display("1 passed, 0 failed");
+    end else begin
+      $display("registers: FAIL with %0d errors", errors);
+      $display("0 passed, 1 failed");
+      $fatal(1, "register test failed");
+    end
+    $finish;
+  end
+
+endmodule
