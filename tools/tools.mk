@@ -1,0 +1,15 @@
+# Tools of the flow: synthesis, layout and equivalence (tools/README.rst)
+
+# synthesis: tools/synth.tcl OUT_DIR SDC RTL..
+SYNTHESIZE := gatesyn tools/synth.tcl
+
+# a layout step: one Tcl script of OpenROAD commands, which exits at its end
+LAYOUT := laypnr -exit
+
+# equivalence of a netlist with the RTL: tools/eqcheck.sh NETLIST STAGES WORK_DIR RTL..
+EQUIVALENCE := tools/eqcheck.sh
+
+# the netlist for equivalence, without the scan outputs: tools/functional_netlist.tcl
+FUNCTIONAL_NETLIST := laypnr -exit tools/functional_netlist.tcl
+
+TOOL_VERSIONS := gatesyn --version && laypnr -version && eqcheck --version
