@@ -1,0 +1,130 @@
+# kura-fcrx build
+
+include tools/tools.mk
+
+BUILD := build/flow
+KEYS := $(BUILD)/keys
+LOGS := $(BUILD)/logs
+RTL := rtl/kura_pkg.sv $(filter-out rtl/kura_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+KIT := flow/kit.tcl
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+FLOOR_SETTINGS := flow/settings/floorplan.tcl flow/settings/outline.tcl
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+.PHONY: all synth outline floorplan place ci-flow early check-floorplan equivalence picture slice-report \
+        versions FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# run one layout script with its log; a failing step shows the end of its log
+define layout_step
+	@mkdir -p $(LOGS)
+	@echo "layout: $(1)"
+	@$(LAYOUT) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
+endef
+
+# content keys: a step reruns when the content of its inputs changes
+$(KEYS)/%.key: FORCE
+	@scripts/content_key.sh $@ $(filter-out FORCE,$^)
+
+# synthesis
+$(KEYS)/synth.key: $(RTL) tools/synth.tcl $(CONSTRAINTS)
+$(BUILD)/synth/kura_fcrx.v: $(KEYS)/synth.key
+	@mkdir -p $(BUILD)/synth $(LOGS)
+	@echo "synthesis: $(words $(RTL)) RTL files"
+	@$(SYNTHESIZE) $(BUILD)/synth constraints/func.sdc $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -n 30 $(LOGS)/synth.log; exit 1; }
+	@scripts/cells_by_unit.py $@ | tee $(BUILD)/synth/cells_by_unit.txt
+synth: $(BUILD)/synth/kura_fcrx.v
+
+# outline from the synthesized netlist: rewrites flow/settings/outline.tcl
+outline: $(BUILD)/synth/kura_fcrx.v
+	$(call layout_step,flow/size_outline.tcl,outline)
+	@grep "^outline:" $(LOGS)/outline.log
+
+# floorplan, macros and pins, power grid, scan flops, slices
+$(KEYS)/floorplan.key: $(KEYS)/synth.key $(KIT) flow/floorplan.tcl $(FLOOR_SETTINGS) constraints/flow.sdc
+$(BUILD)/1_floorplan.odb: $(KEYS)/floorplan.key | $(BUILD)/synth/kura_fcrx.v
+	$(call layout_step,flow/floorplan.tcl,1_floorplan)
+
+$(KEYS)/macros.key: $(KEYS)/floorplan.key flow/macros.tcl flow/pins.tcl flow/dataflow.tcl flow/settings/macros.tcl flow/settings/pins.tcl
+$(BUILD)/2_macros.odb: $(KEYS)/macros.key | $(BUILD)/1_floorplan.odb
+	$(call layout_step,flow/macros.tcl,2_macros)
+
+$(KEYS)/pdn.key: $(KEYS)/macros.key flow/pdn.tcl flow/settings/pdn.tcl
+$(BUILD)/3_pdn.odb: $(KEYS)/pdn.key | $(BUILD)/2_macros.odb
+	$(call layout_step,flow/pdn.tcl,3_pdn)
+
+$(KEYS)/scan_swap.key: $(KEYS)/pdn.key flow/scan_swap.tcl flow/settings/scan.tcl
+$(BUILD)/4_scan_swap.odb: $(KEYS)/scan_swap.key | $(BUILD)/3_pdn.odb
+	$(call layout_step,flow/scan_swap.tcl,4_scan_swap)
+
+$(KEYS)/slices.key: $(KEYS)/scan_swap.key flow/slices.tcl flow/settings/slices.tcl
+$(BUILD)/5_slices.odb: $(KEYS)/slices.key | $(BUILD)/4_scan_swap.odb
+	$(call layout_step,flow/slices.tcl,5_slices)
+
+floorplan: $(BUILD)/5_slices.odb
+
+# global placement, scan stitching, repair and detailed placement
+$(KEYS)/global_place.key: $(KEYS)/slices.key flow/global_place.tcl flow/rc.tcl flow/settings/place.tcl
+$(BUILD)/6_global_place.odb: $(KEYS)/global_place.key | $(BUILD)/5_slices.odb
+	$(call layout_step,flow/global_place.tcl,6_global_place)
+
+$(KEYS)/scan_stitch.key: $(KEYS)/global_place.key flow/scan_stitch.tcl
+$(BUILD)/7_scan_stitch.odb: $(KEYS)/scan_stitch.key | $(BUILD)/6_global_place.odb
+	$(call layout_step,flow/scan_stitch.tcl,7_scan_stitch)
+
+$(KEYS)/detail_place.key: $(KEYS)/scan_stitch.key flow/detail_place.tcl flow/report.tcl
+$(BUILD)/8_detail_place.odb: $(KEYS)/detail_place.key | $(BUILD)/7_scan_stitch.odb
+	$(call layout_step,flow/detail_place.tcl,8_detail_place)
+	@sed -n '/^report:/,$$p' $(LOGS)/8_detail_place.log | grep -v "^wrote" | tee $(BUILD)/place_timing.txt
+
+place: $(BUILD)/8_detail_place.odb picture
+
+# picture of the placed layout, drawn by OpenROAD from the DEF
+picture: doc/figures/placed.png
+doc/figures/placed.png: $(BUILD)/8_detail_place.odb flow/picture.tcl
+	@mkdir -p $(dir $@)
+	@QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/placed_full.png openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/picture.log; exit 1; }
+	@convert $(BUILD)/placed_full.png -resize 800x -colors 32 +dither -strip $@
+	@echo "picture: $@ ($$(stat -c %s $@) bytes)"
+
+# CI: synthesis through global placement and scan stitching, with the flow's checks
+ci-flow: $(BUILD)/7_scan_stitch.odb
+	@for mode in flow func shift; do \
+	    SDC_FILE=constraints/$$mode.sdc $(LAYOUT) scripts/flow_checks.tcl > $(LOGS)/flow_checks_$$mode.log 2>&1; \
+	    status=$$?; grep "^flow-checks:" $(LOGS)/flow_checks_$$mode.log; \
+	    [ $$status -eq 0 ] || { tail -n 20 $(LOGS)/flow_checks_$$mode.log; exit 1; }; \
+	done
+
+# sign-off's early checks on the placed DEF
+early: $(BUILD)/8_detail_place.odb
+	@test -f signoff/kura_fcrx.toml || { echo "early: signoff/kura_fcrx.toml is missing"; exit 1; }
+	@test -f design.json || { echo "early: design.json is missing"; exit 1; }
+	signoff run signoff/kura_fcrx.toml --early $(BUILD)/8_detail_place.def
+
+# the placed design and the flow settings against the floorplan and scan targets
+check-floorplan: $(BUILD)/8_detail_place.odb
+	scripts/check_floorplan.py --def $(BUILD)/8_detail_place.def --chains $(BUILD)/scan_chains.json --settings flow/settings
+
+# slice displacement against the scripted sites (DEF=... for another database)
+slice-report: $(BUILD)/8_detail_place.odb
+	scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(or $(DEF),$(BUILD)/8_detail_place.def)
+
+# the last netlist of ci-flow against the RTL
+equivalence: ci-flow
+	$(EQUIVALENCE) $(BUILD)/7_scan_stitch.odb $(BUILD)/synth/stages $(realpath build)/flow/equivalence $(RTL)
+
+versions:
+	@$(TOOL_VERSIONS)
+
+# later stages: clock tree, routing and finishing come with the back end's make include
+ifneq ($(wildcard flow/backend.mk),)
+include flow/backend.mk
+else
+cts route finish:
+	@echo "$@: not in the flow yet; the flow ends at detailed placement (make place)"
+	@exit 1
+endif

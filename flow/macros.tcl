@@ -1,0 +1,104 @@
+# Macro placement
+
+source flow/kit.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/outline.tcl
+source flow/settings/macros.tcl
+source flow/dataflow.tcl
+
+read_db build/flow/1_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set inner_x [expr {$notch_x - $core_margin}]
+set inner_y [expr {$notch_y - $core_margin}]
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+
+# find the SRAMs by unit and memory
+proc memories_of {unit master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match "$unit*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+set framer_srams [memories_of u_framer fakeram_256x64]
+set bin_srams [memories_of u_bin fakeram_256x64]
+set fft_long [memories_of u_fft fakeregfile_128x64]
+set fft_short [memories_of u_fft fakeregfile_64x64]
+if {[llength $framer_srams] != 4 || [llength $bin_srams] != 2 || [llength $fft_long] != 1 || [llength $fft_short] != 2} {
+    error "macros: expected 4 framer, 2 bin buffer and 3 FFT memories, found [llength $framer_srams], [llength $bin_srams] and [expr {[llength $fft_long] + [llength $fft_short]}]"
+}
+
+# order the FFT delay lines by their distance from the framer along the data flow
+set levels [register_levels $framer_srams]
+set fft_stages [lsort -command {apply {{a b} {
+    upvar levels levels
+    expr {[dict get $levels [$a getName]] - [dict get $levels [$b getName]]}
+}}} [concat $fft_long $fft_short]]
+foreach inst $fft_stages {
+    puts [format "macros: %s %s is %d registers from the framer" [[$inst getMaster] getName] [$inst getName] [dict get $levels [$inst getName]]]
+}
+
+# place one SRAM with its lower-left corner at x y, its M4 pins on track: a pin centre
+# lies 0.060 um above the origin and the M4 tracks lie 0.012 um above a multiple of 0.048
+proc place_memory {inst x y orient {snap up}} {
+    set steps [expr {$y / 0.048}]
+    set steps [expr {$snap eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    set y [expr {$steps * 0.048}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    global dbu
+    puts [format "macros: %-48s %s at (%.3f, %.3f) to (%.3f, %.3f)" [$inst getName] $orient \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+proc width_of {inst} { global dbu; expr {[[$inst getMaster] getWidth] / double($dbu)} }
+proc height_of {inst} { global dbu; expr {[[$inst getMaster] getHeight] / double($dbu)} }
+
+# place the framer SRAMs: two mirrored pairs along the north edge of the top arm, the east one against
+# the notch, each pair's pins facing a shared channel (MY pins east, R0 pins west)
+set x $inner_x
+foreach {west east} $framer_srams {
+    set x [expr {$x - [width_of $east]}]
+    place_memory $east $x [expr {$core_top - [height_of $east]}] R0 down
+    set x [expr {$x - $framer_channel - [width_of $west]}]
+    place_memory $west $x [expr {$core_top - [height_of $west]}] MY down
+}
+
+# place the long FFT's delay lines, which hang from the notch's lower edge in stage order from the
+# corner eastward, pins facing west to their butterflies, the last against the east edge
+set x $core_right
+foreach inst [lreverse $fft_stages] {
+    set x [expr {$x - [width_of $inst]}]
+    place_memory $inst $x [expr {$inner_y - [height_of $inst]}] R0 down
+    set x [expr {$x - $fft_channel}]
+}
+
+# place the bin buffer, a mirrored pair on the south edge of the bottom arm, west of the foot
+lassign $bin_srams west east
+set x [expr {$inner_x - $bin_to_foot - [width_of $east]}]
+place_memory $east $x $core_bottom R0
+set x [expr {$x - $bin_channel - [width_of $west]}]
+place_memory $west $x $core_bottom MY
+
+# set the halos, cut the rows, place endcaps and taps
+foreach inst [concat $framer_srams $fft_stages $bin_srams] {
+    set halo [expr {round($macro_halo * $dbu)}]
+    $inst setHalo $halo $halo $halo $halo
+}
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# place the pins by interface
+source flow/settings/pins.tcl
+source flow/pins.tcl
+
+write_db build/flow/2_macros.odb
+write_def build/flow/2_macros.def

@@ -1,0 +1,32 @@
+# Power grid settings, widths and pitches in microns
+
+# cell rails on M1 and M2
+set rail_width 0.018
+
+# core straps: M5 runs north over the rows and across the SRAMs' M4 supply pins, M6 east
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+
+# upper mesh: M7 ties M6 to the M8 and M9 mesh; M9 straps are the block's supply pins
+set m7_width 0.544
+set m7_spacing 0.256
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_spacing 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_spacing 1.6
+set m9_pitch 21.6
+
+# Via arrays between M6 and M7 and between M8 and M9 are spread out, because the
+# generator's default cut spacing breaks the kit's rules on those layers.
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# M8 and M9 resistance per square, which the kit's layer data lacks
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3

@@ -1,0 +1,15 @@
+# Pin settings
+
+# The west edge and the notch's inner edge are vertical, so their pins are on M4,
+# whose wires run east-west away from the edge; the south edge takes M5, which runs north.
+set vertical_edge_layer M4
+set horizontal_edge_layer M5
+
+# pin shapes reach this far into the die
+set pin_depth 0.192
+
+# clearance from corners, macros and halos along an edge, in microns
+set pin_clearance 1.0
+
+# share of the stretch west of the bin buffer that the configuration port takes
+set config_share 0.75
