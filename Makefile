@@ -128,3 +128,18 @@ cts route finish:
 	@echo "$@: not in the flow yet; the flow ends at detailed placement (make place)"
 	@exit 1
 endif
+
+# reference model self-checks
+model-test:
+	python3 model/test_model.py
+
+# sign-off's function checks on the RTL (CHECKS=... to choose)
+CHECKS ?= lock,design,bench,mutants
+function:
+	signoff run signoff/kura_fcrx.toml --only $(CHECKS) --out build/signoff/function
+
+# continuous integration: the function checks, the flow through placement and its checks
+ci: model-test function ci-flow equivalence early check-floorplan
+	@echo "ci: all steps passed"
+
+.PHONY: model-test function ci
