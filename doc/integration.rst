@@ -102,7 +102,7 @@ The Makefile builds these views from the routed database.
    * - SDC
      - The func and shift constraints
 
-Scan has 16 chains. Chain 15 holds the axil_clk flops and chains 0 to 14 hold the core_clk flops. For shift, set
+Scan has 16 chains. Chain 0 holds the axil_clk flops and chains 1 to 15 hold the core_clk flops. For shift, set
 scan_en and test_mode high and run both clocks at 100 MHz.
 
 

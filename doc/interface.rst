@@ -238,7 +238,7 @@ qualified by a valid signal.
      - in
      - 16
      - chain's clock
-     - Scan chain inputs, chain 15 on axil_clk, chains 0 to 14 on core_clk
+     - Scan chain inputs, chain 0 on axil_clk, chains 1 to 15 on core_clk
      -
    * - scan_out
      - out

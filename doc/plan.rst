@@ -399,8 +399,8 @@ Modes and test
      - both 100 MHz
 
 Scan is full. There are 16 chains on scan_in[15:0] and scan_out[15:0], and no chain mixes the two clocks. The
-axil_clk flops form chain 15, and the core_clk flops are spread evenly over chains 0 to 14. With about 6,700 flops
-that is about 440 flops a core chain. No chain ends on the first stage of a synchronizer. The chains are stitched by
+axil_clk flops form chain 0, and the core_clk flops are spread evenly over chains 1 to 15. The first layout has
+12,814 scan flops, 97 of them on axil_clk, so a core chain holds 847 or 848 flops. No chain ends on the first stage of a synchronizer. The chains are stitched by
 location after the first global placement, and scan_en is buffered as a tree. In test_mode the reset synchronizers
 are bypassed, so that the reset ports control their domains directly.
 

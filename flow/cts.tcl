@@ -1,0 +1,324 @@
+# Clock tree
+
+source flow/kit.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/pdn.tcl
+source flow/settings/cts.tcl
+source flow/stage_reports.tcl
+
+read_db $placed_database
+source flow/corners.tcl
+read_sdc constraints/flow.sdc
+source flow/rc.tcl
+
+set out build/flow/cts
+file mkdir $out
+set block [ord::get_db_block]
+set started [clock seconds]
+
+# Return the mean of a list.
+proc mean {values} {
+    expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+
+# Return the rising clock arrival at a pin in a scene, midway between early and late.
+proc clock_arrival {pin {scene ss}} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]: $text"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Return the timer's name of an instance pin.
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Return the clock pins of the registers that launch into the given pins.
+proc launching_registers {pins} {
+    set found {}
+    foreach start [get_fanin -to $pins -startpoints_only] {
+        if {[get_property $start is_register_clock]} {
+            lappend found $start
+        }
+    }
+    return $found
+}
+
+# a buffer at every port
+# Sign-off wants a buffer between each port and the logic behind it. The repairs that
+# follow keep these buffers once the design says so.
+set_opt_config -keep_port_buffers 1
+set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports} continue
+    set buffered 1
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                set buffered 0
+            }
+        }
+        if {!$buffered} {
+            insert_buffer -buffer_cell $port_buffer -net $name -buffer_name port_buffer -net_name port_net
+        }
+    } else {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$net getITerms]] > 1
+            || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            set buffered 0
+            insert_buffer -buffer_cell $port_buffer -load_pins [list $name] -buffer_name port_buffer -net_name port_net
+        }
+    }
+    if {!$buffered} {
+        incr port_buffers
+    }
+}
+detailed_placement
+puts "cts: $port_buffers ports buffered"
+
+# take the SRAM clock pins off the tree
+# The tree builder would put the SRAMs on a macro tree of their own and clock them late;
+# they are hung on the register tree once it stands.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isClocked]} continue
+        set net [$iterm getNet]
+        lappend sram_clock_pins [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+
+# build the trees
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
+    -max_skew $clock_max_skew
+estimate_parasitics -placement
+
+# Return the mean slow-corner arrival at the registers that launch into an SRAM clock pin's port.
+proc sram_launch {iterm} {
+    set inst [$iterm getInst]
+    set clock_pin [[$iterm getMTerm] getName]
+    set port_prefix [expr {$clock_pin in {rclk wclk} ? [string index $clock_pin 0] : ""}]
+    set inputs {}
+    foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && ![$other isClocked] && [$other getNet] ne "NULL"
+            && [string match "${port_prefix}*" [[$other getMTerm] getName]]} {
+            lappend inputs [get_pins [pin_name $other]]
+        }
+    }
+    mean [lmap pin [launching_registers $inputs] {clock_arrival $pin}]
+}
+
+# Return the mean lead of the SRAM clock pins over their launching registers.
+proc sram_lead {pins} {
+    mean [lmap iterm $pins {expr {[sram_launch $iterm] - [clock_arrival [get_pins [pin_name $iterm]]]}}]
+}
+
+# give the SRAM clock pins a small tree of their own
+# It hangs below the root buffer of the register tree and is delayed so that the SRAM
+# clocks arrive the lead ahead of the registers that launch into them. Their clock to Q
+# then covers the SRAM hold at the fast corner without delay cells.
+set sram_pins [lmap entry $sram_clock_pins {lindex $entry 0}]
+set root_net [$block findNet [lindex $sram_clock_pins 0 1]]
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set hang_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+foreach iterm $sram_pins {
+    $iterm connect $hang_net
+}
+set sram_root [get_full_name [insert_buffer -buffer_cell $sram_root_buffer \
+    -load_pins [lmap iterm $sram_pins {pin_name $iterm}] -buffer_name sram_clock_root -net_name sram_clock]]
+set sram_net [[[$block findInst $sram_root] findITerm Y] getNet]
+clock_tree_synthesis -clk_nets [list [$sram_net getName]] -buf_list $clock_buffers -no_inverters \
+    -max_skew $clock_max_skew
+estimate_parasitics -placement
+
+# delay the SRAM tree, or feed it from the port if it comes late
+set sram_delays 0
+set lead [sram_lead $sram_pins]
+if {$lead < $sram_clock_lead - $sram_clock_tolerance} {
+    set root_input [[$block findInst $sram_root] findITerm A]
+    $root_input disconnect
+    $root_input connect $root_net
+    estimate_parasitics -placement
+    set lead [sram_lead $sram_pins]
+}
+while {$lead > $sram_clock_lead + $sram_clock_tolerance && $sram_delays < 12} {
+    insert_buffer -buffer_cell $sram_delay_buffer -load_pins [list $sram_root/A] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay
+    incr sram_delays
+    estimate_parasitics -placement
+    set lead [sram_lead $sram_pins]
+}
+detailed_placement
+puts [format "cts: SRAM clocks lead their registers by %.1f ps on average (%d delay stages)" $lead $sram_delays]
+
+# mean insertion of the register trees at the slow corner
+proc mean_insertion {clock} {
+    set values {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} continue
+        lappend values [clock_arrival $pin]
+    }
+    mean $values
+}
+
+# delay the axil_clk root to the mean core_clk insertion
+# The two clocks come from one source and their crossings are timed as ordinary paths,
+# so their registers must see the same mean arrival.
+set core_insertion [mean_insertion core_clk]
+set axil_insertion [mean_insertion axil_clk]
+set axil_port [lindex [[$block findNet axil_clk] getBTerms] 0]
+set port_box [$axil_port getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {[$port_box yMax] / double($dbu) + 2.0}]
+set stages 0
+set step 0.0
+while {$core_insertion - $axil_insertion > max($axil_balance_tolerance, $step / 2.0) && $stages < 20} {
+    insert_buffer -buffer_cell $axil_delay_buffer -net axil_clk -location [list $port_x $port_y] \
+        -buffer_name axil_clock_delay -net_name axil_clock_delay
+    incr stages
+    estimate_parasitics -placement
+    set before $axil_insertion
+    set axil_insertion [mean_insertion axil_clk]
+    set step [expr {$axil_insertion - $before}]
+}
+detailed_placement
+puts [format "cts: mean insertion at SS: core_clk %.1f ps, axil_clk %.1f ps (%d delay stages)" \
+    $core_insertion $axil_insertion $stages]
+
+# report the lead that each SRAM clock pin got
+set report [open $out/sram_clock.rpt w]
+puts $report [format "%-52s %-5s %9s %9s %8s" SRAM pin launch arrival lead]
+foreach iterm $sram_pins {
+    set launch [sram_launch $iterm]
+    set arrival [clock_arrival [get_pins [pin_name $iterm]]]
+    set lead [expr {$launch - $arrival}]
+    puts $report [format "%-52s %-5s %9.1f %9.1f %8.1f" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $launch $arrival $lead]
+    if {abs($lead - $sram_clock_lead) > $sram_clock_tolerance} {
+        puts "cts: warning: [pin_name $iterm] leads its registers by [format %.1f $lead] ps"
+    }
+}
+close $report
+
+# constraints against the built tree
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+estimate_parasitics -placement
+
+report_clock_latency > $out/latency.rpt
+report_clock_skew > $out/skew.rpt
+report_cts -out_file $out/tree.rpt
+
+# Write the hold slack at every SRAM input at the fast corner, and return the misses.
+proc sram_hold {file} {
+    set report [open $file w]
+    set failing 0
+    puts $report [format "%-52s %6s %10s %8s" SRAM inputs worst_ps failing]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set slacks {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins [pin_name $iterm]]
+            with_output_to_variable text [list report_checks -to $pin -path_delay min -scenes ff -format end -digits 2]
+            if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+                lappend slacks $slack
+            }
+        }
+        set misses [llength [lsearch -all -regexp $slacks {^-}]]
+        incr failing $misses
+        puts $report [format "%-52s %6d %10.2f %8d" [$inst getName] [llength $slacks] \
+            [tcl::mathfunc::min {*}$slacks] $misses]
+    }
+    close $report
+    return $failing
+}
+
+# Return the buffers that stand between a register and an SRAM input.
+proc sram_input_buffers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm isClocked]} continue
+            set net [$iterm getNet]
+            while {$net ne "NULL"} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set cell [$driver getInst]
+                if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
+                dict set found [$cell getName] 1
+                set net [[$cell findITerm A] getNet]
+            }
+        }
+    }
+    dict keys $found
+}
+
+# repair setup, then hold, at both corners
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+set failing [sram_hold $out/sram_hold_before.rpt]
+puts "cts: $failing SRAM inputs miss hold at FF before hold repair"
+set buffers_before [sram_input_buffers]
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement
+
+set added 0
+foreach name [sram_input_buffers] {
+    if {$name ni $buffers_before} {
+        incr added
+    }
+}
+set failing [sram_hold $out/sram_hold_after.rpt]
+puts "cts: hold repair added $added buffers at SRAM inputs, $failing inputs still miss at FF"
+
+# the repeater tree of the scan enable: depth, repeaters and the largest fanout of its nets
+set queue [list [list [$block findNet scan_en] 0]]
+set scan_buffers 0
+set scan_depth 0
+set scan_fanout 0
+while {[llength $queue]} {
+    lassign [lindex $queue 0] net depth
+    set queue [lrange $queue 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set cell [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+            incr scan_buffers
+            lappend queue [list [[$cell findITerm Y] getNet] [expr {$depth + 1}]]
+        }
+    }
+    set scan_depth [expr {max($scan_depth, $depth)}]
+    set scan_fanout [expr {max($scan_fanout, $loads)}]
+}
+puts "cts: scan_en tree of $scan_buffers repeaters in $scan_depth levels, at most $scan_fanout loads a net"
+
+# timing after the tree
+foreach scene {ss ff} {
+    report_checks -scenes $scene -path_delay max -group_path_count 5 -format end > $out/setup_$scene.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 5 -format end > $out/hold_$scene.rpt
+}
+timing_summary cts "after repair"
+report_design_area
+puts "cts: [expr {[clock seconds] - $started}] s"
+
+write_db $out/kura_fcrx.odb
+write_def $out/kura_fcrx.def

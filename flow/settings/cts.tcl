@@ -1,0 +1,27 @@
+# Clock tree settings
+
+set placed_database build/flow/8_detail_place.odb
+
+# the buffer put at each port that has none
+set port_buffer BUFx4_ASAP7_75t_L
+
+# tree cells: LVT, strong enough for the M5 trunks
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+
+# SRAM clocks arrive this far (ps, slow corner) ahead of the registers that launch into
+# them, within the tolerance
+set sram_clock_lead 80
+set sram_clock_tolerance 10
+set sram_root_buffer BUFx12f_ASAP7_75t_L
+set sram_delay_buffer BUFx4_ASAP7_75t_L
+
+# axil_clk is balanced to the mean core_clk insertion within this much (ps)
+set axil_balance_tolerance 10
+set axil_delay_buffer BUFx4_ASAP7_75t_L
+
+# repair after the tree (ps)
+set cts_setup_margin 10
+set cts_hold_margin 10

@@ -1,0 +1,18 @@
+# Routing settings
+
+# clock nets above the register pins stay on the upper signal layers
+set clock_layers M4-M7
+
+# share of each layer's tracks that global routing keeps back for the detailed router
+set layer_adjustments {M2 0.0 M3 0.1 M4 0.0 M5 0.05 M6 0.0 M7 0.05}
+
+# rounds of rip-up and reroute that global routing may spend on overflow
+set congestion_iterations 100
+
+# repair on global routes (ps)
+set route_setup_margin 10
+set route_hold_margin 10
+
+# detailed routing
+set router_iterations 64
+set router_seed 1
