@@ -29,8 +29,50 @@ module reset_sync (
     delay_second <= delay_first;
   end
 
-  // bypass in test mode
-  assign rst_n_async = test_mode ? rst_n : sync;
-  assign rst_n_sync = test_mode ? rst_n : delay_second;
+  // The test-mode bypass is built from kit cells so that test_mode = 0 holds the
+  // port's branch at a constant 1. Timing and the crossing search then see no path
+  // from the reset port past the synchronizer, which a synthesized complex gate hides.
+  logic test_mode_n;
+  logic port_branch;
+  logic async_branch;
+  logic sync_branch;
+
+  // port branch, constant 1 in functional mode
+  INVx1_ASAP7_75t_L u_test_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  OR2x2_ASAP7_75t_L u_port_branch (
+    .A (rst_n),
+    .B (test_mode_n),
+    .Y (port_branch)
+  );
+
+  // synchronized branches, constant 1 in test mode
+  OR2x2_ASAP7_75t_L u_async_branch (
+    .A (sync),
+    .B (test_mode),
+    .Y (async_branch)
+  );
+
+  OR2x2_ASAP7_75t_L u_sync_branch (
+    .A (delay_second),
+    .B (test_mode),
+    .Y (sync_branch)
+  );
+
+  // select
+  AND2x2_ASAP7_75t_L u_async_select (
+    .A (port_branch),
+    .B (async_branch),
+    .Y (rst_n_async)
+  );
+
+  AND2x2_ASAP7_75t_L u_sync_select (
+    .A (port_branch),
+    .B (sync_branch),
+    .Y (rst_n_sync)
+  );
 
 endmodule

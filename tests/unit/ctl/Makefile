@@ -6,9 +6,9 @@ SEED ?= 1
 USERS ?= 16
 
 RTL := $(REPO)/rtl
-MODELS := $(REPO)/macros/fakeram_256x64.v $(CURDIR)/ICGx2_ASAP7_75t_L.sv
+MODELS := $(REPO)/macros/fakeram_256x64.v $(sort $(wildcard $(REPO)/tb/cells/*.v))
 ALL_RTL := $(RTL)/kura_pkg.sv $(filter-out $(RTL)/kura_pkg.sv,$(sort $(wildcard $(RTL)/*.sv)))
-ALL_MODELS := $(sort $(wildcard $(REPO)/macros/*.v)) $(CURDIR)/ICGx2_ASAP7_75t_L.sv
+ALL_MODELS := $(sort $(wildcard $(REPO)/macros/*.v)) $(sort $(wildcard $(REPO)/tb/cells/*.v))
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads 1 --x-assign unique --x-initial unique
 
 sram_SOURCES := $(RTL)/sram_sp_256x64.sv

@@ -9,7 +9,7 @@ THREADS ?= 1
 FOUR_STATE_SIM ?=
 
 RTL := $(REPO)/rtl
-MODELS := $(REPO)/macros/fakeram_256x64.v $(REPO)/tests/unit/ctl/ICGx2_ASAP7_75t_L.sv
+MODELS := $(REPO)/macros/fakeram_256x64.v $(sort $(wildcard $(REPO)/tb/cells/*.v))
 SOURCES := $(RTL)/kura_pkg.sv $(RTL)/clock_gate.sv $(RTL)/cmul15.sv $(RTL)/sram_sp_256x64.sv \
   $(RTL)/rot_sine_rom.sv $(RTL)/window_mult.sv $(RTL)/bin_buffer.sv $(RTL)/extractor.sv $(RTL)/rotator.sv \
   $(CURDIR)/tb_extract.sv

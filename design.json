@@ -1,0 +1,113 @@
+{
+ "top": "kura_fcrx",
+ "files": [
+  "rtl/kura_pkg.sv",
+  "rtl/axil_slave.sv",
+  "rtl/bin_buffer.sv",
+  "rtl/clock_gate.sv",
+  "rtl/cmul15.sv",
+  "rtl/egress.sv",
+  "rtl/extractor.sv",
+  "rtl/fft512.sv",
+  "rtl/fft_butterfly.sv",
+  "rtl/fft_delay_flop.sv",
+  "rtl/fft_delay_sram.sv",
+  "rtl/fft_position.sv",
+  "rtl/fft_stage.sv",
+  "rtl/fft_twiddle.sv",
+  "rtl/fft_twiddle_rom128.sv",
+  "rtl/fft_twiddle_rom32.sv",
+  "rtl/fft_twiddle_rom512.sv",
+  "rtl/fft_twiddle_rom8.sv",
+  "rtl/framer.sv",
+  "rtl/ifft32.sv",
+  "rtl/ifft_butterfly.sv",
+  "rtl/ifft_reorder.sv",
+  "rtl/ifft_twiddle32.sv",
+  "rtl/ifft_twiddle8.sv",
+  "rtl/ifft_twiddle_rom32.sv",
+  "rtl/kura_fcrx.sv",
+  "rtl/reg_file.sv",
+  "rtl/regfile_2p_128x64.sv",
+  "rtl/regfile_2p_64x64.sv",
+  "rtl/reset_sync.sv",
+  "rtl/rot_sine_rom.sv",
+  "rtl/rotator.sv",
+  "rtl/sram_sp_256x64.sv",
+  "rtl/timing_loops.sv",
+  "rtl/window_mult.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "axil_clk",
+   "period_ns": 2.0,
+   "target_ns": 2.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "axil_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "kura_fcrx_tb",
+  "files": [
+   "tb/kura_fcrx_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 10,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload",
+   "+test=rate +seed=1",
+   "+test=delays",
+   "+test=errors",
+   "+test=commit",
+   "+test=window",
+   "+test=over512",
+   "+test=backpressure +seed=2",
+   "+test=registers",
+   "+test=resets +domain=core +seed=3",
+   "+test=resets +domain=axil +seed=4",
+   "+test=resets +domain=both +seed=5"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/fcrx.py",
+ "macros": [
+  "fakeram_256x64",
+  "fakeregfile_128x64",
+  "fakeregfile_64x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_msps",
+  "claimed": 750.0
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
