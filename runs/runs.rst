@@ -1,0 +1,52 @@
+====
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. WNS and TNS are setup slack at the slow corner
+(SS, 0.63 V, 100 C) on core_clk, hold is the worst hold slack over the corners, and area is standard-cell area
+without macros. The records beside this table give the paths and the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 16 9 9 9 9 8 10 16
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - p1
+     - 8b131b1
+     - detail placement, ideal clocks
+     - -44.3
+     - -231
+     - not timed
+     - not run
+     - not run
+     - 8,858 (as scan flops)
+     - :doc:`p1_first_placement`
+   * - r1
+     - 73ae71f
+     - routed, ECO, GDS
+     - +20.6
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 140 (router's own check), 0 (sign-off)
+     - 9,900
+     - :doc:`r1_first_layout`
+   * - s1
+     - 73ae71f
+     - whole sign-off on r1
+     - +29.7
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 9,900
+     - :doc:`s1_first_signoff`
