@@ -12,3 +12,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/interfaces.sdc
+
+# In test mode the tester drives the resets like any other input, in step with the
+# shift clocks, so they get input delays here and the bypassed paths are timed.
+set_input_delay {*}$core_outside -max 300 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$axil_outside -max 300 [get_ports axil_rst_n]
+set_input_delay {*}$axil_outside -min 0 [get_ports axil_rst_n]
