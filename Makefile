@@ -143,3 +143,16 @@ ci: model-test function ci-flow equivalence early check-floorplan
 	@echo "ci: all steps passed"
 
 .PHONY: model-test function ci
+
+# whole sign-off on the final layout, then the project's own checks of it
+signoff: views
+	@status=0; \
+	signoff run signoff/kura_fcrx.toml || status=1; \
+	$(MAKE) --no-print-directory backend-checks || status=1; \
+	scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(BUILD)/final/kura_fcrx.def || status=1; \
+	scripts/check_floorplan.py --def $(BUILD)/8_detail_place.def --chains $(BUILD)/scan_chains.json \
+	    --settings flow/settings || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: all passed"; else echo "signoff: FAILED"; fi; \
+	exit $$status
+
+.PHONY: signoff
