@@ -484,7 +484,8 @@ assertion, before any clock edge.
      - State afterwards
    * - core_rst_n alone
      - s_axis_tready, err_ready and m_axis_tvalid low. s_axil_awready, s_axil_wready and s_axil_arready low. A request
-       that the core domain had not finished is answered SLVERR.
+       that the core domain had not finished is answered SLVERR. A write whose address or data alone was taken before
+       the reset waits for the other half, and is served as usual once that is taken after the reset.
      - Datapath empty, framer waiting for its first s_axis_tlast, contexts, loops and registers at their reset
        values, window table unchanged
    * - axil_rst_n alone

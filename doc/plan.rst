@@ -320,8 +320,10 @@ core_rst_n and axil_rst_n are active low and asserted asynchronously. Each domai
 behind a wrapper, with two outputs:
 
 * rst_n_async, the output of a two-flop synchronizer that is cleared asynchronously. It falls at once and rises two
-  edges after the port is released. It is used only to gate the domain's ready outputs and m_axis_tvalid, so that no
-  port accepts or offers a transfer from the moment the reset is asserted.
+  edges after the port is released. It gates the domain's ready outputs and m_axis_tvalid, so that no port accepts
+  or offers a transfer from the moment the reset is asserted. The AXI4-Lite readies are three flops that either
+  domain's rst_n_async clears asynchronously, and the protocol engine takes its beats from the same flops, so the
+  engine and the master always agree on a handshake. These three flops have no scan twin and stay out of the chains.
 * rst_n_sync, which is rst_n_async delayed by two more plain flops. Every other control flop of the domain is reset
   synchronously from it. Data-path flops have no reset.
 
@@ -400,7 +402,7 @@ Modes and test
 
 Scan is full. There are 16 chains on scan_in[15:0] and scan_out[15:0], and no chain mixes the two clocks. The
 axil_clk flops form chain 0, and the core_clk flops are spread evenly over chains 1 to 15. The first layout has
-12,814 scan flops, 97 of them on axil_clk, so a core chain holds 847 or 848 flops. No chain ends on the first stage of a synchronizer. The chains are stitched by
+12,814 scan flops, 97 of them on axil_clk before the three AXI4-Lite ready flops left the chains, so a core chain holds 847 or 848 flops. No chain ends on the first stage of a synchronizer. The chains are stitched by
 location after the first global placement, and scan_en is buffered as a tree. In test_mode the reset synchronizers
 are bypassed, so that the reset ports control their domains directly.
 

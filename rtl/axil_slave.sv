@@ -3,6 +3,7 @@ module axil_slave (
   input  logic        clk,
   input  logic        rst_n_sync,
   input  logic        rst_n_async,
+  input  logic        core_rst_n_async,
   input  logic        scan_en,
   input  logic        core_in_reset,
 
@@ -77,12 +78,18 @@ module axil_slave (
   logic [1:0] rresp_q;
   logic [31:0] rdata_q;
 
-  // Handshakes use the registered flags, because the reset gate of the ports must not reach the logic.
+  // The ready flags are the port readies. Either domain's reset clears them at its assertion, and the takes
+  // use the same flags, so the engine takes exactly the beats that the master sees taken.
+  logic ready_clear_n;
+
+  assign ready_clear_n = rst_n_async & core_rst_n_async;
+
   assign aw_take = s_axil_awvalid & awready_q;
   assign w_take = s_axil_wvalid & wready_q;
   assign ar_take = s_axil_arvalid & arready_q;
 
-  // hold one request of each channel until its response completes
+  // Hold one request of each channel until its response completes. A core reset leaves the held beats
+  // alone, so a write whose address came before the reset and whose data came after it is served whole.
   assign write_done = bvalid_q & s_axil_bready;
   assign read_done = rvalid_q & s_axil_rready;
   assign aw_held_next = aw_take | (aw_held & ~write_done);
@@ -94,45 +101,58 @@ module axil_slave (
       aw_held <= 1'b0;
       w_held <= 1'b0;
       ar_held <= 1'b0;
-      awready_q <= 1'b0;
-      wready_q <= 1'b0;
-      arready_q <= 1'b0;
     end else begin
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       ar_held <= ar_held_next;
+    end
+  end
+
+  // Clear the ready flags at the assertion of either reset. These three flops have no scan twin and stay
+  // out of the chains.
+  always_ff @(posedge clk or negedge ready_clear_n) begin
+    if (!ready_clear_n) begin
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
+    end else if (!rst_n_sync) begin
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
+    end else begin
       awready_q <= ~aw_held_next & ~core_in_reset;
       wready_q <= ~w_held_next & ~core_in_reset;
       arready_q <= ~ar_held_next & ~core_in_reset;
     end
   end
 
-  assign s_axil_awready = awready_q & rst_n_async;
-  assign s_axil_wready = wready_q & rst_n_async;
-  assign s_axil_arready = arready_q & rst_n_async;
+  assign s_axil_awready = awready_q;
+  assign s_axil_wready = wready_q;
+  assign s_axil_arready = arready_q;
 
-  // capture addresses and data
+  // Capture the port while nothing is held. A take cut by a reset at an edge then sets the held
+  // flag or not, but never leaves it with a stale address or data word.
   logic aw_clk;
   logic w_clk;
   logic ar_clk;
 
   clock_gate u_gate_aw (
     .clk     (clk),
-    .en      (aw_take),
+    .en      (~aw_held),
     .test_en (scan_en),
     .gclk    (aw_clk)
   );
 
   clock_gate u_gate_w (
     .clk     (clk),
-    .en      (w_take),
+    .en      (~w_held),
     .test_en (scan_en),
     .gclk    (w_clk)
   );
 
   clock_gate u_gate_ar (
     .clk     (clk),
-    .en      (ar_take),
+    .en      (~ar_held),
     .test_en (scan_en),
     .gclk    (ar_clk)
   );

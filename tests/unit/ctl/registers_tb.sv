@@ -97,36 +97,37 @@ module registers_tb;
   );
 
   axil_slave u_axil (
-    .clk            (axil_clk),
-    .rst_n_sync     (axil_rst_n_sync),
-    .rst_n_async    (axil_rst_n_async),
-    .scan_en        (1'b0),
-    .core_in_reset  (~core_rst_n_sync),
-    .s_axil_awaddr  (awaddr),
-    .s_axil_awvalid (awvalid),
-    .s_axil_awready (awready),
-    .s_axil_wdata   (wdata),
-    .s_axil_wstrb   (wstrb),
-    .s_axil_wvalid  (wvalid),
-    .s_axil_wready  (wready),
-    .s_axil_bresp   (bresp),
-    .s_axil_bvalid  (bvalid),
-    .s_axil_bready  (bready),
-    .s_axil_araddr  (araddr),
-    .s_axil_arvalid (arvalid),
-    .s_axil_arready (arready),
-    .s_axil_rdata   (rdata),
-    .s_axil_rresp   (rresp),
-    .s_axil_rvalid  (rvalid),
-    .s_axil_rready  (rready),
-    .req_toggle     (req_toggle),
-    .req_write      (req_write),
-    .req_addr       (req_addr),
-    .req_wdata      (req_wdata),
-    .req_wstrb      (req_wstrb),
-    .ack_toggle     (ack_toggle),
-    .ack_error      (ack_error),
-    .ack_rdata      (ack_rdata)
+    .clk              (axil_clk),
+    .rst_n_sync       (axil_rst_n_sync),
+    .rst_n_async      (axil_rst_n_async),
+    .core_rst_n_async (core_rst_n_async),
+    .scan_en          (1'b0),
+    .core_in_reset    (~core_rst_n_sync),
+    .s_axil_awaddr    (awaddr),
+    .s_axil_awvalid   (awvalid),
+    .s_axil_awready   (awready),
+    .s_axil_wdata     (wdata),
+    .s_axil_wstrb     (wstrb),
+    .s_axil_wvalid    (wvalid),
+    .s_axil_wready    (wready),
+    .s_axil_bresp     (bresp),
+    .s_axil_bvalid    (bvalid),
+    .s_axil_bready    (bready),
+    .s_axil_araddr    (araddr),
+    .s_axil_arvalid   (arvalid),
+    .s_axil_arready   (arready),
+    .s_axil_rdata     (rdata),
+    .s_axil_rresp     (rresp),
+    .s_axil_rvalid    (rvalid),
+    .s_axil_rready    (rready),
+    .req_toggle       (req_toggle),
+    .req_write        (req_write),
+    .req_addr         (req_addr),
+    .req_wdata        (req_wdata),
+    .req_wstrb        (req_wstrb),
+    .ack_toggle       (ack_toggle),
+    .ack_error        (ack_error),
+    .ack_rdata        (ack_rdata)
   );
 
   reg_file #(
@@ -188,6 +189,7 @@ module registers_tb;
   int checks = 0;
   int slverr_answers = 0;
   int okay_answers = 0;
+  int late_answers = 0;
 
   logic [11:0] unmapped_addresses [7] = '{12'h024, 12'h0fc, 12'h600, 12'h7fc, 12'hffc, 12'h800, 12'h0e0};
 
@@ -238,14 +240,13 @@ module registers_tb;
     end
   end
 
-  // readys low while either domain is in reset
-  bit core_reset_seen = 1'b0;
-
-  always @(posedge axil_clk) begin
-    if (checking && (!axil_rst_n_async || core_reset_seen) && (awready || wready || arready)) begin
+  // readys low from the assertion of either reset until both domains are out of reset
+  always @(posedge core_clk or negedge core_clk) begin
+    #0.1;
+    if (checking && (!core_rst_n || !axil_rst_n || !core_rst_n_sync || !axil_rst_n_sync)
+        && (awready || wready || arready)) begin
       fail("ready high in reset");
     end
-    core_reset_seen <= !core_rst_n_sync;
   end
 
   always @(negedge core_clk) begin
@@ -258,10 +259,11 @@ module registers_tb;
   end
 
   // ---------------------------------------------------------------------------------------------
-  // AXI4-Lite master, driven and sampled on falling edges
+  // AXI4-Lite master, driven on falling edges and sampled at the rising edge that makes the handshake
 
   int timeout_cycles = 200;
   bit abort = 1'b0;
+  realtime taken_time;
 
   task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                             output logic [1:0] resp, output bit done);
@@ -279,12 +281,17 @@ module registers_tb;
     done = 1'b0;
     resp = 2'bxx;
     waited = 0;
+    taken_time = 0;
     while (!done && waited < timeout_cycles && !abort) begin
+      @(posedge axil_clk);
       aw_fire = awvalid && awready;
       w_fire = wvalid && wready;
       b_fire = bvalid && bready;
       if (b_fire) begin
         resp = bresp;
+      end
+      if (aw_fire || w_fire) begin
+        taken_time = $realtime;
       end
       @(negedge axil_clk);
       waited++;
@@ -314,12 +321,17 @@ module registers_tb;
     resp = 2'bxx;
     data = 'x;
     waited = 0;
+    taken_time = 0;
     while (!done && waited < timeout_cycles && !abort) begin
+      @(posedge axil_clk);
       ar_fire = arvalid && arready;
       r_fire = rvalid && rready;
       if (r_fire) begin
         resp = rresp;
         data = rdata;
+      end
+      if (ar_fire) begin
+        taken_time = $realtime;
       end
       @(negedge axil_clk);
       waited++;
@@ -448,10 +460,12 @@ module registers_tb;
   logic [31:0] transfer_data;
   bit transfer_done;
   bit transfer_finished;
+  bit transfer_late;
 
   task automatic reset_during_transfer(int kind, int delay, bit is_write);
     int length;
     int waited;
+    realtime reset_time;
     transfer_done = 1'b0;
     transfer_finished = 1'b0;
     length = 16 + ($urandom % 4);
@@ -466,6 +480,7 @@ module registers_tb;
       end
     join_none
     core_cycles(delay);
+    reset_time = $realtime;
     if (kind != 0) begin
       axil_rst_n = 1'b0;
       abort = 1'b1;
@@ -484,14 +499,19 @@ module registers_tb;
     end
     axil_rst_n = 1'b1;
     core_rst_n = 1'b1;
+    transfer_late = 1'b0;
     if (kind == 0) begin
-      // core reset alone: the engine must answer, with SLVERR unless the core finished first
+      // core reset alone: the engine must answer, with SLVERR unless the core finished first, and a transfer
+      // taken after the reset is served normally
       while (!transfer_finished) begin
         @(negedge core_clk);
       end
+      transfer_late = taken_time > reset_time;
       checks++;
       if (!transfer_done) begin
         fail($sformatf("no response after a core reset at delay %0d", delay));
+      end else if (transfer_late && transfer_resp !== OKAY) begin
+        fail($sformatf("response %b to a transfer taken after a core reset at delay %0d", transfer_resp, delay));
       end else if (transfer_resp !== SLVERR && transfer_resp !== OKAY) begin
         fail($sformatf("response %b after a core reset at delay %0d", transfer_resp, delay));
       end else if (!is_write && transfer_resp === OKAY && transfer_data !== 32'h4643_5258) begin
@@ -503,6 +523,9 @@ module registers_tb;
         slverr_answers++;
       end else begin
         okay_answers++;
+      end
+      if (transfer_late) begin
+        late_answers++;
       end
     end
   endtask
@@ -776,8 +799,11 @@ module registers_tb;
             fail("shadow context not cleared by a core reset");
           end
           read_value(12'h010, value);
-          if (kind != 1 && value !== 32'h0000_0804) begin
+          if (kind != 1 && !(transfer_late && is_write != 0) && value !== 32'h0000_0804) begin
             fail($sformatf("LOOP_GAIN %h after a core reset", value));
+          end
+          if (transfer_late && is_write != 0 && value !== 32'h0000_0a03) begin
+            fail($sformatf("LOOP_GAIN %h after a write taken after a core reset", value));
           end
           if (kind == 1 && value !== 32'h0000_0102 && value !== 32'h0000_0a03) begin
             fail($sformatf("LOOP_GAIN %h after an AXI4-Lite reset", value));
@@ -785,6 +811,53 @@ module registers_tb;
         end
       end
     end
+
+    // a write whose address is taken before a core reset and whose data come after it
+    $display("registers: write split by a core reset");
+    wait_ready();
+    write_expect(12'h010, 32'h0000_0102, OKAY);
+    @(negedge axil_clk);
+    awaddr = 12'h010;
+    awvalid = 1'b1;
+    do begin
+      @(posedge axil_clk);
+    end while (!awready);
+    @(negedge axil_clk);
+    awvalid = 1'b0;
+    reset_core(16);
+    wait_ready();
+    read_expect(12'h010, 32'h0000_0804);
+    checks++;
+    if (bvalid || u_axil.w_held || !u_axil.aw_held) begin
+      fail("split write: address lost or answered before its data");
+    end
+    @(negedge axil_clk);
+    wdata = 32'h0000_0c05;
+    wstrb = 4'hf;
+    wvalid = 1'b1;
+    bready = 1'b1;
+    done = 1'b0;
+    for (int n = 0; n < timeout_cycles && !done; n++) begin
+      bit w_fire;
+      bit b_fire;
+      @(posedge axil_clk);
+      w_fire = wvalid && wready;
+      b_fire = bvalid && bready;
+      resp = bresp;
+      @(negedge axil_clk);
+      if (w_fire) begin
+        wvalid = 1'b0;
+      end
+      if (b_fire) begin
+        bready = 1'b0;
+        done = 1'b1;
+      end
+    end
+    checks++;
+    if (!done || resp !== OKAY) begin
+      fail($sformatf("split write: response %b, done %b", resp, done));
+    end
+    read_expect(12'h010, 32'h0000_0c05);
 
     // the counter cleared just before an AXI4-Lite reset is not cleared again afterwards
     $display("registers: no repeated request after an AXI4-Lite reset");
@@ -819,7 +892,8 @@ module registers_tb;
     join
     read_expect(12'h010, 32'h0000_0f0f);
 
-    $display("registers: core resets answered %0d SLVERR and %0d OKAY", slverr_answers, okay_answers);
+    $display("registers: core resets answered %0d SLVERR and %0d OKAY, %0d taken after the reset", slverr_answers,
+             okay_answers, late_answers);
     $display("registers: %0d checks, %0d requests issued, %0d taken by the core", checks, issued, started);
     if (errors == 0) begin
       $display("registers: PASS");
