@@ -10,8 +10,8 @@ and returns them to the time domain with a short IFFT. The kept time samples lea
 antenna and context. A second-order timing loop per user takes error words from the downstream channel estimator and
 sets the delay that the rotator applies.
 
-The block is hardened in ASAP7 as one flat macro at 1.0 GHz with about 53,000 placed cells and nine SRAMs, and the
-radio-unit SoC carries 16 copies. Bit-exact rules for every rounding, scaling and saturation point are in the
+The block is hardened in ASAP7 as one flat macro at 1.0 GHz with about 62,500 placed cells (the first plan said
+53,000, see Sizing) and nine SRAMs, and the radio-unit SoC carries 16 copies. Bit-exact rules for every rounding, scaling and saturation point are in the
 Arithmetic chapter. Ports and registers are in the Interface chapter.
 
 
@@ -554,10 +554,15 @@ Sizing
 ======
 
 NUM_CONTEXTS, a parameter of the top, sets the number of subband contexts and of users, with one timing loop each. It
-may range from 8 to 32 and is 16 for now. It changes the register file, the loop states and the context multiplexers,
-never the datapath or the throughput. A context costs about 250 cells (its shadow and active copies, one user's loop
-state and its multiplexer inputs), so the range moves the count by about -2,000 to +4,000 cells around 16.
+may range from 8 to 32, and its default is 16. It changes the register file, the loop states and the context
+multiplexers, never the datapath or the throughput.
 
-After the first synthesis and placement you set the default so that the placed cell count comes nearest 53,000. If
-the count is still far off at 8 or 32, the planned size is corrected in this plan, and the design is neither padded
-nor cut.
+The first synthesis measured the cost of a context. At 8, 16 and 32 contexts synthesis gives 49,956, 52,590 and
+57,369 cells, so a context costs about 330 cells, more than the 250 that the plan first assumed. The first layout at
+16 contexts has 62,529 placed cells (run r1), because the clock tree, the port buffers and hold repair add about 19%
+to the synthesized count. At 8 contexts the same ratio gives about 59,400 placed cells, still 12% above the 53,000
+of the first plan.
+
+The default is 16 because the sustained workload of this plan needs 16 contexts of 32 bins to fill a block's 512
+bins, and 16 is the smallest value that carries it. The planned size of the block is therefore corrected to about
+62,500 placed cells. The design is neither padded nor cut to reach a number.
