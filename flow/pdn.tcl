@@ -28,10 +28,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# join the SRAMs' M4 supply pins to the M5 straps that cross them
+# strap the SRAMs' M4 supply pins on M5 and join those straps to the core's M6
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} \
-    -halo {2.0 2.0 2.0 2.0}
+    -halo $memory_halo
+add_pdn_stripe -grid memories -layer M5 -width $memory_m5_width -spacing $memory_m5_spacing -pitch $memory_m5_pitch \
+    -offset [expr {$memory_m5_pitch / 2.0}]
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
