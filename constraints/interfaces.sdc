@@ -66,9 +66,9 @@ set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
 
 # Reset assertion also clears the port readies and valids at once, through the
 # synchronizer's asynchronous clear and the gate at each port. The outside block sees
-# that within its own output budget, so this bound is 600 ps of path plus the largest
-# output budget (900 ps on AXI4-Lite).
-set reset_to_port_bound [expr {600 + 900}]
+# that within its own output budget, so this bound is the mode's reset bound plus the
+# largest output budget (900 ps on AXI4-Lite).
+set reset_to_port_bound [expr {$reset_bound + 900}]
 set_max_delay $reset_to_port_bound -ignore_clock_latency -from $reset_ports -to [all_outputs]
 
 # Reset assertion has no hold relation to either clock; the synchronizers take care of release.
