@@ -500,6 +500,34 @@ of the supply on each rail, which is 18.9 mV at 0.63 V, with the workload's acti
 SRAM counted at 4 mW. The nine SRAMs alone draw 36 mW, about 57 mA at 0.63 V, and seven of them stand in the top
 arm's east end and the foot.
 
+The foot under the notch is fed only from the south half of the mesh, so its register files set the drop. Current
+there spreads sideways in M5 and M6, so the mesh above them is dense and every SRAM has straps of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Pitch
+   * - M5
+     - core straps, and SRAM straps tied to the SRAM's M4 pins
+     - SRAM straps 2.7 um, 0.12 um wide
+   * - M6
+     - core straps
+     - as the flow settings give
+   * - M7
+     - straps that join M6 to M8 (0.544 um wide)
+     - 5.4 um
+   * - M8
+     - mesh (1.6 um wide)
+     - 5.4 um
+   * - M9
+     - mesh and block supply pins, 20 per net
+     - 10.8 um
+
+With this grid the static analysis gave 1.32% on VDD and 1.20% on VSS,
+worst at the stage-3 register file of the long FFT (run i1 in the table of runs).
+
 
 Clock tree
 ==========

@@ -50,3 +50,13 @@ without macros. The records beside this table give the paths and the fixes.
      - 0
      - 9,900
      - :doc:`s1_first_signoff`
+   * - i1
+     - 8f4a23e
+     - routed; sign-off power, ir, grid, routing, drc, slack
+     - +41.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 9,900
+     - :doc:`i1_power_grid`
