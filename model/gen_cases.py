@@ -78,6 +78,19 @@ def multitone(seed, tones, amplitude, noise):
     return antennas
 
 
+def add_tone(antennas, frequency_bin, amplitude):
+    # on-bin tone on every antenna, with the sum saturated
+    result = []
+    for antenna, samples in enumerate(antennas):
+        row = []
+        for t, (re, im) in enumerate(samples):
+            angle = 2.0 * math.pi * frequency_bin * t / 512.0 + 0.3 + antenna
+            row.append((fcrx.sat16(re + round(amplitude * math.cos(angle))),
+                        fcrx.sat16(im + round(amplitude * math.sin(angle)))))
+        result.append(row)
+    return result
+
+
 def interleave(antennas):
     beats = []
     for n in range(len(antennas[0])):
@@ -98,7 +111,10 @@ def case_workload():
 
 
 def case_delays():
-    delays = [0, -2048, 0, 2048] + [0] * 12
+    # Users 4 and 5 have delays at which the rotator's real product lands exactly on a rounding tie or one LSB
+    # from it, in blocks 0, 1 and 3, so that a lost low bit of that product changes the output. A search of
+    # the model over every delay found them, for this ingress only.
+    delays = [0, -2048, 0, 2048, -886, -1442] + [0] * 10
     contexts = [
         (40, 32, SHAPE_32, 1),
         (72, 16, SHAPE_16, 2),
@@ -112,9 +128,15 @@ def case_delays():
         (496, 32, SHAPE_32, 3),
         (504, 16, SHAPE_16, 1),
         (488, 32, SHAPE_32, 2),
+        (156, 32, SHAPE_32, 4),
+        (440, 32, SHAPE_32, 5),
     ]
     setup = standard_windows() + delay_writes(delays) + context_writes(contexts) + commit_write()
-    return {"setup": setup, "ingress": interleave(multitone(202, 10, 4000.0, 1000.0))}
+
+    # Add a tone of 22000 on bin 172, inside context 12. Bins 128 to 191 pass the -j twiddle of the FFT's 8-point
+    # stage, and only a value above 16384 there shows the twiddle's last bit. About 3% of the samples saturate.
+    antennas = add_tone(multitone(202, 10, 4000.0, 1000.0), 172, 22000.0)
+    return {"setup": setup, "ingress": interleave(antennas)}
 
 
 ERRORS_CONTEXTS = [
@@ -307,6 +329,11 @@ SLVERR (WINDOW_PENDING still set) must be repeated.
 The over512 case needs NUM_CONTEXTS of 17 or more, because 16 contexts of at
 most 32 bins can never exceed 512 bins. Its setup writes 17 contexts.
 Configuration B (528 bins) is refused, so expected_b.hex equals expected.hex.
+
+The delays case adds a tone of 22000 on bin 172 to its multitone signal, and
+two contexts whose delays put rotator products on rounding ties. A change to
+its ingress, contexts or delays moves those ties, and the two delays must then
+be found again with the model.
 
 The errors case places error words of out-of-range users 16, 20 and 31. No
 context uses these users, so the output is the same whether the build drops
