@@ -60,3 +60,23 @@ without macros. The records beside this table give the paths and the fixes.
      - 0
      - 9,900
      - :doc:`i1_power_grid`
+   * - s2
+     - 2e03e5a
+     - rebuilt from empty; whole sign-off, SIGNOFF PASS
+     - +48.1
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 140 (router's own check), 0 (sign-off)
+     - 9,948
+     - :doc:`s2_signoff_pass`
+   * - func3
+     - c4b450b
+     - sign-off's function checks and record
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`s2_signoff_pass`
