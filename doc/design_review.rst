@@ -120,8 +120,9 @@ Each held, and the Design plan and the Interface chapter carry its fix.
      - No 16-bin window has a response within 32 samples of its centre. At a delay of +32 samples a side lobe wraps to
        the far end of the block and reaches kept output.
      - serious
-     - Settled by a numeric limit on wrapped energy over the whole delay range, which the window shapes meet (see the
-       Arithmetic chapter).
+     - Settled by a limit of 40 dB on wrapped energy (see the Arithmetic chapter). The 32-bin shapes meet it over the
+       whole delay range. No 16-bin shape can meet it above a delay of +300, so a 16-bin subband is given only to a
+       user whose delay stays between -2048 and +300. This restriction stays open.
      - The model's check of wrapped energy against a linear convolution, over the delay range.
    * - S5
      - After a mid-traffic reset the first block of antenna 0 holds 128 samples from before the reset, which leave as
