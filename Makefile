@@ -13,7 +13,7 @@ FLOOR_SETTINGS := flow/settings/floorplan.tcl flow/settings/outline.tcl
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all synth outline floorplan place ci-flow early check-floorplan equivalence picture slice-report \
-        versions FORCE
+        check-selftest versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -113,6 +113,10 @@ check-floorplan: $(BUILD)/8_detail_place.odb
 slice-report: $(BUILD)/8_detail_place.odb
 	scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(or $(DEF),$(BUILD)/8_detail_place.def)
 
+# the checks of the placed design, each run on bad copies of its inputs and required to fail
+check-selftest: $(BUILD)/7_scan_stitch.odb $(BUILD)/8_detail_place.odb
+	@LAYOUT="$(LAYOUT)" tests/checks/selftest.py placed --build $(BUILD) --work $(BUILD)/selftest
+
 # the last netlist of ci-flow against the RTL
 equivalence: ci-flow
 	$(EQUIVALENCE) $(BUILD)/7_scan_stitch.odb $(BUILD)/synth/stages $(realpath build)/flow/equivalence $(RTL)
@@ -139,7 +143,7 @@ function:
 	signoff run signoff/kura_fcrx.toml --only $(CHECKS) --out build/signoff/function
 
 # continuous integration: the function checks, the flow through placement and its checks
-ci: model-test function ci-flow equivalence early check-floorplan
+ci: model-test function ci-flow equivalence early check-floorplan check-selftest
 	@echo "ci: all steps passed"
 
 .PHONY: model-test function ci

@@ -1,0 +1,293 @@
+#!/usr/bin/env python3
+"""Self-tests of the project's checks"""
+
+import argparse
+import json
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+
+
+def say(text):
+    print(f"check-selftest: {text}", flush=True)
+
+
+class Case:
+    def __init__(self, check, name, make, expected):
+        self.check = check
+        self.name = name
+        self.make = make
+        self.expected = expected
+
+
+# DEF copies
+
+def read_def(build):
+    return (build / "8_detail_place.def").read_text()
+
+
+def def_unit(text):
+    return int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+
+def def_name(instance):
+    return instance.replace("[", "\\[").replace("]", "\\]")
+
+
+def macros(text):
+    return re.findall(r"^\s*- (\S+) (fake\w+) \+ FIXED \( (-?\d+) (-?\d+) \) (\w+)", text, re.M)
+
+
+def flip_macro(build, work):
+    """Turn the first macro upside down (FS), which no macro may have."""
+    text = read_def(build)
+    name, master, x, y, orient = macros(text)[0]
+    old = f"- {name} {master} + FIXED ( {x} {y} ) {orient} "
+    return write(work / "macro_flipped.def", text.replace(old, f"- {name} {master} + FIXED ( {x} {y} ) FS ", 1))
+
+
+def move_macro(build, work):
+    """Move the first framer macro 10 um down, off the north edge of the top arm."""
+    text = read_def(build)
+    name, master, x, y, orient = next(m for m in macros(text) if m[0].startswith("u_framer."))
+    old = f"- {name} {master} + FIXED ( {x} {y} ) {orient} "
+    new = f"- {name} {master} + FIXED ( {x} {int(y) - 10 * def_unit(text)} ) {orient} "
+    return write(work / "macro_moved.def", text.replace(old, new, 1))
+
+
+def move_port(build, work):
+    """Move scan_en from the south edge to 50 um up the west edge."""
+    text = read_def(build)
+    match = re.search(r"^\s*- scan_en \+ NET scan_en .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+) ;", text, re.M | re.S)
+    start, end = match.span()
+    entry = match.group(0)
+    placed = f"( {match.group(1)} {match.group(2)} ) {match.group(3)} ;"
+    entry = entry.replace(placed, f"( 0 {50 * def_unit(text)} ) {match.group(3)} ;")
+    return write(work / "port_moved.def", text[:start] + entry + text[end:])
+
+
+def mix_clocks(build, work):
+    """Move the clock pin of chain 1's first flop onto the net that clocks chain 0's first flop."""
+    text = read_def(build)
+    chains = json.loads((build / "scan_chains.json").read_text())["chains"]
+    core_flop = def_name(chains[1]["cells"][0]["instance"])
+    axil_flop = def_name(chains[0]["cells"][0]["instance"])
+    start = re.search(r"^NETS \d+ ;", text, re.M).end()
+    end = text.index("END NETS", start)
+    nets = text[start:end]
+    core_pin = f" ( {core_flop} CLK )"
+    if core_pin not in nets:
+        raise RuntimeError(f"no clock pin of {core_flop} in the nets")
+    nets = nets.replace(core_pin, "", 1)
+    axil_net = re.search(rf"^\s*- (\S+) [^;]*\( {re.escape(axil_flop)} CLK \)", nets, re.M)
+    head = axil_net.start(1) + len(axil_net.group(1))
+    nets = nets[:head] + core_pin + nets[head:]
+    return write(work / "clocks_mixed.def", text[:start] + nets + text[end:])
+
+
+def move_slices(build, work):
+    """Move the first five sliced register bits 4 um east."""
+    text = read_def(build)
+    unit = def_unit(text)
+    names = [line.split("\t")[0] for line in (build / "slice_sites.tsv").read_text().splitlines()
+             if line and not line.startswith("#") and not line.startswith("instance\t")][:5]
+    for name in names:
+        match = re.search(rf"^(\s*- {re.escape(name)} \S+ [^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+)", text, re.M)
+        text = text[:match.start(2)] + str(int(match.group(2)) + 4 * unit) + text[match.end(2):]
+    return write(work / "slices_moved.def", text)
+
+
+def write(path, text):
+    path.write_text(text)
+    return path
+
+
+# check_floorplan.py on bad copies
+
+def floorplan_command(build, def_file=None, chains=None, settings=None):
+    return [str(ROOT / "scripts/check_floorplan.py"), "--def", str(def_file or build / "8_detail_place.def"),
+            "--chains", str(chains or build / "scan_chains.json"), "--settings", str(settings or ROOT / "flow/settings")]
+
+
+def floorplan_def(maker):
+    def make(build, work):
+        return floorplan_command(build, def_file=maker(build, work)), {}
+    return make
+
+
+def declared_clock(build, work):
+    chains = json.loads((build / "scan_chains.json").read_text())
+    chains["chains"][1]["clock"] = "axil_clk"
+    path = write(work / "chain_clock.json", json.dumps(chains))
+    return floorplan_command(build, chains=path), {}
+
+
+def high_layers(build, work):
+    settings = work / "settings_m8"
+    shutil.rmtree(settings, ignore_errors=True)
+    shutil.copytree(ROOT / "flow/settings", settings)
+    floorplan = settings / "floorplan.tcl"
+    text = floorplan.read_text()
+    if not re.search(r"^set signal_layers M2-M7$", text, re.M):
+        raise RuntimeError("no signal_layers M2-M7 in flow/settings/floorplan.tcl")
+    floorplan.write_text(re.sub(r"^set signal_layers M2-M7$", "set signal_layers M2-M8", text, flags=re.M))
+    return floorplan_command(build, settings=settings), {}
+
+
+# slice_report.py
+
+def slices_moved(build, work):
+    return [str(ROOT / "scripts/slice_report.py"), "--sites", str(build / "slice_sites.tsv"),
+            "--def", str(move_slices(build, work))], {}
+
+
+# flow_checks.tcl: a run folder with the stitched database of BUILD, since the script reads build/flow
+
+def layout_folder(work, name, database_links, constraints=None):
+    folder = work / name
+    shutil.rmtree(folder, ignore_errors=True)
+    (folder / "build/flow").mkdir(parents=True)
+    for entry in ("flow", "scripts", "tests", "macros"):
+        (folder / entry).symlink_to(ROOT / entry)
+    (folder / "constraints").symlink_to(constraints or ROOT / "constraints")
+    for target, source in database_links.items():
+        link = folder / "build/flow" / target
+        link.parent.mkdir(parents=True, exist_ok=True)
+        link.symlink_to(source.resolve())
+    return folder
+
+
+def layout_command(script):
+    return shlex.split(os.environ["LAYOUT"]) + [str(ROOT / "tests/checks/four_threads.tcl")], {"CHECK_SCRIPT": script}
+
+
+def flow_checks(edit):
+    def make(build, work):
+        name = edit.__name__
+        constraints = work / f"{name}_constraints"
+        shutil.rmtree(constraints, ignore_errors=True)
+        shutil.copytree(ROOT / "constraints", constraints)
+        edit(constraints)
+        folder = layout_folder(work, f"{name}_run", {"7_scan_stitch.odb": build / "7_scan_stitch.odb"}, constraints)
+        command, env = layout_command("scripts/flow_checks.tcl")
+        env["SDC_FILE"] = "constraints/func.sdc"
+        return command, env, folder
+    return make
+
+
+def unmatched_query(constraints):
+    """A false path from a port that the design does not have."""
+    with open(constraints / "func.sdc", "a") as sdc:
+        sdc.write("set_false_path -from [get_ports s_axis_tkeep]\n")
+
+
+def output_delay_missing(constraints):
+    """The ingress ready without its output delays."""
+    interfaces = constraints / "interfaces.sdc"
+    lines = interfaces.read_text().splitlines(keepends=True)
+    kept = [line for line in lines if not line.startswith("set_output_delay") or "$ingress_out" not in line]
+    if len(kept) != len(lines) - 2:
+        raise RuntimeError("interfaces.sdc has not two output delays on $ingress_out")
+    interfaces.write_text("".join(kept))
+
+
+# model/test_model.py on a perturbed copy of the committed cases
+
+MODEL_RUNNER = """
+import sys
+sys.path.insert(0, {model!r})
+import gen_cases
+import test_model
+gen_cases.CASES_DIR = {cases!r}
+test_model.CHECKS[:] = [test_model.cases_are_current]
+sys.exit(test_model.main())
+"""
+
+
+def cases_changed(build, work):
+    cases = work / "cases"
+    shutil.rmtree(cases, ignore_errors=True)
+    shutil.copytree(ROOT / "tests/cases", cases)
+    expected = cases / "workload/expected.hex"
+    lines = expected.read_text().splitlines(keepends=True)
+    first = lines[0].rstrip("\n")
+    lines[0] = ("1" if first[0] != "1" else "2") + first[1:] + "\n"
+    expected.write_text("".join(lines))
+    return [sys.executable, "-c", MODEL_RUNNER.format(model=str(ROOT / "model"), cases=str(cases))], {}
+
+
+PLACED = [
+    Case("check_floorplan", "macro-flipped", floorplan_def(flip_macro), r"has orientation FS, not R0 or MY"),
+    Case("check_floorplan", "macro-moved", floorplan_def(move_macro), r"is not on the north edge of the top arm"),
+    Case("check_floorplan", "port-wrong-edge", floorplan_def(move_port), r"port scan_en at .* is not on the south edge"),
+    Case("check_floorplan", "chain-mixed-clocks", floorplan_def(mix_clocks), r"chain 1: \S+ is clocked by axil_clk, not core_clk"),
+    Case("check_floorplan", "chain-declared-clock", declared_clock, r"chain 1 is on axil_clk, not core_clk"),
+    Case("check_floorplan", "signal-layer-m8", high_layers, r"signal layers M2-M8 leave M1 to M7"),
+    Case("slice_report", "slices-moved", slices_moved, r"slice-report: .* [1-9]\d* beyond 3\.0 um"),
+    Case("flow_checks", "unmatched-query", flow_checks(unmatched_query), r"get_ports s_axis_tkeep matches nothing"),
+    Case("flow_checks", "output-delay-missing", flow_checks(output_delay_missing), r"func\.sdc: unconstrained endpoints"),
+    Case("test_model", "expected-changed", cases_changed, r"expected\.hex differs from the generator"),
+]
+
+def run(command, env, log, folder):
+    with open(log, "w") as out:
+        return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=folder,
+                              env={**os.environ, **env}).returncode
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run each project check on bad inputs and require it to fail.")
+    parser.add_argument("group", choices=["placed"])
+    parser.add_argument("--build", required=True, help="build folder of the flow, such as build/flow")
+    parser.add_argument("--work", required=True, help="folder for the bad inputs and the logs")
+    parser.add_argument("--case", action="append", help="run only this case (check/case), can repeat")
+    args = parser.parse_args()
+
+    build = Path(args.build).resolve()
+    work = Path(args.work).resolve() / args.group
+    work.mkdir(parents=True, exist_ok=True)
+    cases = PLACED
+    if args.case:
+        cases = [case for case in cases if f"{case.check}/{case.name}" in args.case]
+    os.environ.setdefault("PLATFORM_DIR", str(Path(os.environ.get("FLOW_HOME", "")) / "platforms/asap7"))
+
+    failed = 0
+    for case in cases:
+        began = time.time()
+        folder = work / f"{case.check}_{case.name}"
+        folder.mkdir(exist_ok=True)
+        log = folder / "check.log"
+        try:
+            made = case.make(build, folder)
+        except Exception as error:
+            failed += 1
+            say(f"{case.check} {case.name}: FAIL, no bad input: {error}")
+            continue
+        command, env = made[:2]
+        status = run(command, env, log, made[2] if len(made) > 2 else ROOT)
+        text = log.read_text(errors="replace")
+        seen = re.search(case.expected, text)
+        if status != 0 and seen:
+            say(f"{case.check} {case.name}: failed as expected ({time.time() - began:.0f} s)")
+            line_start = text.rfind("\n", 0, seen.start()) + 1
+            line_end = text.find("\n", seen.end())
+            say(f"    {text[line_start:line_end if line_end >= 0 else len(text)].strip()}")
+            continue
+        failed += 1
+        reason = "exit 0" if status == 0 else f"exit {status} without /{case.expected}/"
+        say(f"{case.check} {case.name}: FAIL, {reason} ({log})")
+        for line in text.splitlines()[-10:]:
+            say(f"    {line}")
+    say(f"{len(cases) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
