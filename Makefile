@@ -153,6 +153,7 @@ signoff: views
 	@status=0; \
 	signoff run signoff/kura_fcrx.toml || status=1; \
 	$(MAKE) --no-print-directory backend-checks || status=1; \
+	$(MAKE) --no-print-directory backend-selftest || status=1; \
 	scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(BUILD)/final/kura_fcrx.def || status=1; \
 	scripts/check_floorplan.py --def $(BUILD)/8_detail_place.def --chains $(BUILD)/scan_chains.json \
 	    --settings flow/settings || status=1; \

@@ -13,7 +13,8 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 PYTHON_EXE ?= python3
 
-.PHONY: cts route finish eco views layout-picture clock-report vt-share scan-shift reset-x backend-checks
+.PHONY: cts route finish eco views layout-picture clock-report vt-share scan-shift reset-x backend-checks \
+        backend-selftest
 
 # stream a stage's DEF out with the cells' layouts; the SRAMs have none in the kit
 define merge_gds
@@ -112,3 +113,8 @@ reset-x: $(BUILD)/eco/kura_fcrx.gds
 	    scripts/reset_x --netlist $(BUILD)/final/kura_fcrx.v --work $(BUILD)/reset_x
 
 backend-checks: clock-report vt-share scan-shift reset-x
+
+# the same checks, each run on bad copies of the final layout's inputs and required to fail
+backend-selftest: $(BUILD)/eco/kura_fcrx.gds
+	@LAYOUT="$(LAYOUT)" FOUR_STATE_SIMULATE="$(FOUR_STATE_SIMULATE)" FOUR_STATE_TOP="$(FOUR_STATE_TOP)" \
+	    tests/checks/selftest.py backend --build $(BUILD) --work $(BUILD)/selftest

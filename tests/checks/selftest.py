@@ -223,6 +223,116 @@ def cases_changed(build, work):
     return [sys.executable, "-c", MODEL_RUNNER.format(model=str(ROOT / "model"), cases=str(cases))], {}
 
 
+# scan_shift: two chains swap their scan inputs in the middle
+
+def final_netlist(build):
+    return build / "final/kura_fcrx.v"
+
+
+def set_pin(text, instance, pin, net):
+    """Connect one pin of an instance of a netlist to a net, and return the old net."""
+    found = re.search(rf"^\s*\w+\s+\\?{re.escape(instance)}\s*\(", text, re.M)
+    if not found:
+        raise RuntimeError(f"no instance {instance} in the netlist")
+    at = found.start()
+    end = text.index(");", at)
+    cell = text[at:end]
+    match = re.search(rf"\.{pin}\(([^()]*)\)", cell)
+    old = match.group(1)
+    cell = cell[:match.start(1)] + net + cell[match.end(1):]
+    return text[:at] + cell + text[end:], old
+
+
+def chains_swapped(build, work):
+    chains = json.loads((build / "scan_chains.json").read_text())["chains"]
+    first = chains[1]["cells"][chains[1]["length"] // 2]["instance"]
+    second = chains[2]["cells"][chains[2]["length"] // 2]["instance"]
+    text = final_netlist(build).read_text()
+    text, first_net = set_pin(text, first, "SI", "SWAP")
+    text, second_net = set_pin(text, second, "SI", first_net)
+    text, _ = set_pin(text, first, "SI", second_net)
+    netlist = write(work / "chains_swapped.v", text)
+    return [str(ROOT / "scripts/scan_shift"), "--netlist", str(netlist), "--chains", str(build / "scan_chains.json"),
+            "--work", str(work / "chains_swapped")], {}
+
+
+# reset_x: the write response valid loses its synchronous reset
+
+def netlist_cells(text):
+    cells = {}
+    driver = {}
+    for master, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+ |\w+)\s*\((.*?)\);", text, re.M | re.S):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        cells[name.strip().lstrip("\\")] = (master, pins)
+        for pin, net in pins.items():
+            if pin in ("Y", "QN", "Q", "GCLK", "CON", "SN"):
+                driver[net] = name.strip().lstrip("\\")
+    return cells, driver
+
+
+def reset_tied(build, work):
+    """Tie the synchronized AXI4-Lite reset inactive wherever it enters the next state of bvalid_q."""
+    text = final_netlist(build).read_text()
+    cells, driver = netlist_cells(text)
+    flop = next(name for name in cells if name.startswith("u_axil.bvalid_q"))
+    reset = cells["u_axil_reset.u_sync_select"][1]["Y"]
+    ties = []
+    queue = [cells[flop][1]["D"]]
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if net in seen or net not in driver:
+            continue
+        seen.add(net)
+        name = driver[net]
+        master, pins = cells[name]
+        if re.match(r"(SDF|DFF|ASYNC|ICG)", master):
+            continue
+        for pin, source in pins.items():
+            if pin == "Y":
+                continue
+            if source == reset:
+                ties.append((name, pin))
+            else:
+                queue.append(source)
+    if not ties:
+        raise RuntimeError(f"the reset {reset} does not reach {flop}")
+    for name, pin in ties:
+        text, _ = set_pin(text, name, pin, "1'b1")
+    netlist = write(work / "reset_tied.v", text)
+    return [str(ROOT / "scripts/reset_x"), "--netlist", str(netlist), "--work", str(work / "reset_tied")], {}
+
+
+# vt_share.tcl on an SLVT-heavy copy of the final layout
+
+def slvt_database(build, work):
+    database = work / "slvt.odb"
+    command, env = layout_command("tests/checks/slvt_database.tcl")
+    env.update(LAYOUT_DB=str(build / "final/kura_fcrx.odb"), SLVT_DB=str(database))
+    run(command, env, work / "slvt_database.log", ROOT)
+    command, env = layout_command("scripts/vt_share.tcl")
+    env["LAYOUT_DB"] = str(database)
+    return command, env
+
+
+# clock_report.tcl: it judges the clock-path slew against the constraints' limit, so a
+# copy of the constraints with a far tighter limit must fail it
+
+def slew_limit_tightened(build, work):
+    constraints = work / "tight_constraints"
+    shutil.rmtree(constraints, ignore_errors=True)
+    shutil.copytree(ROOT / "constraints", constraints)
+    clocks = constraints / "clocks.sdc"
+    text = clocks.read_text()
+    if "set_max_transition -clock_path 60 " not in text:
+        raise RuntimeError("no clock-path slew limit of 60 ps in clocks.sdc")
+    clocks.write_text(text.replace("set_max_transition -clock_path 60 ", "set_max_transition -clock_path 20 "))
+    folder = layout_folder(work, "slew_limit_run", {}, constraints)
+    command, env = layout_command("scripts/clock_report.tcl")
+    env.update(MODE="func", LAYOUT_DB=str((build / "final/kura_fcrx.odb").resolve()))
+    return command, env, folder
+
+
 PLACED = [
     Case("check_floorplan", "macro-flipped", floorplan_def(flip_macro), r"has orientation FS, not R0 or MY"),
     Case("check_floorplan", "macro-moved", floorplan_def(move_macro), r"is not on the north edge of the top arm"),
@@ -236,6 +346,14 @@ PLACED = [
     Case("test_model", "expected-changed", cases_changed, r"expected\.hex differs from the generator"),
 ]
 
+BACKEND = [
+    Case("scan_shift", "chains-swapped", chains_swapped, r"scan-shift: chain 1: .*, [1-9]\d* mismatches"),
+    Case("reset_x", "bvalid-reset-tied", reset_tied, r"reset-x: after release cycle \d+: s_axil_bvalid is [xX]"),
+    Case("vt_share", "slvt-database", slvt_database, r"vt-share: SLVT [\d.]+% of \d+ cells, over 28%"),
+    Case("clock_report", "slew-limit-tightened", slew_limit_tightened, r"clock-report: \d+ clock pins over their slew limit"),
+]
+
+
 def run(command, env, log, folder):
     with open(log, "w") as out:
         return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=folder,
@@ -244,7 +362,7 @@ def run(command, env, log, folder):
 
 def main():
     parser = argparse.ArgumentParser(description="Run each project check on bad inputs and require it to fail.")
-    parser.add_argument("group", choices=["placed"])
+    parser.add_argument("group", choices=["placed", "backend"])
     parser.add_argument("--build", required=True, help="build folder of the flow, such as build/flow")
     parser.add_argument("--work", required=True, help="folder for the bad inputs and the logs")
     parser.add_argument("--case", action="append", help="run only this case (check/case), can repeat")
@@ -253,7 +371,7 @@ def main():
     build = Path(args.build).resolve()
     work = Path(args.work).resolve() / args.group
     work.mkdir(parents=True, exist_ok=True)
-    cases = PLACED
+    cases = PLACED if args.group == "placed" else BACKEND
     if args.case:
         cases = [case for case in cases if f"{case.check}/{case.name}" in args.case]
     os.environ.setdefault("PLATFORM_DIR", str(Path(os.environ.get("FLOW_HOME", "")) / "platforms/asap7"))
