@@ -1,0 +1,127 @@
+======================================
+c1: the project's checks on bad inputs
+======================================
+
+Every check that the project wrote was run on inputs made bad on purpose, and each was seen to exit non-zero with
+the message that names the fault. The bad inputs are made by ``tests/checks/selftest.py`` from copies of the build's
+own files (the placed DEF, ``scan_chains.json``, ``slice_sites.tsv``, the constraints, the settings, the committed
+testbench cases, the final netlist and database), so nothing that is committed or built is changed. A check that
+passes on its bad input, or fails with another message, fails the self-test.
+
+You run the cases with two targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Needs
+     - Cases
+     - Run in
+     - Time
+   * - ``make check-selftest``
+     - ``7_scan_stitch.odb``, ``8_detail_place.def``, ``scan_chains.json``, ``slice_sites.tsv``
+     - 10
+     - ``make ci``
+     - 39 s
+   * - ``make backend-selftest``
+     - the final netlist and database
+     - 4
+     - ``make signoff``, after ``backend-checks``
+     - 10 to 12 min, 8 to 9.5 of them for the scan simulation
+
+Both write under ``$(BUILD)/selftest``. The layout-tool runs go through ``tests/checks/four_threads.tcl``, which holds
+the thread count at 4. ``flow_checks.tcl`` reads ``build/flow/7_scan_stitch.odb`` and ``clock_report.tcl`` reads
+``constraints/$mode.sdc`` by fixed paths, so each of their cases runs in a folder of its own that links the repository
+and the database of ``$(BUILD)`` and holds its bad constraints.
+
+These runs were made on the layout of commit 2e03e5a (the flow's files copied into this worktree's build folder) with::
+
+    make check-selftest
+    make backend-selftest
+
+Failures seen
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 30 38
+
+   * - Check
+     - Case
+     - Bad input
+     - Failure line
+   * - check_floorplan.py
+     - macro-flipped
+     - first macro turned to FS
+     - ``FAIL u_bins.u_half0.u_macro has orientation FS, not R0 or MY``
+   * - check_floorplan.py
+     - macro-moved
+     - first framer SRAM 10 um down
+     - ``FAIL u_framer.g_antenna\[0\].u_buffer.u_macro is not on the north edge of the top arm``
+   * - check_floorplan.py
+     - port-wrong-edge
+     - ``scan_en`` moved to (0, 50 um)
+     - ``FAIL port scan_en at (0.00, 50.00) is not on the south edge``
+   * - check_floorplan.py
+     - chain-mixed-clocks
+     - CLK of chain 1's first flop moved onto the net of chain 0's first flop
+     - ``FAIL chain 1: u_loops.update_i[2]$_DFF_P_ is clocked by axil_clk, not core_clk``
+   * - check_floorplan.py
+     - chain-declared-clock
+     - chain 1 listed on ``axil_clk`` in ``scan_chains.json``
+     - ``FAIL chain 1 is on axil_clk, not core_clk``
+   * - check_floorplan.py
+     - signal-layer-m8
+     - ``signal_layers M2-M8`` in a copy of ``flow/settings``
+     - ``FAIL signal layers M2-M8 leave M1 to M7``
+   * - slice_report.py
+     - slices-moved
+     - five slice bits 4 um east
+     - ``99.9% within 1.0 um (at least 95%), 5 beyond 3.0 um (none allowed)``
+   * - flow_checks.tcl
+     - unmatched-query
+     - ``set_false_path -from [get_ports s_axis_tkeep]`` added to ``func.sdc``
+     - ``FAIL constraints/func.sdc: get_ports s_axis_tkeep matches nothing``
+   * - flow_checks.tcl
+     - output-delay-missing
+     - output delays of ``s_axis_tready`` removed
+     - ``FAIL constraints/func.sdc: unconstrained endpoints``
+   * - model/test_model.py
+     - expected-changed
+     - first digit of ``workload/expected.hex`` changed in a copy of ``tests/cases``
+     - ``AssertionError: .../workload/expected.hex differs from the generator``
+   * - scan_shift
+     - chains-swapped
+     - SI of the middle flops of chains 1 and 2 swapped
+     - ``chain 1: 847 flops, 858 bits compared, 439 mismatches`` (877 in all)
+   * - reset_x
+     - bvalid-reset-tied
+     - synchronized reset tied to 1 at the D logic of ``u_axil.bvalid_q``
+     - ``after release cycle 3: s_axil_bvalid is x``
+   * - vt_share.tcl
+     - slvt-database
+     - every second LVT cell swapped to SLVT in a copy of the final database
+     - ``SLVT 56.2% of 63259 cells, over 28%``
+   * - clock_report.tcl
+     - slew-limit-tightened
+     - clock-path slew limit 20 ps instead of 60 ps in a copy of ``clocks.sdc``
+     - ``34321 clock pins over their slew limit``
+
+The model case runs only ``cases_are_current`` of ``model/test_model.py``, pointed at the perturbed copy. The other
+model checks compare the model with NumPy and with fixed bounds, and have no committed expected file to perturb.
+
+Limits and gaps
+---------------
+
+``vt_share.tcl`` holds its 28% limit in the script, so the case uses a database copy (27,711 of 55,423 LVT cells
+swapped by ``tests/checks/slvt_database.tcl``) rather than a lower limit.
+
+``clock_report.tcl`` judges only the clock-path slew against the constraints' limit and a missing limit. Insertion
+and skew are printed and never fail it, so they have no case.
+
+A copy of ``func.sdc`` without the input delays of ``m_axis_tready`` passes ``flow_checks.tcl``, because
+``check_setup -unconstrained_endpoints`` looks at endpoints and the registers behind that input are still timed by
+their clock. A missing input delay is therefore not caught by the flow checks, and the case uses a missing output
+delay instead.
+
+No check was found unable to fail, so no check's own logic was changed.
