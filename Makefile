@@ -138,7 +138,7 @@ model-test:
 	python3 model/test_model.py
 
 # sign-off's function checks on the RTL (CHECKS=... to choose)
-CHECKS ?= lock,design,bench,mutants
+CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/kura_fcrx.toml --only $(CHECKS) --out build/signoff/function
 

@@ -20,9 +20,9 @@ You run the cases with two targets:
      - Time
    * - ``make check-selftest``
      - ``7_scan_stitch.odb``, ``8_detail_place.def``, ``scan_chains.json``, ``slice_sites.tsv``
-     - 10
+     - 11
      - ``make ci``
-     - 39 s
+     - 39 s, 96 s with the layout tool at its own thread count
    * - ``make backend-selftest``
      - the final netlist and database
      - 4
@@ -86,6 +86,10 @@ Failures seen
      - output-delay-missing
      - output delays of ``s_axis_tready`` removed
      - ``FAIL constraints/func.sdc: unconstrained endpoints``
+   * - flow_checks.tcl
+     - input-delay-missing
+     - input delays of ``m_axis_tready`` removed
+     - ``FAIL constraints/func.sdc: input m_axis_tready has no input delay``
    * - model/test_model.py
      - expected-changed
      - first digit of ``workload/expected.hex`` changed in a copy of ``tests/cases``
@@ -119,9 +123,9 @@ swapped by ``tests/checks/slvt_database.tcl``) rather than a lower limit.
 ``clock_report.tcl`` judges only the clock-path slew against the constraints' limit and a missing limit. Insertion
 and skew are printed and never fail it, so they have no case.
 
-A copy of ``func.sdc`` without the input delays of ``m_axis_tready`` passes ``flow_checks.tcl``, because
-``check_setup -unconstrained_endpoints`` looks at endpoints and the registers behind that input are still timed by
-their clock. A missing input delay is therefore not caught by the flow checks, and the case uses a missing output
-delay instead.
-
-No check was found unable to fail, so no check's own logic was changed.
+The first round showed that a copy of ``func.sdc`` without the input delays of ``m_axis_tready`` passed
+``flow_checks.tcl``, because ``check_setup -unconstrained_endpoints`` looks at endpoints and the registers behind that
+input are still timed by their clock. The script now also lists the inputs that ``check_setup -no_input_delay``
+reports and fails on any that no ``set_max_delay -from`` bounds (the asynchronous resets are bounded that way). The
+case input-delay-missing was added and fails as shown, and the committed constraints still pass in all three modes.
+The other checks were not changed.

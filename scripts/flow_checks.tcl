@@ -1,8 +1,8 @@
 # Flow checks for CI
 #
 # Reads the stitched database with each SDC in turn (SDC_FILE), and fails on a
-# constraint that names nothing, an unconstrained endpoint, an illegal macro or an
-# unconnected supply.
+# constraint that names nothing, an unconstrained endpoint, an input with neither an
+# input delay nor a max delay, an illegal macro or an unconnected supply.
 
 source flow/kit.tcl
 source flow/settings/floorplan.tcl
@@ -27,6 +27,17 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         return $found
     }]
 }
+
+# record the ports that a set_max_delay bounds, such as the asynchronous resets
+set ::bounded {}
+rename set_max_delay ::original_set_max_delay
+proc set_max_delay {args} {
+    set index [lsearch -exact $args -from]
+    if {$index >= 0} {
+        foreach object [lindex $args [expr {$index + 1}]] { lappend ::bounded [get_full_name $object] }
+    }
+    ::original_set_max_delay {*}$args
+}
 set sdc $::env(SDC_FILE)
 read_sdc $sdc
 foreach query $::unmatched {
@@ -36,6 +47,16 @@ foreach query $::unmatched {
 # check that every endpoint is constrained
 if {![check_setup -verbose -unconstrained_endpoints]} {
     fail "$sdc: unconstrained endpoints"
+}
+
+# check that every input has an input delay, or a bound of its own
+sta::redirect_string_begin
+check_setup -verbose -no_input_delay
+set report [sta::redirect_string_end]
+foreach line [split $report "\n"] {
+    set port [string trim $line]
+    if {$port eq "" || [string match "Warning:*" $port]} continue
+    if {$port ni $::bounded} { fail "$sdc: input $port has no input delay" }
 }
 
 # check the macros: fixed, R0 or MY, inside the core L, on the grid, pins on M4 tracks, apart

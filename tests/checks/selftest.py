@@ -198,6 +198,16 @@ def output_delay_missing(constraints):
     interfaces.write_text("".join(kept))
 
 
+def input_delay_missing(constraints):
+    """The egress ready without its input delays."""
+    interfaces = constraints / "interfaces.sdc"
+    lines = interfaces.read_text().splitlines(keepends=True)
+    kept = [line for line in lines if not line.startswith("set_input_delay") or "$egress_in" not in line]
+    if len(kept) != len(lines) - 2:
+        raise RuntimeError("interfaces.sdc has not two input delays on $egress_in")
+    interfaces.write_text("".join(kept))
+
+
 # model/test_model.py on a perturbed copy of the committed cases
 
 MODEL_RUNNER = """
@@ -343,6 +353,7 @@ PLACED = [
     Case("slice_report", "slices-moved", slices_moved, r"slice-report: .* [1-9]\d* beyond 3\.0 um"),
     Case("flow_checks", "unmatched-query", flow_checks(unmatched_query), r"get_ports s_axis_tkeep matches nothing"),
     Case("flow_checks", "output-delay-missing", flow_checks(output_delay_missing), r"func\.sdc: unconstrained endpoints"),
+    Case("flow_checks", "input-delay-missing", flow_checks(input_delay_missing), r"input m_axis_tready has no input delay"),
     Case("test_model", "expected-changed", cases_changed, r"expected\.hex differs from the generator"),
 ]
 
