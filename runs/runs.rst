@@ -80,3 +80,23 @@ without macros. The records beside this table give the paths and the fixes.
      - not run
      - not run
      - :doc:`s2_signoff_pass`
+   * - c1
+     - 883552c
+     - the project's checks on bad inputs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`checks_selftest`
+   * - d1
+     - 883552c
+     - sign-off's DRC with seeds 1 and 2 on the s2 layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 and 0
+     - not run
+     - :doc:`s2_signoff_pass`
