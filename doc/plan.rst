@@ -449,6 +449,26 @@ cells and macros over the L's own area and starts at 54%.
 The macros take 21.5% of the L. These dimensions rest on the plan's estimate of 7,500 um\ :sup:`2` of cells. They are
 replaced by the figure of the first synthesis with scan flops, and the outline becomes a goal at RTL freeze.
 
+The first synthesis gave 52,581 cells and 8,858 um\ :sup:`2` with every flop counted as a scan flop.
+``make outline`` sized the L from that figure, and the flow uses the result below. The RTL was frozen at its content
+of commit 215a2b6, so this outline can be locked as a goal.
+
+.. list-table:: Outline from the first synthesis
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die, width x height
+     - 218.7 x 145.8 um
+   * - Notch, from its inner corner to the north-east corner
+     - (142.182, 72.9) to (218.7, 145.8) um, 76.5 x 72.9 um
+   * - Utilization of the core L, cells and macros, at sizing
+     - 54.1%
+   * - Utilization of the core L after placement
+     - 55.1% (9,094 um\ :sup:`2` of cells, 4,962 um\ :sup:`2` of macros over 25,526 um\ :sup:`2`)
+   * - Placed cells, final layout
+     - 63,259
+
 Macros
 ------
 

@@ -6,6 +6,10 @@ Each row is one run of the flow or of sign-off that decided something. WNS and T
 (SS, 0.63 V, 100 C) on core_clk, hold is the worst hold slack over the corners, and area is standard-cell area
 without macros. The records beside this table give the paths and the fixes.
 
+RTL freeze: the RTL is frozen at its content of commit 215a2b6, the last commit that changed rtl/. Runs s2 and
+later ran on it. The frozen design has 52,383 synthesized and 63,259 placed cells, in a die of 218.7 x 145.8 um
+with the notch from (142.182, 72.9) um, sized at 54.1% of the core L (see the plan's Outline section).
+
 .. list-table::
    :header-rows: 1
    :widths: 10 14 16 9 9 9 9 8 10 16
