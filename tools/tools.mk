@@ -13,3 +13,6 @@ EQUIVALENCE := tools/eqcheck.sh
 FUNCTIONAL_NETLIST := laypnr -exit tools/functional_netlist.tcl
 
 TOOL_VERSIONS := gatesyn --version && laypnr -version && eqcheck --version
+
+# the testbench in the simulator: $(SIMULATE) FILE_LIST --top TOP PLUSARGS..
+SIMULATE := poppy sim --seed 1 -f
