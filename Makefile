@@ -142,6 +142,12 @@ CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/kura_fcrx.toml --only $(CHECKS) --out build/signoff/function
 
+# every testbench run in the simulator
+bench-runs:
+	@SIMULATE="$(SIMULATE)" scripts/bench_runs.py --work $(BUILD)/bench_runs
+
+.PHONY: bench-runs
+
 # continuous integration: the function checks, the flow through placement and its checks
 ci: model-test function ci-flow equivalence early check-floorplan check-selftest
 	@echo "ci: all steps passed"

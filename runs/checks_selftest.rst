@@ -129,3 +129,16 @@ input are still timed by their clock. The script now also lists the inputs that 
 reports and fails on any that no ``set_max_delay -from`` bounds (the asynchronous resets are bounded that way). The
 case input-delay-missing was added and fails as shown, and the committed constraints still pass in all three modes.
 The other checks were not changed.
+
+The testbench runs in the simulator
+-----------------------------------
+
+``make bench-runs`` (``scripts/bench_runs.py``) runs the twelve plusargs lines of design.json in the simulator and
+passes a run only when its last line is ``BENCH PASS``. All twelve passed on commit 82736f5 in 5 s. With
+``--plusargs "+cases=DIR"`` pointing at a copy of ``tests/cases`` in which the last digit of beat 99 of
+``workload/expected.hex`` was changed from 5 to 0, the three runs that use the workload case failed::
+
+    bench-runs: FAIL +test=workload: exit 1, ...
+    BENCH FAIL: egress beat 99 (block 0) at cycle 4021: expected antenna 0 context 4 tlast 0 tdata fffd0000,
+        got antenna 0 context 4 tlast 0 tdata fffd0005 (core cycle 4020)
+    bench-runs: 9 of 12 runs passed

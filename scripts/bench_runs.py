@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Testbench runs in the simulator
+
+bench_runs.py --work DIR [--jobs N] [--plusargs "+cases=DIR"]
+
+Runs every line of the bench's plusargs in design.json with the command in SIMULATE,
+which takes a file list, then --top and the plusargs. A run passes when its last line
+is BENCH PASS; any other ending, a non-zero exit or a time-out fails it.
+"""
+import argparse
+import concurrent.futures
+import json
+import os
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TIME_LIMIT_S = 600
+
+
+def file_list(design, work):
+    files = list(design["files"])
+    files += sorted(str(path.relative_to(ROOT)) for path in (ROOT / "macros").glob("*.v"))
+    files += sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb/cells").glob("*.v"))
+    files += design["bench"]["files"]
+    path = work / "files.f"
+    path.write_text("".join(f"{name}\n" for name in files))
+    return path
+
+
+def run(command, plusargs, log):
+    try:
+        result = subprocess.run(command + shlex.split(plusargs), cwd=ROOT, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=TIME_LIMIT_S)
+    except subprocess.TimeoutExpired:
+        log.write_text("time-out\n")
+        return f"time-out after {TIME_LIMIT_S} s"
+    log.write_text(result.stdout)
+    lines = result.stdout.strip().splitlines()
+    last = lines[-1] if lines else "(no output)"
+    if result.returncode != 0:
+        return f"exit {result.returncode}, last line: {last}"
+    if last != "BENCH PASS":
+        return f"last line: {last}"
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--plusargs", default="", help="added to every run")
+    args = parser.parse_args()
+    simulate = os.environ.get("SIMULATE")
+    if not simulate:
+        print("bench-runs: SIMULATE is not set")
+        return 1
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    design = json.loads((ROOT / "design.json").read_text())
+    bench = design["bench"]
+    files = file_list(design, work)
+    command = shlex.split(simulate) + [str(files), "--top", bench["top"]]
+
+    # run the plusargs lines side by side
+    failed = 0
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        jobs = {}
+        for index, plusargs in enumerate(bench["plusargs"]):
+            log = work / f"run{index:02d}.log"
+            jobs[pool.submit(run, command, f"{plusargs} {args.plusargs}", log)] = (plusargs, log)
+        for job in concurrent.futures.as_completed(jobs):
+            plusargs, log = jobs[job]
+            fault = job.result()
+            if fault:
+                failed += 1
+                print(f"bench-runs: FAIL {plusargs}: {fault} ({log})")
+            else:
+                print(f"bench-runs: pass {plusargs}")
+    print(f"bench-runs: {len(bench['plusargs']) - failed} of {len(bench['plusargs'])} runs passed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
