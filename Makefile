@@ -142,6 +142,15 @@ CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/kura_fcrx.toml --only $(CHECKS) --out build/signoff/function
 
+# the unit tests of the RTL's parts
+unit:
+	$(MAKE) -C tests/unit/ctl all
+	$(MAKE) -C tests/unit/extract all
+	tests/unit/fft512/run.sh $(BUILD)/unit/fft512
+	tests/unit/ifft/run.sh $(BUILD)/unit/ifft
+
+.PHONY: unit
+
 # every testbench run in the simulator
 bench-runs:
 	@SIMULATE="$(SIMULATE)" scripts/bench_runs.py --work $(BUILD)/bench_runs

@@ -1,4 +1,5 @@
 rtl/kura_pkg.sv
+tb/cells/ICGx2_ASAP7_75t_L.v
 rtl/clock_gate.sv
 rtl/cmul15.sv
 rtl/regfile_2p_128x64.sv
