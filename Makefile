@@ -158,7 +158,7 @@ bench-runs:
 .PHONY: bench-runs
 
 # continuous integration: the function checks, the flow through placement and its checks
-ci: model-test function ci-flow equivalence early check-floorplan check-selftest
+ci: model-test unit bench-runs function ci-flow equivalence early check-floorplan check-selftest
 	@echo "ci: all steps passed"
 
 .PHONY: model-test function ci
