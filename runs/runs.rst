@@ -96,11 +96,11 @@ with the notch from (142.182, 72.9) um, sized at 54.1% of the core L (see the pl
      - :doc:`checks_selftest`
    * - d1
      - 883552c
-     - sign-off's DRC with seeds 1 and 2 on the s2 layout
+     - sign-off's DRC with seeds 1 to 4 on the s2 layout
      - not run
      - not run
      - not run
      - not run
-     - 0 and 0
+     - 0 in each
      - not run
      - :doc:`s2_signoff_pass`

@@ -78,8 +78,8 @@ Follow-up runs.
   inside the design, which the sign-off's design check refuses, so no test in the top-level testbench can catch
   it. Static timing would see it as a half-period path.
 * The DRC deck ran on a fifth of the die's windows. Run d1, ``signoff run signoff/kura_fcrx.toml --only drc --seed
-  N`` with N = 1 and 2 on the same layout, drew two more sets of 66 windows. Both passed with 0 violations (107,403
-  and 107,298 markers in rules that stock blocks break too, which are not judged). The report does not say which
-  windows were drawn, so the overlap of the three draws is not known.
+  N`` with N = 1 to 4 on the same layout, drew four more sets of 66 windows. All passed with 0 violations (107,403,
+  107,298, 109,116 and 108,772 markers in rules that stock blocks break too, which are not judged). The report does
+  not say which windows were drawn, so the overlap of the five draws is not known.
 * The router's own check reported 140 markers after detailed routing, near the ingress pins on the notch edge;
   sign-off's routing and DRC checks pass on the same layout.
