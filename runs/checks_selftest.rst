@@ -106,6 +106,10 @@ Failures seen
      - slvt-database
      - every second LVT cell swapped to SLVT in a copy of the final database
      - ``SLVT 56.2% of 63259 cells, over 28%``
+   * - check_floorplan.py
+     - si-inverted
+     - on the routed DEF, an inverter that drives a scan input turned into a buffer
+     - ``FAIL chain 13: SI of u_rotator.pipe_align6[21]$_DFF_P_ comes from ('inverted', ...)``
    * - clock_report.tcl
      - slew-limit-tightened
      - clock-path slew limit 20 ps instead of 60 ps in a copy of ``clocks.sdc``
@@ -142,3 +146,11 @@ passes a run only when its last line is ``BENCH PASS``. All twelve passed on com
     BENCH FAIL: egress beat 99 (block 0) at cycle 4021: expected antenna 0 context 4 tlast 0 tdata fffd0000,
         got antenna 0 context 4 tlast 0 tdata fffd0005 (core cycle 4020)
     bench-runs: 9 of 12 runs passed
+
+The floorplan and scan check on the routed layout
+-------------------------------------------------
+
+On the routed DEF the check first failed on 16 chains, because timing repair had put inverter pairs between some
+flops and the next scan input, and the check followed only buffers. It now follows inverters too, counts them, and
+fails a chain whose scan input sees an odd number, which case si-inverted shows. ``make signoff`` runs the check on
+the routed DEF, where it passes (58.4% of the L with the final cell area of 9,948 um\ :sup:`2`).

@@ -416,18 +416,20 @@ def check_chains(path, design):
 
 
 def trace_back(design, drivers, net):
-    """The driver of a net, through buffers."""
+    """The driver of a net, through buffers and inverter pairs."""
+    inverted = False
     for _ in range(64):
         if net is None or net not in drivers:
             return None
         inst, pin = drivers[net]
         if inst == "PIN":
-            return ("PIN", pin)
+            return ("PIN", pin) if not inverted else ("inverted", "PIN", pin)
         master = design.components[inst]["master"]
-        if master.startswith("BUF") or master.startswith("HB"):
+        if master.startswith("BUF") or master.startswith("HB") or master.startswith("INV"):
+            inverted ^= master.startswith("INV")
             net = design.net_of.get((inst, "A"))
             continue
-        return (inst, pin)
+        return (inst, pin) if not inverted else ("inverted", inst, pin)
     return None
 
 

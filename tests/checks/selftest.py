@@ -328,6 +328,24 @@ def slvt_database(build, work):
 # clock_report.tcl: it judges the clock-path slew against the constraints' limit, so a
 # copy of the constraints with a far tighter limit must fail it
 
+def si_inverted(build, work):
+    """On the routed DEF, turn an inverter that drives a scan input into a buffer, so that the chain's polarity flips."""
+    text = (build / "final/kura_fcrx.def").read_text()
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+) \+", text, re.M))
+    for net in re.finditer(r"^\s*- \S+ ((?:\( \S+ \S+ \) )+)", text, re.M):
+        terminals = re.findall(r"\( (\S+) (\S+) \)", net.group(1))
+        driver = next(((inst, pin) for inst, pin in terminals if pin == "Y"), None)
+        if driver and masters.get(driver[0], "").startswith("INVx1_") and any(pin == "SI" for _, pin in terminals):
+            inst = driver[0]
+            master = masters[inst]
+            old = f"- {inst} {master} +"
+            text = text.replace(old, f"- {inst} {master.replace('INVx1_', 'BUFx2_')} +", 1)
+            path = write(work / "si_inverted.def", text)
+            command = floorplan_command(build, def_file=path, chains=build / "scan_chains.json")
+            return command, {}
+    raise RuntimeError("no INVx1 drives a scan input in the routed DEF")
+
+
 def slew_limit_tightened(build, work):
     constraints = work / "tight_constraints"
     shutil.rmtree(constraints, ignore_errors=True)
@@ -362,6 +380,7 @@ BACKEND = [
     Case("reset_x", "bvalid-reset-tied", reset_tied, r"reset-x: after release cycle \d+: s_axil_bvalid is [xX]"),
     Case("vt_share", "slvt-database", slvt_database, r"vt-share: SLVT [\d.]+% of \d+ cells, over 28%"),
     Case("clock_report", "slew-limit-tightened", slew_limit_tightened, r"clock-report: \d+ clock pins over their slew limit"),
+    Case("check_floorplan", "si-inverted", si_inverted, r"chain \d+: SI of \S+ comes from \('inverted', "),
 ]
 
 
