@@ -81,5 +81,14 @@ Follow-up runs.
   N`` with N = 1 to 4 on the same layout, drew four more sets of 66 windows. All passed with 0 violations (107,403,
   107,298, 109,116 and 108,772 markers in rules that stock blocks break too, which are not judged). The report does
   not say which windows were drawn, so the overlap of the five draws is not known.
-* The router's own check reported 140 markers after detailed routing, near the ingress pins on the notch edge;
-  sign-off's routing and DRC checks pass on the same layout.
+* The router's own check reported 140 markers after detailed routing (build/flow/eco/drc.rpt): 70 shorts and 70
+  end-of-line spacing markers, all on M4 at x = 142.182 um, on the 35 ingress pins (s_axis_tdata, tlast, tvalid and
+  tready), each listed twice. Every marker has zero width and lies between a pin and the routing blockage that
+  stands for the notch in the rectangular database::
+
+      violation type: Short
+          srcs: net:s_axis_tdata[0] obstruction:
+          bbox = (142.1810, 73.8720) - (142.1830, 73.8960) on Layer M4
+
+  The notch is outside the block's L, so the pins end on the block's edge, and sign-off's routing and DRC checks
+  pass on the same layout.
