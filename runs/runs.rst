@@ -104,3 +104,13 @@ with the notch from (142.182, 72.9) um, sized at 54.1% of the core L (see the pl
      - 0 in each
      - not run
      - :doc:`s2_signoff_pass`
+   * - s3
+     - 60e18a4
+     - make signoff from a fresh clone, SIGNOFF PASS
+     - +48.1
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (sign-off)
+     - 9,948
+     - :doc:`s3_clean_rebuild`
