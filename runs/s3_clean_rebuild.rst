@@ -13,7 +13,7 @@ layout and their self-test. Everything passed::
     vt-share: SLVT 12.4% of 63259 cells, within 28%
     scan-shift: PASS
     reset-x: 12 control outputs watched for 64 cycles after release, 0 unknown values
-    check-selftest: 5 passed, 0 failed
+    check-selftest: 4 passed, 0 failed
     slice-report: 100.0% within 1.0 um (at least 95%), 0 beyond 3.0 um (none allowed), 0 missing, largest 0.000 um
     check-floorplan: pass
     signoff: all passed
