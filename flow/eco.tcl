@@ -139,7 +139,7 @@ finish_route
 filler_placement $filler_cells
 global_connect
 check_placement
-puts "eco: [router_violations $out/drc.rpt] router violations"
+require_clean_routing eco $out/drc.rpt
 puts "eco: [check_antennas -report_file $out/antenna.rpt] antenna violations"
 puts "eco: [check_wiring] wiring faults"
 

@@ -21,7 +21,7 @@ global_connect
 check_placement
 
 # final checks
-puts "finish: [router_violations $out/drc.rpt] router violations"
+require_clean_routing finish $out/drc.rpt
 puts "finish: [check_antennas -report_file $out/antenna.rpt] antenna violations"
 puts "finish: [check_wiring] wiring faults"
 report_design_area

@@ -56,7 +56,7 @@ if {$antennas > 0} {
 # detailed route
 detailed_route -output_drc $out/drc_route.rpt -droute_end_iter $router_iterations -or_seed $router_seed -verbose 1
 finish_route
-puts "route: [router_violations $out/drc.rpt] router violations after detailed route"
+require_clean_routing route $out/drc.rpt
 set antennas [check_antennas -report_file $out/antenna.rpt]
 puts "route: $antennas antenna violations after detailed route"
 set wiring [check_wiring]

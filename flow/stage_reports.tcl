@@ -40,3 +40,13 @@ proc router_violations {file} {
     detailed_route -check_only -output_drc $file
     report_markers $file
 }
+
+# Check the routed layout with the router's own rules, and stop the stage on any marker:
+# a known marker would hide a new one among it.
+proc require_clean_routing {stage file} {
+    set markers [router_violations $file]
+    puts "$stage: $markers router violations"
+    if {$markers > 0} {
+        error "$stage: the router's check reports $markers markers ($file)"
+    }
+}
