@@ -170,7 +170,7 @@ signoff: views
 	$(MAKE) --no-print-directory backend-checks || status=1; \
 	$(MAKE) --no-print-directory backend-selftest || status=1; \
 	scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(BUILD)/final/kura_fcrx.def || status=1; \
-	scripts/check_floorplan.py --def $(BUILD)/final/kura_fcrx.def --chains $(BUILD)/scan_chains.json \
+	scripts/check_floorplan.py --def $(BUILD)/final/kura_fcrx.def --chains $(BUILD)/cts/scan_chains.json \
 	    --settings flow/settings || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: all passed"; else echo "signoff: FAILED"; fi; \
 	exit $$status

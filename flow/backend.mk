@@ -39,7 +39,7 @@ define stage_summary
 endef
 
 # clock tree, with the SRAM tree and repair at both corners
-$(KEYS)/cts.key: $(KEYS)/detail_place.key $(BACKEND_COMMON) flow/cts.tcl flow/settings/cts.tcl
+$(KEYS)/cts.key: $(KEYS)/detail_place.key $(BACKEND_COMMON) flow/cts.tcl flow/scan_reorder.tcl flow/settings/cts.tcl flow/settings/scan.tcl
 $(BUILD)/cts/kura_fcrx.odb: $(KEYS)/cts.key | $(BUILD)/8_detail_place.odb
 	$(call layout_step,flow/cts.tcl,cts)
 	$(call stage_summary,cts,cts)
@@ -106,7 +106,7 @@ vt-share: $(BUILD)/eco/kura_fcrx.gds
 	    grep "^vt-share:" $(LOGS)/vt_share.log; exit $$status
 
 scan-shift: $(BUILD)/eco/kura_fcrx.gds
-	@scripts/scan_shift --netlist $(BUILD)/final/kura_fcrx.v --chains $(BUILD)/scan_chains.json --work $(BUILD)/scan_shift
+	@scripts/scan_shift --netlist $(BUILD)/final/kura_fcrx.v --chains $(BUILD)/cts/scan_chains.json --work $(BUILD)/scan_shift
 
 reset-x: $(BUILD)/eco/kura_fcrx.gds
 	@FOUR_STATE_SIMULATE="$(FOUR_STATE_SIMULATE)" FOUR_STATE_TOP="$(FOUR_STATE_TOP)" \

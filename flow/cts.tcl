@@ -4,7 +4,9 @@ source flow/kit.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/pdn.tcl
 source flow/settings/cts.tcl
+source flow/settings/scan.tcl
 source flow/stage_reports.tcl
+source flow/scan_reorder.tcl
 
 read_db $placed_database
 source flow/corners.tcl
@@ -153,12 +155,29 @@ if {$lead < $sram_clock_lead - $sram_clock_tolerance} {
     estimate_parasitics -placement
     set lead [sram_lead $sram_pins]
 }
+# A delay stage that takes the lead below the tolerance is taken out again: a lead
+# above the target costs the SRAM input paths setup slack, which they have, while one
+# below it costs hold buffers at every SRAM input.
 while {$lead > $sram_clock_lead + $sram_clock_tolerance && $sram_delays < 12} {
-    insert_buffer -buffer_cell $sram_delay_buffer -load_pins [list $sram_root/A] \
-        -buffer_name sram_clock_delay -net_name sram_clock_delay
-    incr sram_delays
+    set stage [insert_buffer -buffer_cell $sram_delay_buffer -load_pins [list $sram_root/A] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay]
     estimate_parasitics -placement
-    set lead [sram_lead $sram_pins]
+    set longer [sram_lead $sram_pins]
+    if {$longer < $sram_clock_lead - $sram_clock_tolerance} {
+        set stage [$block findInst [get_full_name $stage]]
+        set root_input [[$block findInst $sram_root] findITerm A]
+        set feed [[$stage findITerm A] getNet]
+        set delayed [[$stage findITerm Y] getNet]
+        $root_input disconnect
+        $root_input connect $feed
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $delayed
+        estimate_parasitics -placement
+        puts [format "cts: a delay stage would cut the SRAM lead from %.1f to %.1f ps, left out" $lead $longer]
+        break
+    }
+    incr sram_delays
+    set lead $longer
 }
 detailed_placement
 puts [format "cts: SRAM clocks lead their registers by %.1f ps on average (%d delay stages)" $lead $sram_delays]
@@ -213,6 +232,9 @@ foreach iterm $sram_pins {
     }
 }
 close $report
+
+# scan chains in leaf order, before any hold repair
+reorder_scan_chains $scan_in_port $scan_out_port $scan_chains $chain_clocks $out/scan_chains.json
 
 # constraints against the built tree
 set ::clock_tree_built 1

@@ -254,7 +254,7 @@ def set_pin(text, instance, pin, net):
 
 
 def chains_swapped(build, work):
-    chains = json.loads((build / "scan_chains.json").read_text())["chains"]
+    chains = json.loads((build / "cts/scan_chains.json").read_text())["chains"]
     first = chains[1]["cells"][chains[1]["length"] // 2]["instance"]
     second = chains[2]["cells"][chains[2]["length"] // 2]["instance"]
     text = final_netlist(build).read_text()
@@ -262,7 +262,7 @@ def chains_swapped(build, work):
     text, second_net = set_pin(text, second, "SI", first_net)
     text, _ = set_pin(text, first, "SI", second_net)
     netlist = write(work / "chains_swapped.v", text)
-    return [str(ROOT / "scripts/scan_shift"), "--netlist", str(netlist), "--chains", str(build / "scan_chains.json"),
+    return [str(ROOT / "scripts/scan_shift"), "--netlist", str(netlist), "--chains", str(build / "cts/scan_chains.json"),
             "--work", str(work / "chains_swapped")], {}
 
 
@@ -329,21 +329,24 @@ def slvt_database(build, work):
 # copy of the constraints with a far tighter limit must fail it
 
 def si_inverted(build, work):
-    """On the routed DEF, turn an inverter that drives a scan input into a buffer, so that the chain's polarity flips."""
+    """On the routed DEF, turn an inverter that drives a scan input into a buffer, or else a buffer
+    into an inverter, so that the chain's polarity flips."""
     text = (build / "final/kura_fcrx.def").read_text()
     masters = dict(re.findall(r"^\s*- (\S+) (\S+) \+", text, re.M))
-    for net in re.finditer(r"^\s*- \S+ ((?:\( \S+ \S+ \) )+)", text, re.M):
-        terminals = re.findall(r"\( (\S+) (\S+) \)", net.group(1))
-        driver = next(((inst, pin) for inst, pin in terminals if pin == "Y"), None)
-        if driver and masters.get(driver[0], "").startswith("INVx1_") and any(pin == "SI" for _, pin in terminals):
-            inst = driver[0]
-            master = masters[inst]
-            old = f"- {inst} {master} +"
-            text = text.replace(old, f"- {inst} {master.replace('INVx1_', 'BUFx2_')} +", 1)
-            path = write(work / "si_inverted.def", text)
-            command = floorplan_command(build, def_file=path, chains=build / "scan_chains.json")
-            return command, {}
-    raise RuntimeError("no INVx1 drives a scan input in the routed DEF")
+    swaps = [("INVx1_", "BUFx2_"), ("BUFx2_", "INVx2_"), ("BUFx4_", "INVx4_")]
+    for before, after in swaps:
+        for net in re.finditer(r"^\s*- \S+ ((?:\( \S+ \S+ \) )+)", text, re.M):
+            terminals = re.findall(r"\( (\S+) (\S+) \)", net.group(1))
+            driver = next(((inst, pin) for inst, pin in terminals if pin == "Y"), None)
+            if driver and masters.get(driver[0], "").startswith(before) and any(pin == "SI" for _, pin in terminals):
+                inst = driver[0]
+                master = masters[inst]
+                old = f"- {inst} {master} +"
+                text = text.replace(old, f"- {inst} {master.replace(before, after)} +", 1)
+                path = write(work / "si_inverted.def", text)
+                command = floorplan_command(build, def_file=path, chains=build / "cts/scan_chains.json")
+                return command, {}
+    raise RuntimeError("no INVx1, BUFx2 or BUFx4 drives a scan input in the routed DEF")
 
 
 def slew_limit_tightened(build, work):
