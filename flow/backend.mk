@@ -118,3 +118,54 @@ backend-checks: clock-report vt-share scan-shift reset-x
 backend-selftest: $(BUILD)/eco/kura_fcrx.gds
 	@LAYOUT="$(LAYOUT)" FOUR_STATE_SIMULATE="$(FOUR_STATE_SIMULATE)" FOUR_STATE_TOP="$(FOUR_STATE_TOP)" \
 	    tests/checks/selftest.py backend --build $(BUILD) --work $(BUILD)/selftest
+
+# studies of the finished layout; they read the stage databases as they stand and rebuild nothing
+REPORTS := $(BUILD)/reports
+CELL_STAGES := 1_floorplan:1_floorplan 2_macros:2_macros 3_pdn:3_pdn 4_scan_swap:4_scan_swap 5_slices:5_slices \
+               6_global_place:6_global_place 7_scan_stitch:7_scan_stitch 8_detail_place:8_detail_place \
+               cts:cts/kura_fcrx route_global:route/kura_fcrx_global route:route/kura_fcrx finish:finish/kura_fcrx \
+               eco:eco/kura_fcrx
+
+.PHONY: cell-table hold-causes hold-margin worst-paths
+
+# cells that the flow added to the synthesized netlist, by class and stage
+cell-table:
+	@mkdir -p $(REPORTS)/cells $(LOGS)
+	@for entry in $(CELL_STAGES); do \
+	    stage=$${entry%%:*}; database=$(BUILD)/$${entry#*:}.odb; \
+	    test -f $$database || { echo "cell-table: missing $$database"; exit 1; }; \
+	    trace=$$([ $$stage = eco ] && echo 1 || true); \
+	    echo "cell-table: $$stage"; \
+	    DATABASE=$$database DUMP=$(REPORTS)/cells/$$stage.tsv TRACE=$$trace $(LAYOUT) scripts/inserted_cells.tcl \
+	        > $(LOGS)/cells_$$stage.log 2>&1 || { tail -n 20 $(LOGS)/cells_$$stage.log; exit 1; }; \
+	done
+	@$(PYTHON_EXE) scripts/inserted_cells.py --dumps $(REPORTS)/cells --out $(REPORTS)/inserted_cells.rst \
+	    --json $(REPORTS)/inserted_cells.json > $(LOGS)/cell_table.log 2>&1; status=$$?; \
+	    grep "^inserted-cells:" $(LOGS)/cell_table.log | tail -n 3; exit $$status
+
+# hold slack at the clock tree stage with its hold buffers taken out again
+hold-causes:
+	@test -f $(BUILD)/cts/kura_fcrx.odb || { echo "hold-causes: missing $(BUILD)/cts/kura_fcrx.odb"; exit 1; }
+	@mkdir -p $(REPORTS) $(LOGS)
+	@$(LAYOUT) scripts/hold_causes.tcl > $(LOGS)/hold_causes.log 2>&1; status=$$?; \
+	    grep "^hold-causes:" $(LOGS)/hold_causes.log; exit $$status
+
+# hold slack at FF on global-route estimates against extraction, endpoint by endpoint
+hold-margin:
+	@mkdir -p $(REPORTS) $(LOGS)
+	@for parasitics in estimate extracted; do \
+	    PARASITICS=$$parasitics $(LAYOUT) scripts/hold_margin.tcl > $(LOGS)/hold_margin_$$parasitics.log 2>&1; status=$$?; \
+	    grep "^hold-margin:" $(LOGS)/hold_margin_$$parasitics.log; [ $$status -eq 0 ] || exit 1; \
+	done
+	@$(PYTHON_EXE) scripts/hold_margin.py --estimate $(REPORTS)/hold_margin_estimate.tsv \
+	    --extracted $(REPORTS)/hold_margin_extracted.tsv --out $(REPORTS)/hold_margin.txt
+
+# the worst setup and hold paths of the final layout on sign-off's parasitics, by cause
+worst-paths:
+	@test -f $(BUILD)/final/kura_fcrx.odb || { echo "worst-paths: missing $(BUILD)/final/kura_fcrx.odb"; exit 1; }
+	@mkdir -p $(REPORTS) $(LOGS)
+	@SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(LAYOUT) scripts/worst_paths.tcl > $(LOGS)/worst_paths.log 2>&1; \
+	    status=$$?; grep "^worst-paths:" $(LOGS)/worst_paths.log; [ $$status -eq 0 ] || exit 1
+	@$(PYTHON_EXE) scripts/worst_paths.py --paths $(REPORTS)/worst_paths.tsv --out $(REPORTS)/worst_paths.rst \
+	    --json $(REPORTS)/worst_paths.json > $(LOGS)/worst_paths_table.log 2>&1; status=$$?; \
+	    tail -n 1 $(LOGS)/worst_paths_table.log; exit $$status
