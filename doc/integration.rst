@@ -2,21 +2,208 @@
 Integration notes
 =================
 
-kura-fcrx is delivered as one flat hard macro, an L-shaped block of about 205 x 137 um whose north-east notch is left
-for the carrier's final decimator. The radio-unit SoC carries 16 copies, one per carrier. This page lists what the
-block needs at its boundary and how software brings it up. Ports and registers are specified in the Interface
-chapter, and the figures here come from the Design plan.
+kura-fcrx is delivered as one flat hard macro, an L-shaped block of 218.7 x 145.8 um whose north-east notch, 76.518 x
+72.9 um, is left for the carrier's final decimator. The radio-unit SoC carries 16 copies, one per carrier. This page
+lists what the block needs at its boundary and how software brings it up. Ports and registers are specified in the
+Interface chapter.
+
+The figures come from run s2, the sign-off of the layout that the current commit builds (see the table of runs).
+``make integration-figures`` writes every table of this page, under the same title, to
+build/flow/reports/integration.txt (and integration.json). It reads the final layout with sign-off's parasitics at
+each corner, or with its own extraction, which it then names, when sign-off's files belong to another layout, and it
+reads the figures and logs of sign-off's run folder. It fails if a figure cannot be found. After a later sign-off
+run, run it with ``INTEGRATION_RUN=<run>`` and replace the tables and the run name here.
 
 
 Clocks
 ======
 
 core_clk (1.0 GHz) and axil_clk (500 MHz) must come from one source, with every rising edge of axil_clk on a rising
-edge of core_clk. The crossings between them inside the block are closed as ordinary synchronous paths with the two
-edges aligned at the pins, so any skew that your clock tree leaves between the two pins falls directly on those paths.
-Budget it against the crossing paths' slack in the hand-off timing report.
+edge of core_clk. Both clocks must run during a reset. In shift mode both run at 100 MHz.
 
-Both clocks must run during a reset. In shift mode both run at 100 MHz.
+Insertion delay
+---------------
+
+The insertion delay is the time from a clock pin of the block to the clock pins of the registers or SRAMs that it
+drives, taken midway between the early and the late arrival (the constraints derate cells and wires by 0.95 and 1.05).
+The SRAM clock pins hang on the core_clk tree and are taken early on purpose, so that the SRAM inputs meet hold at FF
+(see SRAM views).
+
+.. list-table:: Clock insertion at the registers, run s2
+   :header-rows: 1
+
+   * - Clock, sinks
+     - Corner
+     - Registers
+     - Mean (ps)
+     - Least (ps)
+     - Greatest (ps)
+     - Spread (ps)
+     - Sign-off's mean (ps)
+   * - core_clk registers
+     - SS
+     - 12719
+     - 265.2
+     - 246.7
+     - 276.3
+     - 29.6
+     - 265.3
+   * - core_clk registers
+     - FF
+     - 12719
+     - 163.3
+     - 153.2
+     - 171.1
+     - 17.9
+     - 163.3
+   * - axil_clk registers
+     - SS
+     - 99
+     - 279.2
+     - 277.7
+     - 280.4
+     - 2.8
+     - 279.1
+   * - axil_clk registers
+     - FF
+     - 99
+     - 168.5
+     - 166.8
+     - 169.4
+     - 2.6
+     - 168.5
+
+.. list-table:: Clock insertion at the SRAM clock pins (core_clk), run s2
+   :header-rows: 1
+
+   * - SRAM
+     - Pin
+     - SS (ps)
+     - Ahead of core_clk's mean, SS (ps)
+     - FF (ps)
+     - Ahead of core_clk's mean, FF (ps)
+   * - u_bins.u_half0.u_macro
+     - clk
+     - 204.5
+     - 60.7
+     - 126.1
+     - 37.1
+   * - u_bins.u_half1.u_macro
+     - clk
+     - 204.0
+     - 61.2
+     - 125.7
+     - 37.6
+   * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
+     - wclk
+     - 204.0
+     - 61.3
+     - 124.5
+     - 38.8
+   * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
+     - rclk
+     - 205.1
+     - 60.2
+     - 126.1
+     - 37.2
+   * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
+     - wclk
+     - 202.5
+     - 62.7
+     - 123.2
+     - 40.0
+   * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
+     - rclk
+     - 202.8
+     - 62.5
+     - 123.5
+     - 39.8
+   * - u_fft.u_stage3.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
+     - wclk
+     - 203.8
+     - 61.4
+     - 124.4
+     - 38.8
+   * - u_fft.u_stage3.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
+     - rclk
+     - 203.9
+     - 61.3
+     - 124.5
+     - 38.7
+   * - u_framer.g_antenna\[0\].u_buffer.u_macro
+     - clk
+     - 201.6
+     - 63.7
+     - 125.6
+     - 37.7
+   * - u_framer.g_antenna\[1\].u_buffer.u_macro
+     - clk
+     - 201.3
+     - 64.0
+     - 125.2
+     - 38.0
+   * - u_framer.g_antenna\[2\].u_buffer.u_macro
+     - clk
+     - 200.0
+     - 65.2
+     - 126.9
+     - 36.4
+   * - u_framer.g_antenna\[3\].u_buffer.u_macro
+     - clk
+     - 199.9
+     - 65.4
+     - 126.7
+     - 36.6
+
+Skew between the two clock pins
+-------------------------------
+
+The crossings between the two clocks inside the block are closed as ordinary synchronous paths with the two edges
+aligned at the pins, so any skew that your clock tree leaves between the two pins falls directly on those paths. Let
+d be the arrival of axil_clk at its pin less the arrival of core_clk at its pin, at the same edge of the source. A
+later axil_clk (d above 0) gives paths from core_clk to axil_clk d more setup slack and d less hold slack, and paths
+from axil_clk to core_clk the reverse. With S and H the worst setup and hold slack of each direction over SS and FF,
+the block works for
+
+    -min(S\ :sub:`core to axil`, H\ :sub:`axil to core`) <= d <= min(H\ :sub:`core to axil`, S\ :sub:`axil to core`)
+
+The slacks below are those of func mode on sign-off's parasitics, and they count the recovery and removal checks of
+the reset paths between the domains with setup and hold. They already hold the block's own uncertainty (60 ps setup
+and 10 ps hold across the domains) and the skew of its own trees, so d is what your tree may add on top, at every
+corner.
+
+.. list-table:: Slack of the crossings in func mode, run s2
+   :header-rows: 1
+
+   * - Paths
+     - Check
+     - SS slack (ps)
+     - FF slack (ps)
+     - Bound on d (ps)
+   * - core_clk to axil_clk
+     - setup
+     - 548.3
+     - 718.1
+     - d >= -548.3
+   * - core_clk to axil_clk
+     - hold
+     - 61.2
+     - 24.0
+     - d <= +24.0
+   * - axil_clk to core_clk
+     - setup
+     - 130.0
+     - 484.8
+     - d <= +130.0
+   * - axil_clk to core_clk
+     - hold
+     - 55.8
+     - 21.0
+     - d >= -21.0
+
+In run s2 this gives -21.0 ps <= d <= +24.0 ps: axil_clk may reach its pin at most 21.0 ps before core_clk reaches
+its own, and at most 24.0 ps after. The hold paths at FF set both limits. Balance the two pins as one tree, at every
+corner.
 
 
 Resets
@@ -26,18 +213,160 @@ core_rst_n and axil_rst_n are active low. You can assert them at any time, async
 time, because each is synchronized inside the block. Hold core_rst_n for at least 16 core_clk cycles and axil_rst_n
 for at least 8 axil_clk cycles, which is 16 ns for either. Either reset may be used alone. A core reset alone clears
 the datapath, contexts, loops and registers, and an axil reset alone clears only the AXI4-Lite engine. With
-test_mode high the synchronizers are bypassed and the reset ports act directly.
+test_mode high the synchronizers are bypassed and the reset ports act directly. The resets have no port budget.
+
+
+Port budgets
+============
+
+Each budget is counted from the clock edge as it arrives at the block's registers, at the mean insertion delay of the
+clock (see Insertion delay), and not from the clock pin. The constraints take that reference from a register of the
+built tree whose arrival is nearest the mean, at every corner.
+
+* Outside, max is the part of the cycle that belongs to the chip. For an input it is the time after the edge by which
+  your register and wires must have brought the signal to the block's pin. For an output it is the time that your
+  wires and register need from the block's pin, setup included, before the next edge.
+* Block is the rest of the period, which the block used for its own path between the pin and its register, with its
+  uncertainty and setup or clock to output.
+* Outside, min is the hold side. An input may change from that many picoseconds after the edge on, and the block's
+  outputs change no earlier than that after the edge, so your registers must not need more hold than that.
+
+As an example, the ingress takes 350 ps of the 1,000 ps cycle outside the block and leaves 650 ps to the block. Your
+registers that exchange data with the block must therefore be clocked at the block's pin arrival plus the mean
+insertion of the clock (in run s2, 265.2 ps at SS and 163.3 ps at FF for core_clk, 279.2 ps and 168.5 ps for
+axil_clk), or the difference comes out of your part of the cycle. Every port is timed with a BUFx2_ASAP7_75t_L driving it and 5 fF on each output. The scan ports are
+timed in shift mode at 100 MHz. scan_en and test_mode are held constant in both modes, so they have no budget.
+
+.. list-table:: Port budgets, as the block was closed (run s2)
+   :header-rows: 1
+
+   * - Interface
+     - Direction (ports)
+     - Clock (mode)
+     - Period (ps)
+     - Outside, max (ps)
+     - Block (ps)
+     - Outside, min (ps)
+   * - Ingress (s_axis\_)
+     - input (34)
+     - core_clk (func)
+     - 1000
+     - 350
+     - 650
+     - 0
+   * - Ingress (s_axis\_)
+     - output (1)
+     - core_clk (func)
+     - 1000
+     - 350
+     - 650
+     - 0
+   * - Egress (m_axis\_)
+     - input (1)
+     - core_clk (func)
+     - 1000
+     - 500
+     - 500
+     - 0
+   * - Egress (m_axis\_)
+     - output (41)
+     - core_clk (func)
+     - 1000
+     - 500
+     - 500
+     - 0
+   * - Timing error (err\_)
+     - input (25)
+     - core_clk (func)
+     - 1000
+     - 550
+     - 450
+     - 0
+   * - Timing error (err\_)
+     - output (1)
+     - core_clk (func)
+     - 1000
+     - 550
+     - 450
+     - 0
+   * - Configuration (s_axil\_)
+     - input (65)
+     - axil_clk (func)
+     - 2000
+     - 900
+     - 1100
+     - 0
+   * - Configuration (s_axil\_)
+     - output (41)
+     - axil_clk (func)
+     - 2000
+     - 900
+     - 1100
+     - 0
+   * - Scan chain 0
+     - input (1)
+     - axil_clk (shift)
+     - 10000
+     - 300
+     - 9700
+     - 0
+   * - Scan chain 0
+     - output (1)
+     - axil_clk (shift)
+     - 10000
+     - 300
+     - 9700
+     - 0
+   * - Scan chains 1 to 15
+     - input (15)
+     - core_clk (shift)
+     - 10000
+     - 300
+     - 9700
+     - 0
+   * - Scan chains 1 to 15
+     - output (15)
+     - core_clk (shift)
+     - 10000
+     - 300
+     - 9700
+     - 0
+
+The AXI4-Lite and error ports are registered at their pins, so the block's part of those budgets is mostly wire.
 
 
 Outline, notch and pins
 =======================
 
-The LEF's size is the bounding box. The notch, 35% of the width by 50% of the height at the north-east corner, holds
-no cells, wires or obstructions of the block and is meant for the final decimator, which abuts the notch's inner
-vertical edge where the ingress pins are. Check that your placer treats the notch as free, since a bounding-box
-abstract would block it. The block has no pins on the notch's horizontal edge.
+The die is an L in the database, with the notch cut from the north-east corner of its bounding box. The LEF abstract
+carries only the bounding box, so a tool that reads the abstract sees a rectangle. The abstract has no pin or
+obstruction inside the notch, and the notch holds no cells, wires or obstructions of the block. It is meant for the
+final decimator, which abuts the notch's inner vertical edge where the ingress pins are. Check that your placer treats
+the notch as free, since a bounding-box abstract would block it. The block has no pins on the notch's horizontal edge.
 
-.. list-table::
+.. list-table:: Outline, database and LEF abstract (run s2)
+   :header-rows: 1
+
+   * - Item
+     - Database
+     - LEF abstract
+   * - Die (bounding box)
+     - 218.700 x 145.800 um
+     - SIZE 218.7 BY 145.8
+   * - Origin
+     - (0.000, 0.000)
+     - FOREIGN at (0, 0), no ORIGIN, so (0, 0)
+   * - Outline
+     - L with vertices (0.000, 0.000) (0.000, 145.800) (142.182, 145.800) (142.182, 72.900) (218.700, 72.900) (218.700, 0.000)
+     - not carried, the abstract is a box
+   * - Notch's inner corner
+     - (142.182, 72.900)
+     - no shape east of x = 142.182 above y = 72.900
+   * - Notch
+     - (142.182, 72.900) to (218.700, 145.800), 76.518 x 72.900 um
+     - 0 of 34779 pins and obstructions inside
+
+.. list-table:: Pins
    :header-rows: 1
 
    * - Edge
@@ -53,18 +382,121 @@ abstract would block it. The block has no pins on the notch's horizontal edge.
      - err\_, s_axil\_, clocks, resets, scan_en, test_mode, scan_in, scan_out
      - M5
 
-The port budgets that the block was closed with are in the Design plan, section Clocks. Your paths to and from the
-pins must fit the rest of each cycle.
-
 The block routes signals on M1 to M7 and its power mesh on M8 and M9, so no chip signal can cross it.
 
 
 Supply
 ======
 
-The supply pins are the block's M9 straps (VDD and VSS). Connect your grid to them along their length. The block
-holds static IR drop within 3% per rail from those pins inward, with 4 mW counted for each of its nine SRAMs. The drop
-of your grid to the pins adds to it, so the chip's limit must be shared out between the two levels.
+The supply pins are the block's M9 straps, which the database holds as special wires with a die pin on each. They run
+north. West of the notch they span the die, and under the notch they end below its floor. Connect your grid to them
+along their length.
+
+.. list-table:: Supply straps on M9, from the database (run s2)
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Count
+     - First centre, x (um)
+     - Extent (um)
+     - Die pins on M9
+   * - VDD
+     - M9
+     - 1.600
+     - 10.800
+     - 20
+     - 9.180
+     - 7 from y = 1.071 to 71.900, 13 from y = 1.071 to 144.729
+     - 20, 20 on the straps
+   * - VSS
+     - M9
+     - 1.600
+     - 10.800
+     - 20
+     - 6.480
+     - 7 from y = 1.071 to 71.900, 13 from y = 1.071 to 144.980
+     - 20, 20 on the straps
+
+Sign-off analyses the static IR drop from those pins inward at the workload's power (100.31 mW, see Power) and at
+0.70 V, the supply of the typical corner. The limit is 3% per rail. If your chip allows 3% from its bumps to any cell,
+the part left to your grid from the bumps to the block's pins is the difference below. In run s2 the IR drop figure
+(ir_drop_pct, the worse rail) is 1.32%, so 1.68% of the supply, 56% of the budget, is left to your grid.
+
+.. list-table:: Static IR drop, run s2, at 0.70 V
+   :header-rows: 1
+
+   * - Net
+     - Drop (mV)
+     - Drop
+     - Limit
+     - Left to the chip's grid
+   * - VDD
+     - 9.25
+     - 1.32%
+     - 3%
+     - 1.68% (11.8 mV)
+   * - VSS
+     - 8.83
+     - 1.26%
+     - 3%
+     - 1.74% (12.2 mV)
+
+
+Power
+=====
+
+Sign-off's power check runs the sustained workload on the final netlist with sign-off's parasitics at the typical
+corner. The table groups its figures.
+
+.. list-table:: Power on the workload, run s2
+   :header-rows: 1
+
+   * - Group
+     - Sign-off figure
+     - Power (mW)
+     - Share
+   * - SRAMs
+     - ``macro_power_mw``
+     - 69.59
+     - 69.4%
+   * - Clock tree
+     - ``clock_power_mw``
+     - 5.79
+     - 5.8%
+   * - Registers
+     - ``sequential_power_mw``
+     - 13.72
+     - 13.7%
+   * - Other logic
+     - ``combinational_power_mw``
+     - 11.21
+     - 11.2%
+   * - Total
+     - ``power_mw``
+     - 100.31
+     - 100%
+
+Both analyses count each SRAM at its Liberty power on the workload plus 4 mW. The SRAM views carry internal and
+leakage power, which the power analysis uses (33.59 mW for the nine SRAMs in run s2). The limits give 4 mW per SRAM (macro_mw
+in the [power] table), and sign-off adds that figure to each SRAM instance, so macro_power_mw is 33.59 + 9 x 4 =
+69.59 mW and power_mw includes it. The static IR analysis runs at that same total, so it also counts each SRAM at its
+Liberty power plus 4 mW, not at 4 mW alone. These lines of sign-off's run show it, for the first bin-buffer SRAM and
+the VDD rail (power in watts):
+
+::
+
+    power/instances.tsv:  u_bins.u_half0.u_macro  fakeram_256x64  0.002698790282011032  3.3152416563098086e-6
+                          0.00012889999197795987  0.0028310054913163185
+    ir/VDD.tcl:           "u_bins.u_half0.u_macro" "0.006831005491316318"
+    ir/VDD.log:           Total power      : 1.00e-01 W
+    ir/VDD.log:           Supply voltage   : 7.00e-01 V
+    ir/VDD.log:           Percentage drop  : 1.32 %
+
+The activity comes from simulation without cell delays, so glitches are not counted, and the SRAM views are
+abstract. Every power and IR figure here is therefore an estimate.
 
 
 SRAM views
@@ -73,8 +505,9 @@ SRAM views
 The nine SRAMs are the ASAP7 kit's abstract memories, whose Liberty views are typical only. What follows from that:
 
 * The block's SS and FF Liberty carry the same SRAM timing at both corners, with a 10% derate on the SRAM views.
-* The SRAMs' 50 ps input hold applies at FF as well, which is why their clock pins are taken early.
-* The views carry no power, so the SRAMs' power is the 4 mW planning figure each.
+* The SRAMs' 50 ps input hold applies at FF as well, which is why their clock pins are taken early (60 to 65 ps ahead of
+  the core_clk registers' mean at SS in run s2).
+* The views' power is that of the typical corner, and sign-off adds 4 mW to each SRAM (see Power).
 * Every figure that rests on these views is an estimate. When real memory views replace them, the SRAM clock offset
   and the SRAM paths must be timed again.
 
@@ -92,7 +525,7 @@ The Makefile builds these views from the routed database.
    * - GDS
      - The merged layout
    * - LEF
-     - Outline, pins and obstructions
+     - Bounding box, pins and obstructions, with none in the notch
    * - Liberty, SS and FF
      - Timing at the pins, each corner written by a separate run from an SDC without driving cells
    * - Netlist
@@ -116,7 +549,9 @@ After both resets, configure the block in this order:
 3. Write all 32 weights of every window shape that a context will use. The window table has no reset. Before each
    WINDOW write, wait until STATUS.WINDOW_PENDING is 0, because a write made while it is set is refused with SLVERR.
 4. Write CONTEXT_SHADOW[c] for each context (enable, size32, shape, user, first_bin). Give every enabled context a
-   user below NUM_CONTEXTS, and check that BIN_TOTAL is 512 or less.
+   user below NUM_CONTEXTS, and check that BIN_TOTAL is 512 or less. Give a 16-bin subband (size32 = 0) only to a
+   user whose delay is between -2048 and +300, as LOOP_DELAY[u] reads it (1/64 sample per unit, so -32 to +4.7
+   samples).
 5. Write LOOP_DELAY[u] for any user that should start from a known delay.
 6. Write 1 to CONTROL.COMMIT and poll STATUS until COMMIT_PENDING is 0. If COMMIT_REFUSED is set, clear it by writing
    1, reduce the contexts and commit again.
@@ -130,3 +565,21 @@ that user's loop, setting its frequency term to zero.
 
 While running, you can watch STATUS.TLAST_ERROR and TLAST_ERRORS for a misaligned ingress, ERR_DROPPED for error
 words with a user at or above NUM_CONTEXTS, BLOCKS for progress and STATUS.STALLED for egress back-pressure.
+
+Users on 16-bin subbands
+------------------------
+
+No 16-bin window meets the limit on wrapped energy above a delay of +300 (see the Arithmetic chapter, section Window
+shapes). The timing loop moves a user's delay on its own, so software must follow every user that has a 16-bin
+subband:
+
+1. Read LOOP_DELAY[u] of each such user at a regular interval.
+2. Before the delay leaves the range -2048 to +300, move the user to a 32-bin subband. Write its contexts with
+   size32 = 1 and a first_bin for 32 bins, keep BIN_TOTAL at 512 or less, and commit as above. The new contexts take
+   effect at the start of a block, so move the user early enough that the delay cannot pass +300 between your read
+   and that block.
+3. Do not write LOOP_DELAY[u] for the move, because a write restarts the loop. The user keeps its delay and its loop
+   state across the commit.
+
+The delay saturates at -2048, so in practice only the upper end can be left. A user can return to a 16-bin subband
+once its delay is back within the range.

@@ -14,7 +14,7 @@ KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/
 PYTHON_EXE ?= python3
 
 .PHONY: cts route finish eco views layout-picture clock-report vt-share scan-shift reset-x backend-checks \
-        backend-selftest
+        backend-selftest integration-figures
 
 # stream a stage's DEF out with the cells' layouts; the SRAMs have none in the kit
 define merge_gds
@@ -100,6 +100,17 @@ clock-report: $(BUILD)/eco/kura_fcrx.gds
 	    MODE=$$mode $(LAYOUT) scripts/clock_report.tcl > $(LOGS)/clock_report_$$mode.log 2>&1 || status=1; \
 	    grep "^clock-report:" $(LOGS)/clock_report_$$mode.log; \
 	done; exit $$status
+
+# figures for the chip's integration from the final layout and sign-off's run folder, as they
+# stand: nothing is rebuilt. INTEGRATION_RUN names the sign-off run that made that folder.
+INTEGRATION_RUN ?= s2
+integration-figures:
+	@mkdir -p $(LOGS)
+	@RUN=$(INTEGRATION_RUN) SIGNOFF_RUN=$(patsubst %/parasitics,%,$(SIGNOFF_PARASITICS)) $(LAYOUT) scripts/integration_figures.tcl \
+	    > $(LOGS)/integration_figures.log 2>&1; status=$$?; \
+	    grep -h "^integration:" $(LOGS)/integration_figures.log; \
+	    [ $$status -eq 0 ] || { grep -q "^integration: FAIL" $(LOGS)/integration_figures.log \
+	        || tail -n 20 $(LOGS)/integration_figures.log; exit 1; }
 
 vt-share: $(BUILD)/eco/kura_fcrx.gds
 	@$(LAYOUT) scripts/vt_share.tcl > $(LOGS)/vt_share.log 2>&1; status=$$?; \

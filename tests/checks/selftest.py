@@ -361,6 +361,27 @@ def slew_limit_tightened(build, work):
     return command, env, folder
 
 
+# integration_figures.tcl: every figure it reports must be found, so a sign-off folder whose
+# report lacks the SRAM power must fail it
+
+def figure_missing(build, work):
+    signoff = build.parent / "signoff/kura_fcrx"
+    folder = work / "signoff_run"
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    for entry in signoff.iterdir():
+        if entry.name != "report.json":
+            (folder / entry.name).symlink_to(entry.resolve())
+    text = (signoff / "report.json").read_text()
+    cut = re.sub(r'\s*"macro_power_mw": [^,]+,', "", text, count=1)
+    if cut == text:
+        raise RuntimeError("no macro_power_mw in sign-off's report.json")
+    write(folder / "report.json", cut)
+    command, env = layout_command("scripts/integration_figures.tcl")
+    env.update(RUN="selftest", SIGNOFF_RUN=str(folder))
+    return command, env
+
+
 PLACED = [
     Case("check_floorplan", "macro-flipped", floorplan_def(flip_macro), r"has orientation FS, not R0 or MY"),
     Case("check_floorplan", "macro-moved", floorplan_def(move_macro), r"is not on the north edge of the top arm"),
@@ -381,6 +402,7 @@ BACKEND = [
     Case("vt_share", "slvt-database", slvt_database, r"vt-share: SLVT [\d.]+% of \d+ cells, over 28%"),
     Case("clock_report", "slew-limit-tightened", slew_limit_tightened, r"clock-report: \d+ clock pins over their slew limit"),
     Case("check_floorplan", "si-inverted", si_inverted, r"chain \d+: SI of \S+ comes from \('inverted', "),
+    Case("integration_figures", "figure-missing", figure_missing, r"integration: \S+ has no figure macro_power_mw"),
 ]
 
 
