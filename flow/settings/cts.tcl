@@ -24,4 +24,4 @@ set axil_delay_buffer BUFx4_ASAP7_75t_L
 
 # repair after the tree (ps)
 set cts_setup_margin 10
-set cts_hold_margin 10
+set cts_hold_margin 5

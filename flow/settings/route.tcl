@@ -11,7 +11,7 @@ set congestion_iterations 100
 
 # repair on global routes (ps)
 set route_setup_margin 10
-set route_hold_margin 10
+set route_hold_margin 5
 
 # detailed routing
 set router_iterations 64
