@@ -44,7 +44,7 @@ outline: $(BUILD)/synth/kura_fcrx.v
 	@grep "^outline:" $(LOGS)/outline.log
 
 # floorplan, macros and pins, power grid, scan flops, slices
-$(KEYS)/floorplan.key: $(KEYS)/synth.key $(KIT) flow/floorplan.tcl $(FLOOR_SETTINGS) flow/settings/pins.tcl constraints/flow.sdc
+$(KEYS)/floorplan.key: $(KEYS)/synth.key $(KIT) flow/floorplan.tcl $(FLOOR_SETTINGS) constraints/flow.sdc
 $(BUILD)/1_floorplan.odb: $(KEYS)/floorplan.key | $(BUILD)/synth/kura_fcrx.v
 	$(call layout_step,flow/floorplan.tcl,1_floorplan)
 

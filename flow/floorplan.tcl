@@ -3,7 +3,6 @@
 source flow/kit.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/outline.tcl
-source flow/settings/pins.tcl
 
 read_verilog build/flow/synth/kura_fcrx.v
 link_design kura_fcrx
@@ -32,24 +31,6 @@ foreach layer $notch_layers {
         [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
         [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
 }
-
-# The ingress pins on the notch's inner edge end on that edge. On their layer, every
-# blockage of the notch (the outline's own and the one above) is set back from the edge
-# by a clearance, so that each pin end keeps the spacing that the layer asks next to a
-# wide shape. The router's check counts a pin end that touches a blockage as a short.
-set edge [expr {round($notch_x * $dbu)}]
-set moved 0
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    set layer [$box getTechLayer]
-    if {[$layer getName] ne $vertical_edge_layer || [$box xMin] != $edge} continue
-    set corners [list [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbObstruction_destroy $obstruction
-    odb::dbObstruction_create $block $layer [expr {round(($notch_x + $notch_pin_clearance) * $dbu)}] {*}$corners
-    incr moved
-}
-puts [format "floorplan: %d blockages on %s set back %.3f um from the notch's inner edge" \
-    $moved $vertical_edge_layer $notch_pin_clearance]
 
 # report the outline
 set rows [llength [$block getRows]]

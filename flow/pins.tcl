@@ -51,6 +51,55 @@ set ingress [get_ports {s_axis_*}]
 spread_pins ingress $ingress notch $vertical_edge_layer [expr {$notch_y + $pin_clearance}] \
     [expr {[lindex $framer_box 1] - $macro_halo - $pin_clearance}]
 
+# open a window in the notch's blockages on the pin layer before each ingress pin end
+# The pins end on the notch's inner edge, where the outline's own blockage and the
+# floorplan's abut them, and the router's check counts a pin end that touches a blockage
+# as a short. Elsewhere along the edge the blockages stay, so that wires keep their
+# spacing to the notch.
+proc open_pin_windows {ports layer} {
+    global notch_x notch_pin_clearance
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set edge [expr {round($notch_x * $dbu)}]
+    set depth [expr {round(($notch_x + $notch_pin_clearance) * $dbu)}]
+    set margin [expr {round($notch_pin_clearance * $dbu)}]
+    set windows {}
+    foreach port $ports {
+        foreach bpin [[$block findBTerm [get_name $port]] getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box xMax] == $edge} {
+                    lappend windows [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+                }
+            }
+        }
+    }
+    set windows [lsort -integer -index 0 $windows]
+    set reshaped 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set tech_layer [$box getTechLayer]
+        if {[$tech_layer getName] ne $layer || [$box xMin] != $edge} continue
+        lassign [list [$box yMin] [$box xMax] [$box yMax]] bottom right top
+        odb::dbObstruction_destroy $obstruction
+        odb::dbObstruction_create $block $tech_layer $depth $bottom $right $top
+        set from $bottom
+        foreach window $windows {
+            lassign $window low high
+            if {$low > $from} {
+                odb::dbObstruction_create $block $tech_layer $edge $from $depth $low
+            }
+            set from [expr {max($from, $high)}]
+        }
+        if {$from < $top} {
+            odb::dbObstruction_create $block $tech_layer $edge $from $depth $top
+        }
+        incr reshaped
+    }
+    puts [format "pins: %d windows of %.3f um in %d blockages on %s at the notch's inner edge" \
+        [llength $windows] $notch_pin_clearance $reshaped $layer]
+}
+open_pin_windows $ingress $vertical_edge_layer
+
 # place the egress on the west edge of the bottom arm
 set egress [get_ports {m_axis_*}]
 spread_pins egress $egress west $vertical_edge_layer [expr {$core_margin + $pin_clearance}] \

@@ -16,7 +16,3 @@ set site_width 0.054
 # signals on M2 to M7 (M1 holds the cell pins and rails), supplies alone on M8 and M9
 set signal_layers M2-M7
 set notch_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
-
-# gap between the notch's blockages and the pin ends on its inner edge: the M4 spacing
-# to a wide shape, which also covers the end-of-line spacing and keep-out
-set notch_pin_clearance 0.072

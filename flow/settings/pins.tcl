@@ -13,3 +13,8 @@ set pin_clearance 1.0
 
 # share of the stretch west of the bin buffer that the configuration port takes
 set config_share 0.75
+
+# Around each pin end on the notch's inner edge, the notch's blockages on the pin layer
+# leave a window this deep and this far above and below the pin: the M4 spacing to a
+# wide shape, which also covers the end-of-line spacing and keep-out
+set notch_pin_clearance 0.072
