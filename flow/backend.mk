@@ -6,6 +6,9 @@ include tools/backend.mk
 
 BACKEND_COMMON := $(KIT) flow/corners.tcl flow/rc.tcl flow/stage_reports.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl $(CONSTRAINTS)
 SIGNOFF_PARASITICS ?= build/signoff/kura_fcrx/parasitics
+# The ECO times the layout on its own extraction, so that a build from the sources alone
+# gives the same layout; ECO_PARASITICS=FOLDER makes it use sign-off's files instead.
+ECO_PARASITICS ?=
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -63,11 +66,11 @@ $(BUILD)/finish/kura_fcrx.gds: $(KEYS)/finish.key | $(BUILD)/route/kura_fcrx.odb
 	$(call layout_picture)
 finish: $(BUILD)/finish/kura_fcrx.gds
 
-# timing ECO on the finished layout, with sign-off's parasitics where they belong to it
+# timing ECO on the finished layout, on its own extraction unless ECO_PARASITICS is given
 $(KEYS)/eco.key: $(KEYS)/finish.key $(BACKEND_COMMON) flow/eco.tcl flow/settings/eco.tcl \
-                 $(wildcard $(SIGNOFF_PARASITICS)/*.spef $(SIGNOFF_PARASITICS)/../report.json)
+                 $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
 $(BUILD)/eco/kura_fcrx.gds: $(KEYS)/eco.key | $(BUILD)/finish/kura_fcrx.gds
-	@SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(LAYOUT) flow/eco.tcl > $(LOGS)/eco.log 2>&1 \
+	@SIGNOFF_PARASITICS=$(ECO_PARASITICS) $(LAYOUT) flow/eco.tcl > $(LOGS)/eco.log 2>&1 \
 	    || { tail -n 30 $(LOGS)/eco.log; exit 1; }
 	$(call stage_summary,eco,eco)
 	$(call merge_gds,$(BUILD)/eco/kura_fcrx.def,$@,eco_gds)
