@@ -13,7 +13,7 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 PYTHON_EXE ?= python3
 
-.PHONY: cts route finish eco views layout-picture clock-report vt-share scan-shift reset-x backend-checks \
+.PHONY: cts route finish eco views views-readback layout-picture clock-report vt-share scan-shift reset-x backend-checks \
         backend-selftest
 
 # stream a stage's DEF out with the cells' layouts; the SRAMs have none in the kit
@@ -79,9 +79,15 @@ layout-picture: $(BUILD)/finish/kura_fcrx.gds
 	$(call layout_picture)
 
 # hand-off views of the final layout: each mode and each corner in a session of its own
-$(KEYS)/views.key: $(KEYS)/eco.key $(BACKEND_COMMON) flow/views.tcl flow/settings/finish.tcl flow/lef_outline.py
+VIEWS_LISTED := kura_fcrx.gds=eco kura_fcrx.lef=views_func+lef_outline kura_fcrx.v=views_func \
+                kura_fcrx_func.sdc=views_func kura_fcrx_shift.sdc=views_shift \
+                kura_fcrx_ss.lib=views_ss kura_fcrx_ss.spef=views_ss kura_fcrx_ff.lib=views_ff kura_fcrx_ff.spef=views_ff \
+                kura_fcrx_slices.tsv=slice_report
+$(KEYS)/views.key: $(KEYS)/eco.key $(BACKEND_COMMON) flow/views.tcl flow/settings/finish.tcl flow/lef_outline.py \
+                   flow/views_manifest.py scripts/slice_report.py
 $(BUILD)/views/kura_fcrx_ff.lib: $(KEYS)/views.key | $(BUILD)/eco/kura_fcrx.gds
 	@mkdir -p $(LOGS)
+	@rm -f $(BUILD)/views/manifest.tsv
 	@for view in func shift ss ff; do \
 	    echo "views: $$view"; \
 	    VIEW=$$view $(LAYOUT) flow/views.tcl > $(LOGS)/views_$$view.log 2>&1 \
@@ -91,8 +97,14 @@ $(BUILD)/views/kura_fcrx_ff.lib: $(KEYS)/views.key | $(BUILD)/eco/kura_fcrx.gds
 	    --out $(BUILD)/views/kura_fcrx.lef
 	@rm -f $(BUILD)/views/kura_fcrx_box.lef
 	@cp -f $(BUILD)/final/kura_fcrx.gds $(BUILD)/views/
-	@ls $(BUILD)/views
+	@scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(BUILD)/final/kura_fcrx.def \
+	    --table $(BUILD)/views/kura_fcrx_slices.tsv
+	@$(PYTHON_EXE) flow/views_manifest.py --dir $(BUILD)/views --out $(BUILD)/views/manifest.tsv $(VIEWS_LISTED)
 views: $(BUILD)/views/kura_fcrx_ff.lib
+
+# the views read back in fresh sessions of the layout tool and the timer
+views-readback: $(BUILD)/views/kura_fcrx_ff.lib
+	@LAYOUT="$(LAYOUT)" scripts/views_readback.sh $(BUILD)/views
 
 # the project's own checks of the final layout
 clock-report: $(BUILD)/eco/kura_fcrx.gds

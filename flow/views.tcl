@@ -1,10 +1,5 @@
 # Hand-off views
 
-source flow/kit.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
-source flow/settings/finish.tcl
-
 # VIEW names the session: a mode (func or shift) writes its constraints, func also the
 # abstract and the netlist, and a corner (ss or ff) its Liberty model and parasitics.
 # Each runs in a session of its own, so that no view takes the other corner's delays.
@@ -12,10 +7,48 @@ set view $::env(VIEW)
 set out build/flow/views
 file mkdir $out
 
-set corner_scenes [expr {$view in {ss ff} ? [list $view] : {ss}}]
+# read the kit, with the timing views of the session's corner only
+# flow/kit.tcl reads the slow views, and a fast model written beside them took the slow
+# clock-to-output, so the fast session reads its own. The logic views go first, because
+# the first library sets the units (ps and fF) in which the constraints are read.
+if {$view eq "ff"} {
+    set kit $::env(PLATFORM_DIR)
+    set memories {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+    read_lef $kit/lef/asap7_tech_1x_201209.lef
+    read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    set fast_libs {}
+    foreach group {INVBUF_LVT_FF_nldm_220122.lib.gz SIMPLE_LVT_FF_nldm_211120.lib.gz AO_LVT_FF_nldm_211120.lib.gz
+                   OA_LVT_FF_nldm_211120.lib.gz SEQ_LVT_FF_nldm_220123.lib
+                   INVBUF_SLVT_FF_nldm_220122.lib.gz SIMPLE_SLVT_FF_nldm_211120.lib.gz AO_SLVT_FF_nldm_211120.lib.gz
+                   OA_SLVT_FF_nldm_211120.lib.gz} {
+        lappend fast_libs $kit/lib/NLDM/asap7sc7p5t_$group
+    }
+    foreach memory $memories {
+        read_lef $kit/lef/$memory.lef
+        lappend fast_libs $kit/lib/NLDM/$memory.lib
+    }
+    foreach lib $fast_libs {
+        read_liberty $lib
+    }
+} else {
+    source flow/kit.tcl
+}
+set_thread_count 4
+source flow/settings/floorplan.tcl
+source flow/settings/pdn.tcl
+source flow/settings/finish.tcl
+
 read_db build/flow/final/kura_fcrx.odb
-source flow/corners.tcl
+if {$view eq "ff"} {
+    define_scene ff -liberty $fast_libs
+    set timing_scenes ff
+} else {
+    set corner_scenes {ss}
+    source flow/corners.tcl
+}
 source flow/rc.tcl
+puts "views: $view session, scenes $timing_scenes, libraries [lsort [lmap lib [get_libs *] {get_name $lib}]]"
 
 if {$view in {func shift}} {
     # constraints of the mode, without the driving cell of the inputs
@@ -34,6 +67,7 @@ if {$view eq "func"} {
 
 if {$view in {ss ff}} {
     # parasitics and timing model of one corner
+    # The kit has one set of extraction rules, so both corners get the same wires.
     read_sdc $out/kura_fcrx_func.sdc
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
     write_spef $out/kura_fcrx_$view.spef

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Slice displacement report
 
-slice_report.py --sites slice_sites.tsv --def LAYOUT.def
+slice_report.py --sites slice_sites.tsv --def LAYOUT.def [--table SLICES.tsv]
 
 Compares every sliced register bit of a layout with its scripted site. At least 95%
 of them must lie within 1 um of it and none beyond 3 um; a bit that is missing from
-the layout counts as displaced without bound. Exits 1 otherwise.
+the layout counts as displaced without bound. Exits 1 otherwise. With --table, it
+also writes each slice's unit, register, bits and worst and mean displacement.
 """
 import argparse
 import math
@@ -28,10 +29,23 @@ def placed_cells(path):
     return cells
 
 
+def write_table(path, slices):
+    """Write one line a slice, in the order of the scripted sites."""
+    with open(path, "w") as table:
+        table.write("# Slice displacement of the layout, written by scripts/slice_report.py\n")
+        table.write("unit\tregister\tbits\tworst_um\tmean_um\n")
+        for register, distances in slices.items():
+            worst = max(distances)
+            mean = sum(distances) / len(distances)
+            table.write(f"{register.split('.')[0]}\t{register}\t{len(distances)}\t{worst:.3f}\t{mean:.3f}\n")
+    print(f"slice-report: {len(slices)} slices written to {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--sites", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--table")
     args = parser.parse_args()
 
     sites = []
@@ -46,12 +60,17 @@ def main():
     cells = placed_cells(args.def_file)
 
     moves = []
+    slices = {}
     for name, register, bit, x, y in sites:
         if name in cells:
             px, py = cells[name]
-            moves.append((math.hypot(px - x, py - y), name))
+            distance = math.hypot(px - x, py - y)
         else:
-            moves.append((math.inf, name))
+            distance = math.inf
+        moves.append((distance, name))
+        slices.setdefault(register, []).append(distance)
+    if args.table:
+        write_table(args.table, slices)
     moves.sort(reverse=True)
     within = sum(1 for distance, _ in moves if distance <= WITHIN)
     beyond = [m for m in moves if m[0] > LIMIT]

@@ -1,0 +1,185 @@
+#!/bin/sh
+# Views readback
+#
+# views_readback.sh VIEWS_DIR
+# Reads the hand-off views in fresh sessions: the layout tool places the abstract with
+# both models, and the timer times the netlist and constraints in each mode at each
+# corner, on sign-off's parasitics and on the views' own. Writes what was read to VIEWS_DIR/readback.txt and
+# exits 1 on any fault.
+
+views="${1:?views folder}"
+build="${BUILD:-build/flow}"
+layout="${LAYOUT:?layout tool command}"
+timer="${TIMER:-sta -no_init -no_splash -exit}"
+signoff_report="${SIGNOFF_REPORT:-build/signoff/kura_fcrx/report.json}"
+signoff_parasitics="${SIGNOFF_PARASITICS:-build/signoff/kura_fcrx/parasitics}"
+# the driver that the limits give every port
+driver="${DRIVER:-BUFx2_ASAP7_75t_L}"
+work="${WORK:-$build/readback}"
+# On sign-off's own parasitics and driver the timer repeats sign-off's slack but for the
+# port budgets' reference register: the views' constraints name the one that the layout
+# tool found nearest the mean clock arrival, sign-off finds its own, and the two arrivals
+# differ by a few picoseconds (4.3 ps on the reset bound in shift mode at SS). On the
+# views' parasitics the two extractions differ as well, by up to 15 ps.
+reproduce_tolerance="${REPRODUCE_TOLERANCE:-5}"
+extraction_tolerance="${EXTRACTION_TOLERANCE:-15}"
+export PLATFORM_DIR="${PLATFORM_DIR:?kit folder}"
+
+mkdir -p "$work"
+out="$views/readback.txt"
+: > "$work/readback.txt"
+status=0
+
+say() {
+    echo "readback: $*" | tee -a "$work/readback.txt"
+}
+
+# run one session and keep its readback lines; it passes only with its own pass line
+session() {
+    name="$1"
+    shift
+    echo "readback: session $name"
+    "$@" > "$work/$name.log" 2>&1
+    code=$?
+    grep "^readback:" "$work/$name.log" | tee -a "$work/readback.txt"
+    if [ $code -ne 0 ] || ! grep -q "^readback: .* pass$" "$work/$name.log"; then
+        say "FAIL session $name ended with $code, log $work/$name.log"
+        grep -i "error" "$work/$name.log" | head -n 5
+        status=1
+    fi
+}
+
+# check each view's presence
+for file in kura_fcrx.lef kura_fcrx.v kura_fcrx_ss.lib kura_fcrx_ff.lib kura_fcrx_ss.spef kura_fcrx_ff.spef \
+            kura_fcrx_func.sdc kura_fcrx_shift.sdc; do
+    if [ ! -s "$views/$file" ]; then
+        say "FAIL $views/$file is missing or empty"
+        status=1
+    fi
+done
+
+# check the constraints for a driving cell, which the models would count into every arc
+for mode in func shift; do
+    count=$(grep -c "set_driving_cell" "$views/kura_fcrx_$mode.sdc" 2>/dev/null)
+    if [ "${count:-x}" = 0 ]; then
+        say "$mode constraints without a driving cell"
+    else
+        say "FAIL $mode constraints hold ${count:-no file, so no count of} set_driving_cell lines"
+        status=1
+    fi
+done
+
+# check that each model's session read its own corner alone
+for corner in ss ff; do
+    other=$([ $corner = ss ] && echo _FF_ || echo _SS_)
+    line=$(grep "^views: $corner session" "$build/logs/views_$corner.log" 2>/dev/null)
+    if [ -z "$line" ]; then
+        say "FAIL no library list in $build/logs/views_$corner.log"
+        status=1
+    elif echo "$line" | grep -q "$other"; then
+        say "FAIL the $corner model's session also read $other libraries"
+        status=1
+    else
+        say "$corner model written with $(echo "$line" | wc -w | awk '{print $1 - 6}') libraries of its corner alone"
+    fi
+done
+
+# compare the parasitics of the two corners, net by net
+python3 - "$views/kura_fcrx_ss.spef" "$views/kura_fcrx_ff.spef" >> "$work/readback.txt" <<'EOF'
+import sys
+totals = []
+for path in sys.argv[1:]:
+    with open(path) as spef:
+        totals.append({line.split()[1]: float(line.split()[2]) for line in spef if line.startswith("*D_NET")})
+slow, fast = totals
+for corner, nets in (("ss", slow), ("ff", fast)):
+    print(f"readback: SPEF {corner} {len(nets)} nets, {sum(nets.values()):.3f} pF in all")
+if slow.keys() != fast.keys():
+    print(f"readback: SPEF ss and ff differ in {len(slow.keys() ^ fast.keys())} nets")
+else:
+    worst = max(abs(slow[net] - fast[net]) for net in slow)
+    differ = sum(1 for net in slow if slow[net] != fast[net])
+    print(f"readback: SPEF ss and ff give {differ} nets another total, by at most {worst * 1000:.6f} fF: "
+          "the kit has one set of extraction rules, so both corners share the wires")
+EOF
+grep "^readback: SPEF" "$work/readback.txt"
+
+# place the abstract with both models in the layout tool
+VIEWS="$views" WORK="$work" session layout $layout scripts/views_readback.tcl
+
+# run-time copies of the kit's sequential views for the timer
+# The kit's clock gates give their CLK to GCLK arc the condition "(ENA) + (!ENA * SE)".
+# With scan_en held at 1 by case analysis the timer then passes no clock edge through a
+# gate, and in shift mode every register behind one goes untimed, the reference pins of
+# the port budgets among them. The copies drop that condition and nothing else.
+liberty="$work/liberty"
+mkdir -p "$liberty"
+for corner in SS FF; do
+    for vt in LVT SLVT; do
+        name=asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        count=$(grep -c 'when : "(ENA) + (!ENA \* SE)";' "$PLATFORM_DIR/lib/NLDM/$name")
+        sed 's/when : "(ENA) + (!ENA \* SE)";//' "$PLATFORM_DIR/lib/NLDM/$name" > "$liberty/$name"
+        left=$(grep -c 'when : "(ENA) + (!ENA \* SE)";' "$liberty/$name")
+        if [ "${count:-0}" -gt 0 ] && [ "$left" = 0 ]; then
+            say "timer's copy of $name: the clock gates' condition taken off $count arcs"
+        else
+            say "FAIL $name: ${count:-no} clock gate conditions found, $left left in the copy"
+            status=1
+        fi
+    done
+done
+
+# time the netlist in each mode at each corner in the timer, first with sign-off's
+# parasitics and inputs driven as sign-off drives them, then with the views' parasitics
+# and no driving cell, as the views are handed off
+for corner in ss ff; do
+    upper=$(echo $corner | tr a-z A-Z)
+    for mode in func shift; do
+        SEQ_LIBERTY="$liberty" VIEWS="$views" CORNER=$corner MODE=$mode TOOL=signoff-parasitics \
+            SPEF="$signoff_parasitics/$upper.spef" DRIVER="$driver" ALLOW_UNANNOTATED_PORTS=1 \
+            session "timer_${mode}_${corner}_signoff" $timer scripts/views_timing.tcl
+        SEQ_LIBERTY="$liberty" VIEWS="$views" CORNER=$corner MODE=$mode TOOL=views \
+            session "timer_${mode}_$corner" $timer scripts/views_timing.tcl
+    done
+done
+
+# compare with sign-off's figures
+# With sign-off's parasitics and driver, the netlist and the constraints must give
+# sign-off's slack within reproduce_tolerance. With the views' own parasitics, from the
+# layout tool's extraction, the difference is the two extractions' and is held to
+# extraction_tolerance.
+slack() {
+    sed -n "s/^readback: $1 $2 $3 $4 worst \(-*[0-9.]*\) ps$/\1/p" "$work/readback.txt" | head -n 1
+}
+for corner in ss ff; do
+    for mode in func shift; do
+        for check in setup hold; do
+            signoff=$(python3 -c "import json, sys; value = json.load(open(sys.argv[1]))['figures'].get(sys.argv[2]); print('' if value is None else f'{1000 * value:.2f}')" \
+                "$signoff_report" "${check}_slack_${mode}_$(echo $corner | tr a-z A-Z)_ns" 2>/dev/null)
+            reproduced=$(slack signoff-parasitics $mode $corner $check)
+            viewed=$(slack views $mode $corner $check)
+            if [ -z "$signoff" ] || [ -z "$reproduced" ] || [ -z "$viewed" ]; then
+                say "FAIL $mode $corner $check: no slack from sign-off ('$signoff'), from the timer on sign-off's parasitics ('$reproduced') or on the views' ('$viewed')"
+                status=1
+                continue
+            fi
+            first=$(awk -v a="$reproduced" -v b="$signoff" -v t="$reproduce_tolerance" \
+                'BEGIN { d = a - b; printf "%+.2f ps, %s", d, (d <= t && -d <= t) ? "within" : "beyond" }')
+            second=$(awk -v a="$viewed" -v b="$signoff" -v t="$extraction_tolerance" \
+                'BEGIN { d = a - b; printf "%+.2f ps, %s", d, (d <= t && -d <= t) ? "within" : "beyond" }')
+            say "$mode $corner $check: sign-off $signoff ps; timer on sign-off's parasitics $reproduced ps ($first $reproduce_tolerance ps);" \
+                "timer on the views' parasitics $viewed ps ($second $extraction_tolerance ps)"
+            case "$first$second" in
+                *beyond*) status=1 ;;
+            esac
+        done
+    done
+done
+
+if [ $status -eq 0 ]; then
+    say "pass"
+else
+    say "FAIL"
+fi
+cp "$work/readback.txt" "$out"
+exit $status
