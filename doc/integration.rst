@@ -7,7 +7,7 @@ kura-fcrx is delivered as one flat hard macro, an L-shaped block of 218.7 x 145.
 lists what the block needs at its boundary and how software brings it up. Ports and registers are specified in the
 Interface chapter.
 
-The figures come from run s2, the sign-off of the layout that the current commit builds (see the table of runs).
+The figures come from run s5, the sign-off of the layout that commit ca33750 and later build (see the table of runs).
 ``make integration-figures`` writes every table of this page, under the same title, to
 build/flow/reports/integration.txt (and integration.json). It reads the final layout with sign-off's parasitics at
 each corner, or with its own extraction, which it then names, when sign-off's files belong to another layout, and it
@@ -29,7 +29,7 @@ drives, taken midway between the early and the late arrival (the constraints der
 The SRAM clock pins hang on the core_clk tree and are taken early on purpose, so that the SRAM inputs meet hold at FF
 (see SRAM views).
 
-.. list-table:: Clock insertion at the registers, run s2
+.. list-table:: Clock insertion at the registers, run s5
    :header-rows: 1
 
    * - Clock, sinks
@@ -43,37 +43,37 @@ The SRAM clock pins hang on the core_clk tree and are taken early on purpose, so
    * - core_clk registers
      - SS
      - 12719
-     - 265.2
-     - 246.7
-     - 276.3
-     - 29.6
-     - 265.3
+     - 260.3
+     - 248.9
+     - 275.3
+     - 26.3
+     - 260.3
    * - core_clk registers
      - FF
      - 12719
-     - 163.3
-     - 153.2
-     - 171.1
-     - 17.9
-     - 163.3
+     - 159.5
+     - 151.2
+     - 168.7
+     - 17.6
+     - 159.5
    * - axil_clk registers
      - SS
      - 99
-     - 279.2
-     - 277.7
-     - 280.4
-     - 2.8
-     - 279.1
+     - 271.5
+     - 270.3
+     - 273.2
+     - 2.9
+     - 271.5
    * - axil_clk registers
      - FF
      - 99
-     - 168.5
-     - 166.8
-     - 169.4
-     - 2.6
-     - 168.5
+     - 163.6
+     - 162.2
+     - 164.4
+     - 2.2
+     - 163.6
 
-.. list-table:: Clock insertion at the SRAM clock pins (core_clk), run s2
+.. list-table:: Clock insertion at the SRAM clock pins (core_clk), run s5
    :header-rows: 1
 
    * - SRAM
@@ -84,76 +84,76 @@ The SRAM clock pins hang on the core_clk tree and are taken early on purpose, so
      - Ahead of core_clk's mean, FF (ps)
    * - u_bins.u_half0.u_macro
      - clk
-     - 204.5
-     - 60.7
-     - 126.1
-     - 37.1
+     - 189.7
+     - 70.6
+     - 117.7
+     - 41.8
    * - u_bins.u_half1.u_macro
      - clk
-     - 204.0
-     - 61.2
-     - 125.7
-     - 37.6
+     - 189.4
+     - 70.9
+     - 117.4
+     - 42.1
    * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
      - wclk
-     - 204.0
-     - 61.3
-     - 124.5
-     - 38.8
+     - 185.3
+     - 75.0
+     - 113.3
+     - 46.2
    * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
      - rclk
-     - 205.1
-     - 60.2
-     - 126.1
-     - 37.2
+     - 186.5
+     - 73.8
+     - 114.1
+     - 45.4
    * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - wclk
-     - 202.5
-     - 62.7
-     - 123.2
-     - 40.0
+     - 185.1
+     - 75.2
+     - 113.2
+     - 46.3
    * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - rclk
-     - 202.8
-     - 62.5
-     - 123.5
-     - 39.8
+     - 185.2
+     - 75.1
+     - 113.3
+     - 46.2
    * - u_fft.u_stage3.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - wclk
-     - 203.8
-     - 61.4
-     - 124.4
-     - 38.8
+     - 187.2
+     - 73.1
+     - 115.5
+     - 44.0
    * - u_fft.u_stage3.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - rclk
-     - 203.9
-     - 61.3
-     - 124.5
-     - 38.7
+     - 187.3
+     - 73.0
+     - 115.5
+     - 44.0
    * - u_framer.g_antenna\[0\].u_buffer.u_macro
      - clk
-     - 201.6
-     - 63.7
-     - 125.6
-     - 37.7
+     - 187.2
+     - 73.1
+     - 117.1
+     - 42.4
    * - u_framer.g_antenna\[1\].u_buffer.u_macro
      - clk
-     - 201.3
-     - 64.0
-     - 125.2
-     - 38.0
+     - 186.9
+     - 73.4
+     - 116.9
+     - 42.7
    * - u_framer.g_antenna\[2\].u_buffer.u_macro
      - clk
-     - 200.0
-     - 65.2
-     - 126.9
-     - 36.4
+     - 191.7
+     - 68.6
+     - 121.4
+     - 38.1
    * - u_framer.g_antenna\[3\].u_buffer.u_macro
      - clk
-     - 199.9
-     - 65.4
-     - 126.7
-     - 36.6
+     - 191.6
+     - 68.7
+     - 121.3
+     - 38.2
 
 Skew between the two clock pins
 -------------------------------
@@ -172,7 +172,7 @@ the reset paths between the domains with setup and hold. They already hold the b
 and 10 ps hold across the domains) and the skew of its own trees, so d is what your tree may add on top, at every
 corner.
 
-.. list-table:: Slack of the crossings in func mode, run s2
+.. list-table:: Slack of the crossings in func mode, run s5
    :header-rows: 1
 
    * - Paths
@@ -182,27 +182,27 @@ corner.
      - Bound on d (ps)
    * - core_clk to axil_clk
      - setup
-     - 548.3
-     - 718.1
-     - d >= -548.3
+     - 534.0
+     - 715.1
+     - d >= -534.0
    * - core_clk to axil_clk
      - hold
-     - 61.2
-     - 24.0
-     - d <= +24.0
+     - 59.1
+     - 27.0
+     - d <= +27.0
    * - axil_clk to core_clk
      - setup
-     - 130.0
-     - 484.8
-     - d <= +130.0
+     - 148.1
+     - 492.7
+     - d <= +148.1
    * - axil_clk to core_clk
      - hold
-     - 55.8
-     - 21.0
-     - d >= -21.0
+     - 54.5
+     - 21.8
+     - d >= -21.8
 
-In run s2 this gives -21.0 ps <= d <= +24.0 ps: axil_clk may reach its pin at most 21.0 ps before core_clk reaches
-its own, and at most 24.0 ps after. The hold paths at FF set both limits. Balance the two pins as one tree, at every
+In run s5 this gives -21.8 ps <= d <= +27.0 ps: axil_clk may reach its pin at most 21.8 ps before core_clk reaches
+its own, and at most 27.0 ps after. The hold paths at FF set both limits. Balance the two pins as one tree, at every
 corner.
 
 
@@ -233,11 +233,11 @@ built tree whose arrival is nearest the mean, at every corner.
 
 As an example, the ingress takes 350 ps of the 1,000 ps cycle outside the block and leaves 650 ps to the block. Your
 registers that exchange data with the block must therefore be clocked at the block's pin arrival plus the mean
-insertion of the clock (in run s2, 265.2 ps at SS and 163.3 ps at FF for core_clk, 279.2 ps and 168.5 ps for
+insertion of the clock (in run s5, 260.3 ps at SS and 159.5 ps at FF for core_clk, 271.5 ps and 163.6 ps for
 axil_clk), or the difference comes out of your part of the cycle. Every port is timed with a BUFx2_ASAP7_75t_L driving it and 5 fF on each output. The scan ports are
 timed in shift mode at 100 MHz. scan_en and test_mode are held constant in both modes, so they have no budget.
 
-.. list-table:: Port budgets, as the block was closed (run s2)
+.. list-table:: Port budgets, as the block was closed (run s5)
    :header-rows: 1
 
    * - Interface
@@ -344,7 +344,7 @@ obstruction inside the notch, and the notch holds no cells, wires or obstruction
 final decimator, which abuts the notch's inner vertical edge where the ingress pins are. Check that your placer treats
 the notch as free, since a bounding-box abstract would block it. The block has no pins on the notch's horizontal edge.
 
-.. list-table:: Outline, database and LEF abstract (run s2)
+.. list-table:: Outline, database and LEF abstract (run s5)
    :header-rows: 1
 
    * - Item
@@ -364,7 +364,7 @@ the notch as free, since a bounding-box abstract would block it. The block has n
      - no shape east of x = 142.182 above y = 72.900
    * - Notch
      - (142.182, 72.900) to (218.700, 145.800), 76.518 x 72.900 um
-     - 0 of 34779 pins and obstructions inside
+     - 0 of 37016 pins and obstructions inside
 
 .. list-table:: Pins
    :header-rows: 1
@@ -392,7 +392,7 @@ The supply pins are the block's M9 straps, which the database holds as special w
 north. West of the notch they span the die, and under the notch they end below its floor. Connect your grid to them
 along their length.
 
-.. list-table:: Supply straps on M9, from the database (run s2)
+.. list-table:: Supply straps on M9, from the database (run s5)
    :header-rows: 1
 
    * - Net
@@ -420,12 +420,12 @@ along their length.
      - 7 from y = 1.071 to 71.900, 13 from y = 1.071 to 144.980
      - 20, 20 on the straps
 
-Sign-off analyses the static IR drop from those pins inward at the workload's power (100.31 mW, see Power) and at
+Sign-off analyses the static IR drop from those pins inward at the workload's power (99.81 mW, see Power) and at
 0.70 V, the supply of the typical corner. The limit is 3% per rail. If your chip allows 3% from its bumps to any cell,
-the part left to your grid from the bumps to the block's pins is the difference below. In run s2 the IR drop figure
+the part left to your grid from the bumps to the block's pins is the difference below. In run s5 the IR drop figure
 (ir_drop_pct, the worse rail) is 1.32%, so 1.68% of the supply, 56% of the budget, is left to your grid.
 
-.. list-table:: Static IR drop, run s2, at 0.70 V
+.. list-table:: Static IR drop, run s5, at 0.70 V
    :header-rows: 1
 
    * - Net
@@ -434,15 +434,15 @@ the part left to your grid from the bumps to the block's pins is the difference 
      - Limit
      - Left to the chip's grid
    * - VDD
-     - 9.25
+     - 9.26
      - 1.32%
      - 3%
      - 1.68% (11.8 mV)
    * - VSS
-     - 8.83
-     - 1.26%
+     - 8.57
+     - 1.22%
      - 3%
-     - 1.74% (12.2 mV)
+     - 1.78% (12.5 mV)
 
 
 Power
@@ -451,7 +451,7 @@ Power
 Sign-off's power check runs the sustained workload on the final netlist with sign-off's parasitics at the typical
 corner. The table groups its figures.
 
-.. list-table:: Power on the workload, run s2
+.. list-table:: Power on the workload, run s5
    :header-rows: 1
 
    * - Group
@@ -460,38 +460,38 @@ corner. The table groups its figures.
      - Share
    * - SRAMs
      - ``macro_power_mw``
-     - 69.59
-     - 69.4%
+     - 69.60
+     - 69.7%
    * - Clock tree
      - ``clock_power_mw``
-     - 5.79
-     - 5.8%
+     - 5.89
+     - 5.9%
    * - Registers
      - ``sequential_power_mw``
-     - 13.72
-     - 13.7%
+     - 13.54
+     - 13.6%
    * - Other logic
      - ``combinational_power_mw``
-     - 11.21
-     - 11.2%
+     - 10.78
+     - 10.8%
    * - Total
      - ``power_mw``
-     - 100.31
+     - 99.81
      - 100%
 
 Both analyses count each SRAM at its Liberty power on the workload plus 4 mW. The SRAM views carry internal and
-leakage power, which the power analysis uses (33.59 mW for the nine SRAMs in run s2). The limits give 4 mW per SRAM (macro_mw
-in the [power] table), and sign-off adds that figure to each SRAM instance, so macro_power_mw is 33.59 + 9 x 4 =
-69.59 mW and power_mw includes it. The static IR analysis runs at that same total, so it also counts each SRAM at its
+leakage power, which the power analysis uses (33.60 mW for the nine SRAMs in run s5). The limits give 4 mW per SRAM (macro_mw
+in the [power] table), and sign-off adds that figure to each SRAM instance, so macro_power_mw is 33.60 + 9 x 4 =
+69.60 mW and power_mw includes it. The static IR analysis runs at that same total, so it also counts each SRAM at its
 Liberty power plus 4 mW, not at 4 mW alone. These lines of sign-off's run show it, for the first bin-buffer SRAM and
 the VDD rail (power in watts):
 
 ::
 
-    power/instances.tsv:  u_bins.u_half0.u_macro  fakeram_256x64  0.002698790282011032  3.3152416563098086e-6
-                          0.00012889999197795987  0.0028310054913163185
-    ir/VDD.tcl:           "u_bins.u_half0.u_macro" "0.006831005491316318"
-    ir/VDD.log:           Total power      : 1.00e-01 W
+    power/instances.tsv:  u_bins.u_half0.u_macro  fakeram_256x64  0.002698790282011032  3.3584619814064354e-6
+                          0.00012889999197795987  0.0028310485649853945
+    ir/VDD.tcl:           "u_bins.u_half0.u_macro" "0.006831048564985394"
+    ir/VDD.log:           Total power      : 9.98e-02 W
     ir/VDD.log:           Supply voltage   : 7.00e-01 V
     ir/VDD.log:           Percentage drop  : 1.32 %
 
@@ -505,8 +505,8 @@ SRAM views
 The nine SRAMs are the ASAP7 kit's abstract memories, whose Liberty views are typical only. What follows from that:
 
 * The block's SS and FF Liberty carry the same SRAM timing at both corners, with a 10% derate on the SRAM views.
-* The SRAMs' 50 ps input hold applies at FF as well, which is why their clock pins are taken early (60 to 65 ps ahead of
-  the core_clk registers' mean at SS in run s2).
+* The SRAMs' 50 ps input hold applies at FF as well, which is why their clock pins are taken early (68.6 to 75.2 ps ahead
+  of the core_clk registers' mean at SS in run s5).
 * The views' power is that of the typical corner, and sign-off adds 4 mW to each SRAM (see Power).
 * Every figure that rests on these views is an estimate. When real memory views replace them, the SRAM clock offset
   and the SRAM paths must be timed again.
@@ -515,28 +515,73 @@ The nine SRAMs are the ASAP7 kit's abstract memories, whose Liberty views are ty
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database.
+``make views`` writes the views of the final layout, after the timing ECO, to build/flow/views. Each mode and each
+corner is written in a session of the layout tool of its own, so that no view takes the delays of the other corner.
 
-.. list-table::
+.. list-table:: Hand-off views in build/flow/views
    :header-rows: 1
 
-   * - View
+   * - File
+     - Written by
      - Contents
-   * - GDS
-     - The merged layout
-   * - LEF
-     - Bounding box, pins and obstructions, with none in the notch
-   * - Liberty, SS and FF
-     - Timing at the pins, each corner written by a separate run from an SDC without driving cells
-   * - Netlist
-     - The routed Verilog netlist with scan chains
-   * - SPEF
-     - Parasitics of the routed block
-   * - SDC
-     - The func and shift constraints
+   * - kura_fcrx.gds
+     - ECO
+     - The merged layout with the kit's cell layouts. The SRAMs are empty cells, because the kit has no layout for
+       them.
+   * - kura_fcrx.lef
+     - func session, then the outline step
+     - The abstract: bounding box, pins and obstructions. The obstructions that the abstract writer puts outside the
+       L are cut, so the notch is free.
+   * - kura_fcrx.v
+     - func session
+     - The Verilog netlist with its scan chains, without tap, filler and decap cells
+   * - kura_fcrx_ss.lib, kura_fcrx_ff.lib
+     - ss and ff sessions
+     - Timing model at the pins in func mode. Each session loads only the Liberty views of its corner (the SRAMs'
+       typical views at both).
+   * - kura_fcrx_ss.spef, kura_fcrx_ff.spef
+     - ss and ff sessions
+     - Parasitics from the layout tool's extraction. The kit has one set of extraction rules, so both corners share
+       the wires.
+   * - kura_fcrx_func.sdc, kura_fcrx_shift.sdc
+     - func and shift sessions
+     - The constraints of each mode as the block was closed, without set_driving_cell
+   * - kura_fcrx_slices.tsv
+     - slice report
+     - Displacement of each register slice from its scripted site (unit, register, bits, worst and mean in um)
+   * - manifest.tsv
+     - views manifest
+     - Every file above with the stage that wrote it, its size in bytes and its SHA-256
+
+The constraints carry no driving cell because the model writer counts the input driver into every arc of the model.
+Set your own driver when you time the block. The block was closed with a BUFx2_ASAP7_75t_L on every input (see Port
+budgets). Check the files that you receive against manifest.tsv.
+
+Sign-off runs its own extraction, so its parasitics and the views' SPEF give slightly different slack.
+``make views-readback`` reads the views back in fresh sessions. It checks that every view is present, that neither
+SDC holds a driving cell and that each model was written from its own corner alone, and it compares the two SPEF files
+net by net. It places the abstract with both models in an empty die, and it times the netlist in each mode at each
+corner, once on sign-off's parasitics with the BUFx2_ASAP7_75t_L driver and once on the views' SPEF without a driver.
+The first must give sign-off's worst slack of each mode, corner and check within 5 ps, and the second within 15 ps.
+The results go to readback.txt in the same folder. The readback of run s5 is recorded in runs/s5_closure_signoff.rst.
 
 Scan has 16 chains. Chain 0 holds the axil_clk flops and chains 1 to 15 hold the core_clk flops. For shift, set
 scan_en and test_mode high and run both clocks at 100 MHz.
+
+Timing in shift mode
+--------------------
+
+The kit's clock-gate Liberty (the ICG cells in the SEQ libraries) gives the CLK to GCLK arc the condition
+``(ENA) + (!ENA * SE)``. Once scan_en is held at 1 by case analysis, as the shift constraints hold it, OpenSTA passes
+no clock through a gate. Every register behind a clock gate then goes untimed in shift mode, the reference registers
+of the port budgets among them. The readback times with run-time copies of the SEQ libraries from which that
+condition is taken out, and nothing else is changed. Do the same when you time the block in shift mode, for example
+
+::
+
+    sed 's/when : "(ENA) + (!ENA \* SE)";//' $PLATFORM_DIR/lib/NLDM/$lib > copies/$lib
+
+for each SEQ library that you read, or time shift mode some other way.
 
 
 Software bring-up
