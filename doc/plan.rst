@@ -10,7 +10,7 @@ and returns them to the time domain with a short IFFT. The kept time samples lea
 antenna and context. A second-order timing loop per user takes error words from the downstream channel estimator and
 sets the delay that the rotator applies.
 
-The block is hardened in ASAP7 as one flat macro at 1.0 GHz with about 62,500 placed cells (the first plan said
+The block is hardened in ASAP7 as one flat macro at 1.0 GHz with about 58,000 placed cells (the first plan said
 53,000, see Sizing) and nine SRAMs, and the radio-unit SoC carries 16 copies. Bit-exact rules for every rounding, scaling and saturation point are in the
 Arithmetic chapter. Ports and registers are in the Interface chapter.
 
@@ -289,6 +289,10 @@ paths. A request passes from the AXI4-Lite engine to the register file as a togg
 toggle, so a core_clk flop never acts twice on one axil_clk pulse. Each clock keeps its functional uncertainty in
 shift mode. Setup closes at the SS corner (0.63 V, 100 C) and hold at every corner, FF included.
 
+Each mode holds scan_en constant, and the tester changes it only between shift cycles, so the layout's own
+constraints bound its paths by the shift period less its input budget (9.7 ns), not by the functional period; its
+repeater tree is then built for slew and load.
+
 .. list-table:: Port budgets
    :header-rows: 1
 
@@ -467,7 +471,7 @@ of commit 215a2b6, so this outline can be locked as a goal.
    * - Utilization of the core L after placement
      - 55.1% (9,094 um\ :sup:`2` of cells, 4,962 um\ :sup:`2` of macros over 25,526 um\ :sup:`2`)
    * - Placed cells, final layout
-     - 63,259
+     - 57,926: 52,383 synthesized and 5,543 added by the layout (run s5)
 
 Macros
 ------
@@ -606,11 +610,20 @@ may range from 8 to 32, and its default is 16. It changes the register file, the
 multiplexers, never the datapath or the throughput.
 
 The first synthesis measured the cost of a context. At 8, 16 and 32 contexts synthesis gives 49,956, 52,590 and
-57,369 cells, so a context costs about 330 cells, more than the 250 that the plan first assumed. The first layout at
-16 contexts has 62,529 placed cells (run r1), because the clock tree, the port buffers and hold repair add about 19%
-to the synthesized count. At 8 contexts the same ratio gives about 59,400 placed cells, still 12% above the 53,000
-of the first plan.
+57,369 cells, so a context costs about 330 cells, more than the 250 that the plan first assumed.
+
+The layout adds cells to the synthesized netlist: clock trees, port buffers, the scan_en repeater tree, repair
+buffers and hold buffers. In the final layout (run s5) synthesis gives 52,383 cells and the layout adds 5,543
+(10.6%), 57,926 placed cells in all. The largest classes are 2,221 hold buffers, 1,603 buffers of timing-driven
+placement, 656 clock-tree buffers, 460 scan_en repeaters and 426 cells of setup repair; the table by class and stage
+is in the record of run s5. The first layout added 10,876 (21%): 5,227 of its hold buffers stood on scan links
+between flops on different clock-tree leaves, and 1,208 repeaters drove scan_en at the functional clock. The chains
+are now ordered by leaf once the tree stands, and scan_en is bounded by the shift period, as the Clocks section
+gives.
+
+The first plan's 53,000 counts placed cells, synthesized and added together, so it compares with the 57,926. At 8
+contexts the same ratio would give about 55,200, still 4% above it.
 
 The default is 16 because the sustained workload of this plan needs 16 contexts of 32 bins to fill a block's 512
 bins, and 16 is the smallest value that carries it. The planned size of the block is therefore corrected to about
-62,500 placed cells. The design is neither padded nor cut to reach a number.
+58,000 placed cells. The design is neither padded nor cut to reach a number.

@@ -7,8 +7,9 @@ Each row is one run of the flow or of sign-off that decided something. WNS and T
 without macros. The records beside this table give the paths and the fixes.
 
 RTL freeze: the RTL is frozen at its content of commit 215a2b6, the last commit that changed rtl/. Runs s2 and
-later ran on it. The frozen design has 52,383 synthesized and 63,259 placed cells, in a die of 218.7 x 145.8 um
-with the notch from (142.182, 72.9) um, sized at 54.1% of the core L (see the plan's Outline section).
+later ran on it. The frozen design has 52,383 synthesized cells; the layout of run s5 places 57,926 (63,259 before
+closure, in s2), in a die of 218.7 x 145.8 um with the notch from (142.182, 72.9) um, sized at 54.1% of the core L
+(see the plan's Outline section). The die area is a goal of the limits from run s4 on.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +115,63 @@ with the notch from (142.182, 72.9) um, sized at 54.1% of the core L (see the pl
      - 0 (sign-off)
      - 9,948
      - :doc:`s3_clean_rebuild`
+   * - l1
+     - b561474 (trial)
+     - route stopped: 105 router markers at the notch
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 105 (router's own check)
+     - not reached
+     - :doc:`l1_closure_layouts`
+   * - l2
+     - b561474
+     - routed, ECO, views; chains by leaf, scan_en bound
+     - +36.7 (ECO)
+     - 0
+     - +9.9 (FF, ECO)
+     - 0
+     - 0 (router's own check)
+     - not read
+     - :doc:`l1_closure_layouts`
+   * - l3
+     - d88f34f
+     - routed, ECO, views; hold margins 5 ps
+     - +42.3 (ECO)
+     - 0
+     - +10.0 (FF, ECO)
+     - 0
+     - 0 (router's own check)
+     - not read
+     - :doc:`l1_closure_layouts`
+   * - s4
+     - d88f34f
+     - whole sign-off on l3, SIGNOFF FAIL (routing)
+     - +63.4
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 5 (sign-off's routing check)
+     - 9,569
+     - :doc:`l1_closure_layouts`
+   * - l4
+     - ca33750
+     - routed, ECO, views; windows at the pin ends
+     - +11.3 (ECO)
+     - 0
+     - +8.1 (FF, ECO)
+     - 0
+     - 0 (router's own check)
+     - 9,524
+     - :doc:`l1_closure_layouts`
+   * - s5
+     - ca33750
+     - whole sign-off on l4, SIGNOFF PASS
+     - +38.3
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 (sign-off), 0 (router's own check)
+     - 9,524
+     - :doc:`s5_closure_signoff`
