@@ -563,7 +563,7 @@ SDC holds a driving cell and that each model was written from its own corner alo
 net by net. It places the abstract with both models in an empty die, and it times the netlist in each mode at each
 corner, once on sign-off's parasitics with the BUFx2_ASAP7_75t_L driver and once on the views' SPEF without a driver.
 The first must give sign-off's worst slack of each mode, corner and check within 5 ps, and the second within 15 ps.
-The results go to readback.txt in the same folder. The readback of run s5 is recorded in runs/s5_closure_signoff.rst.
+The results go to readback.txt in the same folder. The readback of run s5 is in that run's record (see the table of runs).
 
 Scan has 16 chains. Chain 0 holds the axil_clk flops and chains 1 to 15 hold the core_clk flops. For shift, set
 scan_en and test_mode high and run both clocks at 100 MHz.

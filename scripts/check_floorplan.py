@@ -234,11 +234,20 @@ def main():
         if in_notch(x0, y0, x1, y1):
             fail(f"a supply shape on {layer} at ({x0:.2f}, {y0:.2f}) lies in the notch")
             break
-    covering = {kind for kind, x0, y0, x1, y1 in design.blockages
-                if x0 <= notch_x + 1e-6 and y0 <= notch_y + 1e-6 and x1 >= width - 1e-6 and y1 >= height - 1e-6}
+    # the notch is blocked on every layer; on the pin layer of its inner edge the blockages
+    # may leave a window before each pin end, no deeper and no wider than the clearance
+    clear = settings["notch_pin_clearance"]
+    windows = [(notch_x, pin["y"] - 0.012 - clear, notch_x + clear, pin["y"] + 0.012 + clear)
+               for port, pin in design.pins.items()
+               if pin["x"] is not None and pin["layer"] == settings["vertical_edge_layer"]
+               and abs(pin["x"] - notch_x) < 0.5 and pin["y"] > notch_y]
     for kind in ["placement"] + settings["notch_layers"].split():
-        if kind not in covering:
-            fail(f"no {kind} blockage covers the notch")
+        shapes = [box for layer, *box in design.blockages if layer == kind]
+        allowed = windows if kind == settings["vertical_edge_layer"] else []
+        gap = uncovered(shapes + allowed, (notch_x, notch_y, width, height))
+        if gap:
+            fail(f"the {kind} blockages leave ({gap[0]:.3f}, {gap[1]:.3f}) to ({gap[2]:.3f}, {gap[3]:.3f}) "
+                 f"of the notch open")
     macros = {name: box for name, box in boxes.items() if design.components[name]["master"].startswith("fake")}
     for macro, box in macros.items():
         left, bottom, right, top = design.components[macro]["halo"]
@@ -315,6 +324,19 @@ def main():
         print(f"check-floorplan: {len(failures)} failures")
         sys.exit(1)
     print("check-floorplan: pass")
+
+
+def uncovered(boxes, area):
+    """Return a part of the area that no box covers, or None."""
+    x0, y0, x1, y1 = area
+    xs = sorted({x0, x1} | {v for b in boxes for v in (b[0], b[2]) if x0 < v < x1})
+    ys = sorted({y0, y1} | {v for b in boxes for v in (b[1], b[3]) if y0 < v < y1})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            cx, cy = (left + right) / 2, (bottom + top) / 2
+            if not any(b[0] <= cx <= b[2] and b[1] <= cy <= b[3] for b in boxes):
+                return (left, bottom, right, top)
+    return None
 
 
 def special_boxes(design):
