@@ -29,7 +29,8 @@ Each held, and the Design plan and the Interface chapter carry its fix.
      - serious
      - SRAM clock pins taken about 80 ps (SS) ahead of their launching registers.
      - Flow run of the first clock tree, reporting FF hold slack on every SRAM input before repair and the hold
-       buffers that repair adds.
+       buffers that repair adds. In run s5 the SRAM clocks lead by 68.6 to 75.2 ps at SS, no SRAM input misses hold
+       before repair, and repair to its 5 ps margin adds 322 buffers on SRAM input paths (``make cell-table``).
    * - R3
      - A delay of -2048 shifts a 16-bin subband's output by one sample, and the real window's response reaches both
        sides of time zero, so wrapped samples land in the kept output.
@@ -90,6 +91,8 @@ Each held, and the Design plan and the Interface chapter carry its fix.
      - minor
      - The cell table carries a line for clock and test, and the cost of a context is stated.
      - Flow run of the first synthesis and placement, counting cells by unit and setting the default of NUM_CONTEXTS.
+       ``make cell-table`` on the layout of run s5: 2,221 hold buffers (795 of them on scan links, once the chains
+       are ordered by clock-tree leaf), 656 clock-tree cells and 460 scan_en repeaters, 5,543 added cells in all.
    * - R13
      - Shift mode gave axil_clk 30 ps of setup uncertainty where the requirement is 60 ps in every mode.
      - minor

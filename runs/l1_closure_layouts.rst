@@ -1,6 +1,6 @@
-=====================================================
+====================================================
 Runs l1 to l4 and s4: closure layouts after sign-off
-=====================================================
+====================================================
 
 The layout of run s2 passed the whole sign-off. These runs took the router's own check to 0 markers, cut the cells
 that the layout adds to the synthesized netlist at their causes, and locked the outline. The RTL is unchanged
@@ -38,8 +38,10 @@ violations against the notch, near its corner::
 With the M4 blockages set back along the whole edge, the router could lead M4 wires up to the notch, where sign-off
 keeps them a spacing away from it. l4 (commit ca33750) puts both blockages back on the edge and cuts a window out of
 their strip before each ingress pin end only: 0.072 um deep, and reaching 0.072 um above and below the pin
-(``flow/pins.tcl``, 35 windows). The router's check reported 0 markers in the route, finish and ECO stages, and the
-LEF abstract's pins are unchanged: the ingress pins stand at the same 35 positions from 73.90 to 99.72 um on M4.
+(``flow/pins.tcl``, 35 windows). The router's check reported 0 markers in the route, finish and ECO stages, and
+sign-off's routing and DRC checks passed on it (run s5). The LEF abstract's pins are where they were: its 249 pins
+(247 signal pins, VDD and VSS) have the same layers and rectangles as in the abstract of s2, shape for shape; the
+ingress pins stand from 73.90 to 99.72 um on M4, ending at x = 142.182 um.
 
 Cells added after synthesis
 ===========================

@@ -175,3 +175,23 @@ closure, in s2), in a die of 218.7 x 145.8 um with the notch from (142.182, 72.9
      - 0 (sign-off), 0 (router's own check)
      - 9,524
      - :doc:`s5_closure_signoff`
+   * - s6
+     - 79dd1d8
+     - release run, signoff --release, SIGNOFF PASS
+     - +38.3
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - 9,524
+     - :doc:`s6_release`
+   * - s7
+     - 79dd1d8
+     - make signoff in a fresh clone, SIGNOFF PASS, same DEF
+     - +38.3
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - 9,524
+     - :doc:`s6_release`

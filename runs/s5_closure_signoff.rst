@@ -1,6 +1,6 @@
-=================================================
+======================================================
 s5: whole sign-off of the closure layout, SIGNOFF PASS
-=================================================
+======================================================
 
 ``signoff run signoff/kura_fcrx.toml --record`` ran whole on layout l4 (the layout that commit ca33750 and every later
 commit build; the RTL is commit 215a2b6's), with the outline goal of the limits in force. It took 26 minutes 35
