@@ -127,6 +127,7 @@ versions:
 # later stages: clock tree, routing and finishing come with the back end's make include
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
+include scripts/port_paths.mk
 include eco/eco1.mk
 else
 cts route finish:

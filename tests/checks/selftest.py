@@ -385,6 +385,45 @@ def figure_missing(build, work):
     return command, env
 
 
+# port_paths.tcl: release 1.0 gates eight outputs with the reset synchronizers' asynchronously
+# cleared output, so its final netlist and its views must fail it. A copy of its SS model with
+# a combinational arc added must fail the Liberty part.
+
+def port_paths(netlist="", views=""):
+    command, env = layout_command("scripts/port_paths.tcl")
+    env.update(NETLIST=netlist, SDC="constraints/func.sdc", VIEWS=views)
+    return command, env
+
+
+def release_netlist(build, work):
+    return port_paths(netlist=str(final_netlist(build)))
+
+
+def release_views(build, work):
+    return port_paths(views=str(build / "views"))
+
+
+def arc_added(build, work):
+    """Give s_axil_awready a combinational arc from s_axil_awvalid in a copy of the SS model."""
+    text = (build / "views/kura_fcrx_ss.lib").read_text()
+    head = re.search(r'^( *)pin\("s_axil_awready"\) \{\n', text, re.M)
+    if not head:
+        raise RuntimeError("no pin s_axil_awready in kura_fcrx_ss.lib")
+    indent = head.group(1) + "  "
+    arc = "".join(f"{indent}{line}\n" for line in (
+        "timing() {",
+        '  related_pin : "s_axil_awvalid";',
+        "  timing_sense : positive_unate;",
+        "  timing_type : combinational;",
+        '  cell_rise(scalar) { values("100"); }',
+        '  cell_fall(scalar) { values("100"); }',
+        '  rise_transition(scalar) { values("20"); }',
+        '  fall_transition(scalar) { values("20"); }',
+        "}"))
+    path = write(work / "kura_fcrx_ss.lib", text[:head.end()] + arc + text[head.end():])
+    return [sys.executable, str(ROOT / "scripts/liberty_arcs.py"), str(path)], {}
+
+
 PLACED = [
     Case("check_floorplan", "macro-flipped", floorplan_def(flip_macro), r"has orientation FS, not R0 or MY"),
     Case("check_floorplan", "macro-moved", floorplan_def(move_macro), r"is not on the north edge of the top arm"),
@@ -406,6 +445,10 @@ BACKEND = [
     Case("clock_report", "slew-limit-tightened", slew_limit_tightened, r"clock-report: \d+ clock pins over their slew limit"),
     Case("check_floorplan", "si-inverted", si_inverted, r"chain \d+: SI of \S+ comes from \('inverted', "),
     Case("integration_figures", "figure-missing", figure_missing, r"integration: \S+ has no figure macro_power_mw"),
+    Case("port_paths", "release-1.0-netlist", release_netlist, r"port-paths: netlist: core_rst_n -> s_axis_tready through \d+ cells"),
+    Case("port_paths", "release-1.0-views", release_views,
+         r"port-paths: views netlist: axil_rst_n -> s_axil_bvalid .*\(no arc in kura_fcrx_ss\.lib or kura_fcrx_ff\.lib\)"),
+    Case("port_paths", "liberty-arc-added", arc_added, r"port-paths: kura_fcrx_ss\.lib: arc s_axil_awvalid -> s_axil_awready \(combinational\)"),
 ]
 
 
