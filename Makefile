@@ -160,12 +160,12 @@ bench-runs:
 .PHONY: bench-runs
 
 # continuous integration: the function checks, the flow through placement and its checks
-ci: model-test unit bench-runs function ci-flow equivalence early check-floorplan check-selftest
+ci: model-test unit bench-runs function eco1-ci ci-flow equivalence early check-floorplan check-selftest
 	@echo "ci: all steps passed"
 
 .PHONY: model-test function ci
 
-# whole sign-off on the final layout, then the project's own checks of it
+# whole sign-off of release 1.0 and the project's own checks of it, then the same for release 1.1
 signoff: views
 	@status=0; \
 	signoff run signoff/kura_fcrx.toml || status=1; \
@@ -174,6 +174,8 @@ signoff: views
 	scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(BUILD)/final/kura_fcrx.def || status=1; \
 	scripts/check_floorplan.py --def $(BUILD)/final/kura_fcrx.def --chains $(BUILD)/cts/scan_chains.json \
 	    --settings flow/settings || status=1; \
+	echo "signoff: release 1.0 $$([ $$status -eq 0 ] && echo passed || echo FAILED), release 1.1 follows"; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: all passed"; else echo "signoff: FAILED"; fi; \
 	exit $$status
 

@@ -16,7 +16,7 @@ ECO1_VIEWS_LISTED := kura_fcrx.gds=eco1 kura_fcrx.lef=views_func+lef_outline kur
                      kura_fcrx_ss.lib=views_ss kura_fcrx_ss.spef=views_ss kura_fcrx_ff.lib=views_ff \
                      kura_fcrx_ff.spef=views_ff kura_fcrx_slices.tsv=slice_report
 
-.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-views-readback eco1-bench eco1-function eco1-checks eco1-signoff
+.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-views-readback eco1-function eco1-ci eco1-checks eco1-equivalence eco1-signoff
 
 $(ECO1_KEYS)/%.key: FORCE
 	@scripts/content_key.sh $@ $(filter-out FORCE,$^)
@@ -50,3 +50,96 @@ $(ECO1)/final/kura_fcrx.gds: $(ECO1_KEYS)/eco1.key | $(ECO1_SRC)/design.json $(B
 	    $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fakeram.*|fakeregfile.*' \
 	    --out $@ > $(ECO1_LOGS)/eco1_gds.log 2>&1 || { tail -n 20 $(ECO1_LOGS)/eco1_gds.log; exit 1; }
 eco1: $(ECO1)/final/kura_fcrx.gds
+
+# hand-off views of release 1.1, written by release 1.0's view script in a folder whose links
+# point it at 1.1's layout and constraints
+ECO1_VIEWS_RUN := $(ECO1)/views_run
+$(ECO1_KEYS)/views.key: $(ECO1_KEYS)/eco1.key $(BACKEND_COMMON) flow/views.tcl flow/settings/finish.tcl flow/lef_outline.py \
+                        flow/views_manifest.py scripts/slice_report.py
+$(ECO1)/views/kura_fcrx_ff.lib: $(ECO1_KEYS)/views.key | $(ECO1)/final/kura_fcrx.gds
+	@rm -rf $(ECO1_VIEWS_RUN) $(ECO1)/views
+	@mkdir -p $(ECO1_VIEWS_RUN)/build/flow $(ECO1)/views $(ECO1_LOGS)
+	@ln -s $(CURDIR)/flow $(ECO1_VIEWS_RUN)/flow
+	@ln -s $(CURDIR)/$(ECO1_SRC)/constraints $(ECO1_VIEWS_RUN)/constraints
+	@ln -s $(CURDIR)/$(ECO1) $(ECO1_VIEWS_RUN)/build/eco1
+	@ln -s $(CURDIR)/$(ECO1)/final $(ECO1_VIEWS_RUN)/build/flow/final
+	@ln -s $(CURDIR)/$(ECO1)/views $(ECO1_VIEWS_RUN)/build/flow/views
+	@for view in func shift ss ff; do \
+	    echo "views: release 1.1, $$view"; \
+	    (cd $(ECO1_VIEWS_RUN) && VIEW=$$view $(LAYOUT) flow/views.tcl) > $(ECO1_LOGS)/views_$$view.log 2>&1 \
+	        || { tail -n 30 $(ECO1_LOGS)/views_$$view.log; exit 1; }; \
+	done
+	@$(PYTHON_EXE) flow/lef_outline.py --lef $(ECO1)/views/kura_fcrx_box.lef --def $(ECO1)/final/kura_fcrx.def \
+	    --out $(ECO1)/views/kura_fcrx.lef
+	@rm -f $(ECO1)/views/kura_fcrx_box.lef
+	@cp -f $(ECO1)/final/kura_fcrx.gds $(ECO1)/views/
+	@scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(ECO1)/final/kura_fcrx.def \
+	    --table $(ECO1)/views/kura_fcrx_slices.tsv
+	@$(PYTHON_EXE) flow/views_manifest.py --dir $(ECO1)/views --out $(ECO1)/views/manifest.tsv $(ECO1_VIEWS_LISTED)
+eco1-views: $(ECO1)/views/kura_fcrx_ff.lib
+
+# the views of release 1.1 read back, against 1.1's sign-off run
+ECO1_SIGNOFF := build/signoff/kura_fcrx_eco1
+eco1-views-readback: $(ECO1)/views/kura_fcrx_ff.lib
+	@LAYOUT="$(LAYOUT)" BUILD=$(ECO1) SIGNOFF_REPORT=$(ECO1_SIGNOFF)/report.json \
+	    SIGNOFF_PARASITICS=$(ECO1_SIGNOFF)/parasitics scripts/views_readback.sh $(ECO1)/views
+
+# the reset-to-output delays in func mode of each release, on its sign-off parasitics
+reset-to-ports:
+	@mkdir -p $(ECO1_LOGS)
+	@for release in 1.0 1.1; do for corner in ss ff; do \
+	    if [ $$release = 1.0 ]; then db=$(BUILD)/final/kura_fcrx.odb; sdc=constraints/func.sdc; run=build/signoff/kura_fcrx; \
+	    else db=$(ECO1)/final/kura_fcrx.odb; sdc=$(ECO1_SRC)/constraints/func.sdc; run=$(ECO1_SIGNOFF); fi; \
+	    echo "reset-to-ports: release $$release"; \
+	    CORNER=$$corner LAYOUT_DB=$$db SDC=$$sdc SPEF=$$run/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
+	        $(LAYOUT) scripts/reset_to_ports.tcl > $(ECO1_LOGS)/reset_to_ports_$${release}_$$corner.log 2>&1 \
+	        || { tail -n 20 $(ECO1_LOGS)/reset_to_ports_$${release}_$$corner.log; exit 1; }; \
+	    grep "^reset-to-ports:" $(ECO1_LOGS)/reset_to_ports_$${release}_$$corner.log | grep -v "max *none ps  min *none ps"; \
+	done; done
+
+.PHONY: reset-to-ports
+
+# the project's own checks of release 1.1's layout
+eco1-checks: $(ECO1)/views/kura_fcrx_ff.lib
+	@status=0; \
+	$(MAKE) --no-print-directory port-paths LOGS=$(ECO1_LOGS) NETLIST=$(ECO1)/final/kura_fcrx.v \
+	    SDC=$(ECO1_SRC)/constraints/func.sdc VIEWS=$(ECO1)/views || status=1; \
+	for mode in func shift; do \
+	    MODE=$$mode LAYOUT_DB=$(ECO1)/final/kura_fcrx.odb CONSTRAINTS=$(ECO1_SRC)/constraints REPORT_DIR=$(ECO1)/clock_report \
+	        $(LAYOUT) scripts/clock_report.tcl > $(ECO1_LOGS)/clock_report_$$mode.log 2>&1 || status=1; \
+	    grep "^clock-report:" $(ECO1_LOGS)/clock_report_$$mode.log; \
+	done; \
+	LAYOUT_DB=$(ECO1)/final/kura_fcrx.odb $(LAYOUT) scripts/vt_share.tcl > $(ECO1_LOGS)/vt_share.log 2>&1 || status=1; \
+	grep "^vt-share:" $(ECO1_LOGS)/vt_share.log; \
+	scripts/scan_shift --netlist $(ECO1)/final/kura_fcrx.v --chains $(BUILD)/cts/scan_chains.json \
+	    --work $(ECO1)/scan_shift || status=1; \
+	FOUR_STATE_SIMULATE="$(FOUR_STATE_SIMULATE)" FOUR_STATE_TOP="$(FOUR_STATE_TOP)" \
+	    scripts/reset_x --netlist $(ECO1)/final/kura_fcrx.v --work $(ECO1)/reset_x || status=1; \
+	scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(ECO1)/final/kura_fcrx.def || status=1; \
+	scripts/check_floorplan.py --def $(ECO1)/final/kura_fcrx.def --chains $(BUILD)/cts/scan_chains.json \
+	    --settings flow/settings || status=1; \
+	exit $$status
+
+# release 1.1's layout netlist proved equal to the patched RTL
+eco1-equivalence: $(ECO1)/final/kura_fcrx.gds $(ECO1)/synth/kura_fcrx.v
+	$(EQUIVALENCE) $(ECO1)/final/kura_fcrx.odb $(ECO1)/synth/stages $(realpath build)/eco1/equivalence $(ECO1_RTL)
+
+# whole sign-off of release 1.1, then the project's own checks of it
+eco1-signoff: $(ECO1)/views/kura_fcrx_ff.lib $(ECO1)/synth/kura_fcrx.v
+	@status=0; \
+	signoff run signoff/kura_fcrx_eco1.toml || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco1-views-readback || status=1; \
+	$(MAKE) --no-print-directory reset-to-ports || status=1; \
+	if [ $$status -eq 0 ]; then echo "eco1-signoff: all passed"; else echo "eco1-signoff: FAILED"; fi; \
+	exit $$status
+
+# sign-off's function checks on release 1.1's patched sources (ECO1_CHECKS=... to choose)
+ECO1_CHECKS ?= lock,design,bench,coverage,mutants
+eco1-function: $(ECO1_SRC)/design.json
+	signoff run signoff/kura_fcrx_eco1.toml --only $(ECO1_CHECKS) --out build/signoff/eco1_function
+
+# the testbench of release 1.1 on its patched sources, as CI runs it
+eco1-ci: $(ECO1_SRC)/design.json
+	signoff run signoff/kura_fcrx_eco1.toml --only design,bench --out build/signoff/eco1_ci

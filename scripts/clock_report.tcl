@@ -1,14 +1,16 @@
 # Clock tree report
 
 # Runs in the layout tool: MODE=func|shift names the constraints. The database is the
-# final layout unless LAYOUT_DB names another.
+# final layout unless LAYOUT_DB names another, the constraints those of constraints/ unless
+# CONSTRAINTS names another folder, and the reports go to REPORT_DIR if given.
 source flow/kit.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/pdn.tcl
 
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "build/flow/final/kura_fcrx.odb"}]
-set out build/flow/clock_report
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
+set out [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flow/clock_report"}]
 file mkdir $out
 
 # Print a line and end the check as failed.
@@ -18,7 +20,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach file [list $database constraints/$mode.sdc] {
+foreach file [list $database $constraints/$mode.sdc] {
     if {![file exists $file]} {
         fail "missing input $file"
     }
@@ -30,7 +32,7 @@ set corner_scenes {ss tt ff}
 read_db $database
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $constraints/$mode.sdc
 source flow/rc.tcl
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $out/$mode.spef
@@ -62,7 +64,7 @@ while {[gets $sdc line] >= 0} {
 close $sdc
 foreach clock [all_clocks] {
     if {![dict exists $limits [get_name $clock]]} {
-        fail "constraints/$mode.sdc sets no clock-path slew limit for [get_name $clock]"
+        fail "$constraints/$mode.sdc sets no clock-path slew limit for [get_name $clock]"
     }
 }
 
@@ -194,6 +196,6 @@ foreach scene $corner_scenes {
 }
 
 if {$violations} {
-    fail "$violations clock pins over their slew limit (build/flow/clock_report/${mode}_slew.rpt)"
+    fail "$violations clock pins over their slew limit ($out/${mode}_slew.rpt)"
 }
 puts "clock-report: $mode PASS"

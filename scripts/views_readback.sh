@@ -16,14 +16,28 @@ signoff_parasitics="${SIGNOFF_PARASITICS:-build/signoff/kura_fcrx/parasitics}"
 # the driver that the limits give every port
 driver="${DRIVER:-BUFx2_ASAP7_75t_L}"
 work="${WORK:-$build/readback}"
-# On sign-off's own parasitics and driver the timer repeats sign-off's slack but for the
-# port budgets' reference register: the views' constraints name the one that the layout
-# tool found nearest the mean clock arrival, sign-off finds its own, and the two arrivals
-# differ by a few picoseconds (4.3 ps on the reset bound in shift mode at SS). On the
-# views' parasitics the two extractions differ as well, by up to 15 ps.
-reproduce_tolerance="${REPRODUCE_TOLERANCE:-5}"
-extraction_tolerance="${EXTRACTION_TOLERANCE:-15}"
 export PLATFORM_DIR="${PLATFORM_DIR:?kit folder}"
+
+# Derive the tolerances from the specification's clock uncertainty. A chip that times the
+# block from its views may lose at most half of the uncertainty set aside at the block's
+# clocks to the views' error, so that the other half stays for jitter and the chip's own
+# tree. A check's tolerance is half the smallest uncertainty of its kind over the clocks:
+# half of 10 ps for hold and of 30 ps (core_clk) for setup. On sign-off's own parasitics
+# and driver nothing differs but the port budgets' reference register, so every check
+# there is held to the hold figure.
+limits="${LIMITS:-signoff/kura_fcrx.limits.toml}"
+tolerances=$(python3 - "$limits" <<'PY'
+import sys, tomllib
+with open(sys.argv[1], "rb") as f:
+    clocks = tomllib.load(f)["timing"]["clock"]
+hold = min(c["uncertainty_ns"][0] for c in clocks)
+setup = min(c["uncertainty_ns"][1] for c in clocks)
+print(f"{500 * hold:g} {500 * setup:g}")
+PY
+) || { echo "readback: FAIL no clock uncertainty in $limits"; exit 1; }
+hold_tolerance="${tolerances% *}"
+setup_tolerance="${tolerances#* }"
+reproduce_tolerance="$hold_tolerance"
 
 mkdir -p "$work"
 out="$views/readback.txt"
@@ -165,6 +179,7 @@ for corner in ss ff; do
             fi
             first=$(awk -v a="$reproduced" -v b="$signoff" -v t="$reproduce_tolerance" \
                 'BEGIN { d = a - b; printf "%+.2f ps, %s", d, (d <= t && -d <= t) ? "within" : "beyond" }')
+            extraction_tolerance=$([ $check = setup ] && echo "$setup_tolerance" || echo "$hold_tolerance")
             second=$(awk -v a="$viewed" -v b="$signoff" -v t="$extraction_tolerance" \
                 'BEGIN { d = a - b; printf "%+.2f ps, %s", d, (d <= t && -d <= t) ? "within" : "beyond" }')
             say "$mode $corner $check: sign-off $signoff ps; timer on sign-off's parasitics $reproduced ps ($first $reproduce_tolerance ps);" \
