@@ -3,7 +3,9 @@
 #
 # eqcheck.sh DATABASE STAGES WORK_DIR RTL..
 # WORK_DIR must be a real path (no symbolic link on the way): eqcheck refuses those,
-# and inputs in its own folder, so they go into WORK_DIR/in.
+# and inputs in its own folder, so they go into WORK_DIR/in. RACE=hold takes a clear or
+# preset that ends at a clock edge as settled before that edge, for a design whose clear
+# pins are driven by registers of the same clock and timed by removal checks.
 
 set -eu
 database="$1"
@@ -64,7 +66,8 @@ reset: {core_rst_n: 0, axil_rst_n: 0}
 reset_cycles: 16
 constants: {scan_en: 0}
 control_rule: off
-hints: ['in/stages']
+${RACE:+race: $RACE
+}hints: ['in/stages']
 threads: 8
 budget_wall_s: 1800
 report_json: 'report.json'
