@@ -16,7 +16,7 @@ ECO1_VIEWS_LISTED := kura_fcrx.gds=eco1 kura_fcrx.lef=views_func+lef_outline kur
                      kura_fcrx_ss.lib=views_ss kura_fcrx_ss.spef=views_ss kura_fcrx_ff.lib=views_ff \
                      kura_fcrx_ff.spef=views_ff kura_fcrx_slices.tsv=slice_report
 
-.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-views-readback eco1-function eco1-ci eco1-checks eco1-equivalence eco1-signoff
+.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-views-readback eco1-function eco1-ci eco1-checks eco1-equivalence eco1-signoff eco1-paths
 
 $(ECO1_KEYS)/%.key: FORCE
 	@scripts/content_key.sh $@ $(filter-out FORCE,$^)
@@ -121,8 +121,11 @@ eco1-checks: $(ECO1)/views/kura_fcrx_ff.lib
 	exit $$status
 
 # release 1.1's layout netlist proved equal to the patched RTL
+# The ready flops' clear pins now come from delay_second, a register of their own clock, so
+# the end of a clear meets a clock edge. The proof takes the edge as unaffected, which the
+# removal checks of those pins hold in sign-off.
 eco1-equivalence: $(ECO1)/final/kura_fcrx.gds $(ECO1)/synth/kura_fcrx.v
-	$(EQUIVALENCE) $(ECO1)/final/kura_fcrx.odb $(ECO1)/synth/stages $(realpath build)/eco1/equivalence $(ECO1_RTL)
+	$(EQUIVALENCE_SETTLED_CLEARS) $(ECO1)/final/kura_fcrx.odb $(ECO1)/synth/stages $(realpath build)/eco1/equivalence $(ECO1_RTL)
 
 # whole sign-off of release 1.1, then the project's own checks of it
 eco1-signoff: $(ECO1)/views/kura_fcrx_ff.lib $(ECO1)/synth/kura_fcrx.v
@@ -130,6 +133,7 @@ eco1-signoff: $(ECO1)/views/kura_fcrx_ff.lib $(ECO1)/synth/kura_fcrx.v
 	signoff run signoff/kura_fcrx_eco1.toml || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco1-paths || status=1; \
 	$(MAKE) --no-print-directory eco1-views-readback || status=1; \
 	$(MAKE) --no-print-directory reset-to-ports || status=1; \
 	if [ $$status -eq 0 ]; then echo "eco1-signoff: all passed"; else echo "eco1-signoff: FAILED"; fi; \
@@ -143,3 +147,13 @@ eco1-function: $(ECO1_SRC)/design.json
 # the testbench of release 1.1 on its patched sources, as CI runs it
 eco1-ci: $(ECO1_SRC)/design.json
 	signoff run signoff/kura_fcrx_eco1.toml --only design,bench --out build/signoff/eco1_ci
+
+# the ECO's new paths on 1.1's sign-off parasitics (E2): setup and hold, recovery and removal
+eco1-paths: $(ECO1)/final/kura_fcrx.gds
+	@mkdir -p $(ECO1_LOGS)
+	@status=0; for corner in ss ff; do \
+	    CORNER=$$corner LAYOUT_DB=$(ECO1)/final/kura_fcrx.odb SDC=$(ECO1_SRC)/constraints/func.sdc \
+	        SPEF=$(ECO1_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
+	        $(LAYOUT) eco/paths.tcl > $(ECO1_LOGS)/paths_$$corner.log 2>&1 || status=1; \
+	    grep "^eco1-paths:" $(ECO1_LOGS)/paths_$$corner.log || tail -n 20 $(ECO1_LOGS)/paths_$$corner.log; \
+	done; exit $$status
