@@ -9,7 +9,7 @@ ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_KEYS := $(ECO1)/keys
 ECO1_LOGS := $(ECO1)/logs
-ECO1_PATCHES := eco/eco1_rtl.patch
+ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch
 ECO1_RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL))
 ECO1_VIEWS_LISTED := kura_fcrx.gds=eco1 kura_fcrx.lef=views_func+lef_outline kura_fcrx.v=views_func \
                      kura_fcrx_func.sdc=views_func kura_fcrx_shift.sdc=views_shift \
