@@ -601,3 +601,54 @@
      test_mode_reset(core, axil);
    endtask
  
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -66,13 +66,17 @@
+    * - ``+test=resets +domain=core +seed=3``
+      - delays
+      - core_rst_n alone at minimum length, at every phase of an ingress beat group, an error word, a register write
+-       and a register read, and while blocks leave. Afterwards a last epoch is checked to its end.
++       and a register read, and while blocks leave. Then sweeps over every core cycle of AXI4-Lite writes (AW and W
++       together, AW first with bready late, W first) and reads (with and without a late rready), which cover the
++       request to the core domain and its acknowledge, an ingress beat waiting with s_axis_tready low, and four
++       m_axis_tready patterns at A1 and A2 while blocks leave. Afterwards a last epoch is checked to its end.
+    * - ``+test=resets +domain=axil +seed=4``
+      - delays
+-     - axil_rst_n alone at the same phases, with the egress stream checked without a break through every reset.
++     - axil_rst_n alone at the same phases and sweeps, with the egress stream checked without a break through every
++       reset.
+    * - ``+test=resets +domain=both +seed=5``
+      - delays
+-     - Both resets together at the same phases.
++     - Both resets together at the same phases and sweeps.
+ 
+ Other plusargs: ``+case=NAME`` takes another case, ``+cases=DIR`` another case folder, ``+blocks=N`` limits the
+ ingress to the beats that complete N blocks, and ``+max_cycles=N`` moves the watchdog (40,000 core cycles).
+@@ -99,10 +103,15 @@
+ Checks at every edge
+ ====================
+ 
+-* While core_rst_n is low: s_axis_tready, err_ready and m_axis_tvalid low. While either reset is low:
+-  s_axil_awready, s_axil_wready and s_axil_arready low. These hold from the first sample after the assertion.
+-  s_axil_bvalid and s_axil_rvalid are reset synchronously, so they must be low once axil_rst_n has been low for
+-  four axil_clk edges. Out of reset, none of these outputs is unknown.
++* A reset asserted between edges A0 and A1 of its clock leaves the outputs of its domain as they were at A1, lets
++  them work as before until A2, and lowers them just after A2: s_axis_tready, err_ready and m_axis_tvalid for
++  core_rst_n, and s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid and s_axil_rvalid for axil_rst_n.
++  A core reset also lowers the three AXI4-Lite readies just after A2 of axil_clk. They stay low until release.
++  Before A2 the AXI4-Lite readies must show exactly the transfers taken at A1. With test_mode high the outputs fall
++  at the assertion, and a core reset lowers the AXI4-Lite readies at A1. Every run that asserts a reset must see
++  each output that its resets lower fall at A2 at least once. Out of reset, none of these outputs is unknown.
++* A transfer taken at A1 or A2 belongs to the traffic that the reset clears: an egress beat is compared with the old
++  epoch, an error word is not counted, and an AW, W or AR taken after a core reset is answered SLVERR.
+ * An egress beat that is offered is held unchanged until it is taken, and so are a write response and read data.
+ * A response comes only for an open request, and it is OKAY or SLVERR.
+ * Nothing leaves the egress while no output is expected.
+@@ -123,5 +132,6 @@
+         FILES macros/*.v tb/cells/ICGx2_ASAP7_75t_L.v tb/kura_fcrx_tb.sv
+     build/tb/kura_fcrx_tb +test=workload +period_ns=1.0
+ 
+-Each run takes under 0.5 s in Verilator and 9,000 to 15,000 core cycles, and the watchdog stops a run at 40,000. To see a failure, change one line of a copy of a case's ``expected.hex`` and point ``+cases`` at the copy's
++Each run takes under 1.2 s in Verilator and 9,000 to 30,000 core cycles (the reset runs the most), and the watchdog
++stops a run at 40,000. To see a failure, change one line of a copy of a case's ``expected.hex`` and point ``+cases`` at the copy's
+ folder. The run stops at that beat with the expected and received values.
