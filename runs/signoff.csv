@@ -14,3 +14,18 @@ kura_fcrx,setup_slack_ns,0.038271
 kura_fcrx,synth_cells,52383
 kura_fcrx,timed_endpoints,53362
 kura_fcrx,wire_length_um,454688
+kura_fcrx_eco1,bench_cycles,15145
+kura_fcrx_eco1,bench_msps,750
+kura_fcrx_eco1,cell_area_um2,9524.17
+kura_fcrx_eco1,core_area_um2,31103.8
+kura_fcrx_eco1,die_area_um2,31886.5
+kura_fcrx_eco1,excepted_endpoints,4729
+kura_fcrx_eco1,exceptions,7
+kura_fcrx_eco1,hold_slack_ns,0.007103
+kura_fcrx_eco1,max_delays_ns,4.5
+kura_fcrx_eco1,period_ns,1
+kura_fcrx_eco1,power_mw,99.8108
+kura_fcrx_eco1,setup_slack_ns,0.038271
+kura_fcrx_eco1,synth_cells,52261
+kura_fcrx_eco1,timed_endpoints,53363
+kura_fcrx_eco1,wire_length_um,454677
