@@ -16,7 +16,7 @@ ECO1_VIEWS_LISTED := kura_fcrx.gds=eco1 kura_fcrx.lef=views_func+lef_outline kur
                      kura_fcrx_ss.lib=views_ss kura_fcrx_ss.spef=views_ss kura_fcrx_ff.lib=views_ff \
                      kura_fcrx_ff.spef=views_ff kura_fcrx_slices.tsv=slice_report
 
-.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-views-readback eco1-function eco1-ci eco1-checks eco1-equivalence eco1-signoff eco1-paths
+.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-views-readback eco1-function eco1-ci eco1-checks eco1-equivalence eco1-signoff eco1-paths eco1-integration-figures
 
 $(ECO1_KEYS)/%.key: FORCE
 	@scripts/content_key.sh $@ $(filter-out FORCE,$^)
@@ -157,3 +157,15 @@ eco1-paths: $(ECO1)/final/kura_fcrx.gds
 	        $(LAYOUT) eco/paths.tcl > $(ECO1_LOGS)/paths_$$corner.log 2>&1 || status=1; \
 	    grep "^eco1-paths:" $(ECO1_LOGS)/paths_$$corner.log || tail -n 20 $(ECO1_LOGS)/paths_$$corner.log; \
 	done; exit $$status
+
+# the integration notes' figures for release 1.1, by the same script in the linked folder
+eco1-integration-figures: $(ECO1)/views/kura_fcrx_ff.lib
+	@mkdir -p $(ECO1_VIEWS_RUN)/build/flow/reports $(ECO1_VIEWS_RUN)/build/flow/logs
+	@ln -sfn $(CURDIR)/scripts $(ECO1_VIEWS_RUN)/scripts
+	@ln -sfn $(CURDIR)/signoff $(ECO1_VIEWS_RUN)/signoff
+	@ln -sfn $(CURDIR)/build/signoff $(ECO1_VIEWS_RUN)/build/signoff
+	@cd $(ECO1_VIEWS_RUN) && RUN=$(INTEGRATION_RUN) SIGNOFF_RUN=$(ECO1_SIGNOFF) $(LAYOUT) scripts/integration_figures.tcl \
+	    > $(CURDIR)/$(ECO1_LOGS)/integration_figures.log 2>&1; status=$$?; \
+	    grep -h "^integration:" $(CURDIR)/$(ECO1_LOGS)/integration_figures.log; \
+	    [ $$status -eq 0 ] || { tail -n 20 $(CURDIR)/$(ECO1_LOGS)/integration_figures.log; exit 1; }
+	@echo "integration: tables in $(ECO1_VIEWS_RUN)/build/flow/reports"

@@ -1,12 +1,4 @@
-# ECO 1 on the routed database of release 1.0: the port handshakes fall at clock edges
-#
-# The Design plan, section "ECO 1: port handshakes at reset assertion", gives the change.
-# Every port gate and take term that it needs is already in the 1.0 netlist, so the change
-# is made by moving input pins between existing nets: no cell is added, removed, resized
-# or moved, and only the wires of the nets whose pins change are routed again.
-#
-# Inputs: build/flow/final/kura_fcrx.odb (release 1.0) and the patched constraints in
-# ECO1_SRC/constraints. Outputs in ECO1_OUT: the database, DEF, netlist and the reports.
+# ECO 1 on the routed database of release 1.0
 
 source flow/kit.tcl
 source flow/settings/floorplan.tcl
@@ -21,6 +13,9 @@ set out $::env(ECO1_OUT)
 file mkdir $out
 set started [clock seconds]
 
+# The netlist of 1.0 holds every port gate and take term that the change needs, so the ECO
+# moves input pins between existing nets and routes those nets again. ECO1_SRC names the
+# patched sources, whose constraints time the result, and ECO1_OUT the output folder.
 read_db build/flow/final/kura_fcrx.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -129,18 +124,25 @@ foreach scene $timing_scenes {
     report_checks -scenes $scene -path_delay max -group_path_count 5 -format end > $out/setup_$scene.rpt
     report_checks -scenes $scene -path_delay min -group_path_count 5 -format end > $out/hold_$scene.rpt
 }
+# The three readies reach their ports from delay_second through the flops' clear arcs,
+# which the timer leaves out unless asked.
+set sta_preset_clear_arcs_enabled 1
+proc path_slack {arguments} {
+    with_output_to_variable text [list report_checks {*}$arguments -format end]
+    if {![regexp {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text -> slack]} {
+        fail "no path for report_checks $arguments"
+    }
+    return $slack
+}
 foreach scene {func_ss func_ff} {
     set side [expr {$scene eq "func_ss" ? "max" : "min"}]
     foreach {register port} $eco1_port_paths {
-        with_output_to_variable text [list report_checks -scenes $scene -path_delay $side \
-            -through [get_pins $register] -to [get_ports $port] -format end]
-        set slack [regexp -inline {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text]
-        puts "eco1: $scene $side [lindex [split $register /] 0] to $port slack [lindex $slack 1] ps"
+        set slack [path_slack [list -scenes $scene -path_delay $side -from [get_pins $register] -to [get_ports $port]]]
+        puts "eco1: $scene $side [lindex [split $register /] 0] to $port slack $slack ps"
     }
     foreach pin $eco1_clear_pins {
-        with_output_to_variable text [list report_checks -scenes $scene -path_delay $side -to [get_pins $pin] -format end]
-        set slack [regexp -inline {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text]
-        puts "eco1: $scene [expr {$side eq "max" ? "recovery" : "removal"}] $pin slack [lindex $slack 1] ps"
+        set slack [path_slack [list -scenes $scene -path_delay $side -to [get_pins $pin]]]
+        puts "eco1: $scene [expr {$side eq "max" ? "recovery" : "removal"}] $pin slack $slack ps"
     }
 }
 puts "eco1: [expr {[clock seconds] - $started}] s"

@@ -1,8 +1,7 @@
-# ECO 1 settings: the pin moves and the paths that the record lists
-#
-# The names are those of release 1.0's routed database. Each move is
-#   instance pin  driver-of-the-net-now  driver-of-the-new-net  what it changes
-# where a driver is INSTANCE/PIN.
+# ECO 1 settings
+
+# pin moves on release 1.0's routed database: instance, pin, the driver of the net that 1.0
+# has on the pin, the driver of the new net (INSTANCE/PIN each) and what the move changes
 set eco1_moves {
     _2495_ A {u_core_reset.u_async_select/Y} {u_core_reset.u_sync_select/Y}
         "m_axis_tvalid, the egress take and s_axis_tready fall with core rst_n_sync"

@@ -144,15 +144,17 @@ for corner in SS FF; do
 done
 
 # time the netlist in each mode at each corner in the timer, first with sign-off's
-# parasitics and inputs driven as sign-off drives them, then with the views' parasitics
-# and no driving cell, as the views are handed off
+# parasitics, then with the views' own, both with the inputs driven as sign-off drives
+# them. The views carry no driving cell, so that you set your own, and a session without
+# one would measure the driver's delay on paths from the inputs together with the two
+# extractions' difference, which is what the second session judges.
 for corner in ss ff; do
     upper=$(echo $corner | tr a-z A-Z)
     for mode in func shift; do
         SEQ_LIBERTY="$liberty" VIEWS="$views" CORNER=$corner MODE=$mode TOOL=signoff-parasitics \
             SPEF="$signoff_parasitics/$upper.spef" DRIVER="$driver" ALLOW_UNANNOTATED_PORTS=1 \
             session "timer_${mode}_${corner}_signoff" $timer scripts/views_timing.tcl
-        SEQ_LIBERTY="$liberty" VIEWS="$views" CORNER=$corner MODE=$mode TOOL=views \
+        SEQ_LIBERTY="$liberty" VIEWS="$views" CORNER=$corner MODE=$mode TOOL=views DRIVER="$driver" \
             session "timer_${mode}_$corner" $timer scripts/views_timing.tcl
     done
 done
