@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and
 the plan. Findings R1 to R13 come from that review and S1 to S5 from a second review of the plan, made by reading.
-Each held, and the Design plan and the Interface chapter carry its fix.
+Each held, and the Design plan and the Interface chapter carry its fix. Findings E1 to E3 come from a review of the
+plan's ECO 1 section, which release 1.1 implements, against the requirements and the released design's reset logic.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +79,8 @@ Each held, and the Design plan and the Interface chapter carry its fix.
      - A reset asserted just after an edge leaves a registered err_ready high, and the next edge accepts a word that
        the reset loses.
      - minor
-     - Every ready output and m_axis_tvalid is gated with the asynchronously cleared synchronizer output.
+     - Every ready output and m_axis_tvalid is gated with the asynchronously cleared synchronizer output. Release 1.1
+       gates them with the synchronized reset instead, one edge before the logic behind them is reset (E1 to E3).
      - Bench run test=resets, asserting each reset at every phase of a transfer.
    * - R11
      - A 12-bit delay reaches only +2047, which is 31.984 samples.
@@ -134,3 +136,30 @@ Each held, and the Design plan and the Interface chapter carry its fix.
      - Antenna a's first block starts at sample 96a - 128, negative samples read as zero, and the block phase uses
        the same start sample.
      - Bench run test=resets and the model, comparing the first block after each reset.
+   * - E1
+     - The three AXI4-Lite ready flops drive their ports through an inverter and a port buffer alone. With their clear
+       tied high, an axil reset asserted between edges A0 and A1 lowers rst_n_sync just after A2, the flops sample it
+       only at A3, and a write address taken at A3 is lost as aw_held resets at the same edge. The master waits for a
+       B response that never comes.
+     - serious
+     - The flops' clear pins move to the axil_clk domain's rst_n_sync, a register output timed by recovery and
+       removal, which lowers the readies just after A2. A core reset still acts through core_in_reset in their D
+       inputs, and the reset table gives the fall at the first axil_clk edge after it and the SLVERR answer.
+     - Release 1.1's bench runs test=resets, each reset asserted in each cycle of each AXI4-Lite handshake, and the
+       recovery and removal slack of the three clear pins in the sign-off of release 1.1 (run s8).
+   * - E2
+     - delay_second's select gate settles about 0.43 ns after the edge at SS, and err_ready must reach its port by
+       about 0.68 ns. The nearest rst_n_sync net to its gate deep in the buffer tree is five stages down, about 50 ps
+       short, and s_axis_tready's nearest such tap leaves about 0 ps.
+     - serious
+     - Each port gate takes rst_n_sync at the select gate's own net, so no new cell is needed. The eight paths from
+       delay_second to the ports are named in the ECO's record, and delay_second counts as a port register for skew.
+     - The ECO stage's report and the sign-off of release 1.1 (run s8), with the slack of each path at SS and FF in
+       func mode in the record.
+   * - E3
+     - Between C2 and C3, with tready_q high, rst_n_sync low and a valid aligned beat, the patched RTL's accept term
+       is 0 while the netlist's AND3 on tready_q gives 1 and opens eight clock gates. The next states differ, so
+       equivalence fails, although write_pending clears at C3.
+     - minor
+     - The framer's accept gate takes the gated port net too, one more pin move.
+     - Sign-off's equivalence check of the ECO netlist against the resynthesized patched RTL (run s8).

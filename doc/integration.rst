@@ -215,6 +215,89 @@ for at least 8 axil_clk cycles, which is 16 ns for either. Either reset may be u
 the datapath, contexts, loops and registers, and an axil reset alone clears only the AXI4-Lite engine. With
 test_mode high the synchronizers are bypassed and the reset ports act directly. The resets have no port budget.
 
+The two releases differ in when the handshake outputs fall after an assertion. In release 1.1 every output falls from
+registers, so the views' arcs cover everything that leaves the block. Release 1.0 has a path from each reset port to
+the outputs through no register, which its Liberty models do not carry, so chip timing built on 1.0's views can't
+see it.
+
+.. list-table:: Handshake outputs at reset assertion
+   :header-rows: 1
+
+   * - Release
+     - s_axis_tready, m_axis_tvalid, err_ready (core_rst_n)
+     - s_axil_bvalid, s_axil_rvalid (axil_rst_n)
+     - s_axil_awready, s_axil_wready, s_axil_arready
+   * - 1.1
+     - just after the second core_clk edge after the assertion
+     - just after the second axil_clk edge after the assertion
+     - axil_rst_n: just after the second axil_clk edge. core_rst_n: at the first axil_clk edge after the core domain's
+       synchronized reset falls.
+   * - 1.0
+     - at the assertion, after the delay below
+     - at the assertion, after the delay below
+     - at the assertion of either reset, after the delay below
+
+A transfer taken at an edge while a port was still high belongs to the traffic that the reset clears. In release 1.0
+the outputs fall within these delays of the reset port's fall, in func mode, on the parasitics of run s6
+(``make reset-to-ports``). The shortest and longest path are given at each corner, with the constraints' 0.95 and
+1.05 derates. Release 1.1 has no such path.
+
+.. list-table:: Release 1.0: delay from a reset port's fall to the output's fall (ps)
+   :header-rows: 1
+
+   * - Reset port
+     - Output
+     - SS shortest
+     - SS longest
+     - FF shortest
+     - FF longest
+   * - core_rst_n
+     - s_axis_tready
+     - 405.5
+     - 478.3
+     - 224.0
+     - 263.1
+   * - core_rst_n
+     - m_axis_tvalid
+     - 336.3
+     - 403.8
+     - 183.2
+     - 218.6
+   * - core_rst_n
+     - err_ready
+     - 292.5
+     - 349.0
+     - 159.7
+     - 189.2
+   * - core_rst_n
+     - s_axil_awready, s_axil_wready, s_axil_arready
+     - 361.5
+     - 460.7
+     - 198.1
+     - 248.9
+   * - axil_rst_n
+     - s_axil_bvalid
+     - 297.0
+     - 356.2
+     - 162.7
+     - 193.8
+   * - axil_rst_n
+     - s_axil_rvalid
+     - 282.0
+     - 340.3
+     - 155.7
+     - 186.3
+   * - axil_rst_n
+     - s_axil_awready, s_axil_wready, s_axil_arready
+     - 377.2
+     - 480.3
+     - 206.0
+     - 258.8
+
+If you integrate release 1.0, time these paths yourself from the netlist, or treat the outputs as falling
+asynchronously at a reset's assertion. Release 1.0's views fail the port-path check (``make port-paths``) for this
+reason.
+
 
 Port budgets
 ============
@@ -561,9 +644,16 @@ Sign-off runs its own extraction, so its parasitics and the views' SPEF give sli
 ``make views-readback`` reads the views back in fresh sessions. It checks that every view is present, that neither
 SDC holds a driving cell and that each model was written from its own corner alone, and it compares the two SPEF files
 net by net. It places the abstract with both models in an empty die, and it times the netlist in each mode at each
-corner, once on sign-off's parasitics with the BUFx2_ASAP7_75t_L driver and once on the views' SPEF without a driver.
-The first must give sign-off's worst slack of each mode, corner and check within 5 ps, and the second within 15 ps.
-The results go to readback.txt in the same folder. The readback of run s5 is in that run's record (see the table of runs).
+corner, once on sign-off's parasitics and once on the views' SPEF, both with the BUFx2_ASAP7_75t_L driver that
+sign-off puts on every input. The results go to readback.txt in the same folder.
+
+The tolerances come from the specification's clock uncertainty, which is set aside for what the block's timing
+does not model. A chip that times the block from its views may lose at most half of it to the views' error, so that
+the other half stays for jitter and the chip's own tree. Each check is held to half the smallest uncertainty of its
+kind over the two clocks: 5 ps for hold (10 ps) and 15 ps for setup (30 ps on core_clk). On sign-off's own parasitics
+nothing differs but the port budgets' reference register, so every check there is held to 5 ps. The readback reads
+the uncertainties from the limits file and derives the tolerances as it runs. The readbacks of runs s5 (release 1.0)
+and s8 (release 1.1) are in the runs' records (see the table of runs).
 
 Scan has 16 chains. Chain 0 holds the axil_clk flops and chains 1 to 15 hold the core_clk flops. For shift, set
 scan_en and test_mode high and run both clocks at 100 MHz.

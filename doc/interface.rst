@@ -305,6 +305,11 @@ Addresses are 12-bit byte addresses of 32-bit registers. The engine serves one r
 write data can arrive in either order or together. A write with s_axil_wstrb = 0 has no effect and is answered OKAY,
 and any other strobe pattern writes the whole register.
 
+Each channel holds one beat. s_axil_awready, s_axil_wready and s_axil_arready fall at the edge that takes their
+channel's beat and rise again at the edge that takes the response to it (s_axil_bready with s_axil_bvalid for a write,
+s_axil_rready with s_axil_rvalid for a read), so a ready is high whenever its channel is free and neither domain is
+in reset.
+
 A read of an address that is not in the register table returns 0 with SLVERR, and a write to it has no effect and is
 answered SLVERR. Context, loop and window addresses are mapped only for c and u below NUM_CONTEXTS. A write to a
 read-only register has no effect and is answered OKAY. Bits that a register does not list read as 0, and writes to
@@ -473,8 +478,17 @@ free.
 Resets at the ports
 ===================
 
-No port accepts a transfer while the logic behind it is in reset. The ready outputs and m_axis_tvalid fall at the
-assertion, before any clock edge.
+No port accepts a transfer while the logic behind it is in reset. Each ready output, m_axis_tvalid and the two
+AXI4-Lite response valids fall from registers at an edge of their own clock. A reset asserted between edges A0 and
+A1 of its domain's clock lowers them just after A2, and the logic behind them is reset at A3. A transfer taken at A1
+or A2 while a port was still high belongs to the traffic that the reset clears. A core reset also lowers
+s_axil_awready, s_axil_wready and s_axil_arready at the first axil_clk edge after the core domain's rst_n_sync
+falls (just after the second core_clk edge), and answers a request taken until then with SLVERR. In test mode the reset ports
+act on the ports directly.
+
+Release 1.0 lowered these outputs at the assertion itself, before any clock edge, through a gate on the
+synchronizer's asynchronously cleared output. Its Liberty models carry no arc for that path (see the Integration
+notes, section Resets).
 
 .. list-table::
    :header-rows: 1

@@ -627,3 +627,74 @@ contexts the same ratio would give about 55,200, still 4% above it.
 The default is 16 because the sustained workload of this plan needs 16 contexts of 32 bins to fill a block's 512
 bins, and 16 is the smallest value that carries it. The planned size of the block is therefore corrected to about
 58,000 placed cells. The design is neither padded nor cut to reach a number.
+
+
+ECO 1: port handshakes at reset assertion
+==========================================
+
+Release 1.0 resets the logic of each domain from rst_n_sync, two edges after the synchronizer, but gates eight port
+outputs with rst_n_async, which the reset port clears at once. These are s_axis_tready (framer), m_axis_tvalid
+(egress), err_ready (timing loops), s_axil_bvalid and s_axil_rvalid (AXI4-Lite engine), and s_axil_awready,
+s_axil_wready and s_axil_arready, whose three flops either reset clears asynchronously. Since the logic behind the
+ports is reset on a clock edge, that gate no longer keeps the rule that no port takes a transfer in reset, and it
+has three costs:
+
+* A path runs from each reset port to those outputs through no register. Only a max-delay exception times it, and
+  the SS and FF Liberty models of 1.0 carry no arc for it, so chip timing built on the views can't see it.
+* The outputs fall at an arbitrary phase of the other side's clock. The framer's accept term uses tready_q rather
+  than the gated port, so near an edge the framer and the source can disagree on whether a beat moved.
+* The core reset reaches three flops of the axil_clk domain asynchronously.
+
+Release 1.1 changes this by an ECO on 1.0's routed database. Each of the eight outputs falls at an edge of its own
+clock, gated by its domain's rst_n_sync, which resets the logic behind it at the next edge. Every internal accept or
+take term uses exactly the gated term that the port shows; in the framer that includes the accept gate, which the
+netlist holds apart from the port gate. The three AXI4-Lite ready flops have no gate at the port, so their clear pins
+move from the asynchronous clear of both resets to the axil_clk domain's rst_n_sync, a register output that clears
+them just after the second axil_clk edge and is timed by recovery and removal checks. A tie-high clear would be
+wrong: the flops would stay high until the third edge, and a write address taken there would be lost while the
+engine resets. A core reset still lowers those readies through core_in_reset in their D inputs, at the first
+axil_clk edge after core_in_reset rises, and a request taken until then is answered SLVERR, as in 1.0. In test mode
+the bypass stays as in 1.0, so the reset ports act directly there.
+
+A reset asserted between edges A0 and A1 of its domain's clock therefore lowers the outputs just after A2 and resets
+the logic behind them at A3. A transfer taken at an edge while a port was high belongs to the traffic that the reset
+then clears. Release is unchanged, and the minimum reset lengths of the Resets section still cover the later fall.
+
+The new paths run from delay_second to the ports and are timed by the port budgets. err_ready, with a 550 ps budget,
+leaves about 250 ps after the synchronizer's select gate, so the port gates take rst_n_sync at the select gate's
+own net and not deep in its buffer tree. delay_second joins the port registers for the skew figures.
+
+Every gate and take term that the change needs is in the 1.0 netlist, so the ECO moves eight input pins between
+existing nets and routes the seven nets whose pins change again. No cell is added, removed, resized or moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Net before
+     - Net after
+     - Effect
+   * - Inverter before the egress port and take gates, input A
+     - core rst_n_async
+     - core rst_n_sync
+     - m_axis_tvalid, the egress take and s_axis_tready
+   * - err_ready gate, input B
+     - core rst_n_async
+     - core rst_n_sync
+     - err_ready
+   * - s_axil_bvalid and s_axil_rvalid gates, input B
+     - axil rst_n_async
+     - axil rst_n_sync
+     - both response valids
+   * - awready_q, wready_q and arready_q, RESETN
+     - AND of both rst_n_async
+     - axil rst_n_sync
+     - the three AXI4-Lite readies
+   * - Framer accept gate, input A
+     - tready_q
+     - s_axis_tready before its port buffer
+     - the accept term
+
+The AND gate that combined both rst_n_async nets for the ready flops, and the two rst_n_async select gates, stay in
+place with no load on the first. The RTL and constraint changes are a patch that make applies to a copy of the
+sources, so that make still builds and signs release 1.0 from the unchanged files.

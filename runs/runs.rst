@@ -11,6 +11,9 @@ later ran on it. The frozen design has 52,383 synthesized cells; the layout of r
 closure, in s2), in a die of 218.7 x 145.8 um with the notch from (142.182, 72.9) um, sized at 54.1% of the core L
 (see the plan's Outline section). The die area is a goal of the limits from run s4 on.
 
+Release 1.1 is release 1.0's routed database with ECO 1 applied (runs e1 and later). Its RTL, testbench and
+constraints are those of 1.0 with the patches in eco/ applied.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 14 16 9 9 9 9 8 10 16
@@ -195,3 +198,24 @@ closure, in s2), in a die of 218.7 x 145.8 um with the notch from (142.182, 72.9
      - 0 (sign-off)
      - 9,524
      - :doc:`s6_release`
+   * - e1
+     - 9a1a1aa
+     - ECO 1 on 1.0's routed database: 8 pin moves, 8 nets routed again, GDS
+     - +11.3 (layout tool)
+     - 0
+     - +8.1 (FF, layout tool)
+     - 0
+     - 0 (router's own check)
+     - 9,524
+     - :doc:`e1_eco1`
+   * - s8
+     - 9a1a1aa
+     - whole sign-off of release 1.1, SIGNOFF PASS
+     - +38.3
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - 9,524
+     - :doc:`e1_eco1`
+
