@@ -14,6 +14,43 @@ each corner, or with its own extraction, which it then names, when sign-off's fi
 reads the figures and logs of sign-off's run folder. It fails if a figure cannot be found. After a later sign-off
 run, run it with ``INTEGRATION_RUN=<run>`` and replace the tables and the run name here.
 
+Release 1.1 places the same cells in the same places as release 1.0 and routes eight nets again. ``make
+eco1-integration-figures INTEGRATION_RUN=s9`` writes the same tables for it from its release run s9. They equal the
+tables below but for these figures, and where they differ, the narrower bound serves both releases:
+
+.. list-table:: Figures of release 1.1 that differ from release 1.0's
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (run s5)
+     - 1.1 (run s9)
+   * - axil_clk insertion at the registers, SS, mean (least to greatest)
+     - 271.5 (270.3 to 273.2) ps
+     - 271.1 (269.9 to 272.7) ps
+   * - axil_clk insertion at the registers, FF, mean (least to greatest)
+     - 163.6 (162.2 to 164.4) ps
+     - 163.3 (161.9 to 164.1) ps
+   * - core_clk insertion spread at the registers, SS
+     - 26.3 ps
+     - 26.4 ps
+   * - Crossing slack, core_clk to axil_clk, setup at SS and FF
+     - 534.0 and 715.1 ps
+     - 529.2 and 712.3 ps
+   * - Crossing slack, core_clk to axil_clk, hold at SS and FF
+     - 59.1 and 27.0 ps
+     - 67.1 and 27.5 ps
+   * - Crossing slack, axil_clk to core_clk, setup at SS and FF
+     - 148.1 and 492.7 ps
+     - 148.6 and 492.9 ps
+   * - Crossing slack, axil_clk to core_clk, hold at SS and FF
+     - 54.5 and 21.8 ps
+     - 54.1 and 21.6 ps
+   * - Skew tolerated between the clock pins
+     - -21.8 ps <= d <= +27.0 ps
+     - -21.6 ps <= d <= +27.5 ps
+
+For either release, keep -21.6 ps <= d <= +27.0 ps.
+
 
 Clocks
 ======
@@ -202,8 +239,8 @@ corner.
      - d >= -21.8
 
 In run s5 this gives -21.8 ps <= d <= +27.0 ps: axil_clk may reach its pin at most 21.8 ps before core_clk reaches
-its own, and at most 27.0 ps after. The hold paths at FF set both limits. Balance the two pins as one tree, at every
-corner.
+its own, and at most 27.0 ps after. The hold paths at FF set both limits. Release 1.1 allows -21.6 ps to +27.5 ps,
+so -21.6 ps <= d <= +27.0 ps serves both. Balance the two pins as one tree, at every corner.
 
 
 Resets

@@ -266,3 +266,33 @@ tolerances are derived from the specification's clock uncertainty (the integrati
 these figures. Rerun on release 1.0's views, the largest difference is 10.5 ps (shift, SS), where the readback of
 run s5 read 14.6 ps without the driver.
 
+
+s9: the release run of release 1.1
+==================================
+
+``signoff run signoff/kura_fcrx_eco1.toml --release`` ran whole on the same layout at commit e4f2c6c (final DEF
+sha256 2c6144d4a4c985ac..., that of e1 and s8). It took 38 minutes 59 seconds, at most 10.5 GB, beside the fresh
+clone's ``make signoff`` (s10) and a CI run, which loaded the machine to about 35. The release bars applied: nothing
+is open, signoff/pending holds no row, and the record check compared the 17 recorded items of s8::
+
+    PASS  lock         2 of 2 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  record       17 of 17 items passed
+    figures: bench_msps=750 bench_cycles=15145 synth_cells=52261 die_area_um2=31886 core_area_um2=31104
+             cell_area_um2=9524.2 wire_length_um=4.5468e+05 power_mw=99.811 period_ns=1 setup_slack_ns=0.038271
+             hold_slack_ns=0.007103 timed_endpoints=53363 exceptions=7 excepted_endpoints=4729 max_delays_ns=4.5
+    SIGNOFF PASS kura_fcrx_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The other checks passed as in s8, with the same figures. ``make eco1-integration-figures INTEGRATION_RUN=s9`` gives
+the integration notes' tables for 1.1; they differ from 1.0's by at most 8.0 ps, in the crossings' slack, and the
+skew tolerated between the clock pins becomes -21.6 to +27.5 ps (-21.8 to +27.0 ps in 1.0).
+
+CI in a fresh clone of e4f2c6c (``.ci/run`` with an empty HOME) passed, with release 1.1's testbench on its patched
+sources among its steps. It took 31 minutes 30 seconds beside s9 and s10; alone, the CI of release 1.0 had taken
+about 17::
+
+    signoff run signoff/kura_fcrx_eco1.toml --only design,bench --out build/signoff/eco1_ci
+    PASS  design       14 of 14 items passed, 20 s
+    PASS  bench        16 of 16 items passed, 253 s
+    ci: all steps passed

@@ -218,4 +218,13 @@ constraints are those of 1.0 with the patches in eco/ applied.
      - 0 (sign-off)
      - 9,524
      - :doc:`e1_eco1`
-
+   * - s9
+     - e4f2c6c
+     - release run of release 1.1, signoff --release, SIGNOFF PASS
+     - +38.3
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - 9,524
+     - :doc:`e1_eco1`
