@@ -296,3 +296,33 @@ about 17::
     PASS  design       14 of 14 items passed, 20 s
     PASS  bench        16 of 16 items passed, 253 s
     ci: all steps passed
+
+s10: make signoff in a fresh clone
+==================================
+
+``make signoff`` ran in a fresh clone of commit e4f2c6c beside the project's folder (so the lock was compared), with
+an empty build folder, on 8 threads, alongside s9 and the CI run for its first hour. It took 1 hour 40 minutes and at
+most 10.6 GB in one process: synthesis to release 1.0's views in 6 minutes (14:41:48 to 14:47:45), release 1.0's
+sign-off and checks, then the patched sources, their synthesis, the ECO stage (25 s) and 1.1's views by 15:41:50, and
+release 1.1's sign-off and checks to 16:22:11. Both final DEF files are those of the runs above (release 1.0 sha256
+f2d3f83efde99bed..., release 1.1 2c6144d4a4c985ac...), and the clone's working tree stayed clean, the layout picture
+included::
+
+    SIGNOFF PASS kura_fcrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    check-selftest: 9 passed, 0 failed
+    signoff: release 1.0 passed, release 1.1 follows
+    SIGNOFF PASS kura_fcrx_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    port-paths: PASS no input reaches an output through no register in build/eco1/final/kura_fcrx.v or build/eco1/views
+    eqcheck: equivalent
+    eco1-paths: PASS worst slack 103.25 ps at ss
+    eco1-paths: PASS worst slack 47.95 ps at ff
+    readback: pass
+    reset-to-ports: 11 reset-to-output paths at ss     (release 1.0)
+    reset-to-ports: 0 reset-to-output paths at ss      (release 1.1)
+    eco1-signoff: all passed
+    signoff: all passed
+
+Every figure of the README's table came out as the table gives it for both releases: the sign-off figures of both
+runs, the clock reports (core_clk 259.8 ps mean and 27.2 ps skew at SS, axil_clk 266.8 and 266.9 ps), the SLVT share
+(15.8%), the slice report (100% within 1 um), the ECO's new paths (+155.7 ps setup, +71.3 ps hold, +1,762.9 ps
+recovery, +48.0 ps removal), the readback's differences and 1.0's reset-to-output delays.

@@ -228,3 +228,13 @@ constraints are those of 1.0 with the patches in eco/ applied.
      - 0 (sign-off)
      - 9,524
      - :doc:`e1_eco1`
+   * - s10
+     - e4f2c6c
+     - make signoff in a fresh clone, releases 1.0 and 1.1, SIGNOFF PASS twice, same DEF files
+     - +38.3
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - 9,524
+     - :doc:`e1_eco1`
