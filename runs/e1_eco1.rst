@@ -58,10 +58,8 @@ u_axil._322_ keeps its inputs on the two rst_n_async nets and drives nothing; si
 A first run of the equivalence proof (``make eco1-equivalence``) reported the ECO netlist different from the patched
 RTL at s_axil_arready, in a frame where the ready flops' clear ended at a clock edge. Their clear now comes from
 delay_second, a register of the same clock, so what an edge does as the clear ends is a matter of timing: the removal
-check of the clear pins holds it. With the proof told to take such a clear as settled before the edge, it passed::
-
-    Verdict: EQUIVALENT (exit 0): ... race: hold (what a clear or preset does at the clock's edge is taken as
-    settled); ... boxes, compared at their pins alone: 9
+check of the clear pins holds it. With the proof told to take such a clear as settled before the edge, it passed.
+tools/README.rst, section Equivalence, quotes both verdicts.
 
 s8: the whole sign-off of release 1.1
 =====================================
@@ -313,7 +311,6 @@ included::
     signoff: release 1.0 passed, release 1.1 follows
     SIGNOFF PASS kura_fcrx_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     port-paths: PASS no input reaches an output through no register in build/eco1/final/kura_fcrx.v or build/eco1/views
-    eqcheck: equivalent
     eco1-paths: PASS worst slack 103.25 ps at ss
     eco1-paths: PASS worst slack 47.95 ps at ff
     readback: pass
@@ -322,7 +319,8 @@ included::
     eco1-signoff: all passed
     signoff: all passed
 
-Every figure of the README's table came out as the table gives it for both releases: the sign-off figures of both
+The equivalence proof of release 1.1 (``make eco1-equivalence``) passed in the same run. Every figure of the README's
+table came out as the table gives it for both releases: the sign-off figures of both
 runs, the clock reports (core_clk 259.8 ps mean and 27.2 ps skew at SS, axil_clk 266.8 and 266.9 ps), the SLVT share
 (15.8%), the slice report (100% within 1 um), the ECO's new paths (+155.7 ps setup, +71.3 ps hold, +1,762.9 ps
 recovery, +48.0 ps removal), the readback's differences and 1.0's reset-to-output delays.
