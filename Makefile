@@ -7,6 +7,8 @@ KEYS := $(BUILD)/keys
 LOGS := $(BUILD)/logs
 RTL := rtl/kura_pkg.sv $(filter-out rtl/kura_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 KIT := flow/kit.tcl
+# the sign-off configuration of the current design, the 900 ps grade
+CONFIG := signoff/kura_fcrx_900ps.toml
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOOR_SETTINGS := flow/settings/floorplan.tcl flow/settings/outline.tcl
 
@@ -101,9 +103,9 @@ ci-flow: $(BUILD)/7_scan_stitch.odb
 
 # sign-off's early checks on the placed DEF
 early: $(BUILD)/8_detail_place.odb
-	@test -f signoff/kura_fcrx.toml || { echo "early: signoff/kura_fcrx.toml is missing"; exit 1; }
+	@test -f $(CONFIG) || { echo "early: $(CONFIG) is missing"; exit 1; }
 	@test -f design.json || { echo "early: design.json is missing"; exit 1; }
-	signoff run signoff/kura_fcrx.toml --early $(BUILD)/8_detail_place.def
+	signoff run $(CONFIG) --early $(BUILD)/8_detail_place.def
 
 # the placed design and the flow settings against the floorplan and scan targets
 check-floorplan: $(BUILD)/8_detail_place.odb
@@ -128,7 +130,6 @@ versions:
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 include scripts/port_paths.mk
-include eco/eco1.mk
 else
 cts route finish:
 	@echo "$@: not in the flow yet; the flow ends at detailed placement (make place)"
@@ -142,7 +143,7 @@ model-test:
 # sign-off's function checks on the RTL (CHECKS=... to choose)
 CHECKS ?= lock,design,bench,coverage,mutants
 function:
-	signoff run signoff/kura_fcrx.toml --only $(CHECKS) --out build/signoff/function
+	signoff run $(CONFIG) --only $(CHECKS) --out build/signoff/function
 
 # the unit tests of the RTL's parts
 unit:
@@ -160,22 +161,20 @@ bench-runs:
 .PHONY: bench-runs
 
 # continuous integration: the function checks, the flow through placement and its checks
-ci: model-test unit bench-runs function eco1-ci ci-flow equivalence early check-floorplan check-selftest
+ci: model-test unit bench-runs function ci-flow equivalence early check-floorplan check-selftest
 	@echo "ci: all steps passed"
 
 .PHONY: model-test function ci
 
-# whole sign-off of release 1.0 and the project's own checks of it, then the same for release 1.1
+# whole sign-off of the current design and the project's own checks of it
 signoff: views
 	@status=0; \
-	signoff run signoff/kura_fcrx.toml || status=1; \
+	signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory backend-checks || status=1; \
 	$(MAKE) --no-print-directory backend-selftest || status=1; \
 	scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(BUILD)/final/kura_fcrx.def || status=1; \
 	scripts/check_floorplan.py --def $(BUILD)/final/kura_fcrx.def --chains $(BUILD)/cts/scan_chains.json \
 	    --settings flow/settings || status=1; \
-	echo "signoff: release 1.0 $$([ $$status -eq 0 ] && echo passed || echo FAILED), release 1.1 follows"; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: all passed"; else echo "signoff: FAILED"; fi; \
 	exit $$status
 

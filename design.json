@@ -41,13 +41,13 @@
  "clocks": [
   {
    "port": "core_clk",
-   "period_ns": 1.0,
-   "target_ns": 1.0
+   "period_ns": 0.9,
+   "target_ns": 0.9
   },
   {
    "port": "axil_clk",
-   "period_ns": 2.0,
-   "target_ns": 2.0
+   "period_ns": 1.8,
+   "target_ns": 1.8
   }
  ],
  "reset": {
@@ -74,18 +74,18 @@
   "seconds": 10,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload",
-   "+test=rate +seed=1",
-   "+test=delays",
-   "+test=errors",
-   "+test=commit",
-   "+test=window",
-   "+test=over512",
-   "+test=backpressure +seed=2",
-   "+test=registers",
-   "+test=resets +domain=core +seed=3",
-   "+test=resets +domain=axil +seed=4",
-   "+test=resets +domain=both +seed=5"
+   "+test=workload +period_ns=0.9",
+   "+test=rate +seed=1 +period_ns=0.9",
+   "+test=delays +period_ns=0.9",
+   "+test=errors +period_ns=0.9",
+   "+test=commit +period_ns=0.9",
+   "+test=window +period_ns=0.9",
+   "+test=over512 +period_ns=0.9",
+   "+test=backpressure +seed=2 +period_ns=0.9",
+   "+test=registers +period_ns=0.9",
+   "+test=resets +domain=core +seed=3 +period_ns=0.9",
+   "+test=resets +domain=axil +seed=4 +period_ns=0.9",
+   "+test=resets +domain=both +seed=5 +period_ns=0.9"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1,8 +1,9 @@
 # kura-fcrx layout constraints
 
-set core_period 1000
-set axil_period 2000
+set core_period 900
+set axil_period 1800
 set reset_bound 1500
+set reset_bypass_to_ports 1
 source constraints/clocks.sdc
 
 # scan_en and test_mode stay free here, unlike in the mode files, so that

@@ -1,8 +1,9 @@
 # kura-fcrx functional mode
 
-set core_period 1000
-set axil_period 2000
+set core_period 900
+set axil_period 1800
 set reset_bound 600
+set reset_bypass_to_ports 0
 source constraints/clocks.sdc
 
 # Scan shift is off in functional mode.

@@ -64,12 +64,15 @@ set_input_delay {*}$core_outside -min 0 $test_controls
 set reset_ports [get_ports {core_rst_n axil_rst_n}]
 set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
 
-# Reset assertion also clears the port readies and valids at once, through the
-# synchronizer's asynchronous clear and the gate at each port. The outside block sees
-# that within its own output budget, so this bound is the mode's reset bound plus the
-# largest output budget (900 ps on AXI4-Lite).
-set reset_to_port_bound [expr {$reset_bound + 900}]
-set_max_delay $reset_to_port_bound -ignore_clock_latency -from $reset_ports -to [all_outputs]
+# In functional mode every port ready and valid falls from registers, gated by its
+# domain's synchronized reset, so no path runs from a reset port to an output. Where
+# test_mode is 1 or free, the bypass lets each reset port lower them through the gate at
+# each port. The outside block sees that within its own output budget, so this bound is
+# the mode's reset bound plus the largest output budget (900 ps on AXI4-Lite).
+if {$reset_bypass_to_ports} {
+    set reset_to_port_bound [expr {$reset_bound + 900}]
+    set_max_delay $reset_to_port_bound -ignore_clock_latency -from $reset_ports -to [all_outputs]
+}
 
 # Reset assertion has no hold relation to either clock; the synchronizers take care of release.
 set_false_path -hold -from $reset_ports

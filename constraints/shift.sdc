@@ -3,6 +3,7 @@
 set core_period 10000
 set axil_period 10000
 set reset_bound 1500
+set reset_bypass_to_ports 1
 source constraints/clocks.sdc
 
 # Every scan flop takes its scan input while shifting.

@@ -2,8 +2,6 @@
 module axil_slave (
   input  logic        clk,
   input  logic        rst_n_sync,
-  input  logic        rst_n_async,
-  input  logic        core_rst_n_async,
   input  logic        scan_en,
   input  logic        core_in_reset,
 
@@ -78,20 +76,16 @@ module axil_slave (
   logic [1:0] rresp_q;
   logic [31:0] rdata_q;
 
-  // The ready flags are the port readies. Either domain's reset clears them at its assertion, and the takes
-  // use the same flags, so the engine takes exactly the beats that the master sees taken.
-  logic ready_clear_n;
-
-  assign ready_clear_n = rst_n_async & core_rst_n_async;
-
+  // The ready flags are the port readies, and the takes use the same flags, so the engine takes exactly
+  // the beats that the master sees taken.
   assign aw_take = s_axil_awvalid & awready_q;
   assign w_take = s_axil_wvalid & wready_q;
   assign ar_take = s_axil_arvalid & arready_q;
 
   // Hold one request of each channel until its response completes. A core reset leaves the held beats
   // alone, so a write whose address came before the reset and whose data came after it is served whole.
-  assign write_done = bvalid_q & s_axil_bready;
-  assign read_done = rvalid_q & s_axil_rready;
+  assign write_done = s_axil_bvalid & s_axil_bready;
+  assign read_done = s_axil_rvalid & s_axil_rready;
   assign aw_held_next = aw_take | (aw_held & ~write_done);
   assign w_held_next = w_take | (w_held & ~write_done);
   assign ar_held_next = ar_take | (ar_held & ~read_done);
@@ -108,14 +102,12 @@ module axil_slave (
     end
   end
 
-  // Clear the ready flags at the assertion of either reset. These three flops have no scan twin and stay
-  // out of the chains.
-  always_ff @(posedge clk or negedge ready_clear_n) begin
-    if (!ready_clear_n) begin
-      awready_q <= 1'b0;
-      wready_q <= 1'b0;
-      arready_q <= 1'b0;
-    end else if (!rst_n_sync) begin
+  // The ready flags are cleared through their asynchronous clear by the synchronized reset, a register
+  // output, so they fall just after the clock edge that lowers it, one edge before the held beats are
+  // reset. A core reset reaches them through core_in_reset at the next edge. These three flops have no
+  // scan twin and stay out of the chains.
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
       awready_q <= 1'b0;
       wready_q <= 1'b0;
       arready_q <= 1'b0;
@@ -257,10 +249,10 @@ module axil_slave (
   assign req_wdata = w_data;
   assign req_wstrb = w_strb;
 
-  // responses, gated in reset
-  assign s_axil_bvalid = bvalid_q & rst_n_async;
+  // responses, which fall with the synchronized reset, one edge before the engine is reset
+  assign s_axil_bvalid = bvalid_q & rst_n_sync;
   assign s_axil_bresp = bresp_q;
-  assign s_axil_rvalid = rvalid_q & rst_n_async;
+  assign s_axil_rvalid = rvalid_q & rst_n_sync;
   assign s_axil_rresp = rresp_q;
   assign s_axil_rdata = rdata_q;
 

@@ -2,7 +2,6 @@
 module egress (
   input  logic        clk,
   input  logic        rst_n_sync,
-  input  logic        rst_n_async,
   input  logic        scan_en,
   input  logic        y_valid,
   input  logic [31:0] y_data,
@@ -43,7 +42,7 @@ module egress (
 
   // transfers on both sides
   assign accept = y_valid && run;
-  assign take = out_valid && m_axis_tready && rst_n_async;
+  assign take = m_axis_tvalid && m_axis_tready;
   assign out_free = !out_valid || take;
   assign from_buffer = out_free && fill != 3'd0;
   assign push = accept && !(out_free && fill == 3'd0);
@@ -127,9 +126,9 @@ module egress (
       run <= fill < STALL_FILL;
   end
 
-  // ports; tvalid falls with the reset port itself
+  // ports; tvalid falls with the synchronized reset, one edge before the logic behind it is reset
   assign m_axis_tdata = pipe_egress;
-  assign m_axis_tvalid = out_valid && rst_n_async;
+  assign m_axis_tvalid = out_valid && rst_n_sync;
   assign m_axis_tlast = out_last;
   assign m_axis_tuser = out_user;
 

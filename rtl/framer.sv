@@ -2,7 +2,6 @@
 module framer (
   input  logic        clk,
   input  logic        rst_n_sync,
-  input  logic        rst_n_async,
   input  logic        scan_en,
   input  logic        run,
   input  logic [31:0] s_axis_tdata,
@@ -113,10 +112,11 @@ module framer (
     end
   end
 
-  // Accept ingress beats. The reset gate acts on the port only, since the logic behind it is
-  // reset two cycles later.
-  assign s_axis_tready = tready_q & rst_n_async;
-  assign accept = s_axis_tvalid & tready_q;
+  // Accept ingress beats. The port falls with the synchronized reset, just after the clock edge that
+  // lowers it and one edge before the logic behind it is reset, and the accept term uses the port as
+  // it is shown.
+  assign s_axis_tready = tready_q & rst_n_sync;
+  assign accept = s_axis_tvalid & s_axis_tready;
   assign sample_accept = accept & aligned;
   assign next_antenna = sample_accept ? ingress_antenna + 2'd1 : ingress_antenna;
 

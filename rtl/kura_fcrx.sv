@@ -52,17 +52,16 @@ module kura_fcrx #(
   assign unused_scan_in = scan_in;
   assign scan_out = 16'd0;
 
-  // resets
-  logic core_rst_n_async;
+  // resets: each port output falls with its domain's synchronized reset, so the
+  // synchronizers' asynchronous outputs drive nothing
   logic core_rst_n_sync;
-  logic axil_rst_n_async;
   logic axil_rst_n_sync;
 
   reset_sync u_core_reset (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
-    .rst_n_async (core_rst_n_async),
+    .rst_n_async (),
     .rst_n_sync  (core_rst_n_sync)
   );
 
@@ -70,7 +69,7 @@ module kura_fcrx #(
     .clk         (axil_clk),
     .rst_n       (axil_rst_n),
     .test_mode   (test_mode),
-    .rst_n_async (axil_rst_n_async),
+    .rst_n_async (),
     .rst_n_sync  (axil_rst_n_sync)
   );
 
@@ -87,7 +86,6 @@ module kura_fcrx #(
   framer u_framer (
     .clk           (core_clk),
     .rst_n_sync    (core_rst_n_sync),
-    .rst_n_async   (core_rst_n_async),
     .scan_en       (scan_en),
     .run           (run),
     .s_axis_tdata  (s_axis_tdata),
@@ -257,7 +255,6 @@ module kura_fcrx #(
   egress u_egress (
     .clk           (core_clk),
     .rst_n_sync    (core_rst_n_sync),
-    .rst_n_async   (core_rst_n_async),
     .scan_en       (scan_en),
     .y_valid       (y_valid),
     .y_data        (y_data),
@@ -288,7 +285,6 @@ module kura_fcrx #(
   ) u_loops (
     .clk         (core_clk),
     .rst_n_sync  (core_rst_n_sync),
-    .rst_n_async (core_rst_n_async),
     .scan_en     (scan_en),
     .err_data    (err_data),
     .err_valid   (err_valid),
@@ -351,8 +347,6 @@ module kura_fcrx #(
   axil_slave u_axil (
     .clk              (axil_clk),
     .rst_n_sync       (axil_rst_n_sync),
-    .rst_n_async      (axil_rst_n_async),
-    .core_rst_n_async (core_rst_n_async),
     .scan_en          (scan_en),
     .core_in_reset    (~core_rst_n_sync),
     .s_axil_awaddr    (s_axil_awaddr),

@@ -4,7 +4,6 @@ module timing_loops #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n_sync,
-  input  logic                       rst_n_async,
   input  logic                       scan_en,
   input  logic [23:0]                err_data,
   input  logic                       err_valid,
@@ -99,14 +98,15 @@ module timing_loops #(
     end
   end
 
-  assign err_ready = ready_q & rst_n_async;
+  // the port falls with the synchronized reset, one edge before the logic behind it is reset
+  assign err_ready = ready_q & rst_n_sync;
 
   // register the port as it is
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= err_valid & ready_q;
+      in_valid <= err_valid & err_ready;
     end
   end
 

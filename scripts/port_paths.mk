@@ -1,8 +1,8 @@
 # Paths from input ports to output ports through no register
 #
 # Included by the Makefile after LOGS and tools/tools.mk. The check reads its inputs as they
-# stand and rebuilds nothing. For release 1.1, from the project root:
-#   make port-paths NETLIST=build/eco1/final/kura_fcrx.v SDC=build/eco1/src/constraints/func.sdc VIEWS=build/eco1/views
+# stand and rebuilds nothing. For another netlist, from the project root:
+#   make port-paths NETLIST=DIR/kura_fcrx.v SDC=DIR/func.sdc VIEWS=DIR/views
 
 NETLIST ?= build/flow/final/kura_fcrx.v
 SDC ?= constraints/func.sdc

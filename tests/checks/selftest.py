@@ -368,7 +368,7 @@ def slew_limit_tightened(build, work):
 # report lacks the SRAM power must fail it
 
 def figure_missing(build, work):
-    signoff = build.parent / "signoff/kura_fcrx"
+    signoff = build.parent / "signoff/kura_fcrx_900ps"
     folder = work / "signoff_run"
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
