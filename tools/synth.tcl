@@ -59,3 +59,6 @@ report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
+# every failing endpoint at the constraints' own period, one path each, for the classes of
+# scripts/endpoint_classes.py
+report_checks -as_given -slack_max 0 -path_count 100000 > $out_dir/failing.txt

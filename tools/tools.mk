@@ -7,11 +7,9 @@ SYNTHESIZE := gatesyn tools/synth.tcl
 LAYOUT := laypnr -exit
 
 # equivalence of a netlist with the RTL: tools/eqcheck.sh NETLIST STAGES WORK_DIR RTL..
-EQUIVALENCE := tools/eqcheck.sh
-
-# the same, for a design whose clear pins are driven by registers of their own clock: a
-# clear that ends at a clock edge is taken as settled before it, as removal checks hold it
-EQUIVALENCE_SETTLED_CLEARS := RACE=hold tools/eqcheck.sh
+# The ready flops' clear pins are driven by registers of their own clock, so a clear that
+# ends at a clock edge is taken as settled before it, as the removal checks hold it.
+EQUIVALENCE := RACE=hold tools/eqcheck.sh
 
 # the netlist for equivalence, without the scan outputs: tools/functional_netlist.tcl
 FUNCTIONAL_NETLIST := laypnr -exit tools/functional_netlist.tcl
