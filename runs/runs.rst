@@ -14,6 +14,9 @@ closure, in s2), in a die of 218.7 x 145.8 um with the notch from (142.182, 72.9
 Release 1.1 is release 1.0's routed database with ECO 1 applied (runs e1 and later). Its RTL, testbench and
 constraints are those of 1.0 with the patches in eco/ applied.
 
+Runs g1 and later are the 900 ps grade (release 2.0), a new implementation of release 1.1's function from RTL with
+core_clk at 0.9 ns. Their WNS is at 0.9 ns.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 14 16 9 9 9 9 8 10 16
@@ -238,3 +241,13 @@ constraints are those of 1.0 with the patches in eco/ applied.
      - 0 (sign-off)
      - 9,524
      - :doc:`e1_eco1`
+   * - g1
+     - 066e0d0
+     - 900 ps grade, first count: release 1.1's RTL at 0.9 ns, detail placement, ideal clocks
+     - -133.0
+     - -23,140
+     - not timed
+     - not run
+     - not run
+     - 8,971 (as scan flops)
+     - :doc:`g1_first_count`
