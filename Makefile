@@ -151,6 +151,7 @@ unit:
 	$(MAKE) -C tests/unit/extract all
 	tests/unit/fft512/run.sh $(BUILD)/unit/fft512
 	tests/unit/ifft/run.sh $(BUILD)/unit/ifft
+	tests/unit/cmul/run.sh $(BUILD)/unit/cmul
 
 .PHONY: unit
 

@@ -1,6 +1,10 @@
 // kura-fcrx shared arithmetic
 package kura_pkg;
 
+  // cycles from a complex multiplier's inputs to its product (cmul15): the 900 ps grade
+  // splits each real product in two halves, which adds a stage to the three of release 1.1
+  localparam int CMUL_LATENCY = 4;
+
   // clamp to a signed 16-bit word
   function automatic logic signed [15:0] sat16(input logic signed [47:0] value);
     if (value > 48'sd32767)
