@@ -229,8 +229,8 @@ The rotator turns bin l of a subband by the phase
 
    θ\ :sub:`l` = B + step · (ks0 + l)  (mod 65536)
 
-with the terms below. The user delay d is the value that the extractor sampled in the cycle of the subband's first bin
-read.
+with the terms below. The user delay d is the value that the extractor sampled four cycles after the subband's first
+bin read.
 
 .. list-table::
    :header-rows: 1
@@ -510,9 +510,9 @@ error e in err_data[15:0]; bits 18:16 are ignored. The update is:
 One error unit therefore moves the delay by 2\ :sup:`-kp_shift` units (1/64 sample each) at once, plus the frequency
 term. A LOOP_DELAY write sets D to SATD(value · 2\ :sup:`11`) for the 13-bit signed value written, and F to zero.
 
-A word accepted in cycle t steers every subband of its user whose first bin read falls in cycle t + 4 or later, and
-none that starts earlier. In other words, a word accepted 4 or more cycles before a subband's first bin read steers that
-subband, and one accepted 0 to 3 cycles before it steers only later ones. Words for one user in consecutive cycles are
+A word accepted in cycle t steers every subband of its user whose delay is sampled in cycle t + 4 or later, and none
+sampled earlier. The sample is taken four cycles after the subband's first bin read, so a word steers every subband
+whose first bin read falls in cycle t or later, within the requirement of t + 8. Words for one user in consecutive cycles are
 applied in order, each on the result of the one before. A word for a user at or above NUM_CONTEXTS is dropped and has
 no effect on any loop.
 

@@ -452,10 +452,10 @@ free.
    * - A WINDOW write while WINDOW_PENDING = 1
      - No effect, answered SLVERR.
    * - An error word accepted 0 to 8 cycles before a subband of that user starts
-     - A subband starts in the cycle of its first bin read, when the extractor samples the user's delay. A word
-       accepted in cycle t steers every extraction of that user that starts in cycle t+4 or later and none that
-       starts earlier. A word accepted 4 to 8 cycles ahead steers this subband, and one accepted 0 to 3 cycles ahead
-       steers the user's next subband. The requirement is t+8.
+     - A subband starts in the cycle of its first bin read. The extractor samples the user's delay four cycles
+       later, as the subband's record leaves the window multiply, so a word accepted in cycle t steers every
+       extraction of that user that starts in cycle t or later and none that starts earlier. Counted from the delay
+       sample, a word steers its subband if it was accepted at least 4 cycles before it. The requirement is t+8.
    * - Error words for one user in consecutive cycles
      - Applied in order. Each word builds on the result of the one before, through forwarding.
    * - An error word for a user at or above NUM_CONTEXTS
@@ -522,10 +522,15 @@ Timing constants
      - Meaning
    * - EXTRACT_TO_EGRESS
      - 82
-     - core_clk cycles from a subband's first bin read to its first egress beat, with no stall
+     - core_clk cycles from the cycle in which the extractor samples a subband's user delay to its first egress
+       beat, with no stall
    * - FFT_LATENCY
-     - 533
+     - 538
      - core_clk cycles from sample 0 of a block entering the FFT to the FFT's output position 0, with no stall
 
-EXTRACT_TO_EGRESS is the sum of 13 cycles from the first bin read to the rotator's output and 69 cycles through
-the short IFFT, its reorder and the egress register. Stalled cycles add to both figures one for one.
+A subband's first bin read comes 86 cycles before its first egress beat: 15 cycles to the rotator's output (5
+through the read and the window multiply, 10 through the rotator) and 71 through the short IFFT, its reorder and the
+egress register. The user's delay is sampled 4 cycles after the first bin read, which is EXTRACT_TO_EGRESS cycles
+before the first egress beat, as in release 1.1. FFT_LATENCY includes the corner register at the FFT's input and one
+cycle for each of the four split twiddle multipliers (533 in release 1.1). Stalled cycles add to both figures one
+for one.

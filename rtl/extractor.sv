@@ -38,7 +38,6 @@ module extractor #(
   logic              next_clk;
   logic              read_record_clk;
   logic              read_tag_clk;
-  logic              delay_clk;
   logic              record_clk;
 
   logic              start_block;
@@ -89,7 +88,6 @@ module extractor #(
   logic [4:0]        read_context;
   logic [10:0]       read_tag;
   logic [12:0]       user_delay;
-  logic [12:0]       delay_sample;
 
   logic              stage1_valid;
   logic              stage1_first;
@@ -102,6 +100,9 @@ module extractor #(
   logic              stage3_valid;
   logic              stage3_first;
   logic              stage3_last;
+  logic              stage4_valid;
+  logic              stage4_first;
+  logic              stage4_last;
 
   // gate the control flops and every loaded record
   clock_gate u_control_gate (
@@ -146,16 +147,9 @@ module extractor #(
     .gclk    (read_tag_clk)
   );
 
-  clock_gate u_delay_gate (
-    .clk     (clk),
-    .en      (run && read_first),
-    .test_en (scan_en),
-    .gclk    (delay_clk)
-  );
-
   clock_gate u_record_gate (
     .clk     (clk),
-    .en      (run && stage3_valid && stage3_first),
+    .en      (run && stage4_valid && stage4_first),
     .test_en (scan_en),
     .gclk    (record_clk)
   );
@@ -318,17 +312,13 @@ module extractor #(
   assign block_done = run && ((read_at_last && read_last) || empty_slot);
   assign extractor_idle = !block_ready && !claimed && !fetch_busy && !sel_valid && !next_valid && !read_active && !empty_slot;
 
-  // sample the user's delay in the cycle of the first bin read
+  // select the user's delay
   always_comb begin
     user_delay = 13'd0;
     for (int u = 0; u < N; u++) begin
       if (read_user == 5'(u))
         user_delay = delay_all[13 * u +: 13];
     end
-  end
-
-  always_ff @(posedge delay_clk) begin
-    delay_sample <= user_delay;
   end
 
   // follow each bin through the read and the multiply
@@ -345,6 +335,9 @@ module extractor #(
       stage3_valid <= 1'b0;
       stage3_first <= 1'b0;
       stage3_last <= 1'b0;
+      stage4_valid <= 1'b0;
+      stage4_first <= 1'b0;
+      stage4_last <= 1'b0;
       x_valid <= 1'b0;
       x_first <= 1'b0;
       x_last <= 1'b0;
@@ -360,9 +353,12 @@ module extractor #(
       stage3_valid <= stage2_valid;
       stage3_first <= stage2_first;
       stage3_last <= stage2_last;
-      x_valid <= stage3_valid;
-      x_first <= stage3_first;
-      x_last <= stage3_last;
+      stage4_valid <= stage3_valid;
+      stage4_first <= stage3_first;
+      stage4_last <= stage3_last;
+      x_valid <= stage4_valid;
+      x_first <= stage4_first;
+      x_last <= stage4_last;
     end
   end
 
@@ -381,13 +377,16 @@ module extractor #(
   );
 
   // Copy the subband record as its first sample leaves. The read stage keeps the record for at
-  // least 16 cycles, so it still holds this subband three cycles after the first read.
+  // least 16 cycles, so it still holds this subband four cycles after the first read.
+  // The user's delay is sampled here as well, not at the first read, because the error timing
+  // counts from EXTRACT_TO_EGRESS (82) cycles before the first egress beat, and this edge is that
+  // point. Move the sample if a stage is added or removed behind the read.
   always_ff @(posedge record_clk) begin
     x_size32 <= read_len32;
     x_antenna <= read_tag[10:9];
     x_context <= read_context;
     x_k0 <= read_k0;
-    x_delay <= delay_sample;
+    x_delay <= user_delay;
     x_start <= read_tag[8:0];
   end
 

@@ -14,11 +14,15 @@ module fft512 (
   output logic [10:0] fout_tag
 );
 
-  localparam int MULTIPLY_LATENCY = 3;
+  localparam int MULTIPLY_LATENCY = kura_pkg::CMUL_LATENCY;
   localparam int TWIDDLE_LEAD = 2;
 
   logic        advance;
   logic        gclk;
+  logic [31:0] pipe_corner;
+  logic        corner_valid;
+  logic        corner_first;
+  logic [10:0] corner_tag;
   logic [31:0] pipe_input;
   logic        stage1_start;
   logic [31:0] stage1_result;
@@ -86,17 +90,33 @@ module fft512 (
     .gclk    (gclk)
   );
 
-  // input register
+  // The framer sits in the arm above the notch and the FFT in the foot below it, so the
+  // samples cross the notch's corner through a register of their own, placed at the corner.
   always_ff @(posedge gclk) begin
-    pipe_input <= fin_data;
+    pipe_corner <= fin_data;
+    corner_first <= fin_first;
+    corner_tag <= fin_tag;
   end
 
-  assign stage1_start = fin_valid & fin_first;
+  always_ff @(posedge gclk) begin
+    if (!rst_n_sync) begin
+      corner_valid <= 1'b0;
+    end else begin
+      corner_valid <= fin_valid;
+    end
+  end
+
+  // input register
+  always_ff @(posedge gclk) begin
+    pipe_input <= pipe_corner;
+  end
+
+  assign stage1_start = corner_valid & corner_first;
 
   // A block must arrive as 512 consecutive valid samples, since the stages count positions.
   always_ff @(posedge clk) begin
     if (rst_n_sync && run && stage1_active && stage1_position != 9'd511) begin
-      assert (fin_valid && !fin_first);
+      assert (corner_valid && !corner_first);
     end
   end
 
@@ -364,7 +384,7 @@ module fft512 (
     if (!rst_n_sync) begin
       input_tag <= '0;
     end else begin
-      input_tag <= fin_tag;
+      input_tag <= corner_tag;
     end
   end
 

@@ -10,8 +10,9 @@ module ifft_twiddle32 (
   output logic        out_valid,
   output logic        out_first
 );
+  import kura_pkg::*;
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH = CMUL_LATENCY;
 
   logic [4:0]  count;
   logic [4:0]  position;

@@ -17,7 +17,7 @@ module ifft_twiddle8 (
   // general multiplier. With U = 2^15 - 1, RHE(v*U, 15) is v - RHE(v, 15), which needs no
   // multiplier and never saturates for |v| <= 32768.
   localparam logic signed [15:0] DIAGONAL = 16'sd23170;
-  localparam int DEPTH = 3;
+  localparam int DEPTH = CMUL_LATENCY;
 
   logic [2:0]         count;
   logic [2:0]         position;
@@ -30,6 +30,9 @@ module ifft_twiddle8 (
   logic signed [17:0] operand_re;
   logic signed [17:0] operand_im;
   logic               operand_diagonal;
+  logic signed [17:0] held_re;
+  logic signed [17:0] held_im;
+  logic               held_diagonal;
   logic signed [33:0] product_re;
   logic signed [33:0] product_im;
   logic signed [15:0] unity_re;
@@ -99,13 +102,21 @@ module ifft_twiddle8 (
     return 16'(value);
   endfunction
 
+  // The constant products meet the clock in one cycle, so the stage that the general
+  // multiplier adds is an operand register here, which keeps the two latencies equal.
+  always_ff @(posedge clk) begin
+    held_re <= operand_re;
+    held_im <= operand_im;
+    held_diagonal <= operand_diagonal;
+  end
+
   // multiply by the constants
   always_ff @(posedge clk) begin
-    product_re <= 34'(operand_re) * 34'(DIAGONAL);
-    product_im <= 34'(operand_im) * 34'(DIAGONAL);
-    unity_re <= times_unity(operand_re);
-    unity_im <= times_unity(operand_im);
-    product_diagonal <= operand_diagonal;
+    product_re <= 34'(held_re) * 34'(DIAGONAL);
+    product_im <= 34'(held_im) * 34'(DIAGONAL);
+    unity_re <= times_unity(held_re);
+    unity_im <= times_unity(held_im);
+    product_diagonal <= held_diagonal;
   end
 
   // round half to even and saturate

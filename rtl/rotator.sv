@@ -22,9 +22,10 @@ module rotator (
   output logic [1:0]  r_antenna,
   output logic [4:0]  r_context
 );
+  import kura_pkg::*;
 
-  // stages from the input register to the complex multiplier's output
-  localparam int DEPTH = 9;
+  // six stages to the twiddle, then the complex multiplier's own
+  localparam int DEPTH = 6 + CMUL_LATENCY;
 
   logic               stage_clk;
   logic               setup_clk;
@@ -206,7 +207,8 @@ module rotator (
     .product    (r_data)
   );
 
-  // copy the subband record for the short IFFT
+  // Copy the subband record for the short IFFT. The set-up copies hold it for at least one
+  // subband of 16 cycles, which must cover DEPTH.
   always_ff @(posedge record_clk) begin
     r_size32 <= size32_copy;
     r_antenna <= antenna_copy;

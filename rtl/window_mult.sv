@@ -23,6 +23,10 @@ module window_mult (
   logic [GROUP-1:0][11:0]    table_weight;
   logic [GROUP-1:0][11:0]    weight;
   logic [31:0]               pipe_bin;
+  logic signed [21:0]        split_re_lo;
+  logic signed [21:0]        split_re_hi;
+  logic signed [21:0]        split_im_lo;
+  logic signed [21:0]        split_im_hi;
   logic signed [28:0]        prod_re;
   logic signed [28:0]        prod_im;
   logic [31:0]               pipe_window;
@@ -83,10 +87,19 @@ module window_mult (
     pipe_bin <= bin;
   end
 
-  // multiply I and Q by the unsigned weight
+  // Multiply I and Q by the weight's halves, w = 64 * w[11:6] + w[5:0], so that no cycle holds a
+  // whole 16 x 13 product.
   always_ff @(posedge data_clk) begin
-    prod_re <= $signed(pipe_bin[15:0]) * $signed({1'b0, weight[0]});
-    prod_im <= $signed(pipe_bin[31:16]) * $signed({1'b0, weight[0]});
+    split_re_lo <= 22'($signed(pipe_bin[15:0]) * $signed({1'b0, weight[0][5:0]}));
+    split_re_hi <= 22'($signed(pipe_bin[15:0]) * $signed({1'b0, weight[0][11:6]}));
+    split_im_lo <= 22'($signed(pipe_bin[31:16]) * $signed({1'b0, weight[0][5:0]}));
+    split_im_hi <= 22'($signed(pipe_bin[31:16]) * $signed({1'b0, weight[0][11:6]}));
+  end
+
+  // join the halves
+  always_ff @(posedge data_clk) begin
+    prod_re <= ({{7{split_re_hi[21]}}, split_re_hi} <<< 6) + {{7{split_re_lo[21]}}, split_re_lo};
+    prod_im <= ({{7{split_im_hi[21]}}, split_im_hi} <<< 6) + {{7{split_im_lo[21]}}, split_im_lo};
   end
 
   // round half to even by 2^11 and saturate

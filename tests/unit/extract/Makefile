@@ -1,4 +1,4 @@
-# Bin buffer, extractor and rotator unit tests
+# Bin buffer, extractor and rotator unit tests, and the error word timing through them
 REPO := $(abspath ../../..)
 BUILD ?= $(REPO)/build/unit/extract
 SEED ?= 1
@@ -13,12 +13,13 @@ MODELS := $(REPO)/macros/fakeram_256x64.v $(sort $(wildcard $(REPO)/tb/cells/*.v
 SOURCES := $(RTL)/kura_pkg.sv $(RTL)/clock_gate.sv $(RTL)/cmul15.sv $(RTL)/sram_sp_256x64.sv \
   $(RTL)/rot_sine_rom.sv $(RTL)/window_mult.sv $(RTL)/bin_buffer.sv $(RTL)/extractor.sv $(RTL)/rotator.sv \
   $(CURDIR)/tb_extract.sv
+TIMING_SOURCES := $(filter-out $(CURDIR)/tb_extract.sv,$(SOURCES)) $(RTL)/timing_loops.sv $(CURDIR)/tb_error_timing.sv
 
 # case-contexts pairs
 RUNS := random-16 full-16 edge-16 random-8 edge-8 short-8 random-32 short-32
 
-.PHONY: all four-state $(RUNS) $(addprefix four-state-,$(RUNS))
-all: $(RUNS)
+.PHONY: all four-state error-timing $(RUNS) $(addprefix four-state-,$(RUNS))
+all: $(RUNS) error-timing
 four-state: $(addprefix four-state-,$(RUNS))
 
 contexts = $(lastword $(subst -, ,$1))
@@ -43,6 +44,18 @@ $(foreach run,$(RUNS),$(eval $(run): $(BUILD)/vectors/$(run)/sizes.hex $(BUILD)/
 $(RUNS):
 	@echo "== $@: running"
 	$(BUILD)/verilator-$(call contexts,$@)/tb_extract +vectors=$(BUILD)/vectors/$@ +verilator+seed+$(SEED) +verilator+error+limit+100
+
+# error words from the timing loops against the delay each extraction takes
+$(BUILD)/verilator-timing/tb_error_timing: $(TIMING_SOURCES) $(MODELS)
+	@echo "== building the error timing testbench"
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads $(THREADS) \
+	  --top-module tb_error_timing -Mdir $(dir $@) -o tb_error_timing \
+	  $(MODELS) $(TIMING_SOURCES) >$(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+error-timing: $(BUILD)/verilator-timing/tb_error_timing
+	@echo "== $@: running"
+	$(BUILD)/verilator-timing/tb_error_timing +verilator+seed+$(SEED) +verilator+error+limit+100
 
 $(addprefix four-state-,$(RUNS)): four-state-%: $(BUILD)/vectors/%/sizes.hex
 	@test -n "$(FOUR_STATE_SIM)" || { echo "FOUR_STATE_SIM is not set (tools/sim.mk)"; exit 1; }

@@ -15,6 +15,9 @@ import fcrx  # noqa: E402
 POINTS = 512
 EXTREMES = (-32768, -32767, -1, 0, 1, 32767)
 
+# run cycles from a subband's first bin read to the sampling of its user's delay
+DELAY_LAG = 4
+
 
 # Delay seen on delay_all[u] in run cycle n. The testbench computes the same hash, and drives
 # other values in stalled cycles, so a delay sampled in the wrong cycle shows as a mismatch.
@@ -151,7 +154,7 @@ def expected_outputs(blocks, contexts):
             if not fields["enable"]:
                 continue
             size = fields["size"]
-            delay = delay_value(fields["user"], read_cycle)
+            delay = delay_value(fields["user"], read_cycle + DELAY_LAG)
             re, im = fcrx.window_bins(bins_re, bins_im, fields["first_bin"], size, block["window"][fields["shape"]])
             re, im = fcrx.rotate(re, im, fcrx.rotator_phases(fields["first_bin"], size, delay, start_mod512))
             subbands.append((read_cycle, number, fields["first_bin"], size))

@@ -9,7 +9,7 @@ module tb_extract #(
   localparam int MAX_BLOCKS = 32;
   localparam int MAX_SUBBANDS = MAX_BLOCKS * 32;
   localparam int MAX_BEATS = MAX_BLOCKS * POINTS;
-  localparam int EXTRACT_TO_ROT = 13;
+  localparam int EXTRACT_TO_ROT = 15;
   localparam int TIMEOUT_CYCLES = 200000;
 
   logic                         clk;

@@ -5,7 +5,7 @@ module tb_fft512;
 
   localparam int POINTS = 512;
   localparam int MAX_BLOCKS = 64;
-  localparam int LATENCY = 533;
+  localparam int LATENCY = 538;
   localparam int TIMEOUT_CYCLES = 200000;
 
   logic        clk;

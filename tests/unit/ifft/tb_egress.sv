@@ -36,7 +36,6 @@ module tb_egress;
   egress u_dut (
     .clk           (clk),
     .rst_n_sync    (rst_n_sync),
-    .rst_n_async   (rst_n_async),
     .scan_en       (scan_en),
     .y_valid       (y_valid),
     .y_data        (y_data),

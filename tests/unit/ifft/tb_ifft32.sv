@@ -5,7 +5,7 @@ module tb_ifft32;
 
   localparam int MAX_SUBBANDS = 256;
   localparam int MAX_SAMPLES = MAX_SUBBANDS * 32;
-  localparam longint LATENCY = 68;
+  localparam longint LATENCY = 70;
   localparam longint TIMEOUT_CYCLES = 100000;
 
   logic        clk;

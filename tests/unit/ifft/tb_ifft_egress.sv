@@ -5,7 +5,7 @@ module tb_ifft_egress;
 
   localparam int MAX_SUBBANDS = 256;
   localparam int MAX_SAMPLES = MAX_SUBBANDS * 32;
-  localparam longint IFFT_TO_EGRESS = 69;
+  localparam longint IFFT_TO_EGRESS = 71;
   localparam longint TIMEOUT_CYCLES = 200000;
 
   logic        clk;
@@ -69,7 +69,6 @@ module tb_ifft_egress;
   egress u_egress (
     .clk           (clk),
     .rst_n_sync    (rst_n_sync),
-    .rst_n_async   (rst_n_async),
     .scan_en       (scan_en),
     .y_valid       (y_valid),
     .y_data        (y_data),
