@@ -668,7 +668,8 @@ corner is written in a session of the layout tool of its own, so that no view ta
      - The constraints of each mode as the block was closed, without set_driving_cell
    * - kura_fcrx_slices.tsv
      - slice report
-     - Displacement of each register slice from its scripted site (unit, register, bits, worst and mean in um)
+     - Displacement of each register slice from its scripted site (unit, register, slice type, bits, worst and mean
+       in um)
    * - manifest.tsv
      - views manifest
      - Every file above with the stage that wrote it, its size in bytes and its SHA-256

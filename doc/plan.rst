@@ -595,11 +595,24 @@ radio unit's leakage budget.
 Placement of the datapath
 -------------------------
 
-A placement script places the ``pipe_`` registers of the FFT, window multiply, rotator and IFFT as 32-bit slices, one
-bit per row with the I and Q bits in row order, so a slice spans 32 rows (8.64 um). The slices run from the SRAM pins
-along the L to the egress edge, and the placer fits the remaining logic around them. In the routed database, 95% of
-the sliced registers must lie within 1 um of their scripted sites and none beyond 3 um, as the displacement report
-shows.
+A placement script places the ``pipe_`` registers of the FFT, window multiply, rotator and IFFT as 32-bit word slices,
+one bit per row with the I and Q bits in row order, so a slice spans 32 rows (8.64 um). The slices run from the SRAM
+pins along the L to the egress edge, and the placer fits the remaining logic around them. The long FFT turns the
+notch's corner once, at its corner register (``pipe_corner``), whose slice stands on the notch's vertical edge line in
+the channel under the corner, one column ahead of the FFT's input register. Its later slices fill the channels
+between its delay lines and a band along the foot, which ends at the bin buffer. The slices after the bin buffer run
+above it from its pins westward to the egress edge, so the foot and the rows beside it are left to the FFT. A shift
+register of words (an IFFT delay line) is folded in two tiers, so that its first and last words stand at its
+butterfly, and a bank of like words (the reorder buffer) is stacked in three tiers.
+
+The registers inside a split product (``split_`` registers, the half products of a multiplier) are placed as split
+slices of their own. Each vector is a column with bit 0 in the lowest row, and the I part's vectors stand side by side
+below the Q part's, in the nearest free rows beside the word slice that they feed. A vector belongs to the I or Q part
+whose half of that word it reaches. The columns stand 2.7 um apart, since the multipliers' logic crowds round a tighter
+block and misses timing at placement.
+
+In the routed database, 95% of the bits of each slice type must lie within 1 um of their scripted sites and none
+beyond 3 um, as the displacement report shows for word and split slices apart.
 
 
 Sizing

@@ -97,3 +97,43 @@ proc adjacent_registers {inst direction} {
 proc is_clock_pin {iterm} {
     regexp {^(CLK|clk|rclk|wclk)$} [[$iterm getMTerm] getName]
 }
+
+# Return the instances of targets (a dict keyed by instance name) that the outputs of the
+# given instances reach first, through logic and across as few other registers as possible,
+# as a dict of names; empty if none lies within most registers.
+proc first_registers_reached {insts targets {most 6}} {
+    set seen [dict create]
+    set frontier {}
+    foreach inst $insts {
+        dict set seen [$inst getName] 1
+        lappend frontier {*}[output_nets $inst]
+    }
+    for {set hop 0} {$hop < $most && [llength $frontier]} {incr hop} {
+        set found [dict create]
+        set next {}
+        for {set k 0} {$k < [llength $frontier]} {incr k} {
+            set net [lindex $frontier $k]
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [is_clock_pin $iterm]} continue
+                set inst [$iterm getInst]
+                set name [$inst getName]
+                if {[dict exists $seen $name]} continue
+                dict set seen $name 1
+                set master [[$inst getMaster] getName]
+                if {[regexp {^ICG} $master] || [[$inst getMaster] isBlock]} continue
+                if {[dict exists $targets $name]} {
+                    dict set found $name 1
+                } elseif {[regexp {^(DFF|SDF|ASYNC)} $master]} {
+                    lappend next {*}[output_nets $inst]
+                } else {
+                    lappend frontier {*}[output_nets $inst]
+                }
+            }
+        }
+        if {[dict size $found]} { return $found }
+        set frontier $next
+    }
+    return {}
+}

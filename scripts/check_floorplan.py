@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Floorplan and scan check
 
-check_floorplan.py --def PLACED.def --chains scan_chains.json --settings flow/settings
+check_floorplan.py --def PLACED.def --chains scan_chains.json --settings flow/settings [--limits LIMITS.toml]
 
 Holds a placed design and the flow's settings to the floorplan and scan targets:
 outline and utilization of the L, keep-outs, macro places and orientations, pin
-sides and layers, scan chains and their clocks, and routing layers. Exits 1 on any
+sides and layers, scan chains and their clocks, and routing layers, and the die's
+bounding box against the die_area_um2 goal of the limits file where one is given. Exits 1 on any
 failure. The kit's LEF views come from PLATFORM_DIR.
 """
 import argparse
@@ -150,11 +151,28 @@ class Design:
                 self.wiring_layers[layer] += 1
 
 
+def die_area_budget(file):
+    """Return the max of the die_area_um2 goal in a limits file."""
+    try:
+        import tomllib
+        with open(file, "rb") as handle:
+            limits = tomllib.load(handle)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {file}: {error}")
+        return 0.0
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2" and "max" in goal:
+            return float(goal["max"])
+    fail(f"{file} has no die_area_um2 goal")
+    return 0.0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--limits")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -185,6 +203,12 @@ def main():
     if abs(notch_w - settings["notch_width_share"]) > 0.005 or abs(notch_h - settings["notch_height_share"]) > 0.005:
         fail(f"notch is {100 * notch_w:.1f}% x {100 * notch_h:.1f}% of the box")
     note(f"outline {width:.3f} x {height:.3f} um ({ratio:.3f}:1), notch {100 * notch_w:.1f}% x {100 * notch_h:.1f}%")
+    if args.limits:
+        budget = die_area_budget(args.limits)
+        box = max(x for x, _ in design.die) * max(y for _, y in design.die)
+        note(f"die bounding box {box:.0f} um2, budget {budget:.0f} um2")
+        if box > budget:
+            fail(f"die bounding box {box:.0f} um2 is over the budget of {budget:.0f} um2")
 
     def in_notch(x0, y0, x1, y1):
         return x1 > notch_x + 1e-6 and y1 > notch_y + 1e-6

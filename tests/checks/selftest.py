@@ -92,16 +92,32 @@ def mix_clocks(build, work):
     return write(work / "clocks_mixed.def", text[:start] + nets + text[end:])
 
 
-def move_slices(build, work):
-    """Move the first five sliced register bits 4 um east."""
-    text = read_def(build)
+def sliced_bits(build, kind):
+    return [line.split("\t")[0] for line in (build / "slice_sites.tsv").read_text().splitlines()
+            if line and not line.startswith("#") and not line.startswith("instance\t")
+            and line.split("\t")[-1] == kind]
+
+
+def move_bits(text, names, distance):
     unit = def_unit(text)
-    names = [line.split("\t")[0] for line in (build / "slice_sites.tsv").read_text().splitlines()
-             if line and not line.startswith("#") and not line.startswith("instance\t")][:5]
     for name in names:
         match = re.search(rf"^(\s*- {re.escape(name)} \S+ [^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+)", text, re.M)
-        text = text[:match.start(2)] + str(int(match.group(2)) + 4 * unit) + text[match.end(2):]
+        text = text[:match.start(2)] + str(int(match.group(2)) + round(distance * unit)) + text[match.end(2):]
+    return text
+
+
+def move_slices(build, work):
+    """Move the first five bits of word slices 4 um east."""
+    text = move_bits(read_def(build), sliced_bits(build, "word")[:5], 4)
     return write(work / "slices_moved.def", text)
+
+
+def move_split(build, work):
+    """Move the first bit of a split slice 5 um east; the word slices stay in place."""
+    names = sliced_bits(build, "split")[:1]
+    if not names:
+        raise RuntimeError("no split slice in slice_sites.tsv")
+    return write(work / "split_moved.def", move_bits(read_def(build), names, 5))
 
 
 def write(path, text):
@@ -111,9 +127,10 @@ def write(path, text):
 
 # check_floorplan.py on bad copies
 
-def floorplan_command(build, def_file=None, chains=None, settings=None):
+def floorplan_command(build, def_file=None, chains=None, settings=None, limits=None):
     return [str(ROOT / "scripts/check_floorplan.py"), "--def", str(def_file or build / "8_detail_place.def"),
-            "--chains", str(chains or build / "scan_chains.json"), "--settings", str(settings or ROOT / "flow/settings")]
+            "--chains", str(chains or build / "scan_chains.json"), "--settings", str(settings or ROOT / "flow/settings"),
+            "--limits", str(limits or ROOT / "signoff/kura_fcrx_900ps.limits.toml")]
 
 
 def floorplan_def(maker):
@@ -127,6 +144,14 @@ def declared_clock(build, work):
     chains["chains"][1]["clock"] = "axil_clk"
     path = write(work / "chain_clock.json", json.dumps(chains))
     return floorplan_command(build, chains=path), {}
+
+
+def small_budget(build, work):
+    text = (ROOT / "signoff/kura_fcrx_900ps.limits.toml").read_text()
+    if not re.search(r'^max = 34000\.0$', text, re.M):
+        raise RuntimeError("no die area budget of 34000 in the limits")
+    path = write(work / "small_budget.toml", re.sub(r'^max = 34000\.0$', "max = 30000.0", text, flags=re.M))
+    return floorplan_command(build, limits=path), {}
 
 
 def high_layers(build, work):
@@ -146,6 +171,11 @@ def high_layers(build, work):
 def slices_moved(build, work):
     return [str(ROOT / "scripts/slice_report.py"), "--sites", str(build / "slice_sites.tsv"),
             "--def", str(move_slices(build, work))], {}
+
+
+def split_moved(build, work):
+    return [str(ROOT / "scripts/slice_report.py"), "--sites", str(build / "slice_sites.tsv"),
+            "--def", str(move_split(build, work))], {}
 
 
 # flow_checks.tcl: a run folder with the stitched database of BUILD, since the script reads build/flow
@@ -431,7 +461,9 @@ PLACED = [
     Case("check_floorplan", "chain-mixed-clocks", floorplan_def(mix_clocks), r"chain 1: \S+ is clocked by axil_clk, not core_clk"),
     Case("check_floorplan", "chain-declared-clock", declared_clock, r"chain 1 is on axil_clk, not core_clk"),
     Case("check_floorplan", "signal-layer-m8", high_layers, r"signal layers M2-M8 leave M1 to M7"),
-    Case("slice_report", "slices-moved", slices_moved, r"slice-report: .* [1-9]\d* beyond 3\.0 um"),
+    Case("check_floorplan", "die-over-budget", small_budget, r"die bounding box \d+ um2 is over the budget of 30000 um2"),
+    Case("slice_report", "slices-moved", slices_moved, r"slice-report: word: .* [1-9]\d* beyond 3\.0 um"),
+    Case("slice_report", "split-moved", split_moved, r"slice-report: split: .* 1 beyond 3\.0 um"),
     Case("flow_checks", "unmatched-query", flow_checks(unmatched_query), r"get_ports s_axis_tkeep matches nothing"),
     Case("flow_checks", "output-delay-missing", flow_checks(output_delay_missing), r"func\.sdc: unconstrained endpoints"),
     Case("flow_checks", "input-delay-missing", flow_checks(input_delay_missing), r"input m_axis_tready has no input delay"),
