@@ -415,9 +415,10 @@ def figure_missing(build, work):
     return command, env
 
 
-# port_paths.tcl: release 1.0 gates eight outputs with the reset synchronizers' asynchronously
-# cleared output, so its final netlist and its views must fail it. A copy of its SS model with
-# a combinational arc added must fail the Liberty part.
+# port_paths.tcl: a netlist whose s_axis_tready port buffer takes core_rst_n, as release 1.0's
+# reset gating did, must fail it, and so must a views folder with that netlist, whose Liberty
+# models carry no such arc. A copy of the SS model with a combinational arc added must fail
+# the Liberty part.
 
 def port_paths(netlist="", views=""):
     command, env = layout_command("scripts/port_paths.tcl")
@@ -425,12 +426,29 @@ def port_paths(netlist="", views=""):
     return command, env
 
 
-def release_netlist(build, work):
-    return port_paths(netlist=str(final_netlist(build)))
+def reset_to_ready(text):
+    """Feed the buffer that drives s_axis_tready from core_rst_n."""
+    found = re.search(r"^\s*(\w+)\s+(\S+)\s*\(([^;]*?)\.Y\(s_axis_tready\)\);", text, re.M | re.S)
+    if not found:
+        raise RuntimeError("no cell drives s_axis_tready in the netlist")
+    text, _ = set_pin(text, found.group(2).lstrip("\\"), "A", "core_rst_n")
+    return text
 
 
-def release_views(build, work):
-    return port_paths(views=str(build / "views"))
+def reset_netlist(build, work):
+    netlist = write(work / "reset_to_ready.v", reset_to_ready(final_netlist(build).read_text()))
+    return port_paths(netlist=str(netlist))
+
+
+def reset_views(build, work):
+    views = work / "reset_views"
+    shutil.rmtree(views, ignore_errors=True)
+    views.mkdir(parents=True)
+    for view in (build / "views").iterdir():
+        if view.name != "kura_fcrx.v":
+            (views / view.name).symlink_to(view.resolve())
+    write(views / "kura_fcrx.v", reset_to_ready((build / "views/kura_fcrx.v").read_text()))
+    return port_paths(views=str(views))
 
 
 def arc_added(build, work):
@@ -477,9 +495,9 @@ BACKEND = [
     Case("clock_report", "slew-limit-tightened", slew_limit_tightened, r"clock-report: \d+ clock pins over their slew limit"),
     Case("check_floorplan", "si-inverted", si_inverted, r"chain \d+: SI of \S+ comes from \('inverted', "),
     Case("integration_figures", "figure-missing", figure_missing, r"integration: \S+ has no figure macro_power_mw"),
-    Case("port_paths", "release-1.0-netlist", release_netlist, r"port-paths: netlist: core_rst_n -> s_axis_tready through \d+ cells"),
-    Case("port_paths", "release-1.0-views", release_views,
-         r"port-paths: views netlist: axil_rst_n -> s_axil_bvalid .*\(no arc in kura_fcrx_ss\.lib or kura_fcrx_ff\.lib\)"),
+    Case("port_paths", "reset-to-ready-netlist", reset_netlist, r"port-paths: netlist: core_rst_n -> s_axis_tready through \d+ cells"),
+    Case("port_paths", "reset-to-ready-views", reset_views,
+         r"port-paths: views netlist: core_rst_n -> s_axis_tready .*\(no arc in kura_fcrx_ss\.lib or kura_fcrx_ff\.lib\)"),
     Case("port_paths", "liberty-arc-added", arc_added, r"port-paths: kura_fcrx_ss\.lib: arc s_axil_awvalid -> s_axil_awready \(combinational\)"),
 ]
 
