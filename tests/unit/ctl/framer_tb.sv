@@ -15,7 +15,6 @@ module framer_tb;
   logic fin_first;
   logic [10:0] fin_tag;
   logic tlast_error;
-  logic rst_n_async;
   logic rst_n_sync;
 
   always #0.5 clk = ~clk;
@@ -24,14 +23,13 @@ module framer_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (1'b0),
-    .rst_n_async (rst_n_async),
+    .rst_n_async (),
     .rst_n_sync  (rst_n_sync)
   );
 
   framer dut (
     .clk           (clk),
     .rst_n_sync    (rst_n_sync),
-    .rst_n_async   (rst_n_async),
     .scan_en       (1'b0),
     .run           (run),
     .s_axis_tdata  (tdata),
@@ -110,9 +108,10 @@ module framer_tb;
     end
   endtask
 
+  // The source is reset with the framer's logic, so that it still offers beats at A1 and A2.
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (!rst_n_async) begin
+    if (!rst_n_sync) begin
       tvalid <= 1'b0;
     end else begin
       if (tvalid && tready) begin
@@ -151,8 +150,31 @@ module framer_tb;
     if (check_ready && rst_n_sync && aligned_sent > junk_beats && !tready) begin
       ready_low <= ready_low + 1;
     end
-    if (!rst_n_async && tready) begin
-      $error("tready high in reset");
+  end
+
+  // count edges from a reset assertion, the first being A1
+  int reset_edges = -1;
+
+  always @(negedge rst_n) begin
+    reset_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= -1;
+    end else if (reset_edges >= 0) begin
+      reset_edges <= reset_edges + 1;
+    end
+  end
+
+  // tready low from just after A2 until the synchronized reset rises
+  always @(negedge clk) begin
+    if (!rst_n && reset_edges >= 2 && tready !== 1'b0) begin
+      $error("tready %b after edge A%0d of the reset, expected low from just after A2", tready, reset_edges);
+      errors++;
+    end
+    if (!rst_n_sync && tready !== 1'b0) begin
+      $error("tready %b with rst_n_sync low", tready);
       errors++;
     end
   end
@@ -201,8 +223,10 @@ module framer_tb;
     end
   end
 
+  // assert the reset between edges, hold it for 16 edges, then release
   task automatic restart(int junk);
-    rst_n = 1'b0;
+    @(negedge clk);
+    #0.2 rst_n = 1'b0;
     repeat (16) @(posedge clk);
     beat = 0;
     aligned_sent = 0;
@@ -232,6 +256,60 @@ module framer_tb;
       $error("timeout: %0d of %0d blocks", blocks_out, count);
       errors++;
     end
+  endtask
+
+  task automatic expect_ready(logic value, string point);
+    if (tready !== value) begin
+      $error("tready %b %s, expected %b", tready, point, value);
+      errors++;
+    end
+  endtask
+
+  // Assert the reset while a beat is about to be taken and keep offering. tready must hold through A1 and
+  // A2, so that both beats are taken, and fall just after A2. The framer's logic is reset at A3.
+  task automatic reset_with_beat_offered();
+    logic [1:0] antenna;
+    do begin
+      @(negedge clk);
+    end while (!(tvalid && tready));
+    valid_percent = 100;
+    antenna = dut.ingress_antenna;
+    #0.2 rst_n = 1'b0;
+    #0.01;
+    expect_ready(1'b1, "at the reset assertion, before A1");
+
+    @(negedge clk);
+    expect_ready(1'b1, "between A1 and A2");
+    if (dut.ingress_antenna !== antenna + 2'd1) begin
+      $error("beat at A1 not taken: ingress antenna %0d, expected %0d", dut.ingress_antenna, antenna + 2'd1);
+      errors++;
+    end
+
+    @(posedge clk);
+    #0.1;
+    expect_ready(1'b0, "just after A2");
+    if (dut.ingress_antenna !== antenna + 2'd2) begin
+      $error("beat at A2 not taken: ingress antenna %0d, expected %0d", dut.ingress_antenna, antenna + 2'd2);
+      errors++;
+    end
+    if (dut.aligned !== 1'b1 || dut.tready_q !== 1'b1) begin
+      $error("framer logic reset before A3: aligned %b tready_q %b", dut.aligned, dut.tready_q);
+      errors++;
+    end
+    if (tvalid !== 1'b1 || dut.accept !== 1'b0) begin
+      $error("accept %b with tvalid %b and tready low after A2", dut.accept, tvalid);
+      errors++;
+    end
+
+    @(posedge clk);
+    #0.1;
+    expect_ready(1'b0, "just after A3");
+    if (dut.aligned !== 1'b0 || dut.tready_q !== 1'b0 || dut.ingress_antenna !== 2'd0) begin
+      $error("framer logic not reset at A3: aligned %b tready_q %b ingress antenna %0d", dut.aligned, dut.tready_q,
+             dut.ingress_antenna);
+      errors++;
+    end
+    valid_percent = 48;
   endtask
 
   initial begin
@@ -305,6 +383,17 @@ module framer_tb;
     repeat (137) @(posedge clk);
     restart(2);
     wait_blocks(8, 40000);
+    $display("framer: %0d blocks after the reset", blocks_out);
+
+    // reset with a beat on the port, then realign
+    $display("framer: reset with a beat offered");
+    valid_percent = 48;
+    restart(3);
+    wait_blocks(2, 20000);
+    reset_with_beat_offered();
+    $display("framer: tready held through A1 and A2, fell after A2, logic reset at A3");
+    restart(1);
+    wait_blocks(6, 40000);
     $display("framer: %0d blocks after the reset", blocks_out);
 
     if (errors == 0) begin

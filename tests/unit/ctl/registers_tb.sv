@@ -26,9 +26,7 @@ module registers_tb;
 
   logic core_rst_n = 1'b0;
   logic axil_rst_n = 1'b0;
-  logic core_rst_n_async;
   logic core_rst_n_sync;
-  logic axil_rst_n_async;
   logic axil_rst_n_sync;
 
   logic [11:0] awaddr = '0;
@@ -84,7 +82,7 @@ module registers_tb;
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .test_mode   (1'b0),
-    .rst_n_async (core_rst_n_async),
+    .rst_n_async (),
     .rst_n_sync  (core_rst_n_sync)
   );
 
@@ -92,15 +90,13 @@ module registers_tb;
     .clk         (axil_clk),
     .rst_n       (axil_rst_n),
     .test_mode   (1'b0),
-    .rst_n_async (axil_rst_n_async),
+    .rst_n_async (),
     .rst_n_sync  (axil_rst_n_sync)
   );
 
   axil_slave u_axil (
     .clk              (axil_clk),
     .rst_n_sync       (axil_rst_n_sync),
-    .rst_n_async      (axil_rst_n_async),
-    .core_rst_n_async (core_rst_n_async),
     .scan_en          (1'b0),
     .core_in_reset    (~core_rst_n_sync),
     .s_axil_awaddr    (awaddr),
@@ -168,7 +164,6 @@ module registers_tb;
   ) u_loops (
     .clk         (core_clk),
     .rst_n_sync  (core_rst_n_sync),
-    .rst_n_async (core_rst_n_async),
     .scan_en     (1'b0),
     .err_data    (err_data),
     .err_valid   (err_valid),
@@ -190,6 +185,7 @@ module registers_tb;
   int slverr_answers = 0;
   int okay_answers = 0;
   int late_answers = 0;
+  int window_answers = 0;
 
   logic [11:0] unmapped_addresses [7] = '{12'h024, 12'h0fc, 12'h600, 12'h7fc, 12'hffc, 12'h800, 12'h0e0};
 
@@ -240,22 +236,115 @@ module registers_tb;
     end
   end
 
-  // readys low from the assertion of either reset until both domains are out of reset
-  always @(posedge core_clk or negedge core_clk) begin
-    #0.1;
-    if (checking && (!core_rst_n || !axil_rst_n || !core_rst_n_sync || !axil_rst_n_sync)
-        && (awready || wready || arready)) begin
-      fail("ready high in reset");
+  // ---------------------------------------------------------------------------------------------
+  // Port outputs in reset
+
+  // Count the edges of each clock from a reset assertion, the first being A1. An assertion at the time of
+  // an edge comes after it, as it does for the synchronizer, whose plain flops sample before the clear.
+  int core_reset_edges = -1;
+  int axil_reset_edges = -1;
+  int axil_edges = 0;
+  realtime core_asserted_at;
+  realtime axil_asserted_at;
+
+  always @(negedge core_rst_n) begin
+    core_reset_edges = 0;
+    core_asserted_at = $realtime;
+  end
+
+  always @(negedge axil_rst_n) begin
+    axil_reset_edges = 0;
+    axil_asserted_at = $realtime;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      core_reset_edges <= -1;
+    end else if (core_reset_edges >= 0 && $realtime > core_asserted_at) begin
+      core_reset_edges <= core_reset_edges + 1;
     end
   end
 
+  always @(posedge axil_clk) begin
+    axil_edges <= axil_edges + 1;
+    if (axil_rst_n) begin
+      axil_reset_edges <= -1;
+    end else if (axil_reset_edges >= 0 && $realtime > axil_asserted_at) begin
+      axil_reset_edges <= axil_reset_edges + 1;
+    end
+  end
+
+  // Take the core domain's synchronized reset half a core cycle before each axil_clk edge, where it holds
+  // the value that the edge samples.
+  bit core_reset_ahead = 1'b0;
+  bit core_reset_seen = 1'b0;
+
   always @(negedge core_clk) begin
-    if (!axil_rst_n_async && (awready || wready || arready || bvalid || rvalid)) begin
-      fail("ready or valid high with the AXI4-Lite reset asserted");
+    if (!axil_clk) begin
+      core_reset_ahead = !core_rst_n_sync;
     end
-    if (!core_rst_n_async && err_ready) begin
-      fail("err_ready high with the core reset asserted");
+  end
+
+  always @(posedge axil_clk) begin
+    core_reset_seen <= core_reset_ahead;
+  end
+
+  // Readies low from just after A2 of an AXI4-Lite reset, and from the first axil_clk edge that sees the
+  // core domain in reset, until both domains are out of reset. Response valids low from just after A2 of
+  // an AXI4-Lite reset, err_ready from just after A2 of a core reset.
+  always @(posedge core_clk or negedge core_clk) begin
+    #0.1;
+    if (checking && (axil_reset_edges >= 2 || !axil_rst_n_sync || core_reset_seen)
+        && (awready || wready || arready)) begin
+      fail($sformatf("ready high in reset: awready %b wready %b arready %b, edge A%0d of the AXI4-Lite reset, %s %b",
+                     awready, wready, arready, axil_reset_edges, "core reset seen", core_reset_seen));
     end
+    if ((axil_reset_edges >= 2 || !axil_rst_n_sync) && (bvalid || rvalid)) begin
+      fail($sformatf("bvalid %b rvalid %b after edge A%0d of the AXI4-Lite reset, expected low from just after A2",
+                     bvalid, rvalid, axil_reset_edges));
+    end
+    if ((core_reset_edges >= 2 || !core_rst_n_sync) && err_ready) begin
+      fail($sformatf("err_ready high after edge A%0d of the core reset, expected low from just after A2",
+                     core_reset_edges));
+    end
+  end
+
+  // Until A2 the outputs work as out of reset. Each changes only at an edge of its own clock, and the
+  // response valids and err_ready follow their flops.
+  int core_edges = 0;
+  int sampled_axil_edges = 0;
+  int sampled_core_edges = 0;
+  logic [4:0] sampled_axil_outputs;
+  logic sampled_err_ready;
+
+  always @(posedge core_clk) begin
+    core_edges <= core_edges + 1;
+  end
+
+  always @(posedge core_clk or negedge core_clk) begin
+    #0.1;
+    if (checking) begin
+      if (axil_edges == sampled_axil_edges && {awready, wready, arready, bvalid, rvalid} !== sampled_axil_outputs) begin
+        fail($sformatf("AXI4-Lite outputs changed between axil_clk edges: %s %b, were %b",
+                       "awready wready arready bvalid rvalid", {awready, wready, arready, bvalid, rvalid},
+                       sampled_axil_outputs));
+      end
+      if (core_edges == sampled_core_edges && err_ready !== sampled_err_ready) begin
+        fail($sformatf("err_ready changed to %b between core_clk edges", err_ready));
+      end
+      if (axil_reset_edges >= 0 && axil_reset_edges < 2
+          && {bvalid, rvalid} !== {u_axil.bvalid_q, u_axil.rvalid_q}) begin
+        fail($sformatf("bvalid %b rvalid %b before A2 of the AXI4-Lite reset, but their flops hold %b %b", bvalid,
+                       rvalid, u_axil.bvalid_q, u_axil.rvalid_q));
+      end
+      if (core_reset_edges >= 0 && core_reset_edges < 2 && err_ready !== u_loops.ready_q) begin
+        fail($sformatf("err_ready %b before A2 of the core reset, but its flop holds %b", err_ready, u_loops.ready_q));
+      end
+    end
+    sampled_axil_edges = axil_edges;
+    sampled_core_edges = core_edges;
+    sampled_axil_outputs = {awready, wready, arready, bvalid, rvalid};
+    sampled_err_ready = err_ready;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -462,13 +551,9 @@ module registers_tb;
   bit transfer_finished;
   bit transfer_late;
 
-  task automatic reset_during_transfer(int kind, int delay, bit is_write);
-    int length;
-    int waited;
-    realtime reset_time;
+  task automatic start_transfer(bit is_write);
     transfer_done = 1'b0;
     transfer_finished = 1'b0;
-    length = 16 + ($urandom % 4);
     fork
       begin
         if (is_write) begin
@@ -479,7 +564,20 @@ module registers_tb;
         transfer_finished = 1'b1;
       end
     join_none
-    core_cycles(delay);
+  endtask
+
+  // A negative delay starts the request that many core cycles after the assertion, for a core reset alone.
+  task automatic reset_during_transfer(int kind, int delay, bit is_write);
+    int length;
+    int waited;
+    realtime reset_time;
+    realtime release_time;
+    bit transfer_in_window;
+    length = 16 + ($urandom % 4);
+    if (delay >= 0) begin
+      start_transfer(is_write);
+      core_cycles(delay);
+    end
     reset_time = $realtime;
     if (kind != 0) begin
       axil_rst_n = 1'b0;
@@ -488,7 +586,11 @@ module registers_tb;
     if (kind != 1) begin
       core_rst_n = 1'b0;
     end
-    core_cycles(length);
+    if (delay < 0) begin
+      core_cycles(-delay);
+      start_transfer(is_write);
+    end
+    core_cycles(length + ((delay < 0) ? delay : 0));
     if (kind != 0) begin
       // the master stays idle while its own reset is asserted
       while (!transfer_finished) begin
@@ -499,19 +601,26 @@ module registers_tb;
     end
     axil_rst_n = 1'b1;
     core_rst_n = 1'b1;
+    release_time = $realtime;
     transfer_late = 1'b0;
     if (kind == 0) begin
-      // core reset alone: the engine must answer, with SLVERR unless the core finished first, and a transfer
-      // taken after the reset is served normally
+      // Core reset alone. The engine must answer, with SLVERR unless the core finished first. A transfer
+      // taken between the assertion and the fall of the readies is answered SLVERR, and one taken after the
+      // release is served normally.
       while (!transfer_finished) begin
         @(negedge core_clk);
       end
-      transfer_late = taken_time > reset_time;
+      transfer_late = taken_time > release_time;
+      transfer_in_window = taken_time > reset_time && !transfer_late;
       checks++;
       if (!transfer_done) begin
         fail($sformatf("no response after a core reset at delay %0d", delay));
       end else if (transfer_late && transfer_resp !== OKAY) begin
-        fail($sformatf("response %b to a transfer taken after a core reset at delay %0d", transfer_resp, delay));
+        fail($sformatf("response %b to a transfer taken after the release of a core reset at delay %0d", transfer_resp,
+                       delay));
+      end else if (transfer_in_window && transfer_resp !== SLVERR) begin
+        fail($sformatf("response %b to a transfer taken after a core reset assertion at delay %0d, %s",
+                       transfer_resp, delay, "before the readies fell"));
       end else if (transfer_resp !== SLVERR && transfer_resp !== OKAY) begin
         fail($sformatf("response %b after a core reset at delay %0d", transfer_resp, delay));
       end else if (!is_write && transfer_resp === OKAY && transfer_data !== 32'h4643_5258) begin
@@ -527,7 +636,143 @@ module registers_tb;
       if (transfer_late) begin
         late_answers++;
       end
+      if (transfer_in_window) begin
+        window_answers++;
+      end
     end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Outputs at a reset assertion
+
+  function automatic logic [4:0] axil_outputs();
+    return {awready, wready, arready, bvalid, rvalid};
+  endfunction
+
+  task automatic expect_axil_outputs(logic [4:0] expected, string point);
+    checks++;
+    if (axil_outputs() !== expected) begin
+      fail($sformatf("awready wready arready bvalid rvalid %b %s, expected %b", axil_outputs(), point, expected));
+    end
+  endtask
+
+  // Leave a response waiting with its ready low, then assert the AXI4-Lite reset between axil_clk edges. The
+  // outputs hold through A1 and A2 and fall just after A2, and the engine is reset at A3.
+  task automatic axil_reset_with_response(bit is_write);
+    logic [4:0] held;
+    bit aw_fire;
+    bit w_fire;
+    bit ar_fire;
+    int waited;
+    wait_ready();
+    core_cycles(4);
+    @(negedge axil_clk);
+    if (is_write) begin
+      awaddr = 12'h010;
+      awvalid = 1'b1;
+      wdata = 32'h0000_0304;
+      wstrb = 4'hf;
+      wvalid = 1'b1;
+    end else begin
+      araddr = 12'h000;
+      arvalid = 1'b1;
+    end
+    waited = 0;
+    while (!(is_write ? bvalid : rvalid) && waited < timeout_cycles) begin
+      @(posedge axil_clk);
+      aw_fire = awvalid && awready;
+      w_fire = wvalid && wready;
+      ar_fire = arvalid && arready;
+      @(negedge axil_clk);
+      waited++;
+      if (aw_fire) begin
+        awvalid = 1'b0;
+      end
+      if (w_fire) begin
+        wvalid = 1'b0;
+      end
+      if (ar_fire) begin
+        arvalid = 1'b0;
+      end
+    end
+    held = axil_outputs();
+    checks++;
+    if (held !== (is_write ? 5'b00110 : 5'b11001)) begin
+      fail($sformatf("awready wready arready bvalid rvalid %b with a response waiting", held));
+    end
+
+    #0.2 axil_rst_n = 1'b0;
+    #0.01;
+    expect_axil_outputs(held, "at the AXI4-Lite reset assertion, before A1");
+    @(negedge axil_clk);
+    expect_axil_outputs(held, "between A1 and A2 of the AXI4-Lite reset");
+    @(posedge axil_clk);
+    #0.1;
+    expect_axil_outputs(5'b00000, "just after A2 of the AXI4-Lite reset");
+    if ({u_axil.aw_held, u_axil.w_held, u_axil.ar_held, u_axil.bvalid_q, u_axil.rvalid_q} !==
+        (is_write ? 5'b11010 : 5'b00101)) begin
+      fail($sformatf("engine reset before A3: aw_held w_held ar_held bvalid_q rvalid_q %b",
+                     {u_axil.aw_held, u_axil.w_held, u_axil.ar_held, u_axil.bvalid_q, u_axil.rvalid_q}));
+    end
+    @(posedge axil_clk);
+    #0.1;
+    expect_axil_outputs(5'b00000, "just after A3 of the AXI4-Lite reset");
+    if ({u_axil.aw_held, u_axil.w_held, u_axil.ar_held, u_axil.bvalid_q, u_axil.rvalid_q} !== 5'b00000) begin
+      fail($sformatf("engine not reset at A3: aw_held w_held ar_held bvalid_q rvalid_q %b",
+                     {u_axil.aw_held, u_axil.w_held, u_axil.ar_held, u_axil.bvalid_q, u_axil.rvalid_q}));
+    end
+    repeat (6) @(negedge axil_clk);
+    axil_rst_n = 1'b1;
+  endtask
+
+  // Assert a core reset between core_clk edges with the engine idle. err_ready holds through C1 and C2 and
+  // falls just after C2, and the loops and registers are reset at C3. The readies fall at the first axil_clk
+  // edge after the core domain's synchronized reset falls, which is C3 or C4 by the phase of axil_clk, and the
+  // response valids stay low.
+  task automatic core_reset_when_idle(logic axil_phase);
+    int mark;
+    int fall_edge;
+    wait_ready();
+    write_expect(12'h010, 32'h0000_0102, OKAY);
+    core_cycles(4);
+    while (axil_clk !== axil_phase) begin
+      @(negedge core_clk);
+    end
+    expect_axil_outputs(5'b11100, "with the engine idle");
+
+    #0.2 core_rst_n = 1'b0;
+    #0.01;
+    expect_axil_outputs(5'b11100, "at the core reset assertion, before C1");
+    if (err_ready !== 1'b1) begin
+      fail("err_ready fell at the core reset assertion, before C1");
+    end
+    mark = -1;
+    fall_edge = 0;
+    for (int edge_number = 1; edge_number <= 5; edge_number++) begin
+      @(posedge core_clk);
+      #0.1;
+      if (edge_number == 2) begin
+        mark = axil_edges;
+      end
+      if (fall_edge == 0 && mark >= 0 && axil_edges > mark) begin
+        fall_edge = edge_number;
+      end
+      expect_axil_outputs(fall_edge != 0 ? 5'b00000 : 5'b11100,
+                          $sformatf("just after C%0d of the core reset", edge_number));
+      checks++;
+      if (err_ready !== (edge_number < 2)) begin
+        fail($sformatf("err_ready %b just after C%0d of the core reset, expected low from just after C2", err_ready,
+                       edge_number));
+      end
+      if (u_loops.ready_q !== (edge_number < 3) || kp_shift !== ((edge_number < 3) ? 4'd2 : 4'd4)) begin
+        fail($sformatf("core logic reset at the wrong edge: ready_q %b kp_shift %0d just after C%0d, %s",
+                       u_loops.ready_q, kp_shift, edge_number, "expected reset at C3"));
+      end
+    end
+    $display("registers: core reset with axil_clk %0b at the assertion: err_ready fell after C2, readies after C%0d",
+             axil_phase, fall_edge);
+    core_cycles(14);
+    core_rst_n = 1'b1;
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -779,7 +1024,7 @@ module registers_tb;
     // a reset of either domain in every cycle of a transfer
     $display("registers: resets during transfers");
     for (int kind = 0; kind < 3; kind++) begin
-      for (int delay = 0; delay < 24; delay++) begin
+      for (int delay = (kind == 0) ? -6 : 0; delay < 24; delay++) begin
         for (int is_write = 0; is_write < 2; is_write++) begin
           wait_ready();
           write_expect(12'h010, 32'h0000_0102, OKAY);
@@ -878,6 +1123,17 @@ module registers_tb;
       read_expect(12'h018, 32'd3);
     end
 
+    // outputs at the assertion of each reset
+    $display("registers: outputs at a reset assertion");
+    axil_reset_with_response(1'b1);
+    wait_ready();
+    read_expect(12'h010, 32'h0000_0304);
+    axil_reset_with_response(1'b0);
+    core_reset_when_idle(1'b0);
+    core_reset_when_idle(1'b1);
+    wait_ready();
+    read_expect(12'h010, 32'h0000_0804);
+
     // an access in the very first cycle that the engine is ready
     $display("registers: access right after reset");
     @(negedge core_clk);
@@ -892,8 +1148,8 @@ module registers_tb;
     join
     read_expect(12'h010, 32'h0000_0f0f);
 
-    $display("registers: core resets answered %0d SLVERR and %0d OKAY, %0d taken after the reset", slverr_answers,
-             okay_answers, late_answers);
+    $display("registers: core resets answered %0d SLVERR and %0d OKAY, %0d taken before the readies fell, %0d %s",
+             slverr_answers, okay_answers, window_answers, late_answers, "after the release");
     $display("registers: %0d checks, %0d requests issued, %0d taken by the core", checks, issued, started);
     if (errors == 0) begin
       $display("registers: PASS");

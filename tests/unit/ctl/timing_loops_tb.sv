@@ -10,7 +10,6 @@ module timing_loops_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic rst_n_async;
   logic rst_n_sync;
   logic [23:0] err_data = '0;
   logic err_valid = 1'b0;
@@ -32,7 +31,7 @@ module timing_loops_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (1'b0),
-    .rst_n_async (rst_n_async),
+    .rst_n_async (),
     .rst_n_sync  (rst_n_sync)
   );
 
@@ -41,7 +40,6 @@ module timing_loops_tb;
   ) dut (
     .clk         (clk),
     .rst_n_sync  (rst_n_sync),
-    .rst_n_async (rst_n_async),
     .scan_en     (1'b0),
     .err_data    (err_data),
     .err_valid   (err_valid),
@@ -158,15 +156,63 @@ module timing_loops_tb;
     end
     $display("timing loops: %0d dropped words counted", dropped);
 
-    // reset in traffic drops err_ready at once
+    // Reset in traffic. err_ready holds through A1 and A2, so that both words are taken, and falls just
+    // after A2. The loops are reset at A3.
+    $display("timing loops: reset with a word offered");
     @(negedge clk);
-    err_valid = 1'b1;
-    #0.2 rst_n = 1'b0;
-    #0.01;
-    if (err_ready) begin
-      $error("err_ready still high after reset assertion");
+    if (delay_all == '0) begin
+      $error("no loop state left to clear before the reset");
       errors++;
     end
+    err_valid = 1'b1;
+    err_data = {5'd1, 3'd0, 16'd1000};
+    #0.2 rst_n = 1'b0;
+    #0.01;
+    if (err_ready !== 1'b1) begin
+      $error("err_ready %b at the reset assertion, before A1, expected 1", err_ready);
+      errors++;
+    end
+    @(negedge clk);
+    if (err_ready !== 1'b1 || dut.in_valid !== 1'b1) begin
+      $error("err_ready %b between A1 and A2, word at A1 taken %b, expected 1 1", err_ready, dut.in_valid);
+      errors++;
+    end
+    @(posedge clk);
+    #0.1;
+    if (err_ready !== 1'b0) begin
+      $error("err_ready %b just after A2, expected 0", err_ready);
+      errors++;
+    end
+    if (dut.in_valid !== 1'b1 || dut.ready_q !== 1'b1) begin
+      $error("loops reset before A3: word at A2 taken %b, ready_q %b", dut.in_valid, dut.ready_q);
+      errors++;
+    end
+    @(posedge clk);
+    #0.1;
+    if (err_ready !== 1'b0 || dut.in_valid !== 1'b0 || dut.ready_q !== 1'b0) begin
+      $error("loops not reset at A3: err_ready %b in_valid %b ready_q %b", err_ready, dut.in_valid, dut.ready_q);
+      errors++;
+    end
+
+    // hold the reset, release it and expect the loops cleared
+    repeat (16) begin
+      @(negedge clk);
+      if (err_ready) begin
+        $error("err_ready high in reset");
+        errors++;
+      end
+    end
+    err_valid = 1'b0;
+    rst_n = 1'b1;
+    while (!err_ready) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    if (delay_all != '0 || rd_freq != '0) begin
+      $error("delays or frequency not cleared by the reset in traffic");
+      errors++;
+    end
+    $display("timing loops: err_ready held through A1 and A2, fell after A2, loops reset at A3");
 
     if (errors == 0) begin
       $display("timing loops: PASS");

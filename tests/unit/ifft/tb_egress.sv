@@ -10,7 +10,6 @@ module tb_egress;
 
   logic        clk;
   logic        rst_n;
-  logic        rst_n_async;
   logic        rst_n_sync;
   logic        scan_en;
   logic        y_valid;
@@ -29,7 +28,7 @@ module tb_egress;
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (1'b0),
-    .rst_n_async (rst_n_async),
+    .rst_n_async (),
     .rst_n_sync  (rst_n_sync)
   );
 
@@ -96,34 +95,92 @@ module tb_egress;
     return {sequence_number % 24 == 23, 7'(sequence_number * 37 + 5)};
   endfunction
 
-  // core reset port: asserted away from the clock edge in the reset phase
+  // Core reset port, asserted away from the clock edge in the reset phase. The edges after the assertion are
+  // A1, A2 and A3. m_axis_tvalid must hold through A1 and A2 and fall just after A2, and the egress is reset
+  // at A3. The upstream offers and the downstream takes at A1 and A2, so that the port still carries a beat
+  // after A2 and the beats taken at A1 and A2 go to the scoreboard.
   int reset_at;
+  bit reset_window;
+  longint asserted_cycle;
+  int beats_before;
 
   initial begin
     rst_n = 1'b0;
+    reset_window = 1'b0;
     reset_at = RESET_PHASE * int'(PHASE_CYCLES) + int'($urandom_range(100, 2000));
     repeat (20) @(posedge clk);
     #0.2 rst_n = 1'b1;
     wait (cycles == longint'(reset_at));
 
-    // pick a cycle in which a beat is about to be taken
+    // pick a cycle in which a beat is about to be taken and a sample accepted
     do
       @(negedge clk);
-    while (!(m_axis_tvalid && m_axis_tready));
+    while (!(m_axis_tvalid && m_axis_tready && y_valid && run));
+    reset_window = 1'b1;
+    asserted_cycle = cycles;
+    beats_before = beats;
     #0.1 rst_n = 1'b0;
     #0.05;
-    if (m_axis_tvalid !== 1'b0) begin
-      $error("tb_egress: m_axis_tvalid high right after the reset port fell");
+    if (m_axis_tvalid !== 1'b1) begin
+      $error("tb_egress: m_axis_tvalid fell at the reset assertion, before A1");
+      errors++;
+    end
+    @(negedge clk);
+    if (m_axis_tvalid !== 1'b1 || m_axis_tready !== 1'b1) begin
+      $error("tb_egress: m_axis_tvalid %b m_axis_tready %b between A1 and A2, expected a beat taken at A2",
+             m_axis_tvalid, m_axis_tready);
       errors++;
     end
     @(posedge clk);
+    #0.1;
+    reset_window = 1'b0;
     if (m_axis_tvalid !== 1'b0) begin
-      $error("tb_egress: m_axis_tvalid high at the first edge after reset assertion");
+      $error("tb_egress: m_axis_tvalid high just after A2");
       errors++;
     end
-    $display("tb_egress: reset asserted at cycle %0d, with a beat on the port", cycles);
-    repeat (16) @(posedge clk);
+    if (u_dut.out_valid !== 1'b1) begin
+      $error("tb_egress: egress reset before A3, its output register empty just after A2");
+      errors++;
+    end
+    if (beats != beats_before + 2) begin
+      $error("tb_egress: %0d beats scored at A1 and A2, expected 2", beats - beats_before);
+      errors++;
+    end
+    @(posedge clk);
+    #0.1;
+    if (m_axis_tvalid !== 1'b0 || u_dut.out_valid !== 1'b0 || u_dut.fill !== 3'd0 || u_dut.run !== 1'b1) begin
+      $error("tb_egress: egress not reset at A3: m_axis_tvalid %b out_valid %b fill %0d run %b", m_axis_tvalid,
+             u_dut.out_valid, u_dut.fill, u_dut.run);
+      errors++;
+    end
+    $display("tb_egress: reset asserted in cycle %0d with a beat on the port, beats taken at A1 and A2",
+             asserted_cycle);
+    repeat (14) @(posedge clk);
     #0.4 rst_n = 1'b1;
+  end
+
+  // m_axis_tvalid low from just after A2 until the synchronized reset rises
+  int reset_edges;
+
+  initial
+    reset_edges = -1;
+
+  always @(negedge rst_n)
+    reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n)
+      reset_edges <= -1;
+    else if (reset_edges >= 0)
+      reset_edges <= reset_edges + 1;
+  end
+
+  always @(negedge clk) begin
+    if ((reset_edges >= 2 || !rst_n_sync) && m_axis_tvalid !== 1'b0) begin
+      $error("tb_egress: m_axis_tvalid high %0d edges after the reset assertion, rst_n_sync %b", reset_edges,
+             rst_n_sync);
+      errors++;
+    end
   end
 
   // upstream register: holds while run is low, restarts its count after a reset
@@ -155,6 +212,7 @@ module tb_egress;
         2: offer = $urandom_range(0, 1) == 1;
         default: offer = burst_position < 12 || (burst_position >= 16 && burst_position < 40);
       endcase
+      offer = offer || reset_window;
       burst_position = (burst_position + 1) % ((phase % 4 == 0) ? 32 : 48);
       y_valid <= offer;
       if (offer) begin
@@ -177,7 +235,7 @@ module tb_egress;
   end
 
   always @(posedge clk) begin
-    if (phase >= PHASES) begin
+    if (phase >= PHASES || reset_window) begin
       m_axis_tready <= 1'b1;
     end else begin
       case (phase)
@@ -216,8 +274,9 @@ module tb_egress;
     held = 1'b0;
   end
 
+  // The scoreboard is reset with the egress at A3, so the beats taken at A1 and A2 are checked.
   always @(posedge clk) begin
-    if (!rst_n_async) begin
+    if (!rst_n_sync) begin
       expect_number = 32'h1000_0000 * 32'(phase);
       held = 1'b0;
       dropped += accept_cycle.num();
