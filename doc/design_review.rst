@@ -6,6 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 the plan. Findings R1 to R13 come from that review and S1 to S5 from a second review of the plan, made by reading.
 Each held, and the Design plan and the Interface chapter carry its fix. Findings E1 to E3 come from a review of the
 plan's ECO 1 section, which release 1.1 implements, against the requirements and the released design's reset logic.
+Findings G1 to G3 come from a review of the plan's section on the 900 ps grade (release 2.0) against the budgets at
+0.9 ns.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +165,32 @@ plan's ECO 1 section, which release 1.1 implements, against the requirements and
      - minor
      - The framer's accept gate takes the gated port net too, one more pin move.
      - Sign-off's equivalence check of the ECO netlist against the resynthesized patched RTL (run s8).
+   * - G1
+     - Release 1.1's L is 31,886 - 5,580 = 26,306 um\ :sup:`2`, and one point of utilization is 263 um\ :sup:`2`.
+       2,000 added scan flops of 0.3645 um\ :sup:`2` are 729 um\ :sup:`2`, 2.8 points, so the grade would start at
+       about 57% in 1.1's outline, against the 54% that the floorplan check holds.
+     - serious
+     - The outline is derived again from the grade's synthesis at 54% with the same proportions, pin sides and macro
+       rules, under a die budget of 34,000 um\ :sup:`2`, and flops are cut rather than the budget raised. The grade adds
+       1,317 flops; a split of the IFFT's constant product, which met the clock unsplit, was dropped to bring the die
+       from 34,048 to 33,804 um\ :sup:`2` (225.18 x 150.12 um at 54.16%).
+     - The floorplan check at the grade's first placement (run g2), which now also holds the die to the budget, and
+       die_area_um2 among the goals of the grade's sign-off (run g3).
+   * - G2
+     - With about 2,000 more flops, sizing NUM_CONTEXTS to the planned cell count would take it towards 8, and the
+       locked workload's contexts 8 to 15 would lose their error words and fail the bit-exact comparison.
+     - medium
+     - NUM_CONTEXTS stays 16 and is not sized again. The plan's Sizing section corrects the planned count to the grade's
+       measured count.
+     - The locked testbench on the RTL and on both netlists in the grade's sign-off (bench and gatesim, run g3).
+   * - G3
+     - A carry-save stage of a 16 x 16 complex product holds a sum and a carry vector of about 33 bits each for I and
+       for Q, 132 flops with no site in the 32-bit I/Q word slices. Left to the placer, about 1,000 timing-critical
+       flops would stand outside the slices and outside the displacement report.
+     - medium
+     - A second slice type for the registers inside a split product, here the half products (eight vectors of 24 bits
+       in a complex product, four of 22 in the window multiply): each vector a column with bit 0 lowest, the I part's
+       below the Q part's, beside the word slice that it feeds. The displacement report counts word and split bits
+       apart against the rule.
+     - The slice displacement report on the grade's routed layout with both types counted (make views and make
+       signoff, run g3), and the self-test case split-moved.

@@ -70,7 +70,7 @@ reason = "test_mode bypasses the reset synchronizers so that the reset ports con
 
 # power
 [power]
-workload = "test=workload +period_ns=0.9"
+workload = "test=workload,period_ns=0.9"
 
 # ports that the specification gives no budget: test, clocks and resets
 [[timing.port]]
