@@ -15,9 +15,20 @@ import os
 import re
 import sys
 
-# the L outline: the notch's corner
-NOTCH_X = 142.182
-NOTCH_Y = 72.9
+# the L outline: the notch's corner, from the outline settings
+def notch_corner(file=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings", "outline.tcl")):
+    values = {}
+    for line in open(file):
+        match = re.match(r"^set (notch_x|notch_y) ([\d.]+)", line)
+        if match:
+            values[match.group(1)] = float(match.group(2))
+    if set(values) != {"notch_x", "notch_y"}:
+        print(f"worst-paths: FAIL: {file} has no notch_x and notch_y")
+        sys.exit(1)
+    return values["notch_x"], values["notch_y"]
+
+
+NOTCH_X, NOTCH_Y = notch_corner()
 
 FIELDS = ["section", "mode", "scene", "startpoint", "endpoint", "slack_ps", "logic", "buffers", "start_clock",
           "end_clock", "start_master", "end_master", "start_x", "start_y", "end_x", "end_y"]
