@@ -165,7 +165,8 @@ def main():
     parser.add_argument("--dumps", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--json")
-    parser.add_argument("--synthesized", type=int, default=52383)
+    parser.add_argument("--synthesized", type=int, required=True,
+                        help="logic cells of the synthesized netlist, as sign-off recorded them (synth_cells)")
     args = parser.parse_args()
 
     # read every stage
