@@ -2,60 +2,55 @@
 Integration notes
 =================
 
-kura-fcrx is delivered as one flat hard macro, an L-shaped block of 218.7 x 145.8 um whose north-east notch, 76.518 x
-72.9 um, is left for the carrier's final decimator. The radio-unit SoC carries 16 copies, one per carrier. This page
+kura-fcrx is delivered as one flat hard macro, an L-shaped block of 225.18 x 150.12 um whose north-east notch, 78.84 x
+75.06 um, is left for the carrier's final decimator. The radio-unit SoC carries 16 copies, one per carrier. This page
 lists what the block needs at its boundary and how software brings it up. Ports and registers are specified in the
 Interface chapter.
 
-The figures come from run s5, the sign-off of the layout that commit ca33750 and later build (see the table of runs).
+This page describes release 2.0, the grade of 900 ps, with core_clk at 1.11 GHz and axil_clk at 556 MHz. Its figures
+come from run g4, the sign-off of the layout that commit a7bd232 and later build (see the table of runs).
 ``make integration-figures`` writes every table of this page, under the same title, to
 build/flow/reports/integration.txt (and integration.json). It reads the final layout with sign-off's parasitics at
 each corner, or with its own extraction, which it then names, when sign-off's files belong to another layout, and it
 reads the figures and logs of sign-off's run folder. It fails if a figure cannot be found. After a later sign-off
-run, run it with ``INTEGRATION_RUN=<run>`` and replace the tables and the run name here.
+run, run it with ``INTEGRATION_RUN=<run>`` and replace the tables and the run name here. The notes of releases 1.0
+and 1.1 are this page at their own commits.
 
-Release 1.1 places the same cells in the same places as release 1.0 and routes eight nets again. ``make
-eco1-integration-figures INTEGRATION_RUN=s9`` writes the same tables for it from its release run s9. They equal the
-tables below but for these figures, and where they differ, the narrower bound serves both releases:
+Release 2.0 has release 1.1's function, pins, port budgets in picoseconds and reset behaviour. What differs for you:
 
-.. list-table:: Figures of release 1.1 that differ from release 1.0's
+.. list-table:: Release 2.0 against release 1.1
    :header-rows: 1
 
-   * - Figure
-     - 1.0 (run s5)
-     - 1.1 (run s9)
-   * - axil_clk insertion at the registers, SS, mean (least to greatest)
-     - 271.5 (270.3 to 273.2) ps
-     - 271.1 (269.9 to 272.7) ps
-   * - axil_clk insertion at the registers, FF, mean (least to greatest)
-     - 163.6 (162.2 to 164.4) ps
-     - 163.3 (161.9 to 164.1) ps
-   * - core_clk insertion spread at the registers, SS
-     - 26.3 ps
-     - 26.4 ps
-   * - Crossing slack, core_clk to axil_clk, setup at SS and FF
-     - 534.0 and 715.1 ps
-     - 529.2 and 712.3 ps
-   * - Crossing slack, core_clk to axil_clk, hold at SS and FF
-     - 59.1 and 27.0 ps
-     - 67.1 and 27.5 ps
-   * - Crossing slack, axil_clk to core_clk, setup at SS and FF
-     - 148.1 and 492.7 ps
-     - 148.6 and 492.9 ps
-   * - Crossing slack, axil_clk to core_clk, hold at SS and FF
-     - 54.5 and 21.8 ps
-     - 54.1 and 21.6 ps
+   * - Item
+     - 1.1
+     - 2.0
+   * - core_clk and axil_clk
+     - 1.0 GHz and 500 MHz
+     - 1.11 GHz (0.9 ns) and 556 MHz (1.8 ns)
+   * - Die and notch
+     - 218.7 x 145.8 um, notch 76.518 x 72.9 um
+     - 225.18 x 150.12 um, notch 78.84 x 75.06 um
+   * - Block's part of the budgets (ingress, egress, error port)
+     - 650, 500 and 450 ps
+     - 550, 400 and 350 ps, since the outside parts stay in picoseconds
+   * - Mean core_clk insertion at the registers, SS and FF
+     - 260.3 and 159.5 ps
+     - 253.6 and 156.2 ps
    * - Skew tolerated between the clock pins
-     - -21.8 ps <= d <= +27.0 ps
      - -21.6 ps <= d <= +27.5 ps
-
-For either release, keep -21.6 ps <= d <= +27.0 ps.
+     - -22.8 ps <= d <= +23.5 ps
+   * - Power on the workload, static IR drop
+     - 99.8 mW, 1.32%
+     - 111.0 mW, 1.56%
+   * - FFT_LATENCY, first bin read to first egress beat
+     - 533 and 82 cycles
+     - 538 and 86 cycles (the error timing still counts 82 cycles from the delay sample, see the Interface chapter)
 
 
 Clocks
 ======
 
-core_clk (1.0 GHz) and axil_clk (500 MHz) must come from one source, with every rising edge of axil_clk on a rising
+core_clk (1.11 GHz, 0.9 ns) and axil_clk (556 MHz, 1.8 ns) must come from one source, with every rising edge of axil_clk on a rising
 edge of core_clk. Both clocks must run during a reset. In shift mode both run at 100 MHz.
 
 Insertion delay
@@ -66,7 +61,7 @@ drives, taken midway between the early and the late arrival (the constraints der
 The SRAM clock pins hang on the core_clk tree and are taken early on purpose, so that the SRAM inputs meet hold at FF
 (see SRAM views).
 
-.. list-table:: Clock insertion at the registers, run s5
+.. list-table:: Clock insertion at the registers, run g4
    :header-rows: 1
 
    * - Clock, sinks
@@ -79,38 +74,38 @@ The SRAM clock pins hang on the core_clk tree and are taken early on purpose, so
      - Sign-off's mean (ps)
    * - core_clk registers
      - SS
-     - 12719
-     - 260.3
-     - 248.9
-     - 275.3
-     - 26.3
-     - 260.3
+     - 14036
+     - 253.6
+     - 242.6
+     - 271.4
+     - 28.8
+     - 253.6
    * - core_clk registers
      - FF
-     - 12719
-     - 159.5
-     - 151.2
-     - 168.7
-     - 17.6
-     - 159.5
+     - 14036
+     - 156.2
+     - 149.0
+     - 166.7
+     - 17.7
+     - 156.2
    * - axil_clk registers
      - SS
      - 99
-     - 271.5
-     - 270.3
-     - 273.2
-     - 2.9
-     - 271.5
+     - 259.5
+     - 256.3
+     - 260.7
+     - 4.4
+     - 259.5
    * - axil_clk registers
      - FF
      - 99
-     - 163.6
-     - 162.2
-     - 164.4
-     - 2.2
-     - 163.6
+     - 159.6
+     - 157.3
+     - 160.6
+     - 3.3
+     - 159.6
 
-.. list-table:: Clock insertion at the SRAM clock pins (core_clk), run s5
+.. list-table:: Clock insertion at the SRAM clock pins (core_clk), run g4
    :header-rows: 1
 
    * - SRAM
@@ -121,76 +116,76 @@ The SRAM clock pins hang on the core_clk tree and are taken early on purpose, so
      - Ahead of core_clk's mean, FF (ps)
    * - u_bins.u_half0.u_macro
      - clk
-     - 189.7
-     - 70.6
-     - 117.7
-     - 41.8
+     - 171.0
+     - 82.5
+     - 107.2
+     - 48.9
    * - u_bins.u_half1.u_macro
      - clk
-     - 189.4
-     - 70.9
-     - 117.4
-     - 42.1
+     - 170.7
+     - 82.8
+     - 107.0
+     - 49.1
    * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
      - wclk
-     - 185.3
-     - 75.0
-     - 113.3
-     - 46.2
+     - 169.7
+     - 83.8
+     - 106.5
+     - 49.7
    * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
      - rclk
-     - 186.5
-     - 73.8
-     - 114.1
-     - 45.4
+     - 170.5
+     - 83.1
+     - 107.1
+     - 49.0
    * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - wclk
-     - 185.1
-     - 75.2
-     - 113.2
-     - 46.3
+     - 169.5
+     - 84.1
+     - 106.2
+     - 50.0
    * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - rclk
-     - 185.2
-     - 75.1
-     - 113.3
-     - 46.2
+     - 169.6
+     - 84.0
+     - 106.3
+     - 49.9
    * - u_fft.u_stage3.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - wclk
-     - 187.2
-     - 73.1
-     - 115.5
-     - 44.0
+     - 171.1
+     - 82.5
+     - 107.5
+     - 48.7
    * - u_fft.u_stage3.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - rclk
-     - 187.3
-     - 73.0
-     - 115.5
-     - 44.0
+     - 171.1
+     - 82.5
+     - 107.5
+     - 48.6
    * - u_framer.g_antenna\[0\].u_buffer.u_macro
      - clk
-     - 187.2
-     - 73.1
-     - 117.1
-     - 42.4
+     - 170.7
+     - 82.8
+     - 107.8
+     - 48.3
    * - u_framer.g_antenna\[1\].u_buffer.u_macro
      - clk
-     - 186.9
-     - 73.4
-     - 116.9
-     - 42.7
+     - 170.1
+     - 83.4
+     - 107.3
+     - 48.9
    * - u_framer.g_antenna\[2\].u_buffer.u_macro
      - clk
-     - 191.7
-     - 68.6
-     - 121.4
-     - 38.1
+     - 169.6
+     - 84.0
+     - 108.9
+     - 47.2
    * - u_framer.g_antenna\[3\].u_buffer.u_macro
      - clk
-     - 191.6
-     - 68.7
-     - 121.3
-     - 38.2
+     - 169.6
+     - 84.0
+     - 108.9
+     - 47.3
 
 Skew between the two clock pins
 -------------------------------
@@ -209,7 +204,7 @@ the reset paths between the domains with setup and hold. They already hold the b
 and 10 ps hold across the domains) and the skew of its own trees, so d is what your tree may add on top, at every
 corner.
 
-.. list-table:: Slack of the crossings in func mode, run s5
+.. list-table:: Slack of the crossings in func mode, run g4
    :header-rows: 1
 
    * - Paths
@@ -219,28 +214,28 @@ corner.
      - Bound on d (ps)
    * - core_clk to axil_clk
      - setup
-     - 534.0
-     - 715.1
-     - d >= -534.0
+     - 349.5
+     - 559.7
+     - d >= -349.5
    * - core_clk to axil_clk
      - hold
-     - 59.1
-     - 27.0
-     - d <= +27.0
+     - 63.4
+     - 23.5
+     - d <= +23.5
    * - axil_clk to core_clk
      - setup
-     - 148.1
-     - 492.7
-     - d <= +148.1
+     - 128.0
+     - 438.4
+     - d <= +128.0
    * - axil_clk to core_clk
      - hold
-     - 54.5
-     - 21.8
-     - d >= -21.8
+     - 52.7
+     - 22.8
+     - d >= -22.8
 
-In run s5 this gives -21.8 ps <= d <= +27.0 ps: axil_clk may reach its pin at most 21.8 ps before core_clk reaches
-its own, and at most 27.0 ps after. The hold paths at FF set both limits. Release 1.1 allows -21.6 ps to +27.5 ps,
-so -21.6 ps <= d <= +27.0 ps serves both. Balance the two pins as one tree, at every corner.
+In run g4 this gives -22.8 ps <= d <= +23.5 ps: axil_clk may reach its pin at most 22.8 ps before core_clk reaches
+its own, and at most 23.5 ps after. The hold paths at FF set both limits. Balance the two pins as one tree, at every
+corner.
 
 
 Resets
@@ -252,10 +247,9 @@ for at least 8 axil_clk cycles, which is 16 ns for either. Either reset may be u
 the datapath, contexts, loops and registers, and an axil reset alone clears only the AXI4-Lite engine. With
 test_mode high the synchronizers are bypassed and the reset ports act directly. The resets have no port budget.
 
-The two releases differ in when the handshake outputs fall after an assertion. In release 1.1 every output falls from
-registers, so the views' arcs cover everything that leaves the block. Release 1.0 has a path from each reset port to
-the outputs through no register, which its Liberty models do not carry, so chip timing built on 1.0's views can't
-see it.
+Every handshake output falls from registers after an assertion, as in release 1.1, so the views' arcs cover
+everything that leaves the block. Release 1.0 had a path from each reset port to these outputs through no register;
+its own notes give the delays.
 
 .. list-table:: Handshake outputs at reset assertion
    :header-rows: 1
@@ -274,66 +268,7 @@ see it.
      - at the assertion, after the delay below
      - at the assertion of either reset, after the delay below
 
-A transfer taken at an edge while a port was still high belongs to the traffic that the reset clears. In release 1.0
-the outputs fall within these delays of the reset port's fall, in func mode, on the parasitics of run s6
-(``make reset-to-ports``). The shortest and longest path are given at each corner, with the constraints' 0.95 and
-1.05 derates. Release 1.1 has no such path.
-
-.. list-table:: Release 1.0: delay from a reset port's fall to the output's fall (ps)
-   :header-rows: 1
-
-   * - Reset port
-     - Output
-     - SS shortest
-     - SS longest
-     - FF shortest
-     - FF longest
-   * - core_rst_n
-     - s_axis_tready
-     - 405.5
-     - 478.3
-     - 224.0
-     - 263.1
-   * - core_rst_n
-     - m_axis_tvalid
-     - 336.3
-     - 403.8
-     - 183.2
-     - 218.6
-   * - core_rst_n
-     - err_ready
-     - 292.5
-     - 349.0
-     - 159.7
-     - 189.2
-   * - core_rst_n
-     - s_axil_awready, s_axil_wready, s_axil_arready
-     - 361.5
-     - 460.7
-     - 198.1
-     - 248.9
-   * - axil_rst_n
-     - s_axil_bvalid
-     - 297.0
-     - 356.2
-     - 162.7
-     - 193.8
-   * - axil_rst_n
-     - s_axil_rvalid
-     - 282.0
-     - 340.3
-     - 155.7
-     - 186.3
-   * - axil_rst_n
-     - s_axil_awready, s_axil_wready, s_axil_arready
-     - 377.2
-     - 480.3
-     - 206.0
-     - 258.8
-
-If you integrate release 1.0, time these paths yourself from the netlist, or treat the outputs as falling
-asynchronously at a reset's assertion. Release 1.0's views fail the port-path check (``make port-paths``) for this
-reason.
+A transfer taken at an edge while a port was still high belongs to the traffic that the reset clears.
 
 
 Port budgets
@@ -351,13 +286,13 @@ built tree whose arrival is nearest the mean, at every corner.
 * Outside, min is the hold side. An input may change from that many picoseconds after the edge on, and the block's
   outputs change no earlier than that after the edge, so your registers must not need more hold than that.
 
-As an example, the ingress takes 350 ps of the 1,000 ps cycle outside the block and leaves 650 ps to the block. Your
+As an example, the ingress takes 350 ps of the 900 ps cycle outside the block and leaves 550 ps to the block. Your
 registers that exchange data with the block must therefore be clocked at the block's pin arrival plus the mean
-insertion of the clock (in run s5, 260.3 ps at SS and 159.5 ps at FF for core_clk, 271.5 ps and 163.6 ps for
+insertion of the clock (in run g4, 253.6 ps at SS and 156.2 ps at FF for core_clk, 259.5 ps and 159.6 ps for
 axil_clk), or the difference comes out of your part of the cycle. Every port is timed with a BUFx2_ASAP7_75t_L driving it and 5 fF on each output. The scan ports are
 timed in shift mode at 100 MHz. scan_en and test_mode are held constant in both modes, so they have no budget.
 
-.. list-table:: Port budgets, as the block was closed (run s5)
+.. list-table:: Port budgets, as the block was closed (run g4)
    :header-rows: 1
 
    * - Interface
@@ -370,58 +305,58 @@ timed in shift mode at 100 MHz. scan_en and test_mode are held constant in both 
    * - Ingress (s_axis\_)
      - input (34)
      - core_clk (func)
-     - 1000
+     - 900
      - 350
-     - 650
+     - 550
      - 0
    * - Ingress (s_axis\_)
      - output (1)
      - core_clk (func)
-     - 1000
+     - 900
      - 350
-     - 650
+     - 550
      - 0
    * - Egress (m_axis\_)
      - input (1)
      - core_clk (func)
-     - 1000
+     - 900
      - 500
-     - 500
+     - 400
      - 0
    * - Egress (m_axis\_)
      - output (41)
      - core_clk (func)
-     - 1000
+     - 900
      - 500
-     - 500
+     - 400
      - 0
    * - Timing error (err\_)
      - input (25)
      - core_clk (func)
-     - 1000
+     - 900
      - 550
-     - 450
+     - 350
      - 0
    * - Timing error (err\_)
      - output (1)
      - core_clk (func)
-     - 1000
+     - 900
      - 550
-     - 450
+     - 350
      - 0
    * - Configuration (s_axil\_)
      - input (65)
      - axil_clk (func)
-     - 2000
+     - 1800
      - 900
-     - 1100
+     - 900
      - 0
    * - Configuration (s_axil\_)
      - output (41)
      - axil_clk (func)
-     - 2000
+     - 1800
      - 900
-     - 1100
+     - 900
      - 0
    * - Scan chain 0
      - input (1)
@@ -464,27 +399,27 @@ obstruction inside the notch, and the notch holds no cells, wires or obstruction
 final decimator, which abuts the notch's inner vertical edge where the ingress pins are. Check that your placer treats
 the notch as free, since a bounding-box abstract would block it. The block has no pins on the notch's horizontal edge.
 
-.. list-table:: Outline, database and LEF abstract (run s5)
+.. list-table:: Outline, database and LEF abstract (run g4)
    :header-rows: 1
 
    * - Item
      - Database
      - LEF abstract
    * - Die (bounding box)
-     - 218.700 x 145.800 um
-     - SIZE 218.7 BY 145.8
+     - 225.180 x 150.120 um
+     - SIZE 225.18 BY 150.12
    * - Origin
      - (0.000, 0.000)
      - FOREIGN at (0, 0), no ORIGIN, so (0, 0)
    * - Outline
-     - L with vertices (0.000, 0.000) (0.000, 145.800) (142.182, 145.800) (142.182, 72.900) (218.700, 72.900) (218.700, 0.000)
+     - L with vertices (0.000, 0.000) (0.000, 150.120) (146.340, 150.120) (146.340, 75.060) (225.180, 75.060) (225.180, 0.000)
      - not carried, the abstract is a box
    * - Notch's inner corner
-     - (142.182, 72.900)
-     - no shape east of x = 142.182 above y = 72.900
+     - (146.340, 75.060)
+     - no shape east of x = 146.340 above y = 75.060
    * - Notch
-     - (142.182, 72.900) to (218.700, 145.800), 76.518 x 72.900 um
-     - 0 of 37016 pins and obstructions inside
+     - (146.340, 75.060) to (225.180, 150.120), 78.840 x 75.060 um
+     - 0 of 39702 pins and obstructions inside
 
 .. list-table:: Pins
    :header-rows: 1
@@ -512,7 +447,7 @@ The supply pins are the block's M9 straps, which the database holds as special w
 north. West of the notch they span the die, and under the notch they end below its floor. Connect your grid to them
 along their length.
 
-.. list-table:: Supply straps on M9, from the database (run s5)
+.. list-table:: Supply straps on M9, from the database (run g4)
    :header-rows: 1
 
    * - Net
@@ -529,23 +464,23 @@ along their length.
      - 10.800
      - 20
      - 9.180
-     - 7 from y = 1.071 to 71.900, 13 from y = 1.071 to 144.729
+     - 7 from y = 1.071 to 74.060, 13 from y = 1.071 to 149.049
      - 20, 20 on the straps
    * - VSS
      - M9
      - 1.600
      - 10.800
-     - 20
+     - 21
      - 6.480
-     - 7 from y = 1.071 to 71.900, 13 from y = 1.071 to 144.980
-     - 20, 20 on the straps
+     - 8 from y = 1.071 to 74.060, 13 from y = 1.071 to 149.049
+     - 21, 21 on the straps
 
-Sign-off analyses the static IR drop from those pins inward at the workload's power (99.81 mW, see Power) and at
+Sign-off analyses the static IR drop from those pins inward at the workload's power (111.01 mW, see Power) and at
 0.70 V, the supply of the typical corner. The limit is 3% per rail. If your chip allows 3% from its bumps to any cell,
-the part left to your grid from the bumps to the block's pins is the difference below. In run s5 the IR drop figure
-(ir_drop_pct, the worse rail) is 1.32%, so 1.68% of the supply, 56% of the budget, is left to your grid.
+the part left to your grid from the bumps to the block's pins is the difference below. In run g4 the IR drop figure
+(ir_drop_pct, the worse rail) is 1.56%, so 1.44% of the supply, 48% of the budget, is left to your grid.
 
-.. list-table:: Static IR drop, run s5, at 0.70 V
+.. list-table:: Static IR drop, run g4, at 0.70 V
    :header-rows: 1
 
    * - Net
@@ -554,15 +489,15 @@ the part left to your grid from the bumps to the block's pins is the difference 
      - Limit
      - Left to the chip's grid
    * - VDD
-     - 9.26
-     - 1.32%
+     - 10.90
+     - 1.56%
      - 3%
-     - 1.68% (11.8 mV)
+     - 1.44% (10.1 mV)
    * - VSS
-     - 8.57
-     - 1.22%
+     - 8.13
+     - 1.16%
      - 3%
-     - 1.78% (12.5 mV)
+     - 1.84% (12.9 mV)
 
 
 Power
@@ -571,7 +506,7 @@ Power
 Sign-off's power check runs the sustained workload on the final netlist with sign-off's parasitics at the typical
 corner. The table groups its figures.
 
-.. list-table:: Power on the workload, run s5
+.. list-table:: Power on the workload, run g4
    :header-rows: 1
 
    * - Group
@@ -580,40 +515,43 @@ corner. The table groups its figures.
      - Share
    * - SRAMs
      - ``macro_power_mw``
-     - 69.60
-     - 69.7%
+     - 73.20
+     - 65.9%
    * - Clock tree
      - ``clock_power_mw``
-     - 5.89
-     - 5.9%
+     - 7.34
+     - 6.6%
    * - Registers
      - ``sequential_power_mw``
-     - 13.54
-     - 13.6%
+     - 18.03
+     - 16.2%
    * - Other logic
      - ``combinational_power_mw``
-     - 10.78
-     - 10.8%
+     - 12.44
+     - 11.2%
    * - Total
      - ``power_mw``
-     - 99.81
+     - 111.01
      - 100%
 
 Both analyses count each SRAM at its Liberty power on the workload plus 4 mW. The SRAM views carry internal and
-leakage power, which the power analysis uses (33.60 mW for the nine SRAMs in run s5). The limits give 4 mW per SRAM (macro_mw
-in the [power] table), and sign-off adds that figure to each SRAM instance, so macro_power_mw is 33.60 + 9 x 4 =
-69.60 mW and power_mw includes it. The static IR analysis runs at that same total, so it also counts each SRAM at its
-Liberty power plus 4 mW, not at 4 mW alone. These lines of sign-off's run show it, for the first bin-buffer SRAM and
-the VDD rail (power in watts):
+leakage power, which the power analysis uses (37.20 mW for the nine SRAMs in run g4). The limits give 4 mW per SRAM
+(macro_mw in the [power] table), and sign-off adds that figure to each SRAM instance, so macro_power_mw is 37.20 + 9 x 4
+= 73.20 mW and power_mw includes it. The static IR analysis runs at that same total, so it also counts each SRAM at
+its Liberty power plus 4 mW, not at 4 mW alone. These lines of sign-off's run show it, for the first bin-buffer SRAM
+and the VDD rail (power in watts):
 
 ::
 
-    power/instances.tsv:  u_bins.u_half0.u_macro  fakeram_256x64  0.002698790282011032  3.3584619814064354e-6
-                          0.00012889999197795987  0.0028310485649853945
-    ir/VDD.tcl:           "u_bins.u_half0.u_macro" "0.006831048564985394"
-    ir/VDD.log:           Total power      : 9.98e-02 W
+    power/instances.tsv:  u_bins.u_half0.u_macro  fakeram_256x64  0.0029986475128680468  3.848354026558809e-6
+                          0.00012889999197795987  0.0031313959043473005
+    ir/VDD.tcl:           "u_bins.u_half0.u_macro" "0.007131395904347301"
+    ir/VDD.log:           Total power      : 1.11e-01 W
     ir/VDD.log:           Supply voltage   : 7.00e-01 V
-    ir/VDD.log:           Percentage drop  : 1.32 %
+    ir/VDD.log:           Percentage drop  : 1.56 %
+
+Against release 1.1 (99.8 mW), the 11.2 mW more come from the clock rate on the SRAMs (3.6 mW), the clock tree (1.4
+mW), the registers, 1,317 more of them (4.5 mW), and the other logic (1.6 mW).
 
 The activity comes from simulation without cell delays, so glitches are not counted, and the SRAM views are
 abstract. Every power and IR figure here is therefore an estimate.
@@ -625,8 +563,8 @@ SRAM views
 The nine SRAMs are the ASAP7 kit's abstract memories, whose Liberty views are typical only. What follows from that:
 
 * The block's SS and FF Liberty carry the same SRAM timing at both corners, with a 10% derate on the SRAM views.
-* The SRAMs' 50 ps input hold applies at FF as well, which is why their clock pins are taken early (68.6 to 75.2 ps ahead
-  of the core_clk registers' mean at SS in run s5).
+* The SRAMs' 50 ps input hold applies at FF as well, which is why their clock pins are taken early (82.5 to 84.1 ps ahead
+  of the core_clk registers' mean at SS in run g4).
 * The views' power is that of the typical corner, and sign-off adds 4 mW to each SRAM (see Power).
 * Every figure that rests on these views is an estimate. When real memory views replace them, the SRAM clock offset
   and the SRAM paths must be timed again.
@@ -690,8 +628,11 @@ does not model. A chip that times the block from its views may lose at most half
 the other half stays for jitter and the chip's own tree. Each check is held to half the smallest uncertainty of its
 kind over the two clocks: 5 ps for hold (10 ps) and 15 ps for setup (30 ps on core_clk). On sign-off's own parasitics
 nothing differs but the port budgets' reference register, so every check there is held to 5 ps. The readback reads
-the uncertainties from the limits file and derives the tolerances as it runs. The readbacks of runs s5 (release 1.0)
-and s8 (release 1.1) are in the runs' records (see the table of runs).
+the uncertainties from the limits file and derives the tolerances as it runs. The readback of run g4 is in its
+record (see the table of runs). It misses the 5 ps on one check: in shift mode at SS, the timer on sign-off's
+parasitics reads the worst setup path 5.13 ps below sign-off's figure. That path starts at core_rst_n, whose input
+delay counts from the views' reference register (u_egress.g_skid[3].pipe_skid[0]), and sign-off's extraction puts
+that register's clock 5.1 ps later than the layout tool's, which picked it as nearest the mean.
 
 Scan has 16 chains. Chain 0 holds the axil_clk flops and chains 1 to 15 hold the core_clk flops. For shift, set
 scan_en and test_mode high and run both clocks at 100 MHz.

@@ -11,7 +11,8 @@ antenna and context. A second-order timing loop per user takes error words from 
 sets the delay that the rotator applies.
 
 The block is hardened in ASAP7 as one flat macro at 1.0 GHz with about 58,000 placed cells (the first plan said
-53,000, see Sizing) and nine SRAMs, and the radio-unit SoC carries 16 copies. Bit-exact rules for every rounding, scaling and saturation point are in the
+53,000, see Sizing) and nine SRAMs. A faster grade closes at 1.11 GHz (see Speed grade of 900 ps). The radio-unit
+SoC carries 16 copies. Bit-exact rules for every rounding, scaling and saturation point are in the
 Arithmetic chapter. Ports and registers are in the Interface chapter.
 
 
@@ -641,6 +642,10 @@ The default is 16 because the sustained workload of this plan needs 16 contexts 
 bins, and 16 is the smallest value that carries it. The planned size of the block is therefore corrected to about
 58,000 placed cells. The design is neither padded nor cut to reach a number.
 
+The 900 ps grade (release 2.0) keeps NUM_CONTEXTS at 16. Its synthesis gives 57,495 cells, and the planned size of
+the grade is corrected to its measured count, 62,125 placed cells in the routed layout of run g4 (4,630 more than
+synthesis gives, 8.1%, against 10.6% in release 1.0).
+
 
 ECO 1: port handshakes at reset assertion
 ==========================================
@@ -711,3 +716,125 @@ existing nets and routes the seven nets whose pins change again. No cell is adde
 The AND gate that combined both rst_n_async nets for the ready flops, and the two rst_n_async select gates, stay in
 place with no load on the first. The RTL and constraint changes are a patch that make applies to a copy of the
 sources, so that make still builds and signs release 1.0 from the unchanged files.
+
+
+Speed grade of 900 ps (release 2.0)
+===================================
+
+Release 2.0 is a faster grade of the block with release 1.1's function, pins, memories, modes and limits, and
+core_clk closed at 0.9 ns (1.11 GHz) at SS. axil_clk is still core_clk divided by two at the source, 1.8 ns. The clock
+uncertainties (30 and 60 ps setup, 10 ps hold) and the outside parts of the port budgets stay in picoseconds, because
+they come from the clock source and the neighbours, so the block's part shrinks by the 100 ps: 550 ps for the ingress,
+400 ps for the egress, 350 ps for the error port, and 900 ps of axil_clk's period for the configuration port. Shift
+mode stays at 10 ns. The capacity becomes 384 samples per 512 cycles at 1.11 GHz, 833 Msps. The testbench's msps
+figure counts samples per 1,000 core cycles, so the grade's throughput is that figure divided by the period in
+nanoseconds (grade_msps, at least 833).
+
+It is a new implementation from RTL, not an ECO. Its configuration is signoff/kura_fcrx_900ps.toml on the grade's
+limits.
+
+Where the time goes
+-------------------
+
+Release 1.1's RTL was synthesized and placed at 0.9 ns before any change, and every failing endpoint was counted by
+class (run g1): at placement 507 endpoints failed, worst -133.0 ps. The complex multipliers led (338 endpoints), then
+paths that turned the notch's corner (82), other datapath registers that the slices had stranded far from their
+loads (83), three SRAM reads to their butterflies and one control path. No port class failed. The fixes follow these
+classes.
+
+Multipliers
+-----------
+
+Each real product of the complex multiplier is split by the twiddle's bytes, t = 256 t\ :sub:`hi` + t\ :sub:`lo` with
+t\ :sub:`hi` signed and t\ :sub:`lo` unsigned. The first stage forms the eight half products of 24 bits each and
+registers them, the second joins each pair into the exact 32-bit product, and the exact sums and the rounding follow
+as before. The multiplier therefore takes four cycles (CMUL_LATENCY) instead of three, and every stage is exact until
+the rounding, which stays where it was. The four FFT twiddle products, the rotator's and the IFFT's 32-point twiddle
+use it, and every signal that travels with their data (stage starts, twiddle positions, valid, first, last, the
+subband record and the tags) takes the same extra stage.
+
+The window multiply (16 x 13 bits) is split the same way by the weight's bits, w = 64 w\ :sub:`hi` + w\ :sub:`lo`, with
+four half products of 22 bits. The IFFT's W8 constant product meets the clock unsplit, so it takes an operand register
+instead, which keeps its latency equal to the general multiplier's as the IFFT requires.
+
+The notch's corner
+------------------
+
+The framer's SRAMs stand in the arm above the notch and the long FFT's delay lines in the foot below it. The slices
+of the FFT stay in the foot and those after the bin buffer run west from its pins, so the datapath turns the corner
+once, between the framer and the FFT. A register of its own (pipe_corner, with the valid, first flag and tag of its
+sample) takes the samples there, and the slice script gives it the column on the notch's vertical edge line, ahead of
+the FFT's input register. FFT_LATENCY becomes 538 cycles: 533, one for the corner and one for each of the four split
+twiddle multipliers.
+
+SRAM read to butterfly
+----------------------
+
+Each long-FFT SRAM read still reaches its butterfly register in the same cycle. The time comes from the SRAM clock
+lead and the butterflies' place at the SRAM pins, not from a register. With the lead of 82.5 to 84.1 ps at SS of run
+g4 the margins are:
+
+.. list-table:: SRAM margins at 0.9 ns with the early clock of run g4
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Budget
+   * - Hold at an SRAM input
+     - FF
+     - 27 + 49 - 55 - 10 = +11 ps before wire delay, with the SRAM clocks 48 to 50 ps ahead at FF
+   * - Setup at an SRAM input
+     - SS
+     - 900 - 83 - 55 - 30 = 732 ps for clock-to-Q and wire
+   * - SRAM read to butterfly register
+     - SS
+     - 900 - 30 - (240 - 83) - 15 = 698 ps for the butterfly, with the 10% derate on the 218 ps access time
+
+Sign-off measures the worst SRAM read to a butterfly register at +90.8 ps (stage 2's delay line), and no path into an
+SRAM input is among the 3,000 worst setup paths. The lead target of 80 +/- 10 ps therefore stays. A longer lead
+would give the reads time that they don't need and take hold margin from the SRAM inputs at FF.
+
+Kept rules
+----------
+
+The rotator's phase accumulation still takes one cycle and reloads at each subband start. An error word accepted in
+cycle t must still steer every extraction of its user that starts in cycle t+8 or later. The added stages lie behind
+the first bin read, so the extractor now samples the user's delay four cycles after it, as the subband's record leaves
+the window multiply. That point is still 82 cycles (EXTRACT_TO_EGRESS) before the first egress beat, so a word steers
+every extraction whose first bin read falls in cycle t or later. The unit test tb_error_timing holds the edge: it
+checks that a word taken in cycle t steers the extraction that starts in t+8 and every one from t on, and it fails on
+a path one cycle longer.
+
+Budgets
+-------
+
+NUM_CONTEXTS stays at 16, which the sustained workload needs, and is not sized again. The grade adds 1,317 flops
+(57,495 synthesized cells, 14,128 of them flops, against 53,578 and 12,811 for release 1.1's RTL at 0.9 ns). A split
+of the W8 constant product, 127 flops more, was dropped, because with it the outline came out at 34,048 um\ :sup:`2`,
+over the budget of 34,000.
+
+The outline is derived again from the grade's synthesis at 54%, with the same proportions, notch, pin sides and macro
+rules: 225.18 x 150.12 um, 33,804 um\ :sup:`2` of die, notch from (146.34, 75.06) um, 54.16% of the core L at sizing
+and 54.9% after the first placement. The floorplan check holds the die to the budget.
+
+Registers inside a split product are not 32-bit words, so the slice script has a second slice type for them. Each
+half-product vector is a column with bit 0 in the lowest row, the I part's columns stand side by side below the Q
+part's, and the block stands in the nearest free rows beside the word slice that they feed. The displacement report
+counts word and split bits apart against the rule (95% within 1 um, none beyond 3 um). A single column per product, as
+first planned, would be 192 rows (52 um) tall.
+
+Clock tree
+----------
+
+The tree keeps release 1.0's design and settings, checked against the shorter period: the register tree on M5 with
+LVT buffers and a skew bound of 30 ps, the SRAM clocks on a small tree of their own hung from the register tree's
+root with the lead above, and axil_clk balanced to core_clk's mean insertion. In run g4 the core_clk registers see 242.6
+to 271.4 ps at SS (28.8 ps of spread), the port registers lie within 12.0 ps of the mean, and the clock-path slew is at
+most 49.0 ps at SS against the 60 ps limit.
+
+Power
+-----
+
+Power on the workload is 111.0 mW in run g4, against 99.8 mW for release 1.1: the SRAMs take 73.2 mW, the clock tree
+7.3, the registers 18.0 and the other logic 12.4. The static IR drop is 1.56% on VDD, within 3%. Both are estimates
+(see the Integration notes).

@@ -251,3 +251,33 @@ core_clk at 0.9 ns. Their WNS is at 0.9 ns.
      - not run
      - 8,971 (as scan flops)
      - :doc:`g1_first_count`
+   * - g2
+     - ddc052f, 2487b41
+     - 900 ps grade: the grade's RTL and floorplan, detail placement, ideal clocks (RTL freeze)
+     - -26.1
+     - -88
+     - not timed
+     - not run
+     - not run
+     - 9,703 (as scan flops)
+     - :doc:`g2_grade_rtl`
+   * - g3
+     - bea3de4
+     - 900 ps grade, first layout to GDS; sign-off FAIL on the power workload's name and the missing record
+     - +65.8
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 10,353
+     - :doc:`g3_first_layout`
+   * - g4
+     - bea3de4
+     - whole sign-off of g3's layout with --record, SIGNOFF PASS
+     - +65.8
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,353
+     - :doc:`g4_grade_signoff`
