@@ -123,3 +123,32 @@ delay counts from a reference register: sign-off's session chose u_regs.tlast_co
 name u_egress.g_skid[3].pipe_skid[0], which the layout tool's extraction placed nearest the mean arrival and sign-off's
 extraction puts 5.1 ps later. The largest difference on the other checks is -7.45 ps (func SS setup on the views'
 parasitics). The miss stands in signoff/pending under views-readback.
+
+
+Runs g5 and g6: release run and fresh clone
+===========================================
+
+The release run g5 (``signoff run signoff/kura_fcrx_900ps.toml --release``, commit a7bd232, the same layout) passed
+with nothing open and the recorded figures compared, in 35 minutes 39 seconds beside run g6::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS kura_fcrx_900ps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run g6 is ``make signoff`` in a fresh clone of a7bd232, with build/ a link to an empty folder outside the checkout. It
+took 63 minutes 36 seconds on 8 threads beside runs g5 and CI. It rebuilt the layout from the sources with the same DEF
+(sha256 87479f0ed48325f5...; the GDS differs in its time stamp), and its sign-off printed the same figures line as run
+g4. The lock check had nothing to compare in a clone outside the project's folder, so the run counts 28 passed with
+lock not applicable. The project's checks followed::
+
+    SIGNOFF PASS kura_fcrx_900ps: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    clock-report: func PASS / shift PASS
+    vt-share: SLVT 13.8% of 62125 cells, within 28%
+    scan-shift: PASS (16 chains, 14128 flops)
+    reset-x: 12 control outputs watched for 64 cycles after release, 0 unknown values
+    check-selftest: 9 passed, 0 failed
+    slice-report: word: 3968 bits, split: 1240 bits, each 100.0% within 1.0 um
+    check-floorplan: die bounding box 33804 um2, budget 34000 um2
+    signoff: all passed
+
+CI (``.ci/run`` with an empty HOME in a fresh clone of commit 2295867) passed in 19 minutes 6 seconds, beside runs g6
+and g7.

@@ -281,3 +281,23 @@ core_clk at 0.9 ns. Their WNS is at 0.9 ns.
      - 0 (sign-off)
      - 10,353
      - :doc:`g4_grade_signoff`
+   * - g5
+     - a7bd232
+     - release run of the grade, SIGNOFF PASS, nothing open, record 18 of 18
+     - +65.8
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,353
+     - :doc:`g4_grade_signoff`
+   * - g6
+     - a7bd232
+     - make signoff in a fresh clone, SIGNOFF PASS and every project check, same DEF
+     - +65.8
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,353
+     - :doc:`g4_grade_signoff`
