@@ -154,3 +154,18 @@ On the routed DEF the check first failed on 16 chains, because timing repair had
 flops and the next scan input, and the check followed only buffers. It now follows inverters too, counts them, and
 fails a chain whose scan input sees an odd number, which case si-inverted shows. ``make signoff`` runs the check on
 the routed DEF, where it passes (58.4% of the L with the final cell area of 9,948 um\ :sup:`2`).
+
+
+The 900 ps grade
+----------------
+
+Release 2.0 adds three cases and replaces two. ``check_floorplan`` gets die-over-budget (a copy of the limits whose
+die_area_um2 goal is 30,000 um\ :sup:`2`: "die bounding box 33804 um2 is over the budget of 30000 um2"), and
+``slice_report`` gets split-moved (one split bit moved 5 um: "split: 1240 bits, 99.9% within 1.0 um ..., 1 beyond 3.0
+um"), while slices-moved now moves word bits only. Release 1.0's netlist and views are no longer built, so the two
+port-path cases that failed on them feed s_axis_tready's port buffer from core_rst_n in a copy of the final netlist
+(reset-to-ready-netlist) and of the views folder (reset-to-ready-views); both fail with "core_rst_n -> s_axis_tready
+through 1 cells", the second with "(no arc in kura_fcrx_ss.lib or kura_fcrx_ff.lib)".
+
+On the grade's layout, ``make check-selftest`` passed its 13 cases in 48 s (the layout of run g3), and ``make
+backend-selftest`` its 9 cases in run g6, the scan-shift case taking 682 s beside two other runs.
