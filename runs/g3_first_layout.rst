@@ -5,7 +5,9 @@ g3: first layout of the grade to GDS, and its sign-off
 The flow of commit bea3de4 (the RTL of ddc052f, the floorplan of 2487b41) took the grade from synthesis to the
 hand-off views without a change to the clock tree, routing or finishing settings of release 1.0: clock tree, repair
 and routing in 1 min 46 s on 8 threads, finishing and views in 2 min 28 s. The router's own check reported 0
-markers, with no overflow at global routing.
+markers. At global routing the router's forecast found the tightest area at (194.9, 49.0) um, beside stage 3's delay
+line, asking 119% of what detailed routing fills with ease, over 1% of the die; the first routes overflowed by 15
+tracks and the congestion iterations took that to none, with 0.3% of the die above 100% at the end.
 
 The flow's own timing, on flow.sdc with scan_en free:
 
