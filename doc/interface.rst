@@ -28,13 +28,13 @@ qualified by a valid signal.
      - in
      - 1
      -
-     - Core clock, 1.0 GHz (100 MHz in shift)
+     - Core clock, 1.11 GHz in release 2.0 and 1.0 GHz in releases 1.0 and 1.1 (100 MHz in shift)
      -
    * - axil_clk
      - in
      - 1
      -
-     - AXI4-Lite clock, 500 MHz (100 MHz in shift), from the same source as core_clk with rising edges aligned
+     - AXI4-Lite clock, half of core_clk (556 MHz in release 2.0, 500 MHz before; 100 MHz in shift), from the same source as core_clk with rising edges aligned
      -
    * - core_rst_n
      - in

@@ -43,9 +43,10 @@ the grade's 16 figures (commit a7bd232).
     PASS  goals        3 of 3 items passed
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       16 figures were written to runs/signoff.csv, not compared
-    figures: bench_msps=750 bench_cycles=15153 synth_cells=57495 die_area_um2=33804 core_area_um2=32998 
-cell_area_um2=10353 wire_length_um=4.3277e+05 power_mw=111.01 period_ns=0.9 setup_slack_ns=0.065763 
-hold_slack_ns=0.009529 timed_endpoints=58628 exceptions=7 excepted_endpoints=4741 max_delays_ns=4.5 grade_msps=833.33
+    figures: bench_msps=750 bench_cycles=15153 synth_cells=57495 die_area_um2=33804 core_area_um2=32998
+             cell_area_um2=10353 wire_length_um=4.3277e+05 power_mw=111.01 period_ns=0.9 setup_slack_ns=0.065763
+             hold_slack_ns=0.009529 timed_endpoints=58628 exceptions=7 excepted_endpoints=4741 max_delays_ns=4.5
+             grade_msps=833.33
     SIGNOFF PASS kura_fcrx_900ps: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The goals are bench_msps (750.0, at least 750.0), grade_msps (833.3, at least 833.0) and die_area_um2 (33,804
