@@ -55,6 +55,13 @@ if {$view in {func shift}} {
     # write_timing_model counts the driving cell into every arc of the model, so the
     # views leave the boundary's driver to the design that instantiates the block.
     proc set_driving_cell {args} {}
+    # The port budgets count from the register whose clock arrives nearest the mean, and
+    # the constraints name it when they are read. On unextracted wires that choice was
+    # 5.1 ps off the mean that sign-off sees on its extraction, so the wires come first.
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $out/kura_fcrx_${view}_wires.spef
+    read_spef $out/kura_fcrx_${view}_wires.spef
+    file delete $out/kura_fcrx_${view}_wires.spef
     set ::clock_tree_built 1
     read_sdc constraints/$view.sdc
     write_sdc $out/kura_fcrx_$view.sdc
