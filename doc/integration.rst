@@ -628,11 +628,12 @@ does not model. A chip that times the block from its views may lose at most half
 the other half stays for jitter and the chip's own tree. Each check is held to half the smallest uncertainty of its
 kind over the two clocks: 5 ps for hold (10 ps) and 15 ps for setup (30 ps on core_clk). On sign-off's own parasitics
 nothing differs but the port budgets' reference register, so every check there is held to 5 ps. The readback reads
-the uncertainties from the limits file and derives the tolerances as it runs. The readback of run g4 is in its
-record (see the table of runs). It misses the 5 ps on one check: in shift mode at SS, the timer on sign-off's
-parasitics reads the worst setup path 5.13 ps below sign-off's figure. That path starts at core_rst_n, whose input
-delay counts from the views' reference register (u_egress.g_skid[3].pipe_skid[0]), and sign-off's extraction puts
-that register's clock 5.1 ps later than the layout tool's, which picked it as nearest the mean.
+the uncertainties from the limits file and derives the tolerances as it runs. The readback of run g4's layout is in
+the record of run g4 (see the table of runs). All 16 timing checks pass, the largest difference 1.35 ps on sign-off's
+parasitics and 7.45 ps (func mode, setup at SS) on the views'. The views' constraints name the register nearest the
+mean clock arrival on the layout tool's extracted wires (u_regs.g_weight[105].entry_q[9] for core_clk) as the port
+budgets' reference; chosen on unextracted wires, the first views named one whose clock sign-off's extraction put 5.1
+ps off the mean.
 
 Scan has 16 chains. Chain 0 holds the axil_clk flops and chains 1 to 15 hold the core_clk flops. For shift, set
 scan_en and test_mode high and run both clocks at 100 MHz.

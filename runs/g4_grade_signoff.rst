@@ -153,3 +153,22 @@ lock not applicable. The project's checks followed::
 
 CI (``.ci/run`` with an empty HOME in a fresh clone of commit 2295867) passed in 19 minutes 6 seconds, beside runs g6
 and g7.
+
+
+The views' reference register
+=============================
+
+The readback's miss came from how the views' constraints were written. The mode sessions of ``flow/views.tcl`` read
+the constraints without parasitics, so the register nearest the mean clock arrival, which the views' SDC then names
+as the reference of every port delay, was chosen on unextracted wires. Commit 32aa066 extracts the wires in those
+sessions first; the layout itself is unchanged. The views' SDC now names u_regs.g_weight[105].entry_q[9] for core_clk
+and u_axil.w_data[12] for axil_clk, and the readback on run g7's parasitics passes all 16 checks::
+
+    readback: shift ss setup: sign-off 282.15 ps; timer on sign-off's parasitics 281.08 ps (-1.07 ps, within 5 ps);
+              timer on the views' parasitics 276.98 ps (-5.17 ps, within 15 ps)
+    readback: func ff setup: sign-off 200.47 ps; timer on sign-off's parasitics 201.82 ps (+1.35 ps, within 5 ps);
+              timer on the views' parasitics 201.72 ps (+1.25 ps, within 15 ps)
+    readback: pass
+
+Run g7 is the release run on commit f3ae801, with the readback's row still in signoff/pending: SIGNOFF PASS, 29
+passed, record 18 of 18, in 26 minutes 55 seconds.
