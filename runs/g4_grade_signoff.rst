@@ -172,3 +172,8 @@ and u_axil.w_data[12] for axil_clk, and the readback on run g7's parasitics pass
 
 Run g7 is the release run on commit f3ae801, with the readback's row still in signoff/pending: SIGNOFF PASS, 29
 passed, record 18 of 18, in 26 minutes 55 seconds.
+
+Run g9 is the release run of the release commit 32aa066 on the same layout, in 39 minutes 51 seconds beside run g8::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS kura_fcrx_900ps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -301,3 +301,23 @@ core_clk at 0.9 ns. Their WNS is at 0.9 ns.
      - 0 (sign-off)
      - 10,353
      - :doc:`g4_grade_signoff`
+   * - g7
+     - f3ae801
+     - release run with the readback's row in signoff/pending, SIGNOFF PASS, record 18 of 18
+     - +65.8
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,353
+     - :doc:`g4_grade_signoff`
+   * - g9
+     - 32aa066
+     - release run of the release commit, SIGNOFF PASS, nothing open, record 18 of 18
+     - +65.8
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,353
+     - :doc:`g4_grade_signoff`
