@@ -177,3 +177,13 @@ Run g9 is the release run of the release commit 32aa066 on the same layout, in 3
 
     PASS  record       18 of 18 items passed
     SIGNOFF PASS kura_fcrx_900ps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run g8 is ``make signoff`` followed by ``make views-readback`` in a fresh clone of 32aa066, with build/ a link to an
+empty folder outside the checkout. It took 73 minutes 22 seconds on 8 threads beside run g9. The DEF is the same as
+run g3's (sha256 87479f0ed48325f5...), the sign-off printed run g4's figures line, and every check passed::
+
+    SIGNOFF PASS kura_fcrx_900ps: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    check-selftest: 9 passed, 0 failed
+    signoff: all passed
+    readback: shift ss setup: sign-off 282.15 ps; timer on sign-off's parasitics 281.08 ps (-1.07 ps, within 5 ps)
+    readback: pass

@@ -321,3 +321,13 @@ core_clk at 0.9 ns. Their WNS is at 0.9 ns.
      - 0 (sign-off)
      - 10,353
      - :doc:`g4_grade_signoff`
+   * - g8
+     - 32aa066
+     - make signoff and make views-readback in a fresh clone, SIGNOFF PASS, every project check and the readback
+     - +65.8
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,353
+     - :doc:`g4_grade_signoff`
