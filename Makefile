@@ -163,10 +163,21 @@ bench-runs:
 .PHONY: bench-runs
 
 # continuous integration: the function checks, the flow through placement and its checks
-ci: model-test unit bench-runs function ci-flow equivalence early check-floorplan check-selftest
+ci: model-test unit bench-runs function ci-flow equivalence early check-floorplan check-selftest power-table-selftest
 	@echo "ci: all steps passed"
 
 .PHONY: model-test function ci
+
+# power of the workload by unit, by class and for each SRAM, from sign-off's power check
+# (POWER_RUN=DIR for another sign-off folder)
+POWER_RUN ?= build/signoff/kura_fcrx_900ps
+power-table:
+	scripts/power_table.py --signoff-dir $(POWER_RUN) --limits signoff/kura_fcrx_900ps.limits.toml
+
+power-table-selftest:
+	tests/checks/power_table_selftest.sh $(BUILD)/power_table_selftest
+
+.PHONY: power-table power-table-selftest
 
 # whole sign-off of the current design and the project's own checks of it
 signoff: views
