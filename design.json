@@ -33,6 +33,7 @@
   "rtl/reset_sync.sv",
   "rtl/rot_sine_rom.sv",
   "rtl/rotator.sv",
+  "rtl/sram_clock_gate.sv",
   "rtl/sram_sp_256x64.sv",
   "rtl/timing_loops.sv",
   "rtl/window_mult.sv"

@@ -159,6 +159,7 @@ module bin_buffer (
 
   sram_sp_256x64 u_half0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (ce_half0),
     .we    (we_half0),
     .addr  (addr_half0),
@@ -168,6 +169,7 @@ module bin_buffer (
 
   sram_sp_256x64 u_half1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (ce_half1),
     .we    (we_half1),
     .addr  (addr_half1),

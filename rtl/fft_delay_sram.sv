@@ -4,6 +4,7 @@ module fft_delay_sram #(
 ) (
   input  logic        clk,
   input  logic        gclk,
+  input  logic        scan_en,
   input  logic        rst_n_sync,
   input  logic        run,
   input  logic [31:0] feed,
@@ -53,6 +54,7 @@ module fft_delay_sram #(
   generate
     if (ADDRESS_BITS == 7) begin : gen_128
       regfile_2p_128x64 u_regfile (
+        .scan_en (scan_en),
         .rclk  (clk),
         .ren   (read_enable),
         .raddr (address),
@@ -64,6 +66,7 @@ module fft_delay_sram #(
       );
     end else begin : gen_64
       regfile_2p_64x64 u_regfile (
+        .scan_en (scan_en),
         .rclk  (clk),
         .ren   (read_enable),
         .raddr (address),

@@ -100,6 +100,7 @@ module fft_stage #(
       ) u_delay (
         .clk        (clk),
         .gclk       (gclk),
+        .scan_en    (scan_en),
         .rst_n_sync (rst_n_sync),
         .run        (run),
         .feed       (pipe_feed),

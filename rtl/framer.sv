@@ -305,6 +305,7 @@ module framer (
 
       sram_sp_256x64 u_buffer (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (sram_ce[a]),
         .we    (sram_we[a]),
         .addr  (sram_addr[a]),

@@ -1,5 +1,6 @@
 // Two-port register file, 128 words of 64 bits
 module regfile_2p_128x64 (
+  input  logic        scan_en,
   input  logic        rclk,
   input  logic        ren,
   input  logic [6:0]  raddr,
@@ -10,9 +11,28 @@ module regfile_2p_128x64 (
   output logic [63:0] rdata
 );
 
+  logic macro_rclk;
+  logic macro_wclk;
+
+  // each port's clock pin sees an edge only in a cycle with an access on that port;
+  // scan shift opens both gates
+  sram_clock_gate u_read_gate (
+    .clk     (rclk),
+    .en      (ren),
+    .test_en (scan_en),
+    .gclk    (macro_rclk)
+  );
+
+  sram_clock_gate u_write_gate (
+    .clk     (wclk),
+    .en      (wen),
+    .test_en (scan_en),
+    .gclk    (macro_wclk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (rclk),
-    .wclk      (wclk),
+    .rclk      (macro_rclk),
+    .wclk      (macro_wclk),
     .ren_in    (ren),
     .wen_in    (wen),
     .raddr_in  (raddr),
