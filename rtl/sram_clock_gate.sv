@@ -12,8 +12,7 @@ module sram_clock_gate (
     .CLK  (clk),
     .ENA  (en),
     .SE   (test_en),
-    .GCLK (gclk),
-    .IQ   ()
+    .GCLK (gclk)
   );
 
 endmodule

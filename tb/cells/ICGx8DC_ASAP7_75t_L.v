@@ -1,7 +1,6 @@
-// Clock gate cell model for simulation: the x8 gate with its latch output IQ
+// Clock gate cell model for simulation: the x8 gate
 module ICGx8DC_ASAP7_75t_L (
   output GCLK,
-  output IQ,
   input  ENA,
   input  SE,
   input  CLK
@@ -15,6 +14,5 @@ module ICGx8DC_ASAP7_75t_L (
       enable_latch <= ENA | SE;
 
   assign GCLK = CLK & enable_latch;
-  assign IQ = enable_latch;
 
 endmodule

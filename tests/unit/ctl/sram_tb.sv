@@ -15,8 +15,9 @@ module sram_tb;
   always #0.5 clk = ~clk;
 
   sram_sp_256x64 dut (
-    .clk   (clk),
-    .ce    (ce),
+    .clk     (clk),
+    .scan_en (1'b0),
+    .ce      (ce),
     .we    (we),
     .addr  (addr),
     .wdata (wdata),
