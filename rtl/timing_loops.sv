@@ -71,6 +71,9 @@ module timing_loops #(
   logic in_far;
   logic signed [23:0] update_f;
   logic signed [23:0] result_d;
+  logic stage1_clk;
+  logic stage2_clk;
+  logic result_clk;
 
   logic signed [23:0] loop_d [NUM_CONTEXTS];
   logic signed [23:0] loop_f [NUM_CONTEXTS];
@@ -147,9 +150,32 @@ module timing_loops #(
   assign in_near = update_valid[1] & (update_user[1] == in_user);
   assign in_far = update_valid[2] & (update_user[2] == in_user);
 
+  // Clock each update stage only while it takes a word. The stages hold between words, and no
+  // stage reads a neighbour's data without that neighbour's valid flag.
+  clock_gate u_gate_stage1 (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (stage1_clk)
+  );
+
+  clock_gate u_gate_stage2 (
+    .clk     (clk),
+    .en      (update_valid[1]),
+    .test_en (scan_en),
+    .gclk    (stage2_clk)
+  );
+
+  clock_gate u_gate_result (
+    .clk     (clk),
+    .en      (update_valid[2]),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
   // Scale the error and read the state. A result two words ahead is taken here, so that the loop
   // stages forward only from the word just ahead.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     update_user[1] <= in_user;
     update_p[1] <= scale(in_error, kp_shift);
     update_i <= scale(in_error, ki_shift);
@@ -175,7 +201,7 @@ module timing_loops #(
   end
 
   // pass the word on, with the delay two words ahead
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     update_user[2] <= update_user[1];
     update_p[2] <= update_p[1];
     update_f <= f_new;
@@ -205,7 +231,7 @@ module timing_loops #(
   end
 
   // keep the delay for the word behind
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     result_d <= d_new;
   end
 
