@@ -310,6 +310,11 @@ channel's beat and rise again at the edge that takes the response to it (s_axil_
 s_axil_rready with s_axil_rvalid for a read), so a ready is high whenever its channel is free and neither domain is
 in reset.
 
+The engine passes a request to the core domain at the first axil_clk edge at which it holds the whole request and
+has no other one open, and takes the core's answer two axil_clk edges later, at edge E. s_axil_bvalid or
+s_axil_rvalid rises just after E. With no other request waiting, E is the third axil_clk edge after the edge that
+takes the request's last beat.
+
 A read of an address that is not in the register table returns 0 with SLVERR, and a write to it has no effect and is
 answered SLVERR. Context, loop and window addresses are mapped only for c and u below NUM_CONTEXTS. A write to a
 read-only register has no effect and is answered OKAY. Bits that a register does not list read as 0, and writes to
@@ -481,14 +486,22 @@ Resets at the ports
 No port accepts a transfer while the logic behind it is in reset. Each ready output, m_axis_tvalid and the two
 AXI4-Lite response valids fall from registers at an edge of their own clock. A reset asserted between edges A0 and
 A1 of its domain's clock lowers them just after A2, and the logic behind them is reset at A3. A transfer taken at A1
-or A2 while a port was still high belongs to the traffic that the reset clears. A core reset also lowers
-s_axil_awready, s_axil_wready and s_axil_arready at the first axil_clk edge after the core domain's rst_n_sync
-falls (just after the second core_clk edge), and answers a request taken until then with SLVERR. In test mode the reset ports
-act on the ports directly.
+or A2 while a port was still high belongs to the traffic that the reset clears. In test mode the reset ports act on
+the ports directly.
 
 Release 1.0 lowered these outputs at the assertion itself, before any clock edge, through a gate on the
 synchronizer's asynchronously cleared output. Its Liberty models carry no arc for that path (see the Integration
 notes, section Resets).
+
+A core reset asserted between core_clk edges C0 and C1 reaches the AXI4-Lite engine at the first axil_clk edge
+after C2, because the core domain's rst_n_sync falls just after C2. At that edge s_axil_awready, s_axil_wready and
+s_axil_arready fall. The response to a request then depends only on its edge E (see AXI4-Lite):
+
+* If E is C2 or an earlier edge, the request is answered as without the reset, so a read returns its data with
+  OKAY. This is the case when the reset is asserted after the axil_clk edge before E.
+* If E comes after C2, the request is answered SLVERR, and a read returns 0. This holds for a request that is waiting
+  on the core domain when the engine sees the reset, and for every request taken up to the edge at which the
+  readies fall.
 
 .. list-table::
    :header-rows: 1
@@ -498,8 +511,8 @@ notes, section Resets).
      - State afterwards
    * - core_rst_n alone
      - s_axis_tready, err_ready and m_axis_tvalid low. s_axil_awready, s_axil_wready and s_axil_arready low. A request
-       that the core domain had not finished is answered SLVERR. A write whose address or data alone was taken before
-       the reset waits for the other half, and is served as usual once that is taken after the reset.
+       whose edge E comes after C2 is answered SLVERR. A write whose address or data alone was taken before the
+       reset waits for the other half, and is served as usual once that is taken after the reset.
      - Datapath empty, framer waiting for its first s_axis_tlast, contexts, loops and registers at their reset
        values, window table unchanged
    * - axil_rst_n alone

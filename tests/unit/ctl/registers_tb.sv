@@ -7,6 +7,7 @@ module registers_tb;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+  localparam realtime AXIL_PERIOD = 2.0;
 
   // core clock and a half-rate clock with aligned rising edges
   logic core_clk = 1'b0;
@@ -18,9 +19,9 @@ module registers_tb;
     #0.5;
     forever begin
       axil_clk = 1'b1;
-      #1.0;
+      #(AXIL_PERIOD / 2);
       axil_clk = 1'b0;
-      #1.0;
+      #(AXIL_PERIOD / 2);
     end
   end
 
@@ -182,8 +183,9 @@ module registers_tb;
 
   int errors = 0;
   int checks = 0;
-  int slverr_answers = 0;
-  int okay_answers = 0;
+  int finished_answers = 0;
+  int boundary_answers = 0;
+  int cut_answers = 0;
   int late_answers = 0;
   int window_answers = 0;
 
@@ -262,6 +264,15 @@ module registers_tb;
       core_reset_edges <= -1;
     end else if (core_reset_edges >= 0 && $realtime > core_asserted_at) begin
       core_reset_edges <= core_reset_edges + 1;
+    end
+  end
+
+  // note C2 of a core reset, the edge after which the core domain's synchronized reset is low
+  realtime core_c2_at;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n && core_reset_edges == 1) begin
+      core_c2_at = $realtime;
     end
   end
 
@@ -353,6 +364,7 @@ module registers_tb;
   int timeout_cycles = 200;
   bit abort = 1'b0;
   realtime taken_time;
+  realtime response_time;
 
   task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                             output logic [1:0] resp, output bit done);
@@ -378,6 +390,7 @@ module registers_tb;
       b_fire = bvalid && bready;
       if (b_fire) begin
         resp = bresp;
+        response_time = $realtime;
       end
       if (aw_fire || w_fire) begin
         taken_time = $realtime;
@@ -418,6 +431,7 @@ module registers_tb;
       if (r_fire) begin
         resp = rresp;
         data = rdata;
+        response_time = $realtime;
       end
       if (ar_fire) begin
         taken_time = $realtime;
@@ -573,6 +587,10 @@ module registers_tb;
     realtime reset_time;
     realtime release_time;
     bit transfer_in_window;
+    realtime answer_time;
+    logic [1:0] expected_resp;
+    string kind_name;
+    kind_name = is_write ? "write" : "read";
     length = 16 + ($urandom % 4);
     if (delay >= 0) begin
       start_transfer(is_write);
@@ -604,40 +622,42 @@ module registers_tb;
     release_time = $realtime;
     transfer_late = 1'b0;
     if (kind == 0) begin
-      // Core reset alone. The engine must answer, with SLVERR unless the core finished first. A transfer
-      // taken between the assertion and the fall of the readies is answered SLVERR, and one taken after the
-      // release is served normally.
+      // Core reset alone. The engine takes the core's answer at edge E, the third axil_clk edge after the edge
+      // that took the request, and the response is OKAY only if E is C2 or earlier, so that the engine has not
+      // yet seen the reset. Any later E gives SLVERR, and a request taken after the release is served normally.
       while (!transfer_finished) begin
         @(negedge core_clk);
       end
       transfer_late = taken_time > release_time;
       transfer_in_window = taken_time > reset_time && !transfer_late;
+      answer_time = taken_time + 3 * AXIL_PERIOD;
+      expected_resp = (transfer_late || answer_time <= core_c2_at) ? OKAY : SLVERR;
       checks++;
       if (!transfer_done) begin
         fail($sformatf("no response after a core reset at delay %0d", delay));
-      end else if (transfer_late && transfer_resp !== OKAY) begin
-        fail($sformatf("response %b to a transfer taken after the release of a core reset at delay %0d", transfer_resp,
-                       delay));
-      end else if (transfer_in_window && transfer_resp !== SLVERR) begin
-        fail($sformatf("response %b to a transfer taken after a core reset assertion at delay %0d, %s",
-                       transfer_resp, delay, "before the readies fell"));
-      end else if (transfer_resp !== SLVERR && transfer_resp !== OKAY) begin
-        fail($sformatf("response %b after a core reset at delay %0d", transfer_resp, delay));
+      end else if (transfer_resp !== expected_resp) begin
+        fail($sformatf("%s response %b after a core reset at delay %0d, expected %b: %s %0.1f, E %0.1f, C2 %0.1f ns",
+                       kind_name, transfer_resp, delay, expected_resp, "taken at", taken_time, answer_time,
+                       core_c2_at));
+      end else if (transfer_resp === OKAY && response_time != answer_time + AXIL_PERIOD) begin
+        fail($sformatf("OKAY response taken at %0.1f ns, expected just after E at %0.1f ns", response_time,
+                       answer_time));
       end else if (!is_write && transfer_resp === OKAY && transfer_data !== 32'h4643_5258) begin
         fail("read data wrong after a core reset");
       end else if (!is_write && transfer_resp === SLVERR && transfer_data !== 32'd0) begin
         fail("SLVERR read returned data");
       end
-      if (transfer_resp === SLVERR) begin
-        slverr_answers++;
-      end else begin
-        okay_answers++;
-      end
       if (transfer_late) begin
         late_answers++;
-      end
-      if (transfer_in_window) begin
+      end else if (transfer_in_window) begin
         window_answers++;
+      end else if (expected_resp === OKAY) begin
+        finished_answers++;
+        if (answer_time == core_c2_at) begin
+          boundary_answers++;
+        end
+      end else begin
+        cut_answers++;
       end
     end
   endtask
@@ -1148,8 +1168,10 @@ module registers_tb;
     join
     read_expect(12'h010, 32'h0000_0f0f);
 
-    $display("registers: core resets answered %0d SLVERR and %0d OKAY, %0d taken before the readies fell, %0d %s",
-             slverr_answers, okay_answers, window_answers, late_answers, "after the release");
+    $display("registers: core resets: %0d requests finished OKAY (%0d with E at C2), %0d cut off SLVERR, %s",
+             finished_answers, boundary_answers, cut_answers, "taken before the assertion");
+    $display("registers: core resets: %0d requests taken before the readies fell, %0d after the release",
+             window_answers, late_answers);
     $display("registers: %0d checks, %0d requests issued, %0d taken by the core", checks, issued, started);
     if (errors == 0) begin
       $display("registers: PASS");
