@@ -448,7 +448,7 @@ class Receiver:
                 if fields["user"] >= self.num_contexts:
                     raise ValueError(f"context {context} names user {fields['user']}")
 
-                # apply words accepted at least ERROR_LEAD cycles before the first bin read
+                # apply words accepted at least ERROR_LEAD cycles before the delay sample
                 while pending and (pending[0][0] < extraction
                                    or (pending[0][0] == extraction and pending[0][1] >= ERROR_LEAD)):
                     self.loops.error(pending.pop(0)[2])
