@@ -10,3 +10,4 @@ ASAP7 as one flat macro at 1.0 GHz (releases 1.0 and 1.1) and at 1.11 GHz (relea
 * `Interface <interface.rst>`_
 * `Design review <design_review.rst>`_
 * `Integration notes <integration.rst>`_
+* `Releases <releases.rst>`_

@@ -1,0 +1,463 @@
+========
+Releases
+========
+
+kura-fcrx has three signed-off releases. Release 1.0 is the block at 1.0 GHz, release 1.1 is 1.0 changed by a
+metal-only ECO so that the port handshakes fall at clock edges when a reset is asserted, and release 2.0 is release
+1.1's function implemented again from RTL at 0.9 ns (1.11 GHz), the 900 ps grade. Each release is one commit, and you
+rebuild and sign it from that commit in a fresh clone. This chapter gives what each release changed, its measured
+figures with the runs that produced them, what it closed and what it leaves open. Every run named here has its row
+in the table of runs (Runs) and its record beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 42 14 14 12
+
+   * - Release
+     - Commit
+     - What changed
+     - Whole sign-off
+     - Release run
+     - Fresh-clone rebuild
+   * - 1.0
+     - 79dd1d8
+     - First release, core_clk at 1.0 ns, axil_clk at 2.0 ns
+     - s5
+     - s6
+     - s7 (57 minutes)
+   * - 1.1
+     - e4f2c6c
+     - ECO 1 on 1.0's routed database: the eight handshake outputs fall from registers at an edge of their own clock
+     - s8
+     - s9
+     - s10 (1 hour 40 minutes)
+   * - 2.0
+     - 32aa066
+     - The 900 ps grade: 1.1's function from RTL with core_clk at 0.9 ns and axil_clk at 1.8 ns
+     - g4
+     - g9
+     - g8 (73 minutes)
+
+
+Rebuilding a release
+====================
+
+HEAD holds the release in progress, not the earlier ones. To rebuild and sign a release, clone the repository into a
+folder outside your checkout, check out the release commit and run its own ``make signoff`` there::
+
+    git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-1.0
+    cd /tmp/kura-fcrx-1.0 && git checkout 79dd1d8 && make signoff
+
+    git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-1.1
+    cd /tmp/kura-fcrx-1.1 && git checkout e4f2c6c && make signoff
+
+    git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-2.0
+    cd /tmp/kura-fcrx-2.0 && git checkout 32aa066 && make signoff && make views-readback
+
+Release 1.1's ``make signoff`` builds and signs release 1.0 on the way, applies the ECO and signs 1.1. Each of these
+rebuilds gave the same DEF as the release, bit for bit, and every figure of its table below. The times in the table
+above were taken on 8 threads beside other runs.
+
+
+Release 2.0
+===========
+
+Release 2.0 is commit 32aa066, the 900 ps grade. Its layout is that of runs g3 and g4, built by the flow of commit
+bea3de4 from the RTL of commit ddc052f. Its function is release 1.1's. core_clk closes at 0.9 ns at SS and axil_clk
+at 1.8 ns, with the clock uncertainties, port budgets in picoseconds, modes, memories, pins, Vt mix, layers, IR drop,
+slice rule, scan and clock gating as the specification gives them. It is signed by ``signoff/kura_fcrx_900ps.toml``.
+
+The release run g9 (``signoff run signoff/kura_fcrx_900ps.toml --release``) passed on that layout with nothing open and
+the recorded figures compared. ``make signoff`` with ``make views-readback`` in a fresh clone of 32aa066 (run g8)
+rebuilt the same layout, bit for bit in its DEF, and passed with every figure below. Commit a7bd232 was the first
+release candidate (runs g5 and g6). 32aa066 differs from it in the views' constraints alone, whose reference register
+is chosen on extracted wires, and in records and documents.
+
+What changed
+------------
+
+Release 1.1's RTL misses 0.9 ns by 133.0 ps once placed, on 507 endpoints (run g1). Release 2.0 changes it as
+follows:
+
+* Each real product of the complex multipliers and of the window multiply is formed from registered half products,
+  one more cycle each. Every signal that travels with the data is delayed alike, and no rounding point moves.
+* A register takes the samples where the layout turns the notch's corner, between the framer's arm and the FFT's
+  foot, and the slices after the bin buffer run west, so the datapath turns the corner once.
+* Each SRAM read still reaches its butterfly in one cycle, on the SRAM clock lead (+90.8 ps at SS).
+* The extractor samples the user's delay as the subband's record leaves the window stage, four cycles after the first
+  bin read. That keeps the error port's timing as in 1.1.
+* The outline is derived again at 54% within the budget of 34,000 um\ :sup:`2`, and the slice script places the
+  registers inside each split product as a second slice type.
+
+Placed at SS with ideal clocks, the grade's RTL misses by 26.1 ps, 2.9% of the period, against 133.0 ps before (run
+g2), and the clock tree's repair closes it. The Design plan, section "Speed grade of 900 ps", gives the derivations,
+and the Design review's findings G1 to G3 give the runs that cover them. The locked testbench and test cases are
+release 1.1's, unchanged.
+
+Targets and results
+-------------------
+
+Run g4 is the whole sign-off of release 2.0's layout with its figures recorded, built by commit a7bd232 and every later
+commit. Run g9 is the release run of 32aa066 on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 34 16
+
+   * - Item
+     - Target
+     - Measured
+     - Run
+   * - Sign-off verdict, func and shift modes
+     - SIGNOFF PASS
+     - SIGNOFF PASS: 28 checks passed, 6 not applicable. The release run passed with nothing open.
+     - g4, g9
+   * - core_clk period
+     - 0.9 ns (1.11 GHz) at SS
+     - 0.9 ns, setup slack +65.8 ps at SS in func mode, +282.2 ps in shift mode
+     - g4
+   * - Hold slack, worst corner
+     - 0 or more
+     - +9.5 ps at FF
+     - g4
+   * - Throughput
+     - bench_msps at least 750, grade_msps = bench_msps / 0.9 at least 833
+     - bench_msps 750.0, grade_msps 833.3. The testbench counts samples per 1,000 core cycles, so the grade carries
+       833 Msps at 0.9 ns.
+     - g4
+   * - Die area (bounding box of the L)
+     - at most 34,000 um\ :sup:`2`
+     - 33,804 um\ :sup:`2`, 225.18 x 150.12 um, notch from (146.34, 75.06) um
+     - g4, make check-floorplan
+   * - Utilization of the L, cells and macros
+     - 54% at sizing
+     - 54.16% at sizing, 54.9% after the first placement
+     - g2, g3
+   * - Placed cells
+     - within 106,000
+     - 62,125: 57,495 synthesized and 4,630 more in the routed layout (5,081 added, 451 taken out by repair)
+     - g4, make cell-table
+   * - Static IR drop, SRAMs at their Liberty power plus 4 mW each
+     - at most 3%
+     - 1.56% (10.9 mV) on VDD
+     - g4
+   * - SLVT share of the cells
+     - at most 28%
+     - 13.8% of 62,125 cells
+     - make vt-share on g3
+   * - Clock insertion, skew and slew
+     - balanced trees, clock-path slew within 60 ps
+     - core_clk 253.6 ps mean at SS, 28.8 ps of skew, port registers within 12.0 ps of the mean. axil_clk 259.5 ps,
+       4.4 ps. Slew at most 49.0 ps at SS.
+     - g4, make clock-report
+   * - Power on the workload
+     - reported
+     - 111.0 mW: SRAMs 73.2, clock tree 7.3, registers 18.0, other logic 12.4
+     - g4
+   * - Lines and branches covered
+     - at least 90%
+     - 100% of 1,960 lines and 100% of 1,265 branches, with the exclusions and their reasons in the sign-off
+       configuration
+     - g4
+   * - Mutants caught, all and control
+     - at least 85% and 70%
+     - 96.7% (29 of 30) and 100% (20 of 20), one survivor (an SRAM clock inverted, mutant 15)
+     - g4
+   * - DRC and LVS
+     - clean
+     - 0 violations in 74 of 368 windows. LVS opens, shorts and ports clean. The router's own check 0 markers.
+     - g4, g3
+   * - Slice displacement on the routed layout, word and split slices apart
+     - 95% within 1 um, none beyond 3 um
+     - word slices 3,968 bits and split slices 1,240 bits, each 100% within 1 um
+     - make views (g3)
+   * - Scan shift flush, four-state reset
+     - every chain, no unknown control output
+     - 16 chains, 14,128 flops, no mismatch. 12 control outputs, no unknown value after reset.
+     - make backend-checks on g3
+   * - Paths from an input port to an output port through no register
+     - none
+     - none in the netlist or the views
+     - make port-paths on g3
+   * - Hand-off views read back
+     - sign-off's slack within 5 ps on its parasitics, within 15 ps (setup) and 5 ps (hold) on the views'
+     - all 16 checks within their tolerances, the largest difference 1.35 ps on sign-off's parasitics and 7.45 ps
+       (setup at SS, func mode) on the views'
+     - make views-readback on g7's parasitics, and in run g8
+
+The plan's size of 53,000 placed cells is corrected to the 62,125 of run g4 in the plan's Sizing section, because
+NUM_CONTEXTS stays at 16 for the sustained workload.
+
+Closed in 2.0
+-------------
+
+* The whole sign-off passes on the grade's routed layout in both modes at every corner, with the goals bench_msps,
+  grade_msps and die_area_um2 in force (run g4, figures recorded). The release run of the release commit passes on it
+  with nothing open (run g9).
+* The RTL is frozen at commit ddc052f. Every change follows a class of the first count at 0.9 ns (run g1): split
+  complex and window products, a register where the datapath turns the notch's corner, and the user's delay sampled
+  after the window stage.
+* Function: the locked testbench and test cases, release 1.1's, pass on the RTL and on both netlists, with coverage
+  and mutants in sign-off. The model's self-checks and every unit test pass. Among them tb_error_timing holds an error
+  word accepted in cycle t to the extraction that starts in t+8, and fails on a path one cycle longer.
+* The project's own checks on the layout pass: clock slew, skew and insertion, the SLVT share, the scan shift flush of
+  all 16 chains (14,128 flops), the four-state reset run, the slice report of word and split slices apart, the
+  floorplan and scan check with the die budget, and the path check from inputs to outputs. Each was seen to fail on a
+  bad copy of its input (``make check-selftest``, ``make backend-selftest``).
+* The hand-off views are read back in fresh sessions (``make views-readback``). The timer repeats sign-off's slack
+  within the tolerances that the clock uncertainty gives, 5 ps on sign-off's parasitics and 15 ps (setup) or 5 ps
+  (hold) on the views' own. The first views missed by 5.13 ps on one check, because their constraints named a
+  reference register chosen on unextracted wires. Commit 32aa066 chooses it on extracted ones (record of run g4).
+* The stitched placement is proved equal to the RTL (``make equivalence``). The design has one level, so flat timing
+  across a hierarchy has nothing to judge, and sign-off's levels check says the same.
+* ``make signoff`` and ``make views-readback`` in a fresh clone of 32aa066 (run g8) rebuilt the same layout, passed the
+  whole sign-off with run g4's figures, and passed every project check above, both self-tests and the readback. The
+  same held for the release candidate a7bd232 before the views' fix (runs g5 and g6).
+* CI (``.ci/run`` with an empty HOME in a fresh clone of commit 2295867) passed in 19 minutes 6 seconds beside two
+  sign-off runs, within the 20-minute aim. It runs the model, the unit tests, the twelve testbench runs, sign-off's
+  function checks, the flow through global placement at 0.9 ns with its constraint checks, the equivalence proof, the
+  early sign-off run, the floorplan check and the self-test of the placed checks.
+
+Open in 2.0, and known weaknesses
+---------------------------------
+
+* The plan's 53,000 placed cells is not met. The grade places 62,125 cells, 57,495 of them from synthesis, and the
+  plan's Sizing section corrects the grade's planned size to that count.
+* The split slices stand as blocks of 24-row columns, one column per half-product vector, beside the word slice that
+  they feed, rather than as one column of all the product's bits in a row each. Such a column would be 52 um tall.
+  The displacement report counts them as their own type.
+* The corner register stands at the FFT's input, where the layout turns the corner, and not between stage 2 and the
+  first twiddle multiplier, where release 1.0's corner path ran. With the FFT's delay lines in the foot, stages 1 to 3
+  sit on one side of the corner.
+* The extractor samples the user's delay four cycles after a subband's first bin read, where 1.1 sampled it at the
+  read, so that the sample keeps its 82 cycles before the first egress beat that the locked testbench places error
+  words by. An error word now steers every extraction that starts in its own cycle or later (t+4 in 1.1, and t+8 is
+  the requirement). The locked testbench's own comments still call the sample point the first bin read. The notes of
+  the top-level testbench (Top-level testbench, section Timing conventions) now call it the delay sample.
+* One mutant survives (mutant 15): an SRAM clock inverted gives the same cycle results without delays, as in release
+  1.0.
+* Sign-off's DRC runs on a sample (74 of 368 windows), and LVS traces metal and vias only. Sign-off's RTL check rests
+  1,176 of 43,373 compare points on random simulation, most of them in the window's split registers.
+* The 16-bin delay range (-2048 to +300), release 1.1's two weaknesses at reset (a fault that changes only what the
+  block takes at A1 or A2 is invisible to the testbench, and the equivalence proof takes clears as settled at the
+  edge), and power and IR drop as estimates carry over from release 1.1.
+
+In release 2.0 the registers unit testbench accepted either OKAY or SLVERR for a request that a core reset cuts off
+while it waits on the core domain, so a wrong response there would have passed it. The testbench now expects the one
+response that the Interface chapter gives under "Resets at the ports", and the item is closed after 2.0.
+
+
+Releases 1.0 and 1.1
+====================
+
+Release 1.0 is commit 79dd1d8: the layout of run s5, from the RTL of commit 215a2b6 and the constraints, flow and
+settings of commit ca33750, with the documents and records up to it. The release run s6 (``signoff run
+signoff/kura_fcrx.toml --release``) passed whole on that layout with nothing open and the recorded figures compared,
+and ``make signoff`` in a fresh clone of 79dd1d8 (run s7) rebuilt the same layout and gave every figure below. Release
+1.0 stays as it is. HEAD no longer holds its configuration, because the locked testbench is now release 1.1's and its
+lock check would fail on 1.0's.
+
+Release 1.1 is commit e4f2c6c: release 1.0's routed database with ECO 1 applied (``eco/eco1.tcl``), from the RTL,
+testbench and constraint patches in eco/, which make applies to a copy of the sources in build/eco1/src. The whole
+sign-off run s8 (``signoff run signoff/kura_fcrx_eco1.toml --record``) passed, and the release run s9 (``--release``)
+passed on the same layout with nothing open and the recorded figures compared. ``make signoff`` in a fresh clone of
+e4f2c6c (run s10) built and signed release 1.0, applied the ECO and signed release 1.1, with the project's checks on
+both, rebuilt both layouts bit for bit in their DEF files, and gave every figure below for both releases. CI passed on
+e4f2c6c with 1.1's testbench among its steps. At HEAD, eco/ and release 1.1's configuration are gone, because their
+changes are the sources themselves.
+
+What ECO 1 changed
+------------------
+
+In 1.0 eight outputs (s_axis_tready, m_axis_tvalid, err_ready, s_axil_bvalid, s_axil_rvalid and the three AXI4-Lite
+readies) were gated by the reset synchronizers' asynchronously cleared output, although the logic behind them is reset
+two edges later. That left a path from each reset port to those outputs through no register, which 1.0's Liberty
+models do not carry, and a fall at an arbitrary phase of the other side's clock. In 1.1 each of them falls just after
+the second edge of its own clock after the assertion, gated by the synchronized reset that resets the logic behind it
+at the next edge, and every internal accept or take term uses exactly what the port shows. The three AXI4-Lite ready
+flops are cleared by the axil_clk domain's synchronized reset. In test mode the reset ports act directly, as in 1.0.
+The Interface chapter's "Resets at the ports" and the plan's section "ECO 1" give the behavior and the change, and the
+Design review's findings E1 to E3 the tests and runs that cover it.
+
+Targets and results
+-------------------
+
+Run s5 is the whole sign-off of release 1.0's layout (built by commit ca33750 and every later commit), s8 that of
+release 1.1's (built by commit 558a308 and every later commit). Where a row gives one figure for both, the two runs
+agree on it. The record of run s5 compares 1.0 with s2, the layout before closure, and the record of ECO 1 compares
+1.1 with 1.0. The make targets named here for release 1.1 (eco1-paths, eco1-checks) are those of commit e4f2c6c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 34 16
+
+   * - Item
+     - Target
+     - Measured
+     - Run (release)
+   * - Sign-off verdict, func and shift modes
+     - SIGNOFF PASS
+     - SIGNOFF PASS: 28 checks passed, 6 not applicable (1.0). 29 passed, the frozen check among them, 5 not
+       applicable (1.1).
+     - s5 (1.0), s8 (1.1)
+   * - core_clk period
+     - 1.0 ns
+     - 1.0 ns, setup slack +38.3 ps at SS (func) in both. In shift +195.8 ps (1.0) and +158.0 ps (1.1), where the
+       test-mode reset path now runs through the framer's accept gate.
+     - s5 (1.0), s8 (1.1)
+   * - Hold slack, worst corner
+     - 0 or more
+     - +7.1 ps at FF
+     - s5 (1.0), s8 (1.1)
+   * - Throughput (bench_msps)
+     - 750.0
+     - 750.0
+     - s5 (1.0), s8 (1.1)
+   * - Placed cells
+     - 53,000 planned, at most 106,000
+     - 57,926: 52,383 synthesized and 5,543 added by the layout (10.6%), over the plan. 1.1 places the same cells.
+     - s5 and make cell-table (1.0), s8 (1.1)
+   * - ECO 1: cells added and nets routed again
+     - no cell added, at most 16 nets
+     - 0 cells added, removed, resized or moved. 8 nets routed again, the 7 whose pins moved and one neighbour.
+     - s8 (1.1)
+   * - ECO 1: paths from delay_second to the eight ports, and the ready flops' clear pins
+     - met at SS and FF
+     - worst setup +155.7 ps (m_axis_tvalid, SS), worst hold +71.3 ps (err_ready, FF). Recovery +1,762.9 ps (SS),
+       removal +48.0 ps (FF).
+     - s8 (1.1), make eco1-paths
+   * - Paths from an input port to an output port through no register, func mode
+     - none
+     - none in the netlist or the views (1.1). 11 in 1.0's netlist, from the two reset ports, none of them in 1.0's
+       Liberty models.
+     - make port-paths on s8 (1.1) and s5 (1.0)
+   * - Die area (bounding box of the L)
+     - at most 31,890 um\ :sup:`2`
+     - 31,886 um\ :sup:`2`, 218.7 x 145.8 um, notch from (142.182, 72.9) um
+     - s5 (1.0), s8 (1.1)
+   * - Utilization of the L, cells and macros
+     - 54% at sizing
+     - 54.1% at sizing, 55.1% after the first placement, cell area 9,524 um\ :sup:`2` at the end
+     - p1, s5 (1.0), s8 (1.1)
+   * - Static IR drop, SRAMs at their Liberty power plus 4 mW each
+     - at most 3%
+     - 1.32% (9.3 mV)
+     - s5 (1.0), s8 (1.1)
+   * - SLVT share of the cells
+     - at most 28%
+     - 15.8%
+     - s5 (1.0), s8 and make eco1-checks (1.1)
+   * - Clock insertion and skew, core_clk at SS
+     - balanced trees
+     - 259.8 ps mean, 27.2 ps skew. axil_clk 266.8 ps mean (266.9 ps in 1.1), 3.1 ps skew.
+     - s5 (1.0), s8 and make eco1-checks (1.1)
+   * - Power on the workload
+     - reported
+     - 99.8 mW: SRAMs 69.6, clock tree 5.9, registers 13.5, other logic 10.8
+     - s5 (1.0), s8 (1.1)
+   * - Lines and branches covered
+     - at least 90%
+     - 100% and 100%, with the exclusions and their reasons in the sign-off configurations
+     - s5 (1.0), s8 (1.1)
+   * - Mutants caught, all and control
+     - at least 85% and 70%
+     - 96.7% and 100%, one survivor, in each release's own draw
+     - s5 (1.0), s8 (1.1)
+   * - DRC and LVS
+     - clean
+     - 0 violations in 66 of 330 windows. LVS opens, shorts and ports clean. The router's own check 0 markers.
+     - s5 and l4 (1.0), s8 and the ECO stage (1.1)
+   * - Slice displacement on the routed layout
+     - 95% within 1 um, none beyond 3 um
+     - 100% within 1 um (3,936 bits in 123 slices)
+     - s5 (1.0), make eco1-checks (1.1)
+   * - Routing layers
+     - M1 to M7, supplies to M9
+     - M2 to M7 used, supply pins on M9
+     - s5 (1.0), s8 (1.1)
+
+Closed in 1.0 and 1.1
+---------------------
+
+* The whole sign-off run passes on the routed layout in both modes, with the outline goal in force, for release 1.0
+  (run s5) and for release 1.1 (run s8, with the frozen check against 1.0's routed database and the ECO's goals).
+  runs/signoff.csv holds the recorded figures of both.
+* ECO 1 (release 1.1): the eight handshake outputs fall from registers at an edge of their own clock, and the
+  AXI4-Lite ready flops are cleared by their domain's synchronized reset. The change is eight pin moves on 1.0's
+  routed database, with no cell added or moved and eight nets routed again. The ECO netlist is equal to the
+  resynthesized patched RTL in sign-off's check and in the equivalence proof (``make eco1-equivalence``), and the
+  patched testbench's reset runs pass on 1.1's RTL and fail on 1.0's. No path runs from an input to an output through
+  no register in 1.1's netlist or views. The record of ECO 1 gives the figures.
+* Closure: the router's own check of the routed layout reports 0 markers, and the flow now stops on any. The cells
+  that the layout adds were tabled by class and stage and cut at their causes, from 10,876 to 5,543 (scan chains
+  ordered by clock-tree leaf, scan_en bounded by the shift period, the SRAM clock lead kept above its tolerance, and
+  hold margins that the estimate's measured error allows). The worst paths and the two known risks are on record. The
+  records of runs l1 to l4 and s5 give the figures.
+* The project's own checks on that layout pass: clock skew and insertion per clock and at the port registers, the
+  SLVT share, the scan shift flush of all 16 chains (12,811 flops), the four-state simulation in which none of the 12
+  control outputs is unknown after reset, the slice displacement report, and the floorplan and scan check. Each of
+  these checks was also seen to fail on a bad copy of its input (``make check-selftest`` and
+  ``make backend-selftest``).
+* The hand-off views (``make views``) are read back in fresh sessions (``make views-readback``): the LEF and both
+  Liberty models in the layout tool with the block placed in an empty die, and the netlist, parasitics and
+  constraints in the timer, which repeats sign-off's slack. The record of run s5 and the Integration notes give the
+  figures.
+* The RTL of 1.0 is frozen at commit 215a2b6, its last change.
+* The design has one level, so flat timing across a hierarchy has nothing to judge, and sign-off's ``levels`` check
+  says the same.
+* For 1.1 also: the frozen check (ports, base layers, pins, pin order and outline unchanged from 1.0's routed
+  database), the ECO's goals, the eight new paths and the ready flops' recovery and removal at SS and FF, the
+  port-path check on the netlist and the views, the project's own checks of the layout, and the views' readback.
+
+Open in 1.0 and 1.1, and known weaknesses
+-----------------------------------------
+
+Release 1.1 carries every item of 1.0 below but the asynchronous fall at reset, and adds the two items marked 1.1.
+
+* No 16-bin window meets the 40 dB limit on wrapped energy above a user delay of +300 (of +2048). You must give a
+  16-bin subband only to a user whose delay stays between -2048 and +300, and the Integration notes' bring-up sequence
+  gives the rule. The 32-bin shapes meet the limit over the whole range. See the Arithmetic chapter.
+* The plan's 53,000 placed cells is not met. That figure counted placed cells, synthesized and added together, so it
+  compares with the 57,926 of run s5: 52,383 from synthesis and 5,543 added by the layout. 16 contexts are needed to
+  fill a block with the sustained workload, and a context costs about 330 cells. At 8 contexts the same ratio would
+  still give about 55,200. The plan's Sizing section corrects the planned size to about 58,000.
+* One mutant survives (mutant 13): an SRAM clocked on the falling edge gives the same cycle results in simulation
+  without delays, and the testbench may not reach inside the design to see it. The record of run s2 explains it.
+* The commit refusal above 512 bins cannot occur at NUM_CONTEXTS = 16. The control unit test covers it at 20 and 32
+  contexts, and coverage leaves those lines out with that reason.
+* Sign-off's DRC runs on a sample of the die's windows (66 of 330 per run). Earlier draws (s2, and d1 with seeds 1 to
+  4, on the layout before closure) and s5 found no violation. Sign-off does not report how far the draws overlap, so
+  the whole die has not been shown clean. The kit has no LVS deck, so LVS traces metal and vias to the pins and
+  extracts no device.
+* Sign-off's RTL-to-netlist check rests 809 of 39,422 compare points on random simulation, not on a proof.
+* Sign-off's routing check and the router's own check disagree at the notch. With the M4 blockages set back along the
+  whole edge the router reported 0 markers while sign-off found five spacing violations near the notch's corner (run
+  s4). The final geometry satisfies both, but the router's check alone is not taken as proof there.
+* The layout tool's timer reads the longest setup paths up to 16 ps more pessimistically than sign-off's on the same
+  parasitics (+22.2 against +38.3 ps on the worst func path), so the worst-path list orders them a little differently
+  from sign-off.
+* The kit's clock-gate Liberty stops OpenSTA from passing a clock through a gate once scan_en is held at 1, so an
+  integrator timing shift mode with the kit's views leaves every gated register untimed. The readback uses copies
+  without that arc condition, and the Integration notes say how.
+* Release 1.0 only: the port readies fall asynchronously when a reset is asserted. Asserted within a flop's setup
+  window of an axil_clk or core_clk edge, the fall reaches the master outside the block at an arbitrary phase, so the
+  master may count a handshake that the block did not take. 1.0's netlist has 11 paths from the reset ports to those
+  outputs through no register, and its Liberty models carry none of them, so ``make port-paths`` fails on 1.0's
+  netlist and views. The Integration notes give the delays. The record of run s5 calls every port registered, which
+  holds for its models and not for its netlist. Release 1.1 closes this item.
+* Release 1.1: a fault that moves the framer's accept term back to tready_q, or any other that changes only what the
+  block takes at A1 or A2 of a reset, is invisible at the ports, because the reset clears that traffic at A3. The
+  testbench cannot catch it, and only the equivalence checks against the patched RTL do.
+* Release 1.1: the equivalence proof takes a clear that ends at a clock edge as settled before the edge, because the
+  ready flops are now cleared by a register of their own clock. Without that setting it reports a difference at
+  s_axil_arready in such a frame. The removal checks of the three clear pins (+48.0 ps at FF) are what make it hold.
+* The views readback holds setup on the views' own parasitics to 15 ps, half of core_clk's setup uncertainty, and
+  hold to 5 ps. The largest differences are 10.5 ps (release 1.0, shift mode at SS) and 9.2 ps (release 1.1, func mode
+  at SS). Before the readback applied sign-off's input driver to that session, it read 14.6 ps on 1.0's views and 23.0
+  ps on 1.1's, most of it the driver's delay on a path from core_rst_n, and the record of ECO 1 shows the path. The
+  rule that gives 5 and 15 ps was written after those figures had been seen, though it rests on the specification's
+  uncertainty and not on them.
+* CI aims at 20 minutes. With release 1.1's testbench it took 31.5 minutes beside two sign-off runs. Release 1.0's CI
+  had taken about 17 alone, and 1.1's testbench adds about 5 (run s9's record).
+* Power and IR drop count each SRAM at its Liberty power plus 4 mW, with an activity from simulation without cell
+  delays, so they are estimates.
