@@ -514,7 +514,8 @@ s_axil_arready fall. The response to a request then depends only on its edge E (
        whose edge E comes after C2 is answered SLVERR. A write whose address or data alone was taken before the
        reset waits for the other half, and is served as usual once that is taken after the reset.
      - Datapath empty, framer waiting for its first s_axis_tlast, contexts, loops and registers at their reset
-       values, window table unchanged
+       values, window table unchanged by the reset. A WINDOW write that the core had taken before the reset can
+       still reach the table although it is answered SLVERR, because the table has no reset.
    * - axil_rst_n alone
      - s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid and s_axil_rvalid low. The streams and the error
        port carry on.
