@@ -11,9 +11,9 @@ ALL_RTL := $(RTL)/kura_pkg.sv $(filter-out $(RTL)/kura_pkg.sv,$(sort $(wildcard 
 ALL_MODELS := $(sort $(wildcard $(REPO)/macros/*.v)) $(sort $(wildcard $(REPO)/tb/cells/*.v))
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads 1 --x-assign unique --x-initial unique
 
-sram_SOURCES := $(RTL)/sram_sp_256x64.sv
+sram_SOURCES := $(RTL)/sram_clock_gate.sv $(RTL)/sram_sp_256x64.sv
 reset_sync_SOURCES := $(RTL)/reset_sync.sv
-framer_SOURCES := $(RTL)/clock_gate.sv $(RTL)/sram_sp_256x64.sv $(RTL)/reset_sync.sv $(RTL)/framer.sv
+framer_SOURCES := $(RTL)/clock_gate.sv $(RTL)/sram_clock_gate.sv $(RTL)/sram_sp_256x64.sv $(RTL)/reset_sync.sv $(RTL)/framer.sv
 timing_loops_SOURCES := $(RTL)/clock_gate.sv $(RTL)/reset_sync.sv $(RTL)/timing_loops.sv
 registers_SOURCES := $(RTL)/clock_gate.sv $(RTL)/reset_sync.sv $(RTL)/timing_loops.sv $(RTL)/reg_file.sv \
   $(RTL)/axil_slave.sv

@@ -16,6 +16,7 @@ module sram_tb;
 
   sram_sp_256x64 dut (
     .clk   (clk),
+    .scan_en (1'b0),
     .ce    (ce),
     .we    (we),
     .addr  (addr),

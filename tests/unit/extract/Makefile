@@ -10,7 +10,7 @@ FOUR_STATE_SIM ?=
 
 RTL := $(REPO)/rtl
 MODELS := $(REPO)/macros/fakeram_256x64.v $(sort $(wildcard $(REPO)/tb/cells/*.v))
-SOURCES := $(RTL)/kura_pkg.sv $(RTL)/clock_gate.sv $(RTL)/cmul15.sv $(RTL)/sram_sp_256x64.sv \
+SOURCES := $(RTL)/kura_pkg.sv $(RTL)/clock_gate.sv $(RTL)/cmul15.sv $(RTL)/sram_clock_gate.sv $(RTL)/sram_sp_256x64.sv \
   $(RTL)/rot_sine_rom.sv $(RTL)/window_mult.sv $(RTL)/bin_buffer.sv $(RTL)/extractor.sv $(RTL)/rotator.sv \
   $(CURDIR)/tb_extract.sv
 TIMING_SOURCES := $(filter-out $(CURDIR)/tb_extract.sv,$(SOURCES)) $(RTL)/timing_loops.sv $(CURDIR)/tb_error_timing.sv

@@ -1,6 +1,8 @@
 rtl/kura_pkg.sv
 tb/cells/ICGx2_ASAP7_75t_L.v
+tb/cells/ICGx8DC_ASAP7_75t_L.v
 rtl/clock_gate.sv
+rtl/sram_clock_gate.sv
 rtl/cmul15.sv
 rtl/regfile_2p_128x64.sv
 rtl/regfile_2p_64x64.sv
