@@ -153,6 +153,7 @@ unit:
 	tests/unit/fft512/run.sh $(BUILD)/unit/fft512
 	tests/unit/ifft/run.sh $(BUILD)/unit/ifft
 	tests/unit/cmul/run.sh $(BUILD)/unit/cmul
+	SIMULATE="$(SIMULATE)" tests/unit/sram/run.sh $(BUILD)/unit/sram
 
 .PHONY: unit
 
