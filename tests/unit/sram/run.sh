@@ -54,12 +54,14 @@ for test in $tests; do
 done
 
 # Each variant is a copy of one wrapper with one gate pin tied. Every test that uses the wrapper
-# must fail on it, except that only the wrapper's own test raises scan_en. The first error line
+# must fail on it, except that only the wrapper's own test raises scan_en, so test_en tied low
+# is run there alone. The first error line
 # of each failing run is kept as evidence.
 variants=(
   "sp-open sram_sp_256x64 u_clock_gate en ce 1'b1"
   "sp-closed sram_sp_256x64 u_clock_gate en ce 1'b0"
   "sp-no-scan sram_sp_256x64 u_clock_gate test_en scan_en 1'b0"
+  "sp-scan-open sram_sp_256x64 u_clock_gate test_en scan_en 1'b1"
 )
 for size in 128 64; do
   for port in read write; do
@@ -68,6 +70,7 @@ for size in 128 64; do
       "rf$size-$port-open regfile_2p_${size}x64 u_${port}_gate en $enable 1'b1"
       "rf$size-$port-closed regfile_2p_${size}x64 u_${port}_gate en $enable 1'b0"
       "rf$size-$port-no-scan regfile_2p_${size}x64 u_${port}_gate test_en scan_en 1'b0"
+      "rf$size-$port-scan-open regfile_2p_${size}x64 u_${port}_gate test_en scan_en 1'b1"
     )
   done
 done
@@ -89,7 +92,7 @@ for variant in "${variants[@]}"; do
     sram_sp_256x64) users="sram_sp_hold bin_buffer_hold" ;;
     *) users="regfile_hold delay_sram" ;;
   esac
-  if [ "$pin" = test_en ]; then
+  if [ "$pin" = test_en ] && [ "$value" = "1'b0" ]; then
     users=${users%% *}
   fi
   for test in $users; do
