@@ -163,8 +163,20 @@ bench-runs:
 
 .PHONY: bench-runs
 
+# release 2.0's RTL against the current RTL over every bench run: ports and SRAM accesses per cycle
+COMPARE_REFERENCE ?= 32aa066
+rtl-compare:
+	@SIMULATE="$(SIMULATE)" scripts/rtl_compare.py --work $(BUILD)/rtl_compare --reference $(COMPARE_REFERENCE)
+
+# planted differences that the comparison must find
+rtl-compare-selftest:
+	@SIMULATE="$(SIMULATE)" scripts/rtl_compare.py --work $(BUILD)/rtl_compare_selftest --reference $(COMPARE_REFERENCE) \
+	    --self-test
+
+.PHONY: rtl-compare rtl-compare-selftest
+
 # continuous integration: the function checks, the flow through placement and its checks
-ci: model-test unit bench-runs function ci-flow equivalence early check-floorplan check-selftest power-table-selftest
+ci: model-test unit bench-runs rtl-compare rtl-compare-selftest function ci-flow equivalence early check-floorplan check-selftest power-table-selftest
 	@echo "ci: all steps passed"
 
 .PHONY: model-test function ci
