@@ -119,7 +119,7 @@ module delay_sram_tb;
       repeat (1 + $urandom % 60) cycle(1'b0);
     end
 
-    $display("delay_sram: run on 60% of cycles");
+    $display("delay_sram: run on 60%% of cycles");
     repeat (4000) cycle(($urandom % 10) < 6);
 
     total_checks = checks[0] + checks[1] + checks[2];
