@@ -124,3 +124,52 @@ For each SRAM
 
 Switching at the SRAM pins is 2 to 11 uW per macro and is left out of this table. Every SRAM clock pin sees every
 core_clk edge today, so the Liberty internal power is the same for every macro of a kind whatever its accesses.
+
+By clock gate
+=============
+
+The flops were grouped by the clock gate at the root of their clock net in the final netlist of run g4, and each
+gate's open share was read from the power check's activity (its GCLK toggle rate against core_clk's). The analysis
+script is not part of the flow, so only its result is kept here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12
+
+   * - Clock of the flops
+     - Flops
+     - Gates
+   * - Gate open in every cycle of the workload
+     - 7,736
+     - 20
+   * - Gate open in 10 to 99% of cycles
+     - 422
+     - 14
+   * - Gate open in under 10% of cycles
+     - 5,589
+     - 253
+   * - No gate, core_clk
+     - 365
+     -
+   * - No gate, axil_clk
+     - 16
+     -
+
+The 20 gates that never close are the long FFT's stage and twiddle gates, the short IFFT's, the rotator's, the
+window multiply's, the framer's output stream and the extractor's and bin buffer's control. These units run in every
+cycle of the workload, so their flops (about 2.1 uW each, 16 mW in all) are busy, not idle. Of the 365 flops on the
+ungated core_clk, about 210 are the timing loops' two update stages and their result register, which take a word
+only when an error word arrives, and the workload sends none. They are the one idle bank that is clocked in every
+cycle. In the banks that never close, 493 further flops toggle in under 0.2% of cycles, scattered over small control
+registers of a few bits each, and are left alone.
+
+The long FFT's flop delay lines
+===============================
+
+The flop delay lines of stages 4 to 8 hold 31, 15, 7, 3 and 1 samples of 32 bits, 1,824 flops that shift in every
+cycle, about 3.9 mW at 2.1 uW a flop. A circular buffer would clock only the word being written, which would save
+about 2.0 mW in stage 4 and 0.9 mW in stage 5, but each line needs a read multiplexer as wide as itself. With
+AO222x2 cells (0.175 um\ :sup:`2`, three inputs each) a 31-to-1 multiplexer is about 15 cells a bit, 84 um\ :sup:`2`
+for stage 4's 32 bits, and stage 5's 15-to-1 another 39 um\ :sup:`2`, before the write decoders and the word gates.
+That is more than the 94 um\ :sup:`2` that the area ceiling of 14,760 um\ :sup:`2` leaves above release 2.0, so the
+delay lines are not changed. This is an estimate from cell areas, and no such structure was built.
