@@ -154,6 +154,7 @@ unit:
 	tests/unit/ifft/run.sh $(BUILD)/unit/ifft
 	tests/unit/cmul/run.sh $(BUILD)/unit/cmul
 	SIMULATE="$(SIMULATE)" tests/unit/sram/run.sh $(BUILD)/unit/sram
+	tests/unit/mutants/run.sh $(BUILD)/unit/mutants
 
 .PHONY: unit
 
