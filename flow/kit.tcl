@@ -3,7 +3,7 @@
 set kit $::env(PLATFORM_DIR)
 set memories {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 
-set_thread_count 8
+set_thread_count 4
 
 # read the physical views
 read_lef $kit/lef/asap7_tech_1x_201209.lef
