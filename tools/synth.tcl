@@ -8,7 +8,7 @@ set rtl_files [lrange $argv 2 end]
 set kit $::env(PLATFORM_DIR)
 file mkdir $out_dir
 
-set_thread_count 8
+set_thread_count 4
 
 # read the slow-corner cells, LVT first so that flops and clock buffers stay LVT
 foreach group {INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz
