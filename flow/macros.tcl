@@ -96,6 +96,86 @@ foreach inst [concat $framer_srams $fft_stages $bin_srams] {
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# note the sites that taps and endcaps take, and the rows
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set rows [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set site_step [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Return the orientation of the row at y if it holds x to x + width clear of taken sites, or "".
+proc free_site {x y width} {
+    global taken rows
+    if {![dict exists $rows $y]} { return "" }
+    set orient ""
+    foreach span [dict get $rows $y] {
+        if {$x >= [lindex $span 0] && $x + $width <= [lindex $span 1]} { set orient [lindex $span 2] }
+    }
+    if {$orient eq "" || ![dict exists $taken $y]} { return $orient }
+    foreach span [dict get $taken $y] {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} { return "" }
+    }
+    return $orient
+}
+
+# place each SRAM clock gate at its macro clock pin, locked
+# The gate drives 25 fF of macro pin, so its output wire is kept to the halo's width; the
+# placer then draws the gate's enable logic to it.
+set core_origin [expr {round($core_margin * $dbu)}]
+set sram_gates 0
+foreach inst [concat $framer_srams $fft_stages $bin_srams] {
+    set pins_west [expr {[$inst getOrient] eq "R0"}]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "macros: [$inst getName]/[[$iterm getMTerm] getName] is driven by [$gate getName], no clock gate"
+        }
+        set pin [$iterm getBBox]
+        set pin_x [expr {$pins_west ? [$pin xMin] : [$pin xMax]}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set width [[$gate getMaster] getWidth]
+        set start [expr {$pins_west ? [$pin xMin] - round($macro_halo * $dbu) - $width : [$pin xMax] + round($macro_halo * $dbu)}]
+        set start [expr {$core_origin + ($start - $core_origin) / $site_step * $site_step}]
+        set pin_row [expr {$core_origin + ($pin_y - $core_origin) / $row_step * $row_step}]
+        set best {}
+        foreach offset {0 -1 1 -2 2} {
+            set y [expr {$pin_row + $offset * $row_step}]
+            for {set step 0} {$step < 100} {incr step} {
+                set x [expr {$start + ($pins_west ? -$step : $step) * $site_step}]
+                set orient [free_site $x $y $width]
+                if {$orient ne ""} break
+            }
+            if {$orient eq ""} continue
+            set near [expr {$pins_west ? $x + $width : $x}]
+            set cost [expr {abs($near - $pin_x) + abs($y + $row_step / 2 - $pin_y)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $x $y $orient]
+            }
+        }
+        if {$best eq ""} {
+            error "macros: no free site for [$gate getName] at [$inst getName]"
+        }
+        lassign $best cost x y orient
+        $gate setOrient $orient
+        $gate setLocation $x $y
+        $gate setPlacementStatus LOCKED
+        dict lappend taken $y [list $x [expr {$x + $width}]]
+        incr sram_gates
+        puts [format "macros: clock gate %s at (%.3f, %.3f), %.2f um from %s" [$gate getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$cost / double($dbu)}] [[$iterm getMTerm] getName]]
+    }
+}
+puts "macros: $sram_gates SRAM clock gates placed at their pins"
+
 # place the pins by interface
 source flow/settings/pins.tcl
 source flow/pins.tcl
