@@ -110,7 +110,7 @@ early: $(BUILD)/8_detail_place.odb
 # the placed design and the flow settings against the floorplan and scan targets
 check-floorplan: $(BUILD)/8_detail_place.odb
 	scripts/check_floorplan.py --def $(BUILD)/8_detail_place.def --chains $(BUILD)/scan_chains.json --settings flow/settings \
-	    --limits signoff/kura_fcrx_900ps.limits.toml
+	    --netlist $(BUILD)/synth/kura_fcrx.v --limits signoff/kura_fcrx_900ps.limits.toml
 
 # slice displacement against the scripted sites (DEF=... for another database)
 slice-report: $(BUILD)/8_detail_place.odb
@@ -187,7 +187,7 @@ signoff: views
 	$(MAKE) --no-print-directory backend-selftest || status=1; \
 	scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(BUILD)/final/kura_fcrx.def || status=1; \
 	scripts/check_floorplan.py --def $(BUILD)/final/kura_fcrx.def --chains $(BUILD)/cts/scan_chains.json \
-	    --settings flow/settings --limits signoff/kura_fcrx_900ps.limits.toml || status=1; \
+	    --settings flow/settings --netlist $(BUILD)/synth/kura_fcrx.v --limits signoff/kura_fcrx_900ps.limits.toml || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: all passed"; else echo "signoff: FAILED"; fi; \
 	exit $$status
 

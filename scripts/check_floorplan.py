@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Floorplan and scan check
 
-check_floorplan.py --def PLACED.def --chains scan_chains.json --settings flow/settings [--limits LIMITS.toml]
+check_floorplan.py --def PLACED.def --chains scan_chains.json --settings flow/settings --netlist SYNTH.v
+                   [--limits LIMITS.toml]
 
 Holds a placed design and the flow's settings to the floorplan and scan targets:
 outline and utilization of the L, keep-outs, macro places and orientations, pin
 sides and layers, scan chains and their clocks, and routing layers, and the die's
-bounding box against the die_area_um2 goal of the limits file where one is given. Exits 1 on any
+bounding box against the die_area_um2 goal of the limits file where one is given, and the
+synthesized cells and macros against the area ceiling of the core L. Exits 1 on any
 failure. The kit's LEF views come from PLATFORM_DIR.
 """
 import argparse
@@ -151,6 +153,31 @@ class Design:
                 self.wiring_layers[layer] += 1
 
 
+def synthesized_area(path, sizes):
+    """Return the cell and macro area of a synthesized netlist, flops at their scan twins' size."""
+    cells = macros = 0.0
+    count = 0
+    missing = set()
+    for master in re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", open(path).read(), re.M):
+        if master == "module":
+            continue
+        scan = re.sub(r"^DFFHQNx(\d)_", r"SDFHx\1_", master)
+        if scan not in sizes:
+            missing.add(master)
+            continue
+        width, height = sizes[scan]
+        if master.startswith("fake"):
+            macros += width * height
+        else:
+            cells += width * height
+            count += 1
+    if missing:
+        fail(f"{path}: no LEF size for " + ", ".join(sorted(missing)))
+    if not count:
+        fail(f"{path}: no standard cells")
+    return cells, macros, count
+
+
 def die_area_budget(file):
     """Return the max of the die_area_um2 goal in a limits file."""
     try:
@@ -172,6 +199,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--netlist", required=True, help="the synthesized netlist")
     parser.add_argument("--limits")
     args = parser.parse_args()
 
@@ -244,6 +272,15 @@ def main():
     note(f"utilization of the L {100 * utilization:.1f}% (cells {cells:.0f} um2, macros {macros_area:.0f} um2, core {core_area:.0f} um2)")
     if utilization < target - 0.01 or utilization > target + UTILIZATION_GROWTH:
         fail(f"utilization {100 * utilization:.1f}% is outside {100 * (target - 0.01):.0f}% to {100 * (target + UTILIZATION_GROWTH):.0f}%")
+
+    # area ceiling: the synthesized cells, flops as scan flops, and the macros in a share of the core L
+    synth_cells, synth_macros, synth_count = synthesized_area(args.netlist, sizes)
+    ceiling = settings["area_ceiling"] * core_area
+    note(f"synthesized {synth_count} cells {synth_cells:.1f} um2 + macros {synth_macros:.1f} um2 = "
+         f"{synth_cells + synth_macros:.1f} um2, ceiling {100 * settings['area_ceiling']:.1f}% of the core L "
+         f"{core_area:.1f} um2 = {ceiling:.1f} um2")
+    if synth_cells + synth_macros > ceiling:
+        fail(f"synthesized cells and macros {synth_cells + synth_macros:.1f} um2 are over the ceiling of {ceiling:.1f} um2")
 
     # keep-outs: nothing in the notch, nothing in a macro's halo, every cell in the core
     for name, box in boxes.items():

@@ -2,6 +2,8 @@
 
 # outline: an L whose north-east notch holds the carrier's final decimator
 set target_utilization 0.54
+# synthesized cells, flops as scan flops, and macros may take at most this share of the core L
+set area_ceiling 0.545
 set aspect_ratio 1.5
 set notch_width_share 0.35
 set notch_height_share 0.50

@@ -130,6 +130,7 @@ def write(path, text):
 def floorplan_command(build, def_file=None, chains=None, settings=None, limits=None):
     return [str(ROOT / "scripts/check_floorplan.py"), "--def", str(def_file or build / "8_detail_place.def"),
             "--chains", str(chains or build / "scan_chains.json"), "--settings", str(settings or ROOT / "flow/settings"),
+            "--netlist", str(build / "synth/kura_fcrx.v"),
             "--limits", str(limits or ROOT / "signoff/kura_fcrx_900ps.limits.toml")]
 
 
@@ -152,6 +153,18 @@ def small_budget(build, work):
         raise RuntimeError("no die area budget of 34000 in the limits")
     path = write(work / "small_budget.toml", re.sub(r'^max = 34000\.0$', "max = 30000.0", text, flags=re.M))
     return floorplan_command(build, limits=path), {}
+
+
+def low_ceiling(build, work):
+    settings = work / "settings_ceiling"
+    shutil.rmtree(settings, ignore_errors=True)
+    shutil.copytree(ROOT / "flow/settings", settings)
+    floorplan = settings / "floorplan.tcl"
+    text = floorplan.read_text()
+    if not re.search(r"^set area_ceiling 0\.545$", text, re.M):
+        raise RuntimeError("no area_ceiling 0.545 in flow/settings/floorplan.tcl")
+    floorplan.write_text(re.sub(r"^set area_ceiling 0\.545$", "set area_ceiling 0.53", text, flags=re.M))
+    return floorplan_command(build, settings=settings), {}
 
 
 def high_layers(build, work):
@@ -480,6 +493,8 @@ PLACED = [
     Case("check_floorplan", "chain-declared-clock", declared_clock, r"chain 1 is on axil_clk, not core_clk"),
     Case("check_floorplan", "signal-layer-m8", high_layers, r"signal layers M2-M8 leave M1 to M7"),
     Case("check_floorplan", "die-over-budget", small_budget, r"die bounding box \d+ um2 is over the budget of 30000 um2"),
+    Case("check_floorplan", "area-over-ceiling", low_ceiling,
+         r"synthesized cells and macros [\d.]+ um2 are over the ceiling of [\d.]+ um2"),
     Case("slice_report", "slices-moved", slices_moved, r"slice-report: word: .* [1-9]\d* beyond 3\.0 um"),
     Case("slice_report", "split-moved", split_moved, r"slice-report: split: .* 1 beyond 3\.0 um"),
     Case("flow_checks", "unmatched-query", flow_checks(unmatched_query), r"get_ports s_axis_tkeep matches nothing"),
