@@ -185,6 +185,8 @@ signoff: views
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory backend-checks || status=1; \
 	$(MAKE) --no-print-directory backend-selftest || status=1; \
+	$(MAKE) --no-print-directory port-paths NETLIST=$(BUILD)/final/kura_fcrx.v SDC=constraints/func.sdc \
+	    VIEWS=$(BUILD)/views || status=1; \
 	scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(BUILD)/final/kura_fcrx.def || status=1; \
 	scripts/check_floorplan.py --def $(BUILD)/final/kura_fcrx.def --chains $(BUILD)/cts/scan_chains.json \
 	    --settings flow/settings --netlist $(BUILD)/synth/kura_fcrx.v --limits signoff/kura_fcrx_900ps.limits.toml || status=1; \
