@@ -83,20 +83,29 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 puts "cts: $port_buffers ports buffered"
 
-# take the SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own and clock them late;
-# they are hung on the register tree once it stands.
+# take the SRAM clock gates off the tree
+# Each macro clock pin hangs on its own clock gate, which stands at the pin. The tree builder
+# would put the gates on a macro tree of their own and clock them late; they are hung on the
+# register tree once it stands.
+set sram_pins {}
+set sram_gates {}
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        if {![$iterm isClocked]} continue
-        set net [$iterm getNet]
-        lappend sram_clock_pins [list $iterm [$net getName]]
-        $iterm disconnect
+        if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: [pin_name $iterm] is not driven by a clock gate"
+        }
+        set gate_clock [$gate findITerm CLK]
+        lappend sram_pins $iterm
+        lappend sram_gates $gate
+        lappend sram_clock_pins [list $gate_clock [[$gate_clock getNet] getName]]
+        $gate_clock disconnect
     }
 }
-puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+puts "cts: [llength $sram_clock_pins] SRAM clock gates taken off the tree"
 
 # build the trees
 set_wire_rc -clock -layer $clock_wire_layer
@@ -124,22 +133,22 @@ proc sram_lead {pins} {
     mean [lmap iterm $pins {expr {[sram_launch $iterm] - [clock_arrival [get_pins [pin_name $iterm]]]}}]
 }
 
-# give the SRAM clock pins a small tree of their own
-# It hangs below the root buffer of the register tree and is delayed so that the SRAM
-# clocks arrive the lead ahead of the registers that launch into them. Their clock to Q
-# then covers the SRAM hold at the fast corner without delay cells.
-set sram_pins [lmap entry $sram_clock_pins {lindex $entry 0}]
+# give the SRAM clock gates a small tree of their own
+# It hangs below the root buffer of the register tree and is delayed so that the macro clock
+# pins, behind their gates, see the clock the lead ahead of the registers that launch into
+# them. Their clock to Q then covers the SRAM hold at the fast corner without delay cells.
+set gate_pins [lmap entry $sram_clock_pins {lindex $entry 0}]
 set root_net [$block findNet [lindex $sram_clock_pins 0 1]]
 foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
         set hang_net [[[$iterm getInst] findITerm Y] getNet]
     }
 }
-foreach iterm $sram_pins {
+foreach iterm $gate_pins {
     $iterm connect $hang_net
 }
 set sram_root [get_full_name [insert_buffer -buffer_cell $sram_root_buffer \
-    -load_pins [lmap iterm $sram_pins {pin_name $iterm}] -buffer_name sram_clock_root -net_name sram_clock]]
+    -load_pins [lmap iterm $gate_pins {pin_name $iterm}] -buffer_name sram_clock_root -net_name sram_clock]]
 set sram_net [[[$block findInst $sram_root] findITerm Y] getNet]
 clock_tree_synthesis -clk_nets [list [$sram_net getName]] -buf_list $clock_buffers -no_inverters \
     -max_skew $clock_max_skew
@@ -154,6 +163,7 @@ if {$lead < $sram_clock_lead - $sram_clock_tolerance} {
     $root_input connect $root_net
     estimate_parasitics -placement
     set lead [sram_lead $sram_pins]
+    puts [format "cts: SRAM tree fed ahead of the register tree's root buffer, lead %.1f ps" $lead]
 }
 # A delay stage that takes the lead below the tolerance is taken out again: a lead
 # above the target costs the SRAM input paths setup slack, which they have, while one
