@@ -113,6 +113,125 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_i
     -max_skew $clock_max_skew
 estimate_parasitics -placement
 
+# Return the largest slew at any of the pins in a scene.
+proc worst_slew {pins {scene ss}} {
+    set worst 0.0
+    foreach pin $pins {
+        with_output_to_variable text [list report_slews -scenes $scene -digits 3 $pin]
+        foreach {- low high} [regexp -all -inline {([0-9.]+):([0-9.]+)} $text] {
+            set worst [expr {max($worst, $high)}]
+        }
+    }
+    return $worst
+}
+
+# Return the spread of the register arrivals of a clock at the slow corner and the largest
+# distance of a port register from their mean.
+proc register_spread {clock} {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} continue
+        dict set arrivals [get_full_name $cell] [clock_arrival $pin]
+    }
+    set values [dict values $arrivals]
+    set mean [mean $values]
+    set ports {}
+    foreach port [all_inputs] {
+        if {[get_name $port] ni {core_clk axil_clk scan_en test_mode}} {
+            lappend ports $port
+        }
+    }
+    set port_registers [lmap pin [get_fanout -from $ports -endpoints_only] {get_full_name [get_cells -of_objects $pin]}]
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+        lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+    }
+    set port_spread 0.0
+    foreach register [lsort -unique $port_registers] {
+        if {[dict exists $arrivals $register]} {
+            set port_spread [expr {max($port_spread, abs([dict get $arrivals $register] - $mean))}]
+        }
+    }
+    list [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $port_spread
+}
+
+# the buffers of the register tree, by depth, through its clock gates
+proc tree_buffers {net} {
+    set found {}
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net depth
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set gated [[$inst findITerm GCLK] getNet]
+                if {$gated ne "NULL"} {
+                    lappend queue [list $gated $depth]
+                }
+            } elseif {[string match BUF* $master]} {
+                lappend found [list $inst $depth]
+                lappend queue [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+proc buffer_loads {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [get_pins [pin_name $iterm]]
+        }
+    }
+    return $loads
+}
+
+proc tree_cells {buffers} {
+    set counts [dict create]
+    foreach entry $buffers {
+        dict incr counts [[[lindex $entry 0] getMaster] getName]
+    }
+    set text {}
+    foreach master [lsort [dict keys $counts]] {
+        lappend text "[dict get $counts $master] $master"
+    }
+    join $text ", "
+}
+
+# the register tree as built: cells of its trunk and leaves, skew and port-register spread
+set tree [tree_buffers [$block findNet core_clk]]
+set trunk {}
+set leaves {}
+set trunk_slew 0.0
+set leaf_slew 0.0
+foreach entry $tree {
+    set inst [lindex $entry 0]
+    set slew [worst_slew [buffer_loads $inst]]
+    set feeds_tree 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            set feeds_tree 1
+        }
+    }
+    if {$feeds_tree} {
+        lappend trunk $entry
+        set trunk_slew [expr {max($trunk_slew, $slew)}]
+    } else {
+        lappend leaves $entry
+        set leaf_slew [expr {max($leaf_slew, $slew)}]
+    }
+}
+lassign [register_spread core_clk] skew port_spread
+puts [format "cts: register tree trunk of %d buffers (%s), worst slew at its loads %.1f ps at SS" \
+    [llength $trunk] [tree_cells $trunk] $trunk_slew]
+puts [format "cts: register tree leaves of %d buffers (%s), worst slew at their loads %.1f ps at SS" \
+    [llength $leaves] [tree_cells $leaves] $leaf_slew]
+puts [format "cts: register tree skew %.1f ps, port registers within %.1f ps of the mean at SS" $skew $port_spread]
+
 # Return the mean slow-corner arrival at the registers that launch into an SRAM clock pin's port.
 proc sram_launch {iterm} {
     set inst [$iterm getInst]
@@ -349,6 +468,7 @@ foreach scene {ss ff} {
     report_checks -scenes $scene -path_delay min -group_path_count 5 -format end > $out/hold_$scene.rpt
 }
 timing_summary cts "after repair"
+sram_gate_report cts $out/sram_gates.rpt
 report_design_area
 puts "cts: [expr {[clock seconds] - $started}] s"
 

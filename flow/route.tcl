@@ -73,3 +73,4 @@ foreach scene {ss ff} {
     report_checks -scenes $scene -path_delay min -group_path_count 5 -format end > $out/hold_$scene.rpt
 }
 timing_summary route extracted
+sram_gate_report route $out/sram_gates.rpt

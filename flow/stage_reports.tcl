@@ -50,3 +50,61 @@ proc require_clean_routing {stage file} {
         error "$stage: the router's check reports $markers markers ($file)"
     }
 }
+
+# Return the clock gates that drive the SRAM clock pins.
+proc sram_clock_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                lappend gates [[$driver getInst] getName]
+            }
+        }
+    }
+    lsort $gates
+}
+
+# Write the clock-gating setup check at the enable of every SRAM clock gate at the slow
+# corner, and the paths from the egress run register to the long FFT's gates, and print
+# each gate's slack on a line that starts with the stage's name.
+proc sram_gate_report {stage file} {
+    set gates [sram_clock_gates]
+    if {[llength $gates] != 12} {
+        error "$stage: [llength $gates] SRAM clock gates, not 12"
+    }
+    set run [get_cells -quiet {u_egress.run$*}]
+    if {[llength $run] != 1} {
+        error "$stage: no single egress run register ([llength $run] cells match u_egress.run\$*)"
+    }
+    set report [open $file w]
+    puts $report [format "%-70s %10s  %s" gate slack_ps startpoint]
+    set worst ""
+    foreach gate $gates {
+        set enable [get_pins $gate/ENA]
+        with_output_to_variable text [list report_checks -to $enable -scenes ss -path_delay max -format summary -digits 1]
+        if {![regexp -line {^-+\n(\S+) .*\s(-?[0-9.]+)$} [string trim $text] -> start slack]} {
+            error "$stage: no clock-gating setup check at $gate/ENA: $text"
+        }
+        puts $report [format "%-70s %10.1f  %s" $gate $slack $start]
+        puts [format "%s: clock gate %s enable slack %.1f ps at SS" $stage $gate $slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    puts $report "\nEgress run to the long FFT's SRAM clock gates, at SS\n"
+    foreach gate $gates {
+        if {![string match u_fft.* $gate]} continue
+        with_output_to_variable text [list report_checks -from $run -to [get_pins $gate/ENA] -scenes ss \
+            -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1]
+        if {![regexp {\s(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text -> slack]} {
+            error "$stage: no path from [get_full_name $run] to $gate/ENA"
+        }
+        puts $report $text
+        puts [format "%s: egress run to %s/ENA slack %.1f ps at SS" $stage $gate $slack]
+    }
+    close $report
+    puts [format "%s: SRAM clock gate enables worst slack %.1f ps at SS (%s)" $stage $worst $file]
+}
