@@ -149,6 +149,88 @@ foreach scene $corner_scenes {
 }
 close $report
 
+# Return the mean arrival in a scene at the registers that launch into the inputs of an SRAM
+# clock pin's port (r* for rclk, w* for wclk, every input for clk), or "".
+proc sram_launch {iterm scene} {
+    set inst [$iterm getInst]
+    set clock_pin [[$iterm getMTerm] getName]
+    set prefix [expr {$clock_pin in {rclk wclk} ? [string index $clock_pin 0] : ""}]
+    set inputs {}
+    foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && ![$other isClocked] && [$other getNet] ne "NULL"
+            && [string match "${prefix}*" [[$other getMTerm] getName]]} {
+            lappend inputs [get_pins "[$inst getName]/[[$other getMTerm] getName]"]
+        }
+    }
+    set arrivals {}
+    foreach start [get_fanin -to $inputs -startpoints_only] {
+        if {[get_property $start is_register_clock]} {
+            set arrival [clock_arrival $start $scene]
+            if {$arrival ne ""} {
+                lappend arrivals $arrival
+            }
+        }
+    }
+    if {![llength $arrivals]} {
+        return ""
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# SRAM clock pins: the gate at each, the lead over its launching registers, and the slew
+# at the gate output and at the pin
+# In shift mode scan_en holds every gate open, and the timer passes no rising edge through
+# a gate whose test enable is held at 1, so the pins are judged in func mode.
+set sram_violations 0
+if {$mode eq "func"} {
+    set limit [dict get $limits core_clk]
+    set report [open $out/${mode}_sram.rpt w]
+    puts $report [format "%-62s %-5s %8s %8s %8s %8s %8s  %s" SRAM pin lead_ss lead_ff slew_ss slew_tt slew_ff gate]
+    set sram_pins 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+            incr sram_pins
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                fail "$pin is not driven by a clock gate"
+            }
+            set gate [$driver getInst]
+            set gate_output "[$gate getName]/GCLK"
+            set leads {}
+            foreach scene {ss ff} {
+                set launch [sram_launch $iterm $scene]
+                set arrival [clock_arrival [get_pins $pin] $scene]
+                if {$launch eq "" || $arrival eq ""} {
+                    fail "no clock arrival at $pin or its launching registers at $scene"
+                }
+                lappend leads [expr {$launch - $arrival}]
+            }
+            set slews {}
+            foreach scene $corner_scenes {
+                set slew [expr {max([pin_slew [get_pins $gate_output] $scene], [pin_slew [get_pins $pin] $scene])}]
+                lappend slews $slew
+                if {$slew > $limit} {
+                    incr sram_violations
+                }
+            }
+            puts $report [format "%-62s %-5s %8.1f %8.1f %8.1f %8.1f %8.1f  %s (%s)" [$inst getName] \
+                [[$iterm getMTerm] getName] {*}$leads {*}$slews [$gate getName] [[$gate getMaster] getName]]
+            puts [format "clock-report: SRAM %s lead %.1f ps at SS, %.1f ps at FF; slew %.1f, %.1f, %.1f ps at SS, TT, FF" \
+                $pin {*}$leads {*}$slews]
+        }
+    }
+    close $report
+    if {!$sram_pins} {
+        fail "no SRAM clock pins in $database"
+    }
+    puts "clock-report: $sram_pins SRAM clock pins and their gates, slew limit [format %.1f $limit] ps ($out/${mode}_sram.rpt)"
+} else {
+    puts "clock-report: SRAM clock pins are judged in func mode"
+}
+
 # insertion and skew at the registers, and the spread of the registers on port paths
 set port_registers {}
 set inputs {}
@@ -195,7 +277,13 @@ foreach scene $corner_scenes {
     }
 }
 
+if {$sram_violations} {
+    puts "clock-report: SRAM clock slew over the limit in $sram_violations pin and corner pairs ($out/${mode}_sram.rpt)"
+}
 if {$violations} {
     fail "$violations clock pins over their slew limit ($out/${mode}_slew.rpt)"
+}
+if {$sram_violations} {
+    fail "$sram_violations SRAM clock slews over the limit"
 }
 puts "clock-report: $mode PASS"

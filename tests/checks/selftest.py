@@ -407,6 +407,18 @@ def slew_limit_tightened(build, work):
     return command, env, folder
 
 
+def weak_sram_gate(build, work):
+    """The clock gate of one SRAM clock pin swapped to ICGx2, whose output slew is about 148 ps."""
+    database = work / "weak_gate.odb"
+    command, env = layout_command("tests/checks/weak_gate_database.tcl")
+    env.update(LAYOUT_DB=str(build / "final/kura_fcrx.odb"), WEAK_GATE_DB=str(database))
+    run(command, env, work / "weak_gate_database.log", ROOT)
+    folder = layout_folder(work, "weak_gate_run", {})
+    command, env = layout_command("scripts/clock_report.tcl")
+    env.update(MODE="func", LAYOUT_DB=str(database))
+    return command, env, folder
+
+
 # integration_figures.tcl: every figure it reports must be found, so a sign-off folder whose
 # report lacks the SRAM power must fail it
 
@@ -508,6 +520,8 @@ BACKEND = [
     Case("reset_x", "bvalid-reset-tied", reset_tied, r"reset-x: after release cycle \d+: s_axil_bvalid is [xX]"),
     Case("vt_share", "slvt-database", slvt_database, r"vt-share: SLVT [\d.]+% of \d+ cells, over 28%"),
     Case("clock_report", "slew-limit-tightened", slew_limit_tightened, r"clock-report: \d+ clock pins over their slew limit"),
+    Case("clock_report", "weak-sram-gate", weak_sram_gate,
+         r"clock-report: SRAM clock slew over the limit in [1-9]\d* pin and corner pairs"),
     Case("check_floorplan", "si-inverted", si_inverted, r"chain \d+: SI of \S+ comes from \('inverted', "),
     Case("integration_figures", "figure-missing", figure_missing, r"integration: \S+ has no figure macro_power_mw"),
     Case("port_paths", "reset-to-ready-netlist", reset_netlist, r"port-paths: netlist: core_rst_n -> s_axis_tready through \d+ cells"),
