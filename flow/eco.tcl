@@ -154,7 +154,7 @@ extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $out/kura_fcrx.spef
 read_spef $out/kura_fcrx.spef
 timing_summary eco after
-sram_gate_report eco $out/sram_gates.rpt
+sram_gate_report eco $out/sram_gates.rpt func_ss
 foreach scene $timing_scenes {
     report_checks -scenes $scene -path_delay max -group_path_count 5 -format end > $out/setup_$scene.rpt
     report_checks -scenes $scene -path_delay min -group_path_count 5 -format end > $out/hold_$scene.rpt

@@ -67,10 +67,10 @@ proc sram_clock_gates {} {
     lsort $gates
 }
 
-# Write the clock-gating setup check at the enable of every SRAM clock gate at the slow
-# corner, and the paths from the egress run register to the long FFT's gates, and print
+# Write the clock-gating setup check at the enable of every SRAM clock gate in the slow
+# scene, and the paths from the egress run register to the long FFT's gates, and print
 # each gate's slack on a line that starts with the stage's name.
-proc sram_gate_report {stage file} {
+proc sram_gate_report {stage file {scene ss}} {
     set gates [sram_clock_gates]
     if {[llength $gates] != 12} {
         error "$stage: [llength $gates] SRAM clock gates, not 12"
@@ -84,27 +84,27 @@ proc sram_gate_report {stage file} {
     set worst ""
     foreach gate $gates {
         set enable [get_pins $gate/ENA]
-        with_output_to_variable text [list report_checks -to $enable -scenes ss -path_delay max -format summary -digits 1]
+        with_output_to_variable text [list report_checks -to $enable -scenes $scene -path_delay max -format summary -digits 1]
         if {![regexp -line {^-+\n(\S+) .*\s(-?[0-9.]+)$} [string trim $text] -> start slack]} {
             error "$stage: no clock-gating setup check at $gate/ENA: $text"
         }
         puts $report [format "%-70s %10.1f  %s" $gate $slack $start]
-        puts [format "%s: clock gate %s enable slack %.1f ps at SS" $stage $gate $slack]
+        puts [format "%s: clock gate %s enable slack %.1f ps in %s" $stage $gate $slack $scene]
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
         }
     }
-    puts $report "\nEgress run to the long FFT's SRAM clock gates, at SS\n"
+    puts $report "\nEgress run to the long FFT's SRAM clock gates, scene $scene\n"
     foreach gate $gates {
         if {![string match u_fft.* $gate]} continue
-        with_output_to_variable text [list report_checks -from $run -to [get_pins $gate/ENA] -scenes ss \
+        with_output_to_variable text [list report_checks -from $run -to [get_pins $gate/ENA] -scenes $scene \
             -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1]
         if {![regexp {\s(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text -> slack]} {
             error "$stage: no path from [get_full_name $run] to $gate/ENA"
         }
         puts $report $text
-        puts [format "%s: egress run to %s/ENA slack %.1f ps at SS" $stage $gate $slack]
+        puts [format "%s: egress run to %s/ENA slack %.1f ps in %s" $stage $gate $slack $scene]
     }
     close $report
-    puts [format "%s: SRAM clock gate enables worst slack %.1f ps at SS (%s)" $stage $worst $file]
+    puts [format "%s: SRAM clock gate enables worst slack %.1f ps in %s (%s)" $stage $worst $scene $file]
 }
