@@ -232,6 +232,38 @@ puts [format "cts: register tree leaves of %d buffers (%s), worst slew at their 
     [llength $leaves] [tree_cells $leaves] $leaf_slew]
 puts [format "cts: register tree skew %.1f ps, port registers within %.1f ps of the mean at SS" $skew $port_spread]
 
+# grow the trunk buffers whose loads see too slow an edge
+# The builder's trunk has no spare drive for extraction on a few nets. A trunk buffer whose
+# loads see more than clock_trunk_slew at the slow corner takes the next larger tree cell,
+# unless that takes the skew or the port-register spread past its bound. Both compare at the
+# 0.1 ps that they are reported to.
+set grown {}
+foreach entry $trunk {
+    set inst [lindex $entry 0]
+    set master [[$inst getMaster] getName]
+    set larger [lindex $clock_buffers [expr {[lsearch $clock_buffers $master] + 1}]]
+    if {$larger eq "" || [lsearch $clock_buffers $master] < 0} continue
+    if {[worst_slew [buffer_loads $inst]] > $clock_trunk_slew} {
+        replace_cell [$inst getName] $larger
+        lappend grown [list $inst $master]
+    }
+}
+if {[llength $grown]} {
+    lassign [register_spread core_clk] grown_skew grown_spread
+    if {$grown_skew > max($skew, $clock_skew_bound) + 0.05
+        || $grown_spread > max($port_spread, $clock_port_spread_bound) + 0.05} {
+        foreach entry $grown {
+            replace_cell [[lindex $entry 0] getName] [lindex $entry 1]
+        }
+        puts [format "cts: %d trunk buffers left as built: a larger cell gives skew %.1f ps, port registers within %.1f ps" \
+            [llength $grown] $grown_skew $grown_spread]
+    } else {
+        set trunk_slew [tcl::mathfunc::max {*}[lmap entry $trunk {worst_slew [buffer_loads [lindex $entry 0]]}]]
+        puts [format "cts: %d trunk buffers one size larger (%s), worst slew at trunk loads %.1f ps; skew %.1f ps, port registers within %.1f ps" \
+            [llength $grown] [join [lmap entry $grown {[lindex $entry 0] getName}] ", "] $trunk_slew $grown_skew $grown_spread]
+    }
+}
+
 # Return the mean slow-corner arrival at the registers that launch into an SRAM clock pin's port.
 proc sram_launch {iterm} {
     set inst [$iterm getInst]

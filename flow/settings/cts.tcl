@@ -11,6 +11,13 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
 
+# a trunk buffer whose loads see more than this (ps, slow corner, wire estimate) takes the
+# next larger tree cell, which leaves room for extraction below the 60 ps limit, unless the
+# skew or the port-register spread (ps) then passes both its bound and its built figure
+set clock_trunk_slew 50
+set clock_skew_bound 28.8
+set clock_port_spread_bound 12.0
+
 # SRAM clocks arrive this far (ps, slow corner) ahead of the registers that launch into
 # them, within the tolerance
 set sram_clock_lead 80
