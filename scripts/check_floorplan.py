@@ -499,7 +499,7 @@ def check_chains(path, design):
 
 
 def trace_back(design, drivers, net):
-    """The driver of a net, through buffers and inverter pairs."""
+    """The driver of a net, through buffers and inverter pairs, clock inverters that repair used included."""
     inverted = False
     for _ in range(64):
         if net is None or net not in drivers:
@@ -508,8 +508,8 @@ def trace_back(design, drivers, net):
         if inst == "PIN":
             return ("PIN", pin) if not inverted else ("inverted", "PIN", pin)
         master = design.components[inst]["master"]
-        if master.startswith("BUF") or master.startswith("HB") or master.startswith("INV"):
-            inverted ^= master.startswith("INV")
+        if re.match(r"(BUF|HB|INV|CKINV)", master):
+            inverted ^= bool(re.match(r"(INV|CKINV)", master))
             net = design.net_of.get((inst, "A"))
             continue
         return (inst, pin) if not inverted else ("inverted", inst, pin)
