@@ -83,26 +83,186 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 puts "cts: $port_buffers ports buffered"
 
-# take the SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own and clock them late;
-# they are hung on the register tree once it stands.
+# take the SRAM clock gates off the tree
+# Each macro clock pin hangs on its own clock gate, which stands at the pin. The tree builder
+# would put the gates on a macro tree of their own and clock them late; they are hung on the
+# register tree once it stands.
+set sram_pins {}
+set sram_gates {}
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        if {![$iterm isClocked]} continue
-        set net [$iterm getNet]
-        lappend sram_clock_pins [list $iterm [$net getName]]
-        $iterm disconnect
+        if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: [pin_name $iterm] is not driven by a clock gate"
+        }
+        set gate_clock [$gate findITerm CLK]
+        lappend sram_pins $iterm
+        lappend sram_gates $gate
+        lappend sram_clock_pins [list $gate_clock [[$gate_clock getNet] getName]]
+        $gate_clock disconnect
     }
 }
-puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+puts "cts: [llength $sram_clock_pins] SRAM clock gates taken off the tree"
 
 # build the trees
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
     -max_skew $clock_max_skew
 estimate_parasitics -placement
+
+# Return the largest slew at any of the pins in a scene.
+proc worst_slew {pins {scene ss}} {
+    set worst 0.0
+    foreach pin $pins {
+        with_output_to_variable text [list report_slews -scenes $scene -digits 3 $pin]
+        foreach {- low high} [regexp -all -inline {([0-9.]+):([0-9.]+)} $text] {
+            set worst [expr {max($worst, $high)}]
+        }
+    }
+    return $worst
+}
+
+# Return the spread of the register arrivals of a clock at the slow corner and the largest
+# distance of a port register from their mean.
+proc register_spread {clock} {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} continue
+        dict set arrivals [get_full_name $cell] [clock_arrival $pin]
+    }
+    set values [dict values $arrivals]
+    set mean [mean $values]
+    set ports {}
+    foreach port [all_inputs] {
+        if {[get_name $port] ni {core_clk axil_clk scan_en test_mode}} {
+            lappend ports $port
+        }
+    }
+    set port_registers [lmap pin [get_fanout -from $ports -endpoints_only] {get_full_name [get_cells -of_objects $pin]}]
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+        lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+    }
+    set port_spread 0.0
+    foreach register [lsort -unique $port_registers] {
+        if {[dict exists $arrivals $register]} {
+            set port_spread [expr {max($port_spread, abs([dict get $arrivals $register] - $mean))}]
+        }
+    }
+    list [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $port_spread
+}
+
+# the buffers of the register tree, by depth, through its clock gates
+proc tree_buffers {net} {
+    set found {}
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net depth
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set gated [[$inst findITerm GCLK] getNet]
+                if {$gated ne "NULL"} {
+                    lappend queue [list $gated $depth]
+                }
+            } elseif {[string match BUF* $master]} {
+                lappend found [list $inst $depth]
+                lappend queue [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+proc buffer_loads {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [get_pins [pin_name $iterm]]
+        }
+    }
+    return $loads
+}
+
+proc tree_cells {buffers} {
+    set counts [dict create]
+    foreach entry $buffers {
+        dict incr counts [[[lindex $entry 0] getMaster] getName]
+    }
+    set text {}
+    foreach master [lsort [dict keys $counts]] {
+        lappend text "[dict get $counts $master] $master"
+    }
+    join $text ", "
+}
+
+# the register tree as built: cells of its trunk and leaves, skew and port-register spread
+set tree [tree_buffers [$block findNet core_clk]]
+set trunk {}
+set leaves {}
+set trunk_slew 0.0
+set leaf_slew 0.0
+foreach entry $tree {
+    set inst [lindex $entry 0]
+    set slew [worst_slew [buffer_loads $inst]]
+    set feeds_tree 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            set feeds_tree 1
+        }
+    }
+    if {$feeds_tree} {
+        lappend trunk $entry
+        set trunk_slew [expr {max($trunk_slew, $slew)}]
+    } else {
+        lappend leaves $entry
+        set leaf_slew [expr {max($leaf_slew, $slew)}]
+    }
+}
+lassign [register_spread core_clk] skew port_spread
+puts [format "cts: register tree trunk of %d buffers (%s), worst slew at its loads %.1f ps at SS" \
+    [llength $trunk] [tree_cells $trunk] $trunk_slew]
+puts [format "cts: register tree leaves of %d buffers (%s), worst slew at their loads %.1f ps at SS" \
+    [llength $leaves] [tree_cells $leaves] $leaf_slew]
+puts [format "cts: register tree skew %.1f ps, port registers within %.1f ps of the mean at SS" $skew $port_spread]
+
+# grow the trunk buffers whose loads see too slow an edge
+# The builder's trunk has no spare drive for extraction on a few nets. A trunk buffer whose
+# loads see more than clock_trunk_slew at the slow corner takes the next larger tree cell,
+# unless that takes the skew or the port-register spread past its bound. Both compare at the
+# 0.1 ps that they are reported to.
+set grown {}
+foreach entry $trunk {
+    set inst [lindex $entry 0]
+    set master [[$inst getMaster] getName]
+    set larger [lindex $clock_buffers [expr {[lsearch $clock_buffers $master] + 1}]]
+    if {$larger eq "" || [lsearch $clock_buffers $master] < 0} continue
+    if {[worst_slew [buffer_loads $inst]] > $clock_trunk_slew} {
+        replace_cell [$inst getName] $larger
+        lappend grown [list $inst $master]
+    }
+}
+if {[llength $grown]} {
+    lassign [register_spread core_clk] grown_skew grown_spread
+    if {$grown_skew > max($skew, $clock_skew_bound) + 0.05
+        || $grown_spread > max($port_spread, $clock_port_spread_bound) + 0.05} {
+        foreach entry $grown {
+            replace_cell [[lindex $entry 0] getName] [lindex $entry 1]
+        }
+        puts [format "cts: %d trunk buffers left as built: a larger cell gives skew %.1f ps, port registers within %.1f ps" \
+            [llength $grown] $grown_skew $grown_spread]
+    } else {
+        set trunk_slew [tcl::mathfunc::max {*}[lmap entry $trunk {worst_slew [buffer_loads [lindex $entry 0]]}]]
+        puts [format "cts: %d trunk buffers one size larger (%s), worst slew at trunk loads %.1f ps; skew %.1f ps, port registers within %.1f ps" \
+            [llength $grown] [join [lmap entry $grown {[lindex $entry 0] getName}] ", "] $trunk_slew $grown_skew $grown_spread]
+    }
+}
 
 # Return the mean slow-corner arrival at the registers that launch into an SRAM clock pin's port.
 proc sram_launch {iterm} {
@@ -124,22 +284,22 @@ proc sram_lead {pins} {
     mean [lmap iterm $pins {expr {[sram_launch $iterm] - [clock_arrival [get_pins [pin_name $iterm]]]}}]
 }
 
-# give the SRAM clock pins a small tree of their own
-# It hangs below the root buffer of the register tree and is delayed so that the SRAM
-# clocks arrive the lead ahead of the registers that launch into them. Their clock to Q
-# then covers the SRAM hold at the fast corner without delay cells.
-set sram_pins [lmap entry $sram_clock_pins {lindex $entry 0}]
+# give the SRAM clock gates a small tree of their own
+# It hangs below the root buffer of the register tree and is delayed so that the macro clock
+# pins, behind their gates, see the clock the lead ahead of the registers that launch into
+# them. Their clock to Q then covers the SRAM hold at the fast corner without delay cells.
+set gate_pins [lmap entry $sram_clock_pins {lindex $entry 0}]
 set root_net [$block findNet [lindex $sram_clock_pins 0 1]]
 foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
         set hang_net [[[$iterm getInst] findITerm Y] getNet]
     }
 }
-foreach iterm $sram_pins {
+foreach iterm $gate_pins {
     $iterm connect $hang_net
 }
 set sram_root [get_full_name [insert_buffer -buffer_cell $sram_root_buffer \
-    -load_pins [lmap iterm $sram_pins {pin_name $iterm}] -buffer_name sram_clock_root -net_name sram_clock]]
+    -load_pins [lmap iterm $gate_pins {pin_name $iterm}] -buffer_name sram_clock_root -net_name sram_clock]]
 set sram_net [[[$block findInst $sram_root] findITerm Y] getNet]
 clock_tree_synthesis -clk_nets [list [$sram_net getName]] -buf_list $clock_buffers -no_inverters \
     -max_skew $clock_max_skew
@@ -154,6 +314,7 @@ if {$lead < $sram_clock_lead - $sram_clock_tolerance} {
     $root_input connect $root_net
     estimate_parasitics -placement
     set lead [sram_lead $sram_pins]
+    puts [format "cts: SRAM tree fed ahead of the register tree's root buffer, lead %.1f ps" $lead]
 }
 # A delay stage that takes the lead below the tolerance is taken out again: a lead
 # above the target costs the SRAM input paths setup slack, which they have, while one
@@ -339,6 +500,7 @@ foreach scene {ss ff} {
     report_checks -scenes $scene -path_delay min -group_path_count 5 -format end > $out/hold_$scene.rpt
 }
 timing_summary cts "after repair"
+sram_gate_report cts $out/sram_gates.rpt
 report_design_area
 puts "cts: [expr {[clock seconds] - $started}] s"
 

@@ -130,6 +130,7 @@ def write(path, text):
 def floorplan_command(build, def_file=None, chains=None, settings=None, limits=None):
     return [str(ROOT / "scripts/check_floorplan.py"), "--def", str(def_file or build / "8_detail_place.def"),
             "--chains", str(chains or build / "scan_chains.json"), "--settings", str(settings or ROOT / "flow/settings"),
+            "--netlist", str(build / "synth/kura_fcrx.v"),
             "--limits", str(limits or ROOT / "signoff/kura_fcrx_900ps.limits.toml")]
 
 
@@ -152,6 +153,18 @@ def small_budget(build, work):
         raise RuntimeError("no die area budget of 34000 in the limits")
     path = write(work / "small_budget.toml", re.sub(r'^max = 34000\.0$', "max = 30000.0", text, flags=re.M))
     return floorplan_command(build, limits=path), {}
+
+
+def low_ceiling(build, work):
+    settings = work / "settings_ceiling"
+    shutil.rmtree(settings, ignore_errors=True)
+    shutil.copytree(ROOT / "flow/settings", settings)
+    floorplan = settings / "floorplan.tcl"
+    text = floorplan.read_text()
+    if not re.search(r"^set area_ceiling 0\.545$", text, re.M):
+        raise RuntimeError("no area_ceiling 0.545 in flow/settings/floorplan.tcl")
+    floorplan.write_text(re.sub(r"^set area_ceiling 0\.545$", "set area_ceiling 0.53", text, flags=re.M))
+    return floorplan_command(build, settings=settings), {}
 
 
 def high_layers(build, work):
@@ -394,6 +407,18 @@ def slew_limit_tightened(build, work):
     return command, env, folder
 
 
+def weak_sram_gate(build, work):
+    """The clock gate of one SRAM clock pin swapped to ICGx2, whose output slew is about 148 ps."""
+    database = work / "weak_gate.odb"
+    command, env = layout_command("tests/checks/weak_gate_database.tcl")
+    env.update(LAYOUT_DB=str(build / "final/kura_fcrx.odb"), WEAK_GATE_DB=str(database))
+    run(command, env, work / "weak_gate_database.log", ROOT)
+    folder = layout_folder(work, "weak_gate_run", {})
+    command, env = layout_command("scripts/clock_report.tcl")
+    env.update(MODE="func", LAYOUT_DB=str(database))
+    return command, env, folder
+
+
 # integration_figures.tcl: every figure it reports must be found, so a sign-off folder whose
 # report lacks the SRAM power must fail it
 
@@ -480,6 +505,8 @@ PLACED = [
     Case("check_floorplan", "chain-declared-clock", declared_clock, r"chain 1 is on axil_clk, not core_clk"),
     Case("check_floorplan", "signal-layer-m8", high_layers, r"signal layers M2-M8 leave M1 to M7"),
     Case("check_floorplan", "die-over-budget", small_budget, r"die bounding box \d+ um2 is over the budget of 30000 um2"),
+    Case("check_floorplan", "area-over-ceiling", low_ceiling,
+         r"synthesized cells and macros [\d.]+ um2 are over the ceiling of [\d.]+ um2"),
     Case("slice_report", "slices-moved", slices_moved, r"slice-report: word: .* [1-9]\d* beyond 3\.0 um"),
     Case("slice_report", "split-moved", split_moved, r"slice-report: split: .* 1 beyond 3\.0 um"),
     Case("flow_checks", "unmatched-query", flow_checks(unmatched_query), r"get_ports s_axis_tkeep matches nothing"),
@@ -493,6 +520,8 @@ BACKEND = [
     Case("reset_x", "bvalid-reset-tied", reset_tied, r"reset-x: after release cycle \d+: s_axil_bvalid is [xX]"),
     Case("vt_share", "slvt-database", slvt_database, r"vt-share: SLVT [\d.]+% of \d+ cells, over 28%"),
     Case("clock_report", "slew-limit-tightened", slew_limit_tightened, r"clock-report: \d+ clock pins over their slew limit"),
+    Case("clock_report", "weak-sram-gate", weak_sram_gate,
+         r"clock-report: SRAM clock slew over the limit in [1-9]\d* pin and corner pairs"),
     Case("check_floorplan", "si-inverted", si_inverted, r"chain \d+: SI of \S+ comes from \('inverted', "),
     Case("integration_figures", "figure-missing", figure_missing, r"integration: \S+ has no figure macro_power_mw"),
     Case("port_paths", "reset-to-ready-netlist", reset_netlist, r"port-paths: netlist: core_rst_n -> s_axis_tready through \d+ cells"),
