@@ -838,3 +838,115 @@ Power
 Power on the workload is 111.0 mW in run g4, against 99.8 mW for release 1.1: the SRAMs take 73.2 mW, the clock tree
 7.3, the registers 18.0 and the other logic 12.4. The static IR drop is 1.56% on VDD, within 3%. Both are estimates
 (see the Integration notes).
+
+Power recovery of the 900 ps grade (release 2.1)
+================================================
+
+Release 2.1 is the 900 ps grade with its power on the sustained workload cut from 111.0 mW (run g4) to at most 95 mW
+at the same period. Function, the cycles at every port, pins, memories, modes, outline and every other limit stay as
+in release 2.0. It is a new implementation from RTL on the same configuration, whose limits gain the goal power_mw at
+most 95.0.
+
+Where the power goes
+--------------------
+
+Sign-off's power check simulates the workload on the final netlist at the typical corner and counts every clock pin's
+own activity, so a stopped clock counts as stopped. ``make power-table`` splits its instance table by unit, class and
+SRAM. For release 2.0 (run w0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12
+
+   * - Class
+     - mW
+   * - SRAM clock pins
+     - 36.00
+   * - Other SRAM power, mostly the specification's 4 mW per SRAM
+     - 36.05
+   * - Scan flops (14,128)
+     - 17.98
+   * - Clock gates
+     - 0.34
+   * - Clock buffers and inverters
+     - 6.99
+   * - Other logic
+     - 12.35
+   * - Leakage
+     - 1.31
+
+The kit's abstract SRAM views charge 1.345 pJ on every edge of a clock pin, with no condition on the enable, and
+every one of the 12 clock pins saw every core_clk edge. The accesses are far fewer. A framer SRAM is written at most
+once in 8 cycles and read while its antenna's block is read, about 22% of its edges. A long-FFT delay line reads in
+one phase of its word and writes in the other, so each of its two pins needs every second edge. A bin-buffer half is
+written every second cycle while it fills and read at most once a cycle while it is extracted.
+
+SRAM clock gating
+-----------------
+
+Each SRAM wrapper drives each macro clock pin through its own clock gate (sram_clock_gate), with scan_en as its test
+enable. The gate's enable is exactly the term that drives the port's enable (ce for a single-port SRAM, ren and wen for
+a two-port one), so the macro sees an edge only in a cycle with an access, and nothing else about the access changes.
+The read data of a macro holds with its clock stopped, as it held between deselected edges before. The long FFT's use
+of one read word in two cycles and the bin buffer's reads depend on that, and the unit tests in tests/unit/sram show it
+for each SRAM model.
+
+Each SRAM clock pin is 25 fF, which the clock-gate wrapper's ICGx2 would drive with about 148 ps of slew and 84 ps of
+delay at SS. The SRAM gate is therefore an ICGx8DC (about 41 ps of slew and 36 ps of delay at SS into the pin), locked
+in the macro step beside its macro's clock pin with about 2.2 um of output wire. The SRAM branch of the clock tree ends
+at the 12 gates' clock pins, and the gate's delay is budgeted inside the lead, so each macro pin keeps 80 +/- 10 ps of
+lead at SS over the registers that launch into its port. The branch is taken ahead of the register tree's root buffer
+only if the lead would otherwise fall below 70 ps. In run w1 it came out at 72.6 to 81.5 ps without that, so the branch
+stays below the root buffer as in release 2.0.
+
+The gate's clock pin sees the clock one gate delay before the macro pin. An enable path into a gate therefore has the
+period less the lead (up to 90 ps), the gate's delay (36 ps), its enable setup (78 to 95 ps at SS for slews of 5 to
+80 ps) and the 30 ps uncertainty, about 650 ps before the launching flop's clock-to-Q, where the macro's own enable pins
+had 732 ps. The longest of these paths starts at the egress's run register at the west edge and ends at the long FFT's
+six gates in the foot. The stage reports give every gate's enable slack at SS after the clock tree, routing and the
+ECO, with the run paths by name.
+
+Registers and the clock tree
+----------------------------
+
+The instance table was read by unit and by clock gate (run w0). The 20 gates that never close in the workload feed
+7,736 flops of the long FFT, the short IFFT, the rotator and the window multiply, which run in every cycle. Their flops
+are busy, not idle, and a gated register would save nothing there. The one idle bank on the ungated core_clk is the
+timing loops' update pipe, about 210 flops that take a word only when an error word arrives, and the workload sends
+none. Each of its two stages and its result register now has a gate enabled by the valid flag of the word that it
+takes. No stage reads a neighbour's data without that neighbour's valid flag, so the held values are never used.
+These registers have no reset, so no reset term joins the enables. An RTL gate stands at the root of its branch, so an
+idle branch stops there.
+
+The long FFT's flop delay lines (stages 4 to 8, 1,824 flops) shift in every cycle. A circular buffer would clock only
+the word being written, but its read multiplexer is as wide as the line, about 123 um\ :sup:`2` for stages 4 and 5,
+more than the area ceiling leaves. They are not changed (run w0 gives the estimate).
+
+The register tree's trunk was not made smaller. About 3.9 mW of the 6.99 mW in clock buffers is switching into the
+14,000 flop clock pins, which no buffer size changes, and the trunk itself takes about 1.0 mW. Sizing trunk buffers
+down raised skew to 32 to 146 ps against 28.8, for at most 0.06 mW (run w1). One trunk buffer grows a size instead,
+where extraction read 55.7 ps of slew on its net.
+
+Leakage is 1.3 mW, 1.16 mW of it in the SRAMs, so Vt is not a lever, and the SLVT share stays under its limit of 28%.
+
+Area
+----
+
+The die stays release 2.0's 33,804 um\ :sup:`2`. Release 2.0 already starts at 54.16% of its L (14,665.6 um\ :sup:`2`
+of cells and macros in 27,080 um\ :sup:`2`), so the floorplan check holds a ceiling: synthesized cells, with flops
+counted as scan flops, and macros within 54.5% of the L, 14,758.8 um\ :sup:`2`. The 12 x8 gates add about 8.4 um\
+:sup:`2` and the timing loops' three gates about 0.8 um\ :sup:`2`. A change that needs more than the ceiling is not
+taken.
+
+What is checked
+---------------
+
+Equivalence of the netlist with the RTL no longer shows that the gating is right, because the gating is in the RTL.
+The locked testbench, the unit tests of each SRAM wrapper (each fails with its gate left open or tied closed) and
+``make rtl-compare`` show it. The comparison runs all twelve bench runs on release 2.0's RTL and on the current RTL and
+compares every output port at both edges of core_clk and every SRAM access at the wrapper and at the macro pins, cycle
+by cycle, and its self-test shows it failing on four planted differences. The error word's t+8 bound (tb_error_timing),
+the rotator's one-cycle accumulation and the SRAM read to its butterfly in one cycle stay.
+
+The SRAM saving rests on the kit's abstract SRAM views, which charge every clock edge alike whether or not the SRAM
+is selected. Compiled SRAMs draw less clock power when deselected, so on them the saving would be smaller.
