@@ -194,3 +194,31 @@ Findings G1 to G3 come from a review of the plan's section on the 900 ps grade (
        apart against the rule.
      - The slice displacement report on the grade's routed layout with both types counted (make views and make
        signoff, run g3), and the self-test case split-moved.
+   * - P1
+     - Every SRAM clock pin is 25 fF. The clock-gate wrapper's ICGx2 into it gives about 148 ps of slew and 84 ps of
+       delay at SS, against the 60 ps clock-path limit, and the 84 ps uses up the SRAM clock lead, so at FF some 680
+       SRAM inputs would miss hold by about 16 ps.
+     - serious
+     - Each SRAM pin's gate is an ICGx8DC (about 41 ps of slew and 36 ps of delay at SS), locked beside its macro's
+       clock pin. The gate's delay is budgeted in the lead, the SRAM branch ends at the gates' clock pins, and the
+       clock report adds the 12 gate outputs and pins to its slew check, with each pin's lead at SS and FF.
+     - The clock report on the first clock tree (run w1: slew at most 44.1, 29.4 and 21.5 ps at SS, TT and FF, lead
+       72.6 to 81.5 ps at SS), its self-test case weak-sram-gate, and hold at every SRAM input at FF in sign-off.
+   * - P2
+     - The period less the lead, the gate's delay, its setup and the 30 ps uncertainty leave about 650 ps for an enable
+       path into an SRAM gate, not over 700. The longest such path runs from the egress's run register at the west
+       edge to the long FFT's six gates in the foot, about 200 um with a large fan-out.
+     - minor
+     - The plan states the budget with the library's figures, and the stage reports give every SRAM gate's enable
+       slack at SS, with the run paths into the long FFT's gates by name.
+     - The clock-gating setup paths of the 12 SRAM gates at SS after the first clock tree (run w1: +170.0 ps worst)
+       and in sign-off.
+   * - P3
+     - Release 2.0 starts at 54.16% of its L (14,665.6 um\ :sup:`2` of cells and macros in 27,080 um\ :sup:`2`), and at
+       54.0% the L holds only 14,623 um\ :sup:`2`, so a rule of fitting at the starting utilization refuses even the
+       12 gates.
+     - minor
+     - The outline stays release 2.0's, and the rule is a ceiling: synthesized cells and macros within 54.5% of the L,
+       14,758.8 um\ :sup:`2`. The floorplan check holds it.
+     - The floorplan check on the first placement (run w1: 14,686.8 um\ :sup:`2`) and its self-test case
+       area-over-ceiling.
