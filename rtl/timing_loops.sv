@@ -60,12 +60,16 @@ module timing_loops #(
   logic in_keep;
 
   logic update_valid [1:2];
-  logic [4:0] update_user [1:2];
-  logic signed [26:0] update_p [1:2];
+  logic [4:0] update_user_1;
+  logic [4:0] update_user_2;
+  logic signed [26:0] update_p_1;
+  logic signed [26:0] update_p_2;
   logic signed [26:0] update_i;
   logic signed [23:0] update_f_read;
-  logic signed [23:0] update_d_read [1:2];
-  logic update_near [1:2];
+  logic signed [23:0] update_d_read_1;
+  logic signed [23:0] update_d_read_2;
+  logic update_near_1;
+  logic update_near_2;
   logic update_far;
   logic in_near;
   logic in_far;
@@ -142,13 +146,13 @@ module timing_loops #(
       update_valid[2] <= 1'b0;
     end else begin
       update_valid[1] <= in_keep;
-      update_valid[2] <= update_valid[1] & ~(set_valid & (set_user == update_user[1]));
+      update_valid[2] <= update_valid[1] & ~(set_valid & (set_user == update_user_1));
     end
   end
 
   // match the user with the two words ahead
-  assign in_near = update_valid[1] & (update_user[1] == in_user);
-  assign in_far = update_valid[2] & (update_user[2] == in_user);
+  assign in_near = update_valid[1] & (update_user_1 == in_user);
+  assign in_far = update_valid[2] & (update_user_2 == in_user);
 
   // Clock each update stage only while it takes a word. The stages hold between words, and no
   // stage reads a neighbour's data without that neighbour's valid flag.
@@ -176,17 +180,17 @@ module timing_loops #(
   // Scale the error and read the state. A result two words ahead is taken here, so that the loop
   // stages forward only from the word just ahead.
   always_ff @(posedge stage1_clk) begin
-    update_user[1] <= in_user;
-    update_p[1] <= scale(in_error, kp_shift);
+    update_user_1 <= in_user;
+    update_p_1 <= scale(in_error, kp_shift);
     update_i <= scale(in_error, ki_shift);
     update_f_read <= in_far ? update_f : loop_f[in_index];
-    update_d_read[1] <= loop_d[in_index];
-    update_near[1] <= in_near;
+    update_d_read_1 <= loop_d[in_index];
+    update_near_1 <= in_near;
     update_far <= in_far;
   end
 
   // update the frequency
-  assign f_source = update_near[1] ? update_f : update_f_read;
+  assign f_source = update_near_1 ? update_f : update_f_read;
 
   assign f_sum = 28'(f_source) + 28'(update_i);
 
@@ -202,20 +206,20 @@ module timing_loops #(
 
   // pass the word on, with the delay two words ahead
   always_ff @(posedge stage2_clk) begin
-    update_user[2] <= update_user[1];
-    update_p[2] <= update_p[1];
+    update_user_2 <= update_user_1;
+    update_p_2 <= update_p_1;
     update_f <= f_new;
-    update_d_read[2] <= update_far ? result_d : update_d_read[1];
-    update_near[2] <= update_near[1];
+    update_d_read_2 <= update_far ? result_d : update_d_read_1;
+    update_near_2 <= update_near_1;
   end
 
   // update the delay
-  assign d_source = update_near[2] ? result_d : update_d_read[2];
+  assign d_source = update_near_2 ? result_d : update_d_read_2;
 
-  assign d_sum = 29'(d_source) + 29'(update_p[2]) + 29'(update_f);
+  assign d_sum = 29'(d_source) + 29'(update_p_2) + 29'(update_f);
 
   // Round the delay from a second sum that adds the half, so that it is ready in the same cycle.
-  assign round_sum = 24'(d_source) + 24'(update_p[2]) + 24'(update_f) + 24'd1024;
+  assign round_sum = 24'(d_source) + 24'(update_p_2) + 24'(update_f) + 24'd1024;
 
   always_comb begin
     if (d_sum > DELAY_MAX) begin
@@ -259,7 +263,7 @@ module timing_loops #(
       logic signed [23:0] f_q;
       logic signed [12:0] delay_q;
 
-      assign update_hit = update_valid[2] & (update_user[2] == u);
+      assign update_hit = update_valid[2] & (update_user_2 == u);
       assign set_hit = set_valid & (set_user == u);
       assign state_enable = update_hit | set_hit | ~rst_n_sync;
 
