@@ -285,46 +285,51 @@ proc sram_lead {pins} {
 }
 
 # give the SRAM clock gates a small tree of their own
-# It hangs below the root buffer of the register tree and is delayed so that the macro clock
-# pins, behind their gates, see the clock the lead ahead of the registers that launch into
-# them. Their clock to Q then covers the SRAM hold at the fast corner without delay cells.
+# It is fed from the clock port ahead of the register tree's root buffer, from a root buffer
+# placed beside that one, because each macro pin sees the clock a gate delay after its gate.
+# Delay stages then bring the macro clock pins to the lead ahead of the registers that launch
+# into them, whose clock to Q covers the SRAM hold at the fast corner without delay cells.
 set gate_pins [lmap entry $sram_clock_pins {lindex $entry 0}]
 set root_net [$block findNet [lindex $sram_clock_pins 0 1]]
 foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
-        set hang_net [[[$iterm getInst] findITerm Y] getNet]
+        set register_root [$iterm getInst]
+        set hang_net [[$register_root findITerm Y] getNet]
     }
 }
 foreach iterm $gate_pins {
     $iterm connect $hang_net
 }
+set dbu [$block getDbUnitsPerMicron]
+lassign [$register_root getLocation] root_x root_y
 set sram_root [get_full_name [insert_buffer -buffer_cell $sram_root_buffer \
-    -load_pins [lmap iterm $gate_pins {pin_name $iterm}] -buffer_name sram_clock_root -net_name sram_clock]]
+    -load_pins [lmap iterm $gate_pins {pin_name $iterm}] -buffer_name sram_clock_root -net_name sram_clock \
+    -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu) + 1.08}]]]]
+set root_input [[$block findInst $sram_root] findITerm A]
+$root_input disconnect
+$root_input connect $root_net
+detailed_placement
 set sram_net [[[$block findInst $sram_root] findITerm Y] getNet]
 clock_tree_synthesis -clk_nets [list [$sram_net getName]] -buf_list $clock_buffers -no_inverters \
     -max_skew $clock_max_skew
 estimate_parasitics -placement
 
-# delay the SRAM tree, or feed it from the port if it comes late
-set sram_delays 0
-set lead [sram_lead $sram_pins]
-if {$lead < $sram_clock_lead - $sram_clock_tolerance} {
-    set root_input [[$block findInst $sram_root] findITerm A]
-    $root_input disconnect
-    $root_input connect $root_net
-    estimate_parasitics -placement
-    set lead [sram_lead $sram_pins]
-    puts [format "cts: SRAM tree fed ahead of the register tree's root buffer, lead %.1f ps" $lead]
+# Return the lead of one SRAM clock pin over the registers that launch into its port.
+proc pin_lead {iterm} {
+    expr {[sram_launch $iterm] - [clock_arrival [get_pins [pin_name $iterm]]]}
 }
-# A delay stage that takes the lead below the tolerance is taken out again: a lead
-# above the target costs the SRAM input paths setup slack, which they have, while one
-# below it costs hold buffers at every SRAM input.
-while {$lead > $sram_clock_lead + $sram_clock_tolerance && $sram_delays < 12} {
+
+# delay the whole SRAM tree while every pin leads by more than the tolerance
+set sram_delays 0
+set leads [lmap iterm $sram_pins {pin_lead $iterm}]
+puts [format "cts: SRAM tree fed ahead of the register tree's root buffer, leads %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+while {[tcl::mathfunc::min {*}$leads] > $sram_clock_lead + $sram_clock_tolerance && $sram_delays < 12} {
     set stage [insert_buffer -buffer_cell $sram_delay_buffer -load_pins [list $sram_root/A] \
         -buffer_name sram_clock_delay -net_name sram_clock_delay]
     estimate_parasitics -placement
-    set longer [sram_lead $sram_pins]
-    if {$longer < $sram_clock_lead - $sram_clock_tolerance} {
+    set longer [lmap iterm $sram_pins {pin_lead $iterm}]
+    if {[tcl::mathfunc::min {*}$longer] < $sram_clock_lead - $sram_clock_tolerance} {
         set stage [$block findInst [get_full_name $stage]]
         set root_input [[$block findInst $sram_root] findITerm A]
         set feed [[$stage findITerm A] getNet]
@@ -334,14 +339,75 @@ while {$lead > $sram_clock_lead + $sram_clock_tolerance && $sram_delays < 12} {
         odb::dbInst_destroy $stage
         odb::dbNet_destroy $delayed
         estimate_parasitics -placement
-        puts [format "cts: a delay stage would cut the SRAM lead from %.1f to %.1f ps, left out" $lead $longer]
         break
     }
+    set leads $longer
     incr sram_delays
-    set lead $longer
 }
+
+# Put a delay stage of the given cell at a gate's clock pin and return it.
+proc add_gate_stage {gate cell} {
+    set stage [insert_buffer -buffer_cell $cell -load_pins [list [pin_name [$gate findITerm CLK]]] \
+        -buffer_name sram_gate_delay -net_name sram_gate_delay]
+    estimate_parasitics -placement
+    [ord::get_db_block] findInst [get_full_name $stage]
+}
+
+# Take a delay stage out again.
+proc remove_gate_stage {gate stage} {
+    set feed [[$stage findITerm A] getNet]
+    set delayed [[$stage findITerm Y] getNet]
+    set gate_clock [$gate findITerm CLK]
+    $gate_clock disconnect
+    $gate_clock connect $feed
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $delayed
+    estimate_parasitics -placement
+}
+
+# delay each gate whose macro pin leads by more than the tolerance
+# A stage is one of the delay cells, the one that brings the lead nearest the target without
+# taking it below the tolerance. The cells differ in delay, so one of them can land within the
+# tolerance where a single cell steps past it.
+# A stage on one gate moves the others' leads by a few picoseconds through their shared
+# nets, so the pins are gone through again until every one lies within the tolerance.
+set gate_delays 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    foreach iterm $sram_pins gate $sram_gates {
+        set pin_stages 0
+        set lead [pin_lead $iterm]
+        while {$lead > $sram_clock_lead + $sram_clock_tolerance && $pin_stages < 4} {
+            set best ""
+            foreach cell $sram_gate_delay_cells {
+                set stage [add_gate_stage $gate $cell]
+                set trial [pin_lead $iterm]
+                remove_gate_stage $gate $stage
+                if {$trial >= $sram_clock_lead - $sram_clock_tolerance
+                    && ($best eq "" || abs($trial - $sram_clock_lead) < abs($best_lead - $sram_clock_lead))} {
+                    set best $cell
+                    set best_lead $trial
+                }
+            }
+            if {$best eq ""} {
+                puts [format "cts: no delay cell keeps %s within the tolerance from %.1f ps" [pin_name $iterm] $lead]
+                break
+            }
+            add_gate_stage $gate $best
+            set lead [pin_lead $iterm]
+            incr pin_stages
+            incr gate_delays
+        }
+        puts [format "cts: pass %d: %s lead %.1f ps after %d delay stages at its gate" $pass [pin_name $iterm] $lead $pin_stages]
+    }
+    set leads [lmap iterm $sram_pins {pin_lead $iterm}]
+    if {[tcl::mathfunc::max {*}$leads] <= $sram_clock_lead + $sram_clock_tolerance} {
+        break
+    }
+}
+set leads [lmap iterm $sram_pins {pin_lead $iterm}]
 detailed_placement
-puts [format "cts: SRAM clocks lead their registers by %.1f ps on average (%d delay stages)" $lead $sram_delays]
+puts [format "cts: SRAM clocks lead their registers by %.1f ps on average, %.1f to %.1f ps (%d delay stages, %d at gates)" \
+    [mean $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $sram_delays $gate_delays]
 
 # mean insertion of the register trees at the slow corner
 proc mean_insertion {clock} {

@@ -24,6 +24,9 @@ set sram_clock_lead 80
 set sram_clock_tolerance 10
 set sram_root_buffer BUFx12f_ASAP7_75t_L
 set sram_delay_buffer BUFx4_ASAP7_75t_L
+# delay cells that may stand at an SRAM gate's clock pin
+set sram_gate_delay_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # axil_clk is balanced to the mean core_clk insertion within this much (ps)
 set axil_balance_tolerance 10
