@@ -6,6 +6,7 @@
 source flow/kit.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/pdn.tcl
+source flow/settings/cts.tcl
 
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "build/flow/final/kura_fcrx.odb"}]
@@ -182,6 +183,7 @@ proc sram_launch {iterm scene} {
 # In shift mode scan_en holds every gate open, and the timer passes no rising edge through
 # a gate whose test enable is held at 1, so the pins are judged in func mode.
 set sram_violations 0
+set lead_violations 0
 if {$mode eq "func"} {
     set limit [dict get $limits core_clk]
     set report [open $out/${mode}_sram.rpt w]
@@ -207,6 +209,9 @@ if {$mode eq "func"} {
                     fail "no clock arrival at $pin or its launching registers at $scene"
                 }
                 lappend leads [expr {$launch - $arrival}]
+            }
+            if {abs([lindex $leads 0] - $sram_clock_lead) > $sram_clock_tolerance} {
+                incr lead_violations
             }
             set slews {}
             foreach scene $corner_scenes {
@@ -280,10 +285,17 @@ foreach scene $corner_scenes {
 if {$sram_violations} {
     puts "clock-report: SRAM clock slew over the limit in $sram_violations pin and corner pairs ($out/${mode}_sram.rpt)"
 }
+if {$lead_violations} {
+    puts [format "clock-report: SRAM clock lead outside %.0f +/- %.0f ps at SS in %d pins (%s)" \
+        $sram_clock_lead $sram_clock_tolerance $lead_violations $out/${mode}_sram.rpt]
+}
 if {$violations} {
     fail "$violations clock pins over their slew limit ($out/${mode}_slew.rpt)"
 }
 if {$sram_violations} {
     fail "$sram_violations SRAM clock slews over the limit"
+}
+if {$lead_violations} {
+    fail "$lead_violations SRAM clock leads outside the tolerance"
 }
 puts "clock-report: $mode PASS"

@@ -419,6 +419,19 @@ def weak_sram_gate(build, work):
     return command, env, folder
 
 
+def late_sram_gate(build, work):
+    """Three delay buffers ahead of the clock gate of one SRAM clock pin, which take its lead far
+    below the tolerance."""
+    database = work / "late_gate.odb"
+    command, env = layout_command("tests/checks/late_gate_database.tcl")
+    env.update(LAYOUT_DB=str(build / "final/kura_fcrx.odb"), LATE_GATE_DB=str(database))
+    run(command, env, work / "late_gate_database.log", ROOT)
+    folder = layout_folder(work, "late_gate_run", {})
+    command, env = layout_command("scripts/clock_report.tcl")
+    env.update(MODE="func", LAYOUT_DB=str(database))
+    return command, env, folder
+
+
 # integration_figures.tcl: every figure it reports must be found, so a sign-off folder whose
 # report lacks the SRAM power must fail it
 
@@ -522,6 +535,8 @@ BACKEND = [
     Case("clock_report", "slew-limit-tightened", slew_limit_tightened, r"clock-report: \d+ clock pins over their slew limit"),
     Case("clock_report", "weak-sram-gate", weak_sram_gate,
          r"clock-report: SRAM clock slew over the limit in [1-9]\d* pin and corner pairs"),
+    Case("clock_report", "late-sram-gate", late_sram_gate,
+         r"clock-report: SRAM clock lead outside 80 \+/- 10 ps at SS in [1-9]\d* pins"),
     Case("check_floorplan", "si-inverted", si_inverted, r"chain \d+: SI of \S+ comes from \('inverted', "),
     Case("integration_figures", "figure-missing", figure_missing, r"integration: \S+ has no figure macro_power_mw"),
     Case("port_paths", "reset-to-ready-netlist", reset_netlist, r"port-paths: netlist: core_rst_n -> s_axis_tready through \d+ cells"),
