@@ -89,6 +89,6 @@ gate.
    * - Global route overflow, router markers
      - 0, 0
      - 0, 0
-   * - SRAM leads at SS
-     - 67.6 to 87.7 ps
+   * - SRAM leads at SS (w4 after the clock tree, w5 extracted)
+     - 67.6 to 86.0 ps
      - 74.9 to 86.2 ps
