@@ -16,20 +16,20 @@ kura_fcrx,timed_endpoints,53362
 kura_fcrx,wire_length_um,454688
 kura_fcrx_900ps,bench_cycles,15153
 kura_fcrx_900ps,bench_msps,750
-kura_fcrx_900ps,cell_area_um2,10405.5
+kura_fcrx_900ps,cell_area_um2,10421.1
 kura_fcrx_900ps,core_area_um2,32998
 kura_fcrx_900ps,die_area_um2,33804
 kura_fcrx_900ps,excepted_endpoints,4741
 kura_fcrx_900ps,exceptions,7
 kura_fcrx_900ps,grade_msps,833.333
-kura_fcrx_900ps,hold_slack_ns,0.008571
+kura_fcrx_900ps,hold_slack_ns,0.006854
 kura_fcrx_900ps,max_delays_ns,4.5
 kura_fcrx_900ps,period_ns,0.9
-kura_fcrx_900ps,power_mw,87.7902
-kura_fcrx_900ps,setup_slack_ns,0.040538
+kura_fcrx_900ps,power_mw,87.8435
+kura_fcrx_900ps,setup_slack_ns,0.039045
 kura_fcrx_900ps,synth_cells,57454
 kura_fcrx_900ps,timed_endpoints,58658
-kura_fcrx_900ps,wire_length_um,437344
+kura_fcrx_900ps,wire_length_um,436731
 kura_fcrx_eco1,bench_cycles,15145
 kura_fcrx_eco1,bench_msps,750
 kura_fcrx_eco1,cell_area_um2,9524.17
