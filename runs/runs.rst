@@ -15,7 +15,8 @@ Release 1.1 is release 1.0's routed database with ECO 1 applied (runs e1 and lat
 constraints are those of 1.0 with the patches in eco/ applied.
 
 Runs g1 and later are the 900 ps grade (release 2.0), a new implementation of release 1.1's function from RTL with
-core_clk at 0.9 ns. Their WNS is at 0.9 ns.
+core_clk at 0.9 ns. Their WNS is at 0.9 ns. Runs w0 and later are release 2.1, the grade's power recovery, on the same
+period and outline.
 
 .. list-table::
    :header-rows: 1
@@ -331,3 +332,73 @@ core_clk at 0.9 ns. Their WNS is at 0.9 ns.
      - 0 (sign-off)
      - 10,353
      - :doc:`g4_grade_signoff`
+   * - w0
+     - 32aa066
+     - power table of run g9's power check (release 2.0's baseline, 111.01 mW)
+     - +65.8
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,353
+     - :doc:`w0_power_baseline`
+   * - w1
+     - d4ccb10
+     - gated SRAM clock pins, flow to the ECO stage; sign-off's power check alone, 88.43 mW
+     - +25.4 (layout tool)
+     - 0
+     - +10.3 (FF, layout tool)
+     - 0
+     - 0 (router)
+     - not read
+     - :doc:`w1_first_gated_layout`
+   * - w2
+     - 84e166c
+     - flow to the ECO stage with the timing loops' gates
+     - +25.6 (layout tool)
+     - 0
+     - +9.1 (FF, layout tool)
+     - 0
+     - 0 (router)
+     - not read
+     - :doc:`w2_gated_layouts`
+   * - w3
+     - 00dc215
+     - whole sign-off on w2, SIGNOFF FAIL (rtl check could not read two-clock arrays), 87.79 mW
+     - +40.5
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,405
+     - :doc:`w2_gated_layouts`
+   * - w4
+     - ddbe0af
+     - flow to the ECO stage with the arrays split; one SRAM pin at 67.6 ps of lead
+     - +25.6 (layout tool)
+     - 0
+     - +9.1 (FF, layout tool)
+     - 0
+     - 0 (router)
+     - not read
+     - :doc:`w2_gated_layouts`
+   * - w5
+     - b5d202d
+     - flow to the ECO stage, SRAM tree ahead of the root buffer, every SRAM pin within 80 +/- 10 ps
+     - +24.8 (layout tool)
+     - 0
+     - +7.1 (FF, layout tool)
+     - 0
+     - 0 (router)
+     - 10,421
+     - :doc:`w2_gated_layouts`
+   * - w6
+     - f82edd0
+     - whole sign-off on w5 with --record, SIGNOFF PASS, 87.84 mW
+     - +39.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,421
+     - :doc:`w6_power_signoff`

@@ -13,11 +13,11 @@ Each run is ``make views`` from the sources of its commit, on four threads, abou
      - What changed
      - Outcome
    * - w2
-     - 12dc4e2
+     - 84e166c
      - Release 2.0's flow with the SRAM gates of run w1 and the timing loops' gates
      - Closed in the layout tool. Its sign-off (run w3) failed only the RTL check.
    * - w3
-     - 9d09128
+     - 00dc215
      - ``signoff run --record`` on w2
      - SIGNOFF FAIL, 27 passed, rtl in error. Power 87.79 mW.
    * - w4
