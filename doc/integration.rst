@@ -7,44 +7,63 @@ kura-fcrx is delivered as one flat hard macro, an L-shaped block of 225.18 x 150
 lists what the block needs at its boundary and how software brings it up. Ports and registers are specified in the
 Interface chapter.
 
-This page describes release 2.0, the grade of 900 ps, with core_clk at 1.11 GHz and axil_clk at 556 MHz. Its figures
-come from run g4, the sign-off of the layout that commit a7bd232 and later build (see the table of runs).
+This page describes release 2.1, the grade of 900 ps with its power recovered, with core_clk at 1.11 GHz and axil_clk
+at 556 MHz. Each SRAM clock pin is gated to its port's accesses, and the timing loops' idle update stages are gated.
+Its figures come from run w6, the sign-off of the layout that commit 354a5c7 and later build (the layout of run w5).
 ``make integration-figures`` writes every table of this page, under the same title, to
 build/flow/reports/integration.txt (and integration.json). It reads the final layout with sign-off's parasitics at
 each corner, or with its own extraction, which it then names, when sign-off's files belong to another layout, and it
 reads the figures and logs of sign-off's run folder. It fails if a figure cannot be found. After a later sign-off
-run, run it with ``INTEGRATION_RUN=<run>`` and replace the tables and the run name here. The notes of releases 1.0
-and 1.1 are this page at their own commits.
+run, run it with ``INTEGRATION_RUN=<run>`` and replace the tables and the run name here. The notes of releases 1.0,
+1.1 and 2.0 are this page at their own commits.
 
-Release 2.0 has release 1.1's function, pins, port budgets in picoseconds and reset behaviour. What differs for you:
+Release 2.1 has release 2.0's function, pins, port budgets in picoseconds, outline, modes, reset behaviour and cycle
+timing at every port (FFT_LATENCY stays 538 cycles, and the first egress beat 86 cycles after the first bin read).
+What differs for you:
 
-.. list-table:: Release 2.0 against release 1.1
+.. list-table:: Release 2.1 against release 2.0
    :header-rows: 1
 
    * - Item
-     - 1.1
-     - 2.0
-   * - core_clk and axil_clk
-     - 1.0 GHz and 500 MHz
-     - 1.11 GHz (0.9 ns) and 556 MHz (1.8 ns)
-   * - Die and notch
-     - 218.7 x 145.8 um, notch 76.518 x 72.9 um
-     - 225.18 x 150.12 um, notch 78.84 x 75.06 um
-   * - Block's part of the budgets (ingress, egress, error port)
-     - 650, 500 and 450 ps
-     - 550, 400 and 350 ps, since the outside parts stay in picoseconds
+     - 2.0 (run g4)
+     - 2.1 (run w6)
+   * - Power on the workload
+     - 111.01 mW
+     - 87.84 mW
+   * - Of it SRAMs, clock tree, registers, other logic
+     - 73.20, 7.34, 18.03 and 12.44 mW
+     - 51.20, 6.84, 17.67 and 12.14 mW
+   * - Static IR drop, worse rail
+     - 1.56% (VDD, 10.90 mV), 1.44% left to your grid
+     - 1.15% (VSS, 8.04 mV), 1.85% left to your grid
+   * - SRAM clock pins
+     - Ungated, on the core_clk tree below its root buffer
+     - Each behind its own ICGx8DC clock gate, enabled by its port's accesses, with scan_en as test enable, on a tree
+       fed from the clock pin ahead of the register tree's root buffer
+   * - SRAM clock pins ahead of core_clk's mean at the registers, SS and FF
+     - 82.5 to 84.1 and 47.2 to 50.0 ps
+     - 73.2 to 90.7 and 45.3 to 56.1 ps
+   * - Lead of each SRAM clock pin over the registers that launch into its port, SS and FF
+     - not checked per pin
+     - 74.9 to 86.2 and 46.7 to 52.1 ps, held to 80 +/- 10 ps at SS
    * - Mean core_clk insertion at the registers, SS and FF
-     - 260.3 and 159.5 ps
      - 253.6 and 156.2 ps
+     - 259.1 and 156.6 ps
+   * - Mean axil_clk insertion at the registers, SS and FF
+     - 259.5 and 159.6 ps
+     - 268.8 and 162.1 ps
    * - Skew tolerated between the clock pins
-     - -21.6 ps <= d <= +27.5 ps
      - -22.8 ps <= d <= +23.5 ps
-   * - Power on the workload, static IR drop
-     - 99.8 mW, 1.32%
-     - 111.0 mW, 1.56%
-   * - FFT_LATENCY, first bin read to first egress beat
-     - 533 and 82 cycles
-     - 538 and 86 cycles (the error timing still counts 82 cycles from the delay sample, see the Interface chapter)
+     - -27.8 ps <= d <= +22.8 ps
+   * - Synthesized cells, placed cells, cell area
+     - 57,495, 62,125, 10,353 um\ :sup:`2`
+     - 57,454, 63,513, 10,421 um\ :sup:`2` (with 12 SRAM clock gates and 3 gates in the timing loops)
+   * - Pins and obstructions of the LEF abstract
+     - 39,702, none in the notch
+     - 35,981, none in the notch
+
+The registers (14,135), the die and notch, the supply straps, the port budgets and the clock periods are those of
+release 2.0.
 
 
 Clocks
@@ -58,10 +77,12 @@ Insertion delay
 
 The insertion delay is the time from a clock pin of the block to the clock pins of the registers or SRAMs that it
 drives, taken midway between the early and the late arrival (the constraints derate cells and wires by 0.95 and 1.05).
-The SRAM clock pins hang on the core_clk tree and are taken early on purpose, so that the SRAM inputs meet hold at FF
-(see SRAM views).
+The SRAM clock pins are taken early on purpose, so that the SRAM inputs meet hold at FF (see SRAM views). Their tree
+is fed from the core_clk pin ahead of the register tree's root buffer and ends at 12 clock gates (ICGx8DC), one
+beside each SRAM clock pin. Each gate passes an edge only in a cycle in which its port is accessed, or while scan_en
+is high, and has its own delay stage where the lead needs it.
 
-.. list-table:: Clock insertion at the registers, run g4
+.. list-table:: Clock insertion at the registers, run w6
    :header-rows: 1
 
    * - Clock, sinks
@@ -75,37 +96,37 @@ The SRAM clock pins hang on the core_clk tree and are taken early on purpose, so
    * - core_clk registers
      - SS
      - 14036
-     - 253.6
-     - 242.6
-     - 271.4
-     - 28.8
-     - 253.6
+     - 259.1
+     - 247.1
+     - 274.3
+     - 27.2
+     - 259.2
    * - core_clk registers
      - FF
      - 14036
-     - 156.2
-     - 149.0
-     - 166.7
-     - 17.7
-     - 156.2
+     - 156.6
+     - 147.5
+     - 165.1
+     - 17.6
+     - 156.5
    * - axil_clk registers
      - SS
      - 99
-     - 259.5
-     - 256.3
-     - 260.7
-     - 4.4
-     - 259.5
+     - 268.8
+     - 265.8
+     - 271.1
+     - 5.3
+     - 268.8
    * - axil_clk registers
      - FF
      - 99
-     - 159.6
-     - 157.3
-     - 160.6
-     - 3.3
-     - 159.6
+     - 162.1
+     - 160.4
+     - 163.5
+     - 3.1
+     - 162.1
 
-.. list-table:: Clock insertion at the SRAM clock pins (core_clk), run g4
+.. list-table:: Clock insertion at the SRAM clock pins (core_clk), run w6
    :header-rows: 1
 
    * - SRAM
@@ -116,76 +137,81 @@ The SRAM clock pins hang on the core_clk tree and are taken early on purpose, so
      - Ahead of core_clk's mean, FF (ps)
    * - u_bins.u_half0.u_macro
      - clk
-     - 171.0
-     - 82.5
-     - 107.2
-     - 48.9
+     - 185.9
+     - 73.2
+     - 109.9
+     - 46.6
    * - u_bins.u_half1.u_macro
      - clk
-     - 170.7
-     - 82.8
-     - 107.0
-     - 49.1
-   * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
-     - wclk
-     - 169.7
-     - 83.8
-     - 106.5
-     - 49.7
-   * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
-     - rclk
-     - 170.5
-     - 83.1
-     - 107.1
-     - 49.0
-   * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
-     - wclk
-     - 169.5
-     - 84.1
-     - 106.2
-     - 50.0
-   * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
-     - rclk
-     - 169.6
-     - 84.0
-     - 106.3
-     - 49.9
-   * - u_fft.u_stage3.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
-     - wclk
-     - 171.1
-     - 82.5
-     - 107.5
+     - 183.3
+     - 75.8
+     - 107.8
      - 48.7
+   * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
+     - wclk
+     - 168.4
+     - 90.7
+     - 100.5
+     - 56.1
+   * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
+     - rclk
+     - 175.2
+     - 83.9
+     - 103.8
+     - 52.8
+   * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
+     - wclk
+     - 178.6
+     - 80.5
+     - 106.2
+     - 50.3
+   * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
+     - rclk
+     - 184.2
+     - 74.9
+     - 109.3
+     - 47.3
+   * - u_fft.u_stage3.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
+     - wclk
+     - 180.7
+     - 78.4
+     - 108.3
+     - 48.2
    * - u_fft.u_stage3.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - rclk
-     - 171.1
-     - 82.5
-     - 107.5
-     - 48.6
+     - 185.5
+     - 73.6
+     - 110.1
+     - 46.4
    * - u_framer.g_antenna\[0\].u_buffer.u_macro
      - clk
-     - 170.7
-     - 82.8
-     - 107.8
-     - 48.3
+     - 180.9
+     - 78.2
+     - 110.5
+     - 46.1
    * - u_framer.g_antenna\[1\].u_buffer.u_macro
      - clk
-     - 170.1
-     - 83.4
-     - 107.3
-     - 48.9
+     - 181.0
+     - 78.1
+     - 110.5
+     - 46.1
    * - u_framer.g_antenna\[2\].u_buffer.u_macro
      - clk
-     - 169.6
-     - 84.0
-     - 108.9
-     - 47.2
+     - 181.4
+     - 77.7
+     - 111.2
+     - 45.3
    * - u_framer.g_antenna\[3\].u_buffer.u_macro
      - clk
-     - 169.6
-     - 84.0
-     - 108.9
-     - 47.3
+     - 181.2
+     - 77.9
+     - 111.0
+     - 45.6
+
+The table measures each SRAM clock pin against the mean of all 14,036 core_clk registers. The tolerance of
+80 +/- 10 ps at SS applies instead to each pin's lead over the registers that launch into its port, which the flow's
+clock report checks. On the layout of run w5 it gives 74.9 to 86.2 ps at SS and 46.7 to 52.1 ps at FF. Stage 1's
+write clock, for example, is 90.7 ps ahead of the mean and 86.2 ps ahead of its own launching registers.
 
 Skew between the two clock pins
 -------------------------------
@@ -204,7 +230,7 @@ the reset paths between the domains with setup and hold. They already hold the b
 and 10 ps hold across the domains) and the skew of its own trees, so d is what your tree may add on top, at every
 corner.
 
-.. list-table:: Slack of the crossings in func mode, run g4
+.. list-table:: Slack of the crossings in func mode, run w6
    :header-rows: 1
 
    * - Paths
@@ -214,27 +240,27 @@ corner.
      - Bound on d (ps)
    * - core_clk to axil_clk
      - setup
-     - 349.5
-     - 559.7
-     - d >= -349.5
+     - 387.3
+     - 585.5
+     - d >= -387.3
    * - core_clk to axil_clk
      - hold
-     - 63.4
-     - 23.5
-     - d <= +23.5
+     - 61.1
+     - 22.8
+     - d <= +22.8
    * - axil_clk to core_clk
      - setup
-     - 128.0
-     - 438.4
-     - d <= +128.0
+     - 66.0
+     - 408.9
+     - d <= +66.0
    * - axil_clk to core_clk
      - hold
-     - 52.7
-     - 22.8
-     - d >= -22.8
+     - 59.1
+     - 27.8
+     - d >= -27.8
 
-In run g4 this gives -22.8 ps <= d <= +23.5 ps: axil_clk may reach its pin at most 22.8 ps before core_clk reaches
-its own, and at most 23.5 ps after. The hold paths at FF set both limits. Balance the two pins as one tree, at every
+In run w6 this gives -27.8 ps <= d <= +22.8 ps: axil_clk may reach its pin at most 27.8 ps before core_clk reaches
+its own, and at most 22.8 ps after. The hold paths at FF set both limits. Balance the two pins as one tree, at every
 corner.
 
 
@@ -288,11 +314,11 @@ built tree whose arrival is nearest the mean, at every corner.
 
 As an example, the ingress takes 350 ps of the 900 ps cycle outside the block and leaves 550 ps to the block. Your
 registers that exchange data with the block must therefore be clocked at the block's pin arrival plus the mean
-insertion of the clock (in run g4, 253.6 ps at SS and 156.2 ps at FF for core_clk, 259.5 ps and 159.6 ps for
+insertion of the clock (in run w6, 259.1 ps at SS and 156.6 ps at FF for core_clk, 268.8 ps and 162.1 ps for
 axil_clk), or the difference comes out of your part of the cycle. Every port is timed with a BUFx2_ASAP7_75t_L driving it and 5 fF on each output. The scan ports are
 timed in shift mode at 100 MHz. scan_en and test_mode are held constant in both modes, so they have no budget.
 
-.. list-table:: Port budgets, as the block was closed (run g4)
+.. list-table:: Port budgets, as the block was closed (run w6)
    :header-rows: 1
 
    * - Interface
@@ -399,7 +425,7 @@ obstruction inside the notch, and the notch holds no cells, wires or obstruction
 final decimator, which abuts the notch's inner vertical edge where the ingress pins are. Check that your placer treats
 the notch as free, since a bounding-box abstract would block it. The block has no pins on the notch's horizontal edge.
 
-.. list-table:: Outline, database and LEF abstract (run g4)
+.. list-table:: Outline, database and LEF abstract (run w6)
    :header-rows: 1
 
    * - Item
@@ -419,7 +445,7 @@ the notch as free, since a bounding-box abstract would block it. The block has n
      - no shape east of x = 146.340 above y = 75.060
    * - Notch
      - (146.340, 75.060) to (225.180, 150.120), 78.840 x 75.060 um
-     - 0 of 39702 pins and obstructions inside
+     - 0 of 35981 pins and obstructions inside
 
 .. list-table:: Pins
    :header-rows: 1
@@ -447,7 +473,7 @@ The supply pins are the block's M9 straps, which the database holds as special w
 north. West of the notch they span the die, and under the notch they end below its floor. Connect your grid to them
 along their length.
 
-.. list-table:: Supply straps on M9, from the database (run g4)
+.. list-table:: Supply straps on M9, from the database (run w6)
    :header-rows: 1
 
    * - Net
@@ -475,12 +501,13 @@ along their length.
      - 8 from y = 1.071 to 74.060, 13 from y = 1.071 to 149.049
      - 21, 21 on the straps
 
-Sign-off analyses the static IR drop from those pins inward at the workload's power (111.01 mW, see Power) and at
+Sign-off analyses the static IR drop from those pins inward at the workload's power (87.84 mW, see Power) and at
 0.70 V, the supply of the typical corner. The limit is 3% per rail. If your chip allows 3% from its bumps to any cell,
-the part left to your grid from the bumps to the block's pins is the difference below. In run g4 the IR drop figure
-(ir_drop_pct, the worse rail) is 1.56%, so 1.44% of the supply, 48% of the budget, is left to your grid.
+the part left to your grid from the bumps to the block's pins is the difference below. In run w6 the IR drop figure
+(ir_drop_pct, the worse rail, now VSS) is 1.15% (8.04 mV), so 1.85% of the supply, 62% of the budget, is left to your
+grid.
 
-.. list-table:: Static IR drop, run g4, at 0.70 V
+.. list-table:: Static IR drop, run w6, at 0.70 V
    :header-rows: 1
 
    * - Net
@@ -489,15 +516,15 @@ the part left to your grid from the bumps to the block's pins is the difference 
      - Limit
      - Left to the chip's grid
    * - VDD
-     - 10.90
-     - 1.56%
+     - 7.72
+     - 1.10%
      - 3%
-     - 1.44% (10.1 mV)
+     - 1.90% (13.3 mV)
    * - VSS
-     - 8.13
-     - 1.16%
+     - 8.04
+     - 1.15%
      - 3%
-     - 1.84% (12.9 mV)
+     - 1.85% (13.0 mV)
 
 
 Power
@@ -506,7 +533,7 @@ Power
 Sign-off's power check runs the sustained workload on the final netlist with sign-off's parasitics at the typical
 corner. The table groups its figures.
 
-.. list-table:: Power on the workload, run g4
+.. list-table:: Power on the workload, run w6
    :header-rows: 1
 
    * - Group
@@ -515,43 +542,88 @@ corner. The table groups its figures.
      - Share
    * - SRAMs
      - ``macro_power_mw``
-     - 73.20
-     - 65.9%
+     - 51.20
+     - 58.3%
    * - Clock tree
      - ``clock_power_mw``
-     - 7.34
-     - 6.6%
+     - 6.84
+     - 7.8%
    * - Registers
      - ``sequential_power_mw``
-     - 18.03
-     - 16.2%
+     - 17.67
+     - 20.1%
    * - Other logic
      - ``combinational_power_mw``
-     - 12.44
-     - 11.2%
+     - 12.14
+     - 13.8%
    * - Total
      - ``power_mw``
-     - 111.01
+     - 87.84
      - 100%
 
 Both analyses count each SRAM at its Liberty power on the workload plus 4 mW. The SRAM views carry internal and
-leakage power, which the power analysis uses (37.20 mW for the nine SRAMs in run g4). The limits give 4 mW per SRAM
-(macro_mw in the [power] table), and sign-off adds that figure to each SRAM instance, so macro_power_mw is 37.20 + 9 x 4
-= 73.20 mW and power_mw includes it. The static IR analysis runs at that same total, so it also counts each SRAM at
+leakage power, which the power analysis uses (15.20 mW for the nine SRAMs in run w6). The limits give 4 mW per SRAM
+(macro_mw in the [power] table), and sign-off adds that figure to each SRAM instance, so macro_power_mw is 15.20 + 9 x 4
+= 51.20 mW and power_mw includes it. The static IR analysis runs at that same total, so it also counts each SRAM at
 its Liberty power plus 4 mW, not at 4 mW alone. These lines of sign-off's run show it, for the first bin-buffer SRAM
-and the VDD rail (power in watts):
+and both rails (power in watts):
 
 ::
 
-    power/instances.tsv:  u_bins.u_half0.u_macro  fakeram_256x64  0.0029986475128680468  3.848354026558809e-6
-                          0.00012889999197795987  0.0031313959043473005
-    ir/VDD.tcl:           "u_bins.u_half0.u_macro" "0.007131395904347301"
-    ir/VDD.log:           Total power      : 1.11e-01 W
+    power/instances.tsv:  u_bins.u_half0.u_macro  fakeram_256x64  0.0015246754046529531  3.671569402285968e-6
+                          0.00012889999197795987  0.0016572470776736736
+    ir/VDD.tcl:           "u_bins.u_half0.u_macro" "0.005657247077673674"
+    ir/VDD.log:           Total power      : 8.78e-02 W
     ir/VDD.log:           Supply voltage   : 7.00e-01 V
-    ir/VDD.log:           Percentage drop  : 1.56 %
+    ir/VDD.log:           Percentage drop  : 1.10 %
+    ir/VSS.log:           Total power      : 8.78e-02 W
+    ir/VSS.log:           Percentage drop  : 1.15 %
 
-Against release 1.1 (99.8 mW), the 11.2 mW more come from the clock rate on the SRAMs (3.6 mW), the clock tree (1.4
-mW), the registers, 1,317 more of them (4.5 mW), and the other logic (1.6 mW).
+``make power-table`` splits the power check's instance table by cell class, which shows where release 2.1 saves
+against release 2.0:
+
+.. list-table:: Power by class on the workload
+   :header-rows: 1
+
+   * - Class
+     - 2.0, run w0 (mW)
+     - 2.1, run w6 (mW)
+   * - SRAM clock pins
+     - 36.00
+     - 13.99
+   * - Other SRAM power, mostly the 4 mW per SRAM
+     - 36.05
+     - 36.05
+   * - Scan flops
+     - 17.98
+     - 17.62
+   * - Clock gates
+     - 0.34
+     - 0.45
+   * - Clock buffers and inverters
+     - 6.99
+     - 6.28
+   * - Other logic
+     - 12.35
+     - 12.17
+   * - Leakage
+     - 1.31
+     - 1.29
+   * - Total
+     - 111.01
+     - 87.84
+
+Run w0 reads the power check of release 2.0's layout, that of run g4. Against release 2.0 (111.01 mW), release 2.1
+draws 23.17 mW less: 22.01 mW in the SRAM clock pins, 0.71 mW in the clock buffers and inverters, 0.36 mW in the scan
+flops and 0.20 mW in other logic and leakage, against 0.11 mW more in the clock gates. Each framer SRAM now takes
+0.46 to 0.48 mW of Liberty power (2.99 mW in release 2.0), each long-FFT register file 3.02 mW (6.01 mW) and each
+bin-buffer half 1.53 mW (3.00 mW).
+The workload sends no error words, so it never clocks the timing loops' gated update stages. With error words
+arriving, those stages draw a little more.
+
+The SRAM saving (36.00 to 13.99 mW in the SRAM clock pins) rests on the kit's abstract SRAM views. They charge
+1.345 pJ on every edge of a clock pin whether or not the SRAM is selected, so release 2.0's ungated pins paid for every
+core_clk edge. Compiled memories draw less clock power while deselected, so on them the saving would be smaller.
 
 The activity comes from simulation without cell delays, so glitches are not counted, and the SRAM views are
 abstract. Every power and IR figure here is therefore an estimate.
@@ -563,11 +635,13 @@ SRAM views
 The nine SRAMs are the ASAP7 kit's abstract memories, whose Liberty views are typical only. What follows from that:
 
 * The block's SS and FF Liberty carry the same SRAM timing at both corners, with a 10% derate on the SRAM views.
-* The SRAMs' 50 ps input hold applies at FF as well, which is why their clock pins are taken early (82.5 to 84.1 ps ahead
-  of the core_clk registers' mean at SS in run g4).
+* The SRAMs' 50 ps input hold applies at FF as well, which is why each SRAM clock pin leads the registers that launch
+  into its port by 80 +/- 10 ps at SS (74.9 to 86.2 ps at SS and 46.7 to 52.1 ps at FF on the layout of run w5, see
+  Insertion delay).
 * The views' power is that of the typical corner, and sign-off adds 4 mW to each SRAM (see Power).
 * Every figure that rests on these views is an estimate. When real memory views replace them, the SRAM clock offset
-  and the SRAM paths must be timed again.
+  and the SRAM paths must be timed again. With real memories the saving of the SRAM clock gates and the lead must be
+  derived again as well.
 
 
 Hand-off views
@@ -628,12 +702,15 @@ does not model. A chip that times the block from its views may lose at most half
 the other half stays for jitter and the chip's own tree. Each check is held to half the smallest uncertainty of its
 kind over the two clocks: 5 ps for hold (10 ps) and 15 ps for setup (30 ps on core_clk). On sign-off's own parasitics
 nothing differs but the port budgets' reference register, so every check there is held to 5 ps. The readback reads
-the uncertainties from the limits file and derives the tolerances as it runs. The readback of run g4's layout is in
-the record of run g4 (see the table of runs). All 16 timing checks pass, the largest difference 1.35 ps on sign-off's
-parasitics and 7.45 ps (func mode, setup at SS) on the views'. The views' constraints name the register nearest the
-mean clock arrival on the layout tool's extracted wires (u_regs.g_weight[105].entry_q[9] for core_clk) as the port
-budgets' reference; chosen on unextracted wires, the first views named one whose clock sign-off's extraction put 5.1
-ps off the mean.
+the uncertainties from the limits file and derives the tolerances as it runs. The views' constraints name the
+register nearest the mean clock arrival on the layout tool's extracted wires as the port budgets' reference, which in
+release 2.1's views is u_ifft.u_reorder.g_bank[0].g_slot[9].pipe_reorder[25] for core_clk and u_axil.w_data[16] for
+axil_clk. Chosen on unextracted wires, the first views of release 2.0 named one whose clock sign-off's extraction put
+5.1 ps off the mean.
+
+The readback of release 2.1's layout (run w5, signed in run w6) is not yet recorded. The last recorded readback is
+release 2.0's, on the layout of run g4, in the record of run g4 (see the table of runs). All 16 timing checks passed
+there, the largest difference 1.35 ps on sign-off's parasitics and 7.45 ps (func mode, setup at SS) on the views'.
 
 Scan has 16 chains. Chain 0 holds the axil_clk flops and chains 1 to 15 hold the core_clk flops. For shift, set
 scan_en and test_mode high and run both clocks at 100 MHz.
@@ -644,8 +721,8 @@ Timing in shift mode
 The kit's clock-gate Liberty (the ICG cells in the SEQ libraries) gives the CLK to GCLK arc the condition
 ``(ENA) + (!ENA * SE)``. Once scan_en is held at 1 by case analysis, as the shift constraints hold it, OpenSTA passes
 no clock through a gate. Every register behind a clock gate then goes untimed in shift mode, the reference registers
-of the port budgets among them. The readback times with run-time copies of the SEQ libraries from which that
-condition is taken out, and nothing else is changed. Do the same when you time the block in shift mode, for example
+of the port budgets among them, and so do the SRAM clock pins behind their gates. The readback times with run-time
+copies of the SEQ libraries from which that condition is taken out, and nothing else is changed. Do the same when you time the block in shift mode, for example
 
 ::
 
