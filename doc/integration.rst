@@ -708,9 +708,9 @@ release 2.1's views is u_ifft.u_reorder.g_bank[0].g_slot[9].pipe_reorder[25] for
 axil_clk. Chosen on unextracted wires, the first views of release 2.0 named one whose clock sign-off's extraction put
 5.1 ps off the mean.
 
-The readback of release 2.1's layout (run w5, signed in run w6) is not yet recorded. The last recorded readback is
-release 2.0's, on the layout of run g4, in the record of run g4 (see the table of runs). All 16 timing checks passed
-there, the largest difference 1.35 ps on sign-off's parasitics and 7.45 ps (func mode, setup at SS) on the views'.
+On release 2.1's layout (run w5, after its sign-off run w6) the readback passes all 16 timing checks. The largest
+difference is 1.11 ps on sign-off's parasitics and 12.54 ps on the views' SPEF (shift mode, setup at SS, 251.26 ps
+against sign-off's 263.80 ps), within the 15 ps tolerance. Release 2.0's largest on the views' SPEF was 7.45 ps.
 
 Scan has 16 chains. Chain 0 holds the axil_clk flops and chains 1 to 15 hold the core_clk flops. For shift, set
 scan_en and test_mode high and run both clocks at 100 MHz.
