@@ -402,3 +402,23 @@ period and outline.
      - 0 (sign-off)
      - 10,421
      - :doc:`w6_power_signoff`
+   * - w7
+     - ac855f7
+     - release run of the release commit, SIGNOFF PASS, 29 passed, nothing open, record 18 of 18
+     - +39.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,421
+     - :doc:`w7_release`
+   * - w8
+     - ac855f7
+     - make signoff and make views-readback in a fresh clone, SIGNOFF PASS, every project check and the readback, same DEF
+     - +39.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,421
+     - :doc:`w7_release`
