@@ -420,10 +420,20 @@ COMMIT_PENDING then clears. Every subband of a block therefore uses one configur
 Window writes
 -------------
 
-A WINDOW write goes to a one-entry buffer and sets WINDOW_PENDING. The buffer is applied to the table between blocks,
-that is at once if the extractor is idle, or else when the extractor fetches the next block's first context, in the
-same cycle as a pending commit. A read of WINDOW returns the table, not the buffer. To change a shape that is in use,
-write an unused shape and commit contexts that point to it.
+A WINDOW write goes to a one-entry buffer and sets WINDOW_PENDING. The engine passes the request at axil_clk edge P,
+the core domain takes it at the next core_clk edge T, and the engine takes the answer at E, three core_clk edges
+after T (see AXI4-Lite). The buffer is applied to the table at the later of E and the next block boundary. A block
+boundary is an edge at which the extractor fetches the next block's first context, or any edge while the extractor
+is idle (no block being extracted and none waiting). A boundary at T + 1 or T + 2 is remembered, and the buffer is
+then applied at E, still before the first weight load of the block that the extractor has claimed (the Design plan,
+section ECO 2, gives the cycles). WINDOW_PENDING clears when the buffer is applied. A read of WINDOW returns the
+table, not the buffer. To change a shape that is in use, write an unused shape and commit contexts that point to it.
+
+In functional mode a WINDOW write answered OKAY is in the table once the core is out of reset, and a WINDOW write
+answered SLVERR never reaches it, whatever the reset's timing (see Resets at the ports). A buffer still waiting at
+the first edge at which the core domain's synchronized reset is low is applied at that edge if its write was answered
+OKAY, and dropped otherwise. In test mode the reset ports act on the ports directly and this rule is not given.
+Release 2.1 and earlier could write the table for a request answered SLVERR and lose a waiting one answered OKAY.
 
 
 Collisions and errors
@@ -501,7 +511,31 @@ s_axil_arready fall. The response to a request then depends only on its edge E (
   OKAY. This is the case when the reset is asserted after the axil_clk edge before E.
 * If E comes after C2, the request is answered SLVERR, and a read returns 0. This holds for a request that is waiting
   on the core domain when the engine sees the reset, and for every request taken up to the edge at which the
-  readies fall.
+  readies fall. A request that the core domain is serving is answered at the first axil_clk edge after C2, if that
+  comes before E, else at E. A request passed at P = C1 is therefore answered at C3.
+
+The window table has no reset, so a WINDOW write near a core reset ends as below. T is the core_clk edge that takes
+the write, and the core domain takes no request after C2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Take T
+     - Answer
+     - Table after the reset
+   * - C-1 or earlier
+     - OKAY at E = T + 3, at C2 or earlier
+     - Holds the write. It is applied at E if a block boundary came from T + 1 to E, else at the next boundary, or at
+       C3 if it is still waiting then.
+   * - C0
+     - SLVERR at E = C3
+     - Unchanged by the write
+   * - C1
+     - SLVERR at E = C4
+     - Unchanged by the write
+   * - C2
+     - SLVERR at C3 (T + 1)
+     - Unchanged by the write
 
 .. list-table::
    :header-rows: 1
@@ -514,13 +548,18 @@ s_axil_arready fall. The response to a request then depends only on its edge E (
        whose edge E comes after C2 is answered SLVERR. A write whose address or data alone was taken before the
        reset waits for the other half, and is served as usual once that is taken after the reset.
      - Datapath empty, framer waiting for its first s_axis_tlast, contexts, loops and registers at their reset
-       values, window table unchanged by the reset. A WINDOW write that the core had taken before the reset can
-       still reach the table although it is answered SLVERR, because the table has no reset.
+       values. The window table keeps its weights and holds exactly the WINDOW writes answered OKAY, as tabled
+       above.
    * - axil_rst_n alone
      - s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid and s_axil_rvalid low. The streams and the error
        port carry on.
-     - AXI4-Lite engine idle. A request that the core domain had taken completes there and its response is lost. The
-       reset itself starts no register access.
+     - AXI4-Lite engine idle. A request that the core domain had taken completes there and its response is lost, so
+       a WINDOW write that it had taken reaches the table as without the reset. The reset itself starts no register
+       access.
+   * - Both together
+     - As for each reset alone.
+     - As for core_rst_n alone. A WINDOW write taken at C-1 or earlier is in the table and one taken at C0 to C2 is
+       not, whether or not its response is lost to the AXI4-Lite reset.
 
 The Design plan, section Resets, gives how each reset reaches its logic and how its minimum length is derived.
 
