@@ -2,9 +2,10 @@
 Releases
 ========
 
-kura-fcrx has three signed-off releases. Release 1.0 is the block at 1.0 GHz, release 1.1 is 1.0 changed by a
-metal-only ECO so that the port handshakes fall at clock edges when a reset is asserted, and release 2.0 is release
-1.1's function implemented again from RTL at 0.9 ns (1.11 GHz), the 900 ps grade. Each release is one commit, and you
+kura-fcrx has four signed-off releases. Release 1.0 is the block at 1.0 GHz, release 1.1 is 1.0 changed by a
+metal-only ECO so that the port handshakes fall at clock edges when a reset is asserted, release 2.0 is release
+1.1's function implemented again from RTL at 0.9 ns (1.11 GHz), the 900 ps grade, and release 2.1 is the 900 ps grade
+with its power recovered. Each release is one commit, and you
 rebuild and sign it from that commit in a fresh clone. This chapter gives what each release changed, its measured
 figures with the runs that produced them, what it closed and what it leaves open. Every run named here has its row
 in the table of runs (Runs) and its record beside it.
@@ -37,6 +38,12 @@ in the table of runs (Runs) and its record beside it.
      - g4
      - g9
      - g8 (73 minutes)
+   * - 2.1
+     - ac855f7
+     - Power recovery of the 900 ps grade: SRAM clock pins and idle registers gated, 87.8 mW
+     - w6
+     - w7
+     - w8 (65 minutes)
 
 
 Rebuilding a release
@@ -54,9 +61,142 @@ folder outside your checkout, check out the release commit and run its own ``mak
     git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-2.0
     cd /tmp/kura-fcrx-2.0 && git checkout 32aa066 && make signoff && make views-readback
 
+    git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-2.1
+    cd /tmp/kura-fcrx-2.1 && git checkout ac855f7 && make signoff && make views-readback
+
 Release 1.1's ``make signoff`` builds and signs release 1.0 on the way, applies the ECO and signs 1.1. Each of these
 rebuilds gave the same DEF as the release, bit for bit, and every figure of its table below. The times in the table
-above were taken on 8 threads beside other runs.
+above were taken on 8 threads beside other runs, except w8's, which ran on 4.
+
+
+Release 2.1
+===========
+
+Release 2.1 recovers power on the 900 ps grade. Power on the workload falls from 111.0 mW (run g4) to 87.8 mW, under
+the goal of 95 mW, while release 2.0's function, cycle timing at every port, pins, outline and every other limit stay
+as they are. Each SRAM clock pin is gated to its port's accesses, and the timing loops' idle update stages are gated.
+Release 2.1 is commit ac855f7 (local tag v2.1), signed off by the release run w7 with every goal met and nothing
+open, and rebuilt to the same DEF in a fresh clone by run w8, where every project check and the views' readback passed.
+The figures below are those of its sign-off run w6, which w7 and w8 repeat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 23 23
+
+   * - Item
+     - Target
+     - 2.0 (run g4)
+     - 2.1 (run w6)
+   * - Sign-off verdict, func and shift modes
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 28 checks passed
+   * - Power on the workload
+     - at most 95 mW
+     - 111.0 mW, 36.0 of it in the 12 SRAM clock pins (run w0)
+     - 87.8 mW, 14.0 of it in the SRAM clock pins
+   * - Setup slack at SS, core_clk at 0.9 ns
+     - 0 or more
+     - +65.8 ps (func), +282.2 ps (shift)
+     - +39.0 ps (func), +263.8 ps (shift)
+   * - Hold slack, worst corner
+     - 0 or more
+     - +9.5 ps at FF
+     - +6.9 ps at FF
+   * - Throughput
+     - bench_msps at least 750, grade_msps at least 833
+     - 750.0 and 833.3
+     - 750.0 and 833.3
+   * - Die area (bounding box of the L)
+     - at most 34,000 um\ :sup:`2`
+     - 33,804 um\ :sup:`2` (225.18 x 150.12 um)
+     - 33,804 um\ :sup:`2`, the same outline
+   * - Synthesized cells and macros
+     - at most 14,758.8 um\ :sup:`2` (54.5% of the L)
+     - 14,665.6 um\ :sup:`2`
+     - 14,661.4 um\ :sup:`2`
+   * - Placed cells
+     - within 106,000
+     - 62,125
+     - 63,513 (57,454 synthesized)
+   * - Static IR drop
+     - at most 3%
+     - 1.56%
+     - 1.15% (8.0 mV)
+   * - SLVT share, clock-path slew
+     - at most 28%, within 60 ps
+     - 13.8%, 49.0 ps at SS
+     - 10.6%, 48.3 ps at SS
+   * - SRAM clock lead at SS (each of 12 pins)
+     - 80 +/- 10 ps
+     - 82.5 to 84.1 ps
+     - 74.9 to 86.2 ps
+   * - Lines and branches covered, mutants caught (all and control)
+     - at least 90%, 85% and 70%
+     - 100% and 100%, 96.7% and 100%
+     - 100% and 100%, 96.7% and 100%
+   * - DRC and LVS
+     - clean
+     - clean, DRC on 74 of 368 windows
+     - clean, DRC on 74 of 368 windows
+   * - Slice displacement, scan flush, four-state reset, port paths
+     - as in release 2.0
+     - all pass
+     - all pass (run w6)
+   * - Ports and SRAM accesses against release 2.0
+     - equal in every cycle of the 12 bench runs
+     -
+     - equal, 191,307 cycles and 366,306 SRAM writes (``make rtl-compare``)
+   * - Hand-off views read back
+     - within 5 ps, or 15 ps for setup on the views' parasitics
+     - 16 of 16 checks (run g8)
+     - 16 of 16 checks, largest 1.11 ps on sign-off's parasitics, 12.54 ps on the views' (after run w6)
+
+Closed in 2.1
+-------------
+
+* Sign-off: the release run w7 on ac855f7 gives SIGNOFF PASS with 29 checks passed and the record compared (18 of
+  18). ``make signoff`` and ``make views-readback`` in a fresh clone (run w8) rebuild the same DEF and pass, and CI
+  passed in 17 min 17 s.
+* Power: 87.84 mW against the goal of 95 mW (run w6). ``make power-table`` splits sign-off's figure by unit, class
+  and SRAM, and runs w0 and w6 give the tables before and after.
+* Each SRAM wrapper gates each macro clock pin with an ICGx8DC enabled by exactly that port's enable, with scan_en as
+  its test enable. The SRAM models hold their read data with the clock stopped, and each wrapper's unit test fails with
+  its gate left open, tied closed or without its test enable (tests/unit/sram).
+* The timing loops' update stages, idle in the workload, are gated to their valid words.
+* The ports and every SRAM access equal release 2.0's in every cycle of the twelve bench runs, and the comparison
+  fails on four planted differences (``make rtl-compare``, ``make rtl-compare-selftest``, both in CI).
+* The SRAM tree is fed ahead of the register tree's root buffer with a delay stage per gate, and the clock report
+  fails a pin whose lead leaves 80 +/- 10 ps or whose slew passes 60 ps, each shown once by its self-test.
+* The floorplan check holds synthesized cells and macros to 54.5% of the L, shown failing once by its self-test.
+* ``make signoff`` runs the port-path check.
+* The registers unit testbench checks the one response of a request cut off by a core reset (Interface, "Resets at
+  the ports"), and the testbench notes call the delay sample by its place, four cycles after the first bin read.
+
+Open in 2.1, and known weaknesses
+---------------------------------
+
+* The views' readback on their own SPEF reads shift-mode setup at SS 12.54 ps below sign-off, within the 15 ps
+  tolerance but more than release 2.0's 7.45 ps.
+* The SRAM saving rests on the kit's abstract SRAM views, which charge every clock edge whether or not the SRAM is
+  selected. On compiled memories the saving would be smaller. Power and IR drop are estimates, with each SRAM at its
+  Liberty power plus 4 mW.
+* The register tree's trunk was not made smaller: sizing it down raised skew past its bound for at most 0.06 mW.
+* Sign-off's mutant draw leaves one survivor, the test enable of stage 3's read gate stuck at 1, which the locked
+  testbench cannot see and the SRAM unit test catches. tests/unit/README.rst gives each survivor of the draws seen
+  during 2.1 with its test or proof.
+* A WINDOW write that a core reset cuts off is answered SLVERR, but the core may already have taken it, and the
+  window table has no reset, so the weight can still be written. The interface chapter says so, and no test covers
+  the case.
+* The plan's 53,000 placed cells is not met (63,513). The plan's Sizing section corrects the size to the grade's count.
+* The split slices stand as blocks of 24-row columns beside their word slice, not as one column of the product's bits.
+* The corner register stands at the FFT's input, not between stage 2 and the first twiddle multiplier.
+* The locked testbench's own comments call the delay sample the first bin read.
+* Sign-off's DRC runs on a sample of windows and LVS traces metal and vias only. Sign-off's RTL check rests 1,118 of
+  43,385 compare points on random simulation.
+* A 16-bin subband is good only for user delays from -2048 to +300.
+* A fault that changes only what the block takes at A1 or A2 of a reset is invisible to the testbench, and the
+  equivalence proof takes clears as settled at the edge.
 
 
 Release 2.0
