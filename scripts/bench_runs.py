@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Testbench runs in the simulator
 
-bench_runs.py --work DIR [--jobs N] [--plusargs "+cases=DIR"]
+bench_runs.py --work DIR [--jobs N] [--plusargs "+cases=DIR"] [--design FILE]
 
-Runs every line of the bench's plusargs in design.json with the command in SIMULATE,
+Runs every line of the bench's plusargs in design.json (or FILE, such as the design.json
+of a patched copy, whose paths are relative to the project's root) with the command in SIMULATE,
 which takes a file list, then --top and the plusargs. A run passes when its last line
 is BENCH PASS; any other ending, a non-zero exit or a time-out fails it.
 """
@@ -14,6 +15,7 @@ import os
 import shlex
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -31,20 +33,22 @@ def file_list(design, work):
 
 
 def run(command, plusargs, log):
+    started = time.monotonic()
     try:
         result = subprocess.run(command + shlex.split(plusargs), cwd=ROOT, stdout=subprocess.PIPE,
                                 stderr=subprocess.STDOUT, text=True, timeout=TIME_LIMIT_S)
     except subprocess.TimeoutExpired:
         log.write_text("time-out\n")
-        return f"time-out after {TIME_LIMIT_S} s"
+        return f"time-out after {TIME_LIMIT_S} s", TIME_LIMIT_S
+    seconds = time.monotonic() - started
     log.write_text(result.stdout)
     lines = result.stdout.strip().splitlines()
     last = lines[-1] if lines else "(no output)"
     if result.returncode != 0:
-        return f"exit {result.returncode}, last line: {last}"
+        return f"exit {result.returncode}, last line: {last}", seconds
     if last != "BENCH PASS":
-        return f"last line: {last}"
-    return None
+        return f"last line: {last}", seconds
+    return None, seconds
 
 
 def main():
@@ -52,6 +56,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--plusargs", default="", help="added to every run")
+    parser.add_argument("--design", default="design.json", help="design.json to run, from the project's root")
     args = parser.parse_args()
     simulate = os.environ.get("SIMULATE")
     if not simulate:
@@ -59,7 +64,11 @@ def main():
         return 1
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    design_path = ROOT / args.design
+    if not design_path.is_file():
+        print(f"bench-runs: {args.design} is missing")
+        return 1
+    design = json.loads(design_path.read_text())
     bench = design["bench"]
     files = file_list(design, work)
     command = shlex.split(simulate) + [str(files), "--top", bench["top"]]
@@ -73,12 +82,12 @@ def main():
             jobs[pool.submit(run, command, f"{plusargs} {args.plusargs}", log)] = (plusargs, log)
         for job in concurrent.futures.as_completed(jobs):
             plusargs, log = jobs[job]
-            fault = job.result()
+            fault, seconds = job.result()
             if fault:
                 failed += 1
-                print(f"bench-runs: FAIL {plusargs}: {fault} ({log})")
+                print(f"bench-runs: FAIL {plusargs}: {fault} ({log}, {seconds:.1f} s)")
             else:
-                print(f"bench-runs: pass {plusargs}")
+                print(f"bench-runs: pass {plusargs} ({seconds:.1f} s)")
     print(f"bench-runs: {len(bench['plusargs']) - failed} of {len(bench['plusargs'])} runs passed")
     return 1 if failed else 0
 
