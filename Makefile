@@ -164,6 +164,8 @@ bench-runs:
 
 .PHONY: bench-runs
 
+include eco/eco2_tests.mk
+
 # release 2.0's RTL against the current RTL over every bench run: ports and SRAM accesses per cycle
 COMPARE_REFERENCE ?= 32aa066
 rtl-compare:
