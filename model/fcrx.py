@@ -404,7 +404,9 @@ class Receiver:
         return sum(context_fields(w)["size"] for w in self.shadow if w & 1)
 
     def write(self, address, data):
-        # commit and window writes apply at once because the model has no traffic in flight
+        # Commits and WINDOW writes apply at once because the model has no traffic in flight. With traffic a
+        # WINDOW write reaches the table at the later of its answer edge and a block boundary, which no block
+        # sees before its first weight load, so the output is the same.
         if address == ADDR_CONTROL:
             if data & 1:
                 if self.bin_total() > BLOCK:
@@ -422,6 +424,31 @@ class Receiver:
             self.window[entry >> 5][entry & 31] = data & 0xFFF
         else:
             raise ValueError(f"write to unmodelled address 0x{address:03x}")
+
+    def core_reset(self):
+        """contexts, loops and flags to their reset values; the window table has no reset"""
+        self.shadow = [0] * self.num_contexts
+        self.active = [0] * self.num_contexts
+        self.loops = TimingLoops(self.num_contexts)
+        self.commit_refused = False
+
+    def window_write_near_reset(self, address, data, take):
+        """A WINDOW write taken at core_clk edge C<take> of a core reset asserted between C0 and C1, then the reset.
+
+        The write is answered at E = T + 3. If E is C2 or earlier (a take at C-1 or before), it is answered OKAY
+        and its weight is in the table after the reset: it was applied at E, at a boundary or at C3 at the
+        latest. A take at C0 to C2 is answered SLVERR and the buffer is dropped. The core takes nothing after C2.
+        Returns the response.
+        """
+        if not ADDR_WINDOW <= address < ADDR_WINDOW + 4 * 128:
+            raise ValueError(f"0x{address:03x} is not a WINDOW address")
+        if take > 2:
+            raise ValueError(f"the core takes no request at C{take}, after C2")
+        answered = take + 3 <= 2
+        if answered:
+            self.write(address, data)
+        self.core_reset()
+        return "OKAY" if answered else "SLVERR"
 
     def run(self, beats, errors=(), align=True):
         framer = Framer()

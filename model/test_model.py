@@ -256,6 +256,27 @@ def error_event_rule():
         assert own == (offset >= 4), offset
 
 
+@check
+def window_write_near_core_reset():
+    # answered OKAY: in the table after the reset; answered SLVERR: the table keeps its weight
+    for take in range(-4, 3):
+        receiver = fcrx.Receiver()
+        receiver.write(fcrx.ADDR_WINDOW + 4 * 37, 0x123)
+        receiver.write(fcrx.ADDR_CONTEXT_SHADOW, fcrx.context_word(1, 32, 1, 0, 8))
+        receiver.write(fcrx.ADDR_CONTROL, 1)
+        response = receiver.window_write_near_reset(fcrx.ADDR_WINDOW + 4 * 37, 0xabc, take)
+        expected = "OKAY" if take <= -1 else "SLVERR"
+        assert response == expected, (take, response)
+        assert receiver.window[1][5] == (0xabc if response == "OKAY" else 0x123), (take, receiver.window[1][5])
+        assert receiver.active == [0] * receiver.num_contexts and receiver.shadow == receiver.active
+    try:
+        fcrx.Receiver().window_write_near_reset(fcrx.ADDR_WINDOW, 1, 3)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a take at C3 was accepted")
+
+
 # Whole chain
 
 def receiver_for(contexts, delays, shapes):
