@@ -176,6 +176,9 @@ rtl-compare-selftest:
 
 .PHONY: rtl-compare rtl-compare-selftest
 
+# ECO 2's unit tests on patched copies
+include eco/eco2_unit.mk
+
 # continuous integration: the function checks, the flow through placement and its checks
 ci: model-test unit bench-runs rtl-compare rtl-compare-selftest function ci-flow equivalence early check-floorplan check-selftest power-table-selftest
 	@echo "ci: all steps passed"

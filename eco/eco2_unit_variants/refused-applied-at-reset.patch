@@ -1,0 +1,13 @@
+# Variant of ECO 2's register file for the unit test, which must fail on it: any waiting buffer is applied
+# at the first edge of a core reset (C3), also one taken at C0 to C2 and answered SLVERR.
+--- a/rtl/reg_file.sv
++++ b/rtl/reg_file.sv
+@@ -186,7 +186,7 @@
+   assign window_answered = (window_age == 2'd3);
+   assign apply_window = window_pending
+                       & ((window_at_answer & (window_seen | window_boundary) & rst_n_sync)
+-                       | (window_answered & (window_boundary | ~rst_n_sync)));
++                       | (window_answered & window_boundary) | ~rst_n_sync);
+ 
+   // count the edges since the take, up to E and past it
+   always_ff @(posedge clk) begin
