@@ -1,4 +1,7 @@
-# ECO 2 (release 2.2): unit tests on patched copies
+# ECO 2 (release 2.2): unit tests and RTL comparison on patched copies
+
+ECO2_PATCHES ?= eco/eco2_rtl.patch
+ECO2_REFERENCE ?= ac855f7
 
 # the register test on the patched RTL, and each variant in eco/eco2_unit_variants failing it
 eco2-unit:
@@ -8,4 +11,16 @@ eco2-unit:
 eco2-unit-all:
 	@SIMULATE="$(SIMULATE)" eco/eco2_unit.sh build/eco2/unit all
 
-.PHONY: eco2-unit eco2-unit-all
+# release 2.1's RTL against the patched copy: the bench runs and the directed WINDOW write runs
+eco2-rtl-compare:
+	@eco/copy_sources.sh build/eco2/src $(ECO2_PATCHES)
+	@SIMULATE="$(SIMULATE)" scripts/rtl_compare.py --work build/eco2/rtl_compare --reference $(ECO2_REFERENCE) \
+	    --candidate build/eco2/src/design.json --directed
+
+# planted differences in the patched copy that the comparison must find
+eco2-rtl-compare-selftest:
+	@eco/copy_sources.sh build/eco2/src $(ECO2_PATCHES)
+	@SIMULATE="$(SIMULATE)" scripts/rtl_compare.py --work build/eco2/rtl_compare_selftest \
+	    --reference $(ECO2_REFERENCE) --candidate build/eco2/src/design.json --directed --self-test
+
+.PHONY: eco2-unit eco2-unit-all eco2-rtl-compare eco2-rtl-compare-selftest

@@ -35,7 +35,8 @@ echo "eco2-unit: unit tests in $tree, patched with eco/eco2_unit.patch"
 # the register test on the patched register file
 rm -rf "$dir/run" "$dir/variants"
 echo "eco2-unit: registers on the patched RTL"
-if ! make --no-print-directory -C "$tree/tests/unit/ctl" registers BUILD="$dir/run/ctl" > "$dir/registers.log" 2>&1; then
+if ! make --no-print-directory -C "$tree/tests/unit/ctl" registers BUILD="$dir/run/ctl" \
+    > "$dir/registers.log" 2>&1; then
   grep -E "^(ERROR|registers: FAIL)" "$dir/registers.log" | head -n 20 || tail -n 20 "$dir/registers.log"
   echo "eco2-unit: FAIL registers on the patched RTL, see $dir/registers.log"
   exit 1

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """RTL comparison with an earlier release over the bench runs
 
-rtl_compare.py --work DIR [--reference COMMIT] [--jobs N] [--self-test]
+rtl_compare.py --work DIR [--reference COMMIT] [--candidate DESIGN] [--directed] [--jobs N] [--self-test]
 
 Simulates the bench's plusargs lines on the RTL of the work tree and on the RTL of the reference
 commit, each with tests/compare/kura_trace.sv bound in, and requires the two traces of every run to
@@ -9,6 +9,9 @@ be equal: every output port of kura_fcrx at each edge of core_clk, and every acc
 SRAMs at the wrapper pins on core_clk edges and at the macro pins on the macro clock's edges.
 Faults that the trace itself finds (a missing or extra macro clock edge, scan_en high) fail too.
 SIMULATE holds the simulator command, which takes a file list, then --top and the plusargs.
+--candidate takes the RTL from the design.json of a patched copy instead of the work tree, with the
+work tree's bench, models and cells. --directed adds the runs of tests/compare/window_boundary_tb.sv,
+which take a WINDOW write one or two edges before a block boundary.
 --self-test runs planted differences instead, and requires each to fail the comparison.
 """
 import argparse
@@ -24,6 +27,21 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 TRACE = "tests/compare/kura_trace.sv"
 TIME_LIMIT_S = 600
+
+# WINDOW writes taken one or two core_clk edges before a block boundary: blk_sync while the extractor is
+# busy (workload, 512 bins), the idle extractor's claim, and the extractor turning idle (window, 256 bins).
+# +lead delays the ingress by a cycle where the take must move to the other phase of axil_clk.
+DIRECTED = {
+    "top": "window_boundary_tb",
+    "files": ["tests/compare/window_boundary_tb.sv"],
+    "plusargs": [
+        "+boundary=busy +offset=1 +lead=1 +case=workload +period_ns=0.9",
+        "+boundary=busy +offset=2 +lead=0 +case=workload +period_ns=0.9",
+        "+boundary=claim +offset=1 +lead=1 +case=window +period_ns=0.9",
+        "+boundary=idle +offset=1 +lead=1 +case=window +period_ns=0.9",
+        "+boundary=idle +offset=2 +lead=0 +case=window +period_ns=0.9",
+    ],
+}
 
 
 def git_show(commit, path):
@@ -56,8 +74,16 @@ def reference_tree(commit, work):
     return tree, design
 
 
+def design_path(design, name):
+    """the design file that stands for rtl/NAME, in the work tree or in a patched copy"""
+    matches = [path for path in design["files"] if path == name or path.endswith("/" + name)]
+    if len(matches) != 1:
+        raise SystemExit(f"rtl-compare: {name} is not one file of the design")
+    return matches[0]
+
+
 def copy_tree(design, work, name):
-    """a copy of the work tree's design files, models and cells"""
+    """a copy of the design files, models and cells"""
     tree = work / name
     shutil.rmtree(tree, ignore_errors=True)
     for path in design_sources(design, ROOT):
@@ -218,11 +244,20 @@ PLANTED = [
      "m_axis_tuser delayed by one cycle"),
 ]
 
+# planted in a patched copy of ECO 2 and found by the directed runs alone
+WINDOW_PLANTED = [
+    ("window-boundary-forgotten", "rtl/reg_file.sv", "      window_seen <= window_seen | window_boundary;",
+     "      window_seen <= 1'b0;",
+     "a boundary at T + 1 or T + 2 not remembered, so the claimed block loads the old weight"),
+]
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
     parser.add_argument("--reference", default="32aa066")
+    parser.add_argument("--candidate", help="design.json of a patched copy, in place of the work tree's RTL")
+    parser.add_argument("--directed", action="store_true", help="add the directed WINDOW write runs")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
@@ -234,27 +269,47 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     design = json.loads((ROOT / "design.json").read_text())
     bench = design["bench"]
+    if args.candidate:
+        design = json.loads(Path(args.candidate).read_text())
+        design["bench"] = bench
+        print(f"rtl-compare: candidate {args.candidate}, {len(design['files'])} RTL files")
 
     # the reference release's RTL
     reference, reference_design = reference_tree(args.reference, work)
     print(f"rtl-compare: reference {args.reference}, {len(reference_design['files'])} RTL files in {reference}")
     command = shlex.split(simulate_command)
-    reference_list = file_list(reference_design, reference, bench, work / "reference.f")
-    runs = list(enumerate(bench["plusargs"]))
+    benches = [("", bench, list(enumerate(bench["plusargs"])))]
+    if args.directed:
+        benches.append(("directed", DIRECTED, list(enumerate(DIRECTED["plusargs"]))))
+
+    def sides_for(tree_design, tree, name, harness, folder):
+        reference_list = file_list(reference_design, reference, harness, folder / "reference.f")
+        tree_list = file_list(tree_design, tree, harness, folder / f"{name}.f")
+        return {
+            "reference": command + [str(reference_list), "--top", harness["top"]],
+            name: command + [str(tree_list), "--top", harness["top"]],
+        }
 
     if not args.self_test:
-        sides = {
-            "reference": command + [str(reference_list), "--top", bench["top"]],
-            "current": command + [str(file_list(design, ROOT, bench, work / "current.f")), "--top", bench["top"]],
-        }
-        failed, _ = run_all(runs, sides, work, args.jobs, "rtl-compare")
+        failed = 0
+        for folder, harness, runs in benches:
+            (work / folder).mkdir(parents=True, exist_ok=True)
+            sides = sides_for(design, ROOT, "candidate" if args.candidate else "current", harness, work / folder)
+            failed += run_all(runs, sides, work / folder, args.jobs, "rtl-compare")[0]
+        if len(benches) > 1:
+            total = sum(len(runs) for _, _, runs in benches)
+            print(f"rtl-compare: {total - failed} passed, {failed} failed")
         return 1 if failed else 0
 
     # Each planted difference must fail the comparison of the first run through its traces, not
-    # only through the bench's own verdict.
+    # only through the bench's own verdict. A window difference must fail a directed run.
     missed = 0
-    for name, path, old, new, what in PLANTED:
+    planted = [(entry, benches[0][1], benches[0][2][:1]) for entry in PLANTED]
+    if args.candidate and args.directed:
+        planted += [(entry, DIRECTED, list(enumerate(DIRECTED["plusargs"]))) for entry in WINDOW_PLANTED]
+    for (name, path, old, new, what), harness, runs in planted:
         tree = copy_tree(design, work, f"planted-{name}")
+        path = design_path(design, path)
         plant(tree, path, old, new)
         if name == "late-port":
             plant(tree, path, "  // The flow stitches the scan chains",
@@ -262,17 +317,16 @@ def main():
                   "  always_ff @(posedge core_clk) m_axis_tuser <= m_axis_tuser_early;\n\n"
                   "  // The flow stitches the scan chains")
         print(f"rtl-compare-selftest: {name}: {what} ({path})")
-        sides = {
-            "reference": command + [str(reference_list), "--top", bench["top"]],
-            name: command + [str(file_list(design, tree, bench, work / f"{name}.f")), "--top", bench["top"]],
-        }
-        failed, unseen = run_all(runs[:1], sides, work / f"run-{name}", args.jobs, f"rtl-compare-selftest {name}")
+        folder = work / f"run-{name}"
+        folder.mkdir(parents=True, exist_ok=True)
+        sides = sides_for(design, tree, name, harness, folder)
+        failed, unseen = run_all(runs, sides, folder, args.jobs, f"rtl-compare-selftest {name}")
         if failed == 0 or unseen:
             missed += 1
             print(f"rtl-compare-selftest: MISSED {name}: the traces show no difference")
         else:
             print(f"rtl-compare-selftest: {name} fails the comparison as required")
-    print(f"rtl-compare-selftest: {len(PLANTED) - missed} passed, {missed} failed")
+    print(f"rtl-compare-selftest: {len(planted) - missed} passed, {missed} failed")
     return 1 if missed else 0
 
 
