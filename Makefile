@@ -176,7 +176,7 @@ rtl-compare-selftest:
 
 .PHONY: rtl-compare rtl-compare-selftest
 
-# ECO 2's unit tests and RTL comparison on patched copies
+# ECO 2's unit tests, window timing and RTL comparison on patched copies
 include eco/eco2_unit.mk
 
 # continuous integration: the function checks, the flow through placement and its checks

@@ -950,3 +950,125 @@ the rotator's one-cycle accumulation and the SRAM read to its butterfly in one c
 
 The SRAM saving rests on the kit's abstract SRAM views, which charge every clock edge alike whether or not the SRAM
 is selected. Compiled SRAMs draw less clock power when deselected, so on them the saving would be smaller.
+
+
+ECO 2: window writes cut off by a core reset (release 2.2)
+==========================================================
+
+Release 2.1 applies the one-entry WINDOW buffer at the first block boundary after the core takes the write. The
+core takes a WINDOW write at core_clk edge T, and the AXI4-Lite engine takes its answer at E = T + 3, so a boundary
+at T + 1 or T + 2 wrote the table before E. A core reset between the two left in the table a write that was answered
+SLVERR. A reset that came while an answered write still waited for a boundary cleared WINDOW_PENDING and lost it.
+
+Release 2.2 applies the buffer at the later of E and the next block boundary, as the Interface chapter gives. The
+buffer therefore remembers a boundary seen from T + 1 to E and is applied at E if rst_n_sync is high there. At the
+first edge with rst_n_sync low (C3 of the reset) a buffer whose E has passed is applied, and one taken at C0 to C2 is
+dropped as the reset clears WINDOW_PENDING. The register file gains a two-bit count of the edges since the take
+(window_age) and the remembered boundary (window_seen). make applies the change as a patch to a copy of the sources,
+so that release 2.1 still builds from the unchanged files.
+
+Cycle account
+-------------
+
+The table is read in two places. The window multiply loads eight weights at every eighth bin of a subband
+(weight_load), and a read of a WINDOW register samples the table at the edge that takes the request. An entry
+written at edge A is seen by a load at A + 1 or later. A claimed block loads its first weights five edges after its
+blk_sync at edge B:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Extractor
+   * - B
+     - blk_sync. The register file sees a boundary, and start_block sets claimed, fetch_busy and fetch_first.
+   * - B + 1
+     - The search selects the lowest enabled active context (sel_valid).
+   * - B + 2
+     - The selected context moves on with its shape (next_valid).
+   * - B + 3
+     - The read stage takes it (next_taken, read_active, read_l = 0) and claimed clears.
+   * - B + 4
+     - First bin read. The shape is copied (shape_load) and stage1_load is set.
+   * - B + 5
+     - weight_load. The first eight weights are taken from the table.
+
+B + 3 needs a free read stage, and a stall holds every stage, so the first load can come later but never earlier.
+The idle extractor has a boundary at every edge, and its claim is itself a blk_sync edge, so its first load comes at
+least six edges after an idle edge. A buffer whose boundary came at T + 1 is applied at E = B + 2 and is seen from
+B + 3 on, two edges ahead of the first load. Every later load of the block comes eight or more edges after its
+first. The previous block's loads end before its successor's blk_sync. The bin buffer announces a block three cycles
+before its last write, when at most three bins of the previous block are left to read (see Bin buffer), and a
+subband's last load comes with its eighth bin from the end. Under the saturated workload the last load is three
+edges before the next blk_sync. A WINDOW read is taken four or more edges after the take of the write before it,
+because the engine serves one request at a time, so it never samples the table between T and E.
+
+The account was confirmed in the simulator. ``make eco2-window-timing`` binds a probe into the patched design and
+measures every boundary and every weight load in the twelve bench runs and in the five directed runs of the RTL
+comparison, which take a WINDOW write one or two edges before a boundary. The script fails on a load within two
+edges of a boundary. It failed as it should on a copy whose blk_sync came three edges late (2 edges to the load).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Figure
+     - Bench runs
+     - With directed runs
+   * - blk_sync edges
+     - 124
+     - 171
+   * - Weight loads
+     - 5,413
+     - 7,339
+   * - Least edges from blk_sync to the next weight load
+     - 5
+     - 5
+   * - Least edges from an idle edge to the next weight load
+     - 6
+     - 6
+   * - Least edges from the previous block's last load to a blk_sync
+     - 3
+     - 3
+   * - WINDOW writes with the first boundary at T + 1, T + 2, later
+     - 1,028, 0, 15
+     - 1,351, 2, 15
+
+In the workload run every one of the 20 claims loads its first weights exactly five edges after blk_sync, and in
+all bench runs 121 of the 122 claims that are followed by a load do. The other one, in the back-pressure run, loads
+after 11 edges because of a stall. The five cycles hold, and E, at most two edges after a boundary at T + 1, comes
+two edges before the last edge that the first load would still see. Every WINDOW write in
+these runs was answered at T + 3 and applied at the later of E and its first boundary. The same script fails on
+release 2.1's RTL, which applies 1,028 of them at T + 1.
+
+What is checked
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Check
+   * - ``eco2-unit``
+     - The register test of tests/unit/ctl, patched, on the patched register file. A second register file is
+       driven at its request port with a boundary (blk_sync or extractor_idle) at T + 1, T + 2, E and later and
+       with rst_n_sync low from T + 1 to T + 6, and WINDOW_PENDING and the table are checked after every edge.
+       WINDOW writes through the engine are swept over core, AXI4-Lite and both resets. Four variants of the
+       register file (applied at T + 1, boundary not remembered, an OKAY buffer dropped at C3, a SLVERR buffer
+       applied at C3) and release 2.1's register file must fail it.
+   * - ``eco2-unit-all``
+     - The above, then every unit test of ``make unit`` on the patched copy.
+   * - ``eco2-rtl-compare``
+     - Release 2.1 against the patched copy, ports and SRAM accesses in every cycle, over the twelve bench runs
+       and the five directed runs. Its self-test also plants a boundary that is not remembered, which the busy and
+       claim runs must find.
+   * - ``eco2-window-timing``
+     - The figures above.
+   * - ``model-test``
+     - The model's rule for a WINDOW write near a core reset (OKAY in the table, SLVERR not).
+
+The locked bench has no WINDOW write whose first boundary falls at T + 2 or at a busy claim. Only the directed runs
+and the unit test cover them, one write each in the directed runs. The timing of the new flops and their paths
+belongs to the ECO's layout stage.

@@ -1,4 +1,4 @@
-# ECO 2 (release 2.2): unit tests and RTL comparison on patched copies
+# ECO 2 (release 2.2): unit tests, window table timing and RTL comparison on patched copies
 
 ECO2_PATCHES ?= eco/eco2_rtl.patch
 ECO2_REFERENCE ?= ac855f7
@@ -23,4 +23,10 @@ eco2-rtl-compare-selftest:
 	@SIMULATE="$(SIMULATE)" scripts/rtl_compare.py --work build/eco2/rtl_compare_selftest \
 	    --reference $(ECO2_REFERENCE) --candidate build/eco2/src/design.json --directed --self-test
 
-.PHONY: eco2-unit eco2-unit-all eco2-rtl-compare eco2-rtl-compare-selftest
+# block boundaries, weight loads and WINDOW writes in the patched copy, from the window probe
+eco2-window-timing:
+	@eco/copy_sources.sh build/eco2/src $(ECO2_PATCHES)
+	@SIMULATE="$(SIMULATE)" scripts/window_timing.py --work build/eco2/window_timing \
+	    --design build/eco2/src/design.json --directed
+
+.PHONY: eco2-unit eco2-unit-all eco2-rtl-compare eco2-rtl-compare-selftest eco2-window-timing
