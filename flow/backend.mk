@@ -81,16 +81,21 @@ eco: $(BUILD)/eco/kura_fcrx.gds
 layout-picture: $(BUILD)/finish/kura_fcrx.gds
 	$(call layout_picture)
 
-# hand-off views of the final layout: each mode and each corner in a session of its own
+# hand-off views of the final layout: the parasitics in OpenROAD, as sign-off extracts them,
+# then each mode and each corner in a session of its own
 VIEWS_LISTED := kura_fcrx.gds=eco kura_fcrx.lef=views_func+lef_outline kura_fcrx.v=views_func \
                 kura_fcrx_func.sdc=views_func kura_fcrx_shift.sdc=views_shift \
-                kura_fcrx_ss.lib=views_ss kura_fcrx_ss.spef=views_ss kura_fcrx_ff.lib=views_ff kura_fcrx_ff.spef=views_ff \
+                kura_fcrx_ss.lib=views_ss kura_fcrx_ss.spef=views_parasitics kura_fcrx_ff.lib=views_ff \
+                kura_fcrx_ff.spef=views_parasitics \
                 kura_fcrx_slices.tsv=slice_report
-$(KEYS)/views.key: $(KEYS)/eco.key $(BACKEND_COMMON) flow/views.tcl flow/settings/finish.tcl flow/lef_outline.py \
-                   flow/views_manifest.py scripts/slice_report.py
+$(KEYS)/views.key: $(KEYS)/eco.key $(BACKEND_COMMON) flow/views.tcl flow/views_parasitics.tcl flow/settings/finish.tcl \
+                   flow/lef_outline.py flow/views_manifest.py scripts/slice_report.py
 $(BUILD)/views/kura_fcrx_ff.lib: $(KEYS)/views.key | $(BUILD)/eco/kura_fcrx.gds
 	@mkdir -p $(LOGS)
 	@rm -f $(BUILD)/views/manifest.tsv
+	@echo "views: parasitics"
+	@openroad -no_init -no_splash -threads 4 -exit flow/views_parasitics.tcl > $(LOGS)/views_parasitics.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/views_parasitics.log; exit 1; }
 	@for view in func shift ss ff; do \
 	    echo "views: $$view"; \
 	    VIEW=$$view $(LAYOUT) flow/views.tcl > $(LOGS)/views_$$view.log 2>&1 \

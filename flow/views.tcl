@@ -1,8 +1,9 @@
 # Hand-off views
 
 # VIEW names the session: a mode (func or shift) writes its constraints, func also the
-# abstract and the netlist, and a corner (ss or ff) its Liberty model and parasitics.
-# Each runs in a session of its own, so that no view takes the other corner's delays.
+# abstract and the netlist, and a corner (ss or ff) its Liberty model. Each runs in a
+# session of its own, so that no view takes the other corner's delays. The parasitics
+# come first, from flow/views_parasitics.tcl.
 set view $::env(VIEW)
 set out build/flow/views
 file mkdir $out
@@ -57,11 +58,9 @@ if {$view in {func shift}} {
     proc set_driving_cell {args} {}
     # The port budgets count from the register whose clock arrives nearest the mean, and
     # the constraints name it when they are read. On unextracted wires that choice was
-    # 5.1 ps off the mean that sign-off sees on its extraction, so the wires come first.
-    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-    write_spef $out/kura_fcrx_${view}_wires.spef
-    read_spef $out/kura_fcrx_${view}_wires.spef
-    file delete $out/kura_fcrx_${view}_wires.spef
+    # 5.1 ps off the mean that sign-off sees on its extraction, so the views' extracted
+    # wires are read first.
+    read_spef $out/kura_fcrx_ss.spef
     set ::clock_tree_built 1
     read_sdc constraints/$view.sdc
     write_sdc $out/kura_fcrx_$view.sdc
@@ -73,11 +72,8 @@ if {$view eq "func"} {
 }
 
 if {$view in {ss ff}} {
-    # parasitics and timing model of one corner
-    # The kit has one set of extraction rules, so both corners get the same wires.
+    # timing model of one corner on the views' parasitics
     read_sdc $out/kura_fcrx_func.sdc
-    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-    write_spef $out/kura_fcrx_$view.spef
     read_spef $out/kura_fcrx_$view.spef
     report_checks -path_delay min_max -format end
     write_timing_model -scene $view -library_name kura_fcrx_$view $out/kura_fcrx_$view.lib

@@ -146,13 +146,13 @@ done
 # time the netlist in each mode at each corner in the timer, first with sign-off's
 # parasitics, then with the views' own, both with the inputs driven as sign-off drives
 # them. The views carry no driving cell, so that you set your own, and a session without
-# one would measure the driver's delay on paths from the inputs together with the two
-# extractions' difference, which is what the second session judges.
+# one would measure the driver's delay on paths from the inputs together with the views'
+# parasitics, which is what the second session judges.
 for corner in ss ff; do
     upper=$(echo $corner | tr a-z A-Z)
     for mode in func shift; do
         SEQ_LIBERTY="$liberty" VIEWS="$views" CORNER=$corner MODE=$mode TOOL=signoff-parasitics \
-            SPEF="$signoff_parasitics/$upper.spef" DRIVER="$driver" ALLOW_UNANNOTATED_PORTS=1 \
+            SPEF="$signoff_parasitics/$upper.spef" DRIVER="$driver" \
             session "timer_${mode}_${corner}_signoff" $timer scripts/views_timing.tcl
         SEQ_LIBERTY="$liberty" VIEWS="$views" CORNER=$corner MODE=$mode TOOL=views DRIVER="$driver" \
             session "timer_${mode}_$corner" $timer scripts/views_timing.tcl
@@ -161,9 +161,8 @@ done
 
 # compare with sign-off's figures
 # With sign-off's parasitics and driver, the netlist and the constraints must give
-# sign-off's slack within reproduce_tolerance. With the views' own parasitics, from the
-# layout tool's extraction, the difference is the two extractions' and is held to
-# extraction_tolerance.
+# sign-off's slack within reproduce_tolerance. With the views' own parasitics the
+# difference also holds whatever the views' SPEF adds, and is held to extraction_tolerance.
 slack() {
     sed -n "s/^readback: $1 $2 $3 $4 worst \(-*[0-9.]*\) ps$/\1/p" "$work/readback.txt" | head -n 1
 }

@@ -58,7 +58,8 @@ puts "readback: $tool $mode $corner read [llength [get_cells *]] cells, [llength
 
 # annotated nets
 # Extraction gives no wire to a net without loads, such as an adder's unused carry
-# output, so only the unannotated drivers of nets with loads are faults.
+# output or an input that no register reads, so only the unannotated drivers of nets
+# with loads are faults. A port is listed by its own name and is looked up as a net.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation - unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation - partial]} {
@@ -70,7 +71,9 @@ set loaded {}
 foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
-    if {[catch {get_nets -quiet -of_objects [get_pins $name]} net]} {
+    if {[string first / $name] < 0} {
+        set net [get_nets -quiet $name]
+    } elseif {[catch {get_nets -quiet -of_objects [get_pins $name]} net]} {
         set net ""
     }
     if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
@@ -80,13 +83,6 @@ foreach line [split $annotation \n] {
 set nets [llength [get_nets *]]
 puts "readback: $tool $mode $corner parasitics on [expr {$nets - $unannotated - $partial}] of $nets nets,\
       $unannotated drivers without (of which [llength $loaded] drive loads), $partial in part"
-# Sign-off's extraction leaves out the wires of the inputs that no register reads, which
-# its configuration lists; with its parasitics those ports are reported, not faulted.
-if {[info exists ::env(ALLOW_UNANNOTATED_PORTS)]} {
-    set ports [lsearch -all -inline -not -regexp $loaded {/}]
-    set loaded [lsearch -all -inline -regexp $loaded {/}]
-    puts "readback: $tool $mode $corner [llength $ports] input ports without parasitics in these files: [lsort $ports]"
-}
 if {[llength $loaded] || $partial} {
     fault "[llength $loaded] loaded drivers without parasitics and $partial in part at $corner: [lrange $loaded 0 4]"
 }
