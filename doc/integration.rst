@@ -647,8 +647,9 @@ The nine SRAMs are the ASAP7 kit's abstract memories, whose Liberty views are ty
 Hand-off views
 ==============
 
-``make views`` writes the views of the final layout, after the timing ECO, to build/flow/views. Each mode and each
-corner is written in a session of the layout tool of its own, so that no view takes the delays of the other corner.
+``make views`` writes the views of the final layout, after the timing ECO, to build/flow/views. The parasitics are
+extracted first, by OpenROAD from the final DEF, in the same way as sign-off extracts them. Each mode and each corner is
+then written in a session of the layout tool of its own, so that no view takes the delays of the other corner.
 
 .. list-table:: Hand-off views in build/flow/views
    :header-rows: 1
@@ -672,9 +673,9 @@ corner is written in a session of the layout tool of its own, so that no view ta
      - Timing model at the pins in func mode. Each session loads only the Liberty views of its corner (the SRAMs'
        typical views at both).
    * - kura_fcrx_ss.spef, kura_fcrx_ff.spef
-     - ss and ff sessions
-     - Parasitics from the layout tool's extraction. The kit has one set of extraction rules, so both corners share
-       the wires.
+     - parasitics session
+     - Parasitics from OpenROAD's extraction with the kit's rules and via resistances, equal to sign-off's. The kit
+       has one set of extraction rules, so both corners share the wires.
    * - kura_fcrx_func.sdc, kura_fcrx_shift.sdc
      - func and shift sessions
      - The constraints of each mode as the block was closed, without set_driving_cell
@@ -690,7 +691,6 @@ The constraints carry no driving cell because the model writer counts the input 
 Set your own driver when you time the block. The block was closed with a BUFx2_ASAP7_75t_L on every input (see Port
 budgets). Check the files that you receive against manifest.tsv.
 
-Sign-off runs its own extraction, so its parasitics and the views' SPEF give slightly different slack.
 ``make views-readback`` reads the views back in fresh sessions. It checks that every view is present, that neither
 SDC holds a driving cell and that each model was written from its own corner alone, and it compares the two SPEF files
 net by net. It places the abstract with both models in an empty die, and it times the netlist in each mode at each
@@ -703,14 +703,18 @@ the other half stays for jitter and the chip's own tree. Each check is held to h
 kind over the two clocks: 5 ps for hold (10 ps) and 15 ps for setup (30 ps on core_clk). On sign-off's own parasitics
 nothing differs but the port budgets' reference register, so every check there is held to 5 ps. The readback reads
 the uncertainties from the limits file and derives the tolerances as it runs. The views' constraints name the
-register nearest the mean clock arrival on the layout tool's extracted wires as the port budgets' reference, which in
-release 2.1's views is u_ifft.u_reorder.g_bank[0].g_slot[9].pipe_reorder[25] for core_clk and u_axil.w_data[16] for
-axil_clk. Chosen on unextracted wires, the first views of release 2.0 named one whose clock sign-off's extraction put
-5.1 ps off the mean.
+register nearest the mean clock arrival on the views' parasitics as the port budgets' reference, at SS. On release
+2.1's layout these are u_regs.g_weight[108].entry_q[2] for core_clk and u_axil.w_data[17] for axil_clk. Sign-off's
+session names u_rotator.pipe_align3[2] for core_clk, whose clock the timer puts 1.05 ps earlier. Chosen on
+unextracted wires, the first views of release 2.0 named one whose clock sign-off's extraction put 5.1 ps off the
+mean.
 
-On release 2.1's layout (run w5, after its sign-off run w6) the readback passes all 16 timing checks. The largest
-difference is 1.11 ps on sign-off's parasitics and 12.54 ps on the views' SPEF (shift mode, setup at SS, 251.26 ps
-against sign-off's 263.80 ps), within the 15 ps tolerance. Release 2.0's largest on the views' SPEF was 7.45 ps.
+On release 2.1's layout (run w5, after its sign-off run w6) the readback passes all 16 timing checks, with the
+largest difference 1.05 ps on both parasitics (shift mode, setup at SS, 262.75 ps against sign-off's 263.80 ps). The
+views delivered with release 2.1 carried the layout tool's own extraction, which reads about 11% more wire
+capacitance than sign-off's. On those views the same check read 12.54 ps below sign-off, within the 15 ps
+tolerance, and their SS model's clock-to-output reaches 560.86 ps against 552.89 ps now. Release 2.0's largest
+difference on the views' SPEF was 7.45 ps.
 
 Scan has 16 chains. Chain 0 holds the axil_clk flops and chains 1 to 15 hold the core_clk flops. For shift, set
 scan_en and test_mode high and run both clocks at 100 MHz.

@@ -422,3 +422,13 @@ period and outline.
      - 0 (sign-off)
      - 10,421
      - :doc:`w7_release`
+   * - v2
+     - f2dabe0
+     - make views and make views-readback on w5's layout against w6: the views' SPEF equals sign-off's, readback 16 of 16, largest difference 1.05 ps (12.54 ps before)
+     - +39.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,421
+     - :doc:`v2_views_readback`
