@@ -2,14 +2,15 @@
 """Floorplan and scan check
 
 check_floorplan.py --def PLACED.def --chains scan_chains.json --settings flow/settings --netlist SYNTH.v
-                   [--limits LIMITS.toml]
+                   [--limits LIMITS.toml] [--chain-spread N]
 
 Holds a placed design and the flow's settings to the floorplan and scan targets:
 outline and utilization of the L, keep-outs, macro places and orientations, pin
 sides and layers, scan chains and their clocks, and routing layers, and the die's
 bounding box against the die_area_um2 goal of the limits file where one is given, and the
-synthesized cells and macros against the area ceiling of the core L. Exits 1 on any
-failure. The kit's LEF views come from PLATFORM_DIR.
+synthesized cells and macros against the area ceiling of the core L. The core chains may
+differ in length by one flop, or by --chain-spread after an ECO that stitched flops into
+one link. Exits 1 on any failure. The kit's LEF views come from PLATFORM_DIR.
 """
 import argparse
 import collections
@@ -201,6 +202,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--netlist", required=True, help="the synthesized netlist")
     parser.add_argument("--limits")
+    parser.add_argument("--chain-spread", type=int, default=1, help="most flops between the longest and shortest core chain")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -370,7 +372,7 @@ def main():
             fail(f"port {port} is on {pin['layer']}, not {EDGE_LAYER[edge]}")
     note(f"{len(design.pins)} pins checked")
 
-    check_chains(args.chains, design)
+    check_chains(args.chains, design, args.chain_spread)
 
     # routing layers: signals up to M7, supplies alone above
     low, high = (int(v) for v in re.match(r"M(\d+)-M(\d+)", settings["signal_layers"]).groups())
@@ -447,7 +449,7 @@ def clearance(side, box, macros, design, margin, core_right, core_top, inner_x, 
     return gap, halo
 
 
-def check_chains(path, design):
+def check_chains(path, design, spread):
     """Chains: count, clocks, order on the nets, balance, and every scan flop on one."""
     chains = json.load(open(path))["chains"]
     if len(chains) != 16:
@@ -491,8 +493,8 @@ def check_chains(path, design):
             fail(f"chain {index}: {chain['scan_out']} is not driven by the last flop")
         if index:
             core_lengths.append(len(chain["cells"]))
-    if core_lengths and max(core_lengths) - min(core_lengths) > 1:
-        fail(f"core chains range from {min(core_lengths)} to {max(core_lengths)} flops")
+    if core_lengths and max(core_lengths) - min(core_lengths) > spread:
+        fail(f"core chains range from {min(core_lengths)} to {max(core_lengths)} flops, more than {spread} apart")
     if flops - seen:
         fail(f"{len(flops - seen)} scan flops are on no chain")
     note(f"{len(chains)} chains, {len(seen)} scan flops, core chains of {min(core_lengths, default=0)} to {max(core_lengths, default=0)}")
