@@ -131,6 +131,7 @@ versions:
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 include scripts/port_paths.mk
+include eco/eco2.mk
 else
 cts route finish:
 	@echo "$@: not in the flow yet; the flow ends at detailed placement (make place)"
@@ -193,7 +194,7 @@ power-table-selftest:
 
 .PHONY: power-table power-table-selftest
 
-# whole sign-off of the current design and the project's own checks of it
+# whole sign-off of release 2.1 and the project's own checks of it, then the same for release 2.2
 signoff: views
 	@status=0; \
 	signoff run $(CONFIG) || status=1; \
@@ -204,6 +205,8 @@ signoff: views
 	scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(BUILD)/final/kura_fcrx.def || status=1; \
 	scripts/check_floorplan.py --def $(BUILD)/final/kura_fcrx.def --chains $(BUILD)/cts/scan_chains.json \
 	    --settings flow/settings --netlist $(BUILD)/synth/kura_fcrx.v --limits signoff/kura_fcrx_900ps.limits.toml || status=1; \
+	echo "signoff: release 2.1 $$([ $$status -eq 0 ] && echo passed || echo FAILED), release 2.2 follows"; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: all passed"; else echo "signoff: FAILED"; fi; \
 	exit $$status
 
