@@ -77,6 +77,19 @@ foreach flop $flops {
     }
 }
 
+# the chain that holds the new flops, found in the layout
+source flow/settings/scan.tcl
+source flow/scan_reorder.tcl
+set chain_index ""
+foreach chain [scan_chains_in_db $scan_in_port $scan_out_port $scan_chains] {
+    if {[lsearch -exact [lmap inst [dict get $chain flops] {$inst getName}] [lindex $flops 0]] >= 0} {
+        set chain_index [dict get $chain index]
+    }
+}
+if {$chain_index eq ""} {
+    stop "no scan chain holds [lindex $flops 0]"
+}
+
 # The checks: a name, the modes with the sides each is timed on, and report_checks'
 # arguments. In shift mode the reset port drives rst_n_sync past the synchronizer under
 # a maximum delay alone, so the reset terms have no hold check there. A check with the
@@ -96,6 +109,10 @@ foreach pin $scan_loads {
     lappend checks "scan out of the new flops into [string map {\\ ""} $pin]" {func {max min} shift {max min}} \
         [list -to [pins $pin]]
 }
+lappend checks "$scan_in_port\[$chain_index\] into the chain of the new flops" {func {max min} shift {max min}} \
+    [list -from [get_ports "$scan_in_port\\\[$chain_index\\\]"]]
+lappend checks "the chain of the new flops to $scan_out_port\[$chain_index\]" {func {max min} shift {max min}} \
+    [list -to [get_ports "$scan_out_port\\\[$chain_index\\\]"]]
 for {set index 0} {$index < $eco2_table_gates} {incr index} {
     lappend checks "apply_window to table gate $index" {func {max min} shift {max min}} \
         [list -through [pins $eco2_apply_pin] -to [pins [lindex $gates $index]]]
