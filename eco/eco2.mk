@@ -9,7 +9,7 @@ ECO2 := build/eco2
 ECO2_SRC := $(ECO2)/src
 ECO2_KEYS := $(ECO2)/keys
 ECO2_LOGS := $(ECO2)/logs
-ECO2_PATCHES := eco/eco2_rtl.patch
+ECO2_PATCHES := eco/eco2_rtl.patch eco/eco2_tb.patch
 ECO2_RTL := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL))
 ECO2_CONFIG := signoff/kura_fcrx_900ps_eco2.toml
 ECO2_SIGNOFF ?= build/signoff/kura_fcrx_900ps_eco2

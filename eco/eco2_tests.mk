@@ -1,11 +1,9 @@
 # ECO 2: testbench runs of the patched copy and the WINDOW reset sweep
 
-ECO2_SRC := build/eco2/src
 ECO2_V21 := build/eco2/v21
 
 # every testbench run of the copy with both patches, in the simulator
-eco2-bench-runs:
-	@eco/copy_sources.sh $(ECO2_SRC) eco/eco2_rtl.patch eco/eco2_tb.patch
+eco2-bench-runs: $(ECO2_SRC)/design.json
 	@SIMULATE="$(SIMULATE)" scripts/bench_runs.py --design $(ECO2_SRC)/design.json --work build/eco2/bench_runs
 
 # the sweep on release 2.1's RTL, which it must reject, with the extractor state at every point
@@ -14,8 +12,7 @@ eco2-sweep-21:
 	@SIMULATE="$(SIMULATE)" tests/window_sweep/run.py --copy $(ECO2_V21) --work build/eco2/sweep_21 --expect-fail
 
 # the sweep on the patched copy, with the extractor state at every point
-eco2-sweep-coverage:
-	@eco/copy_sources.sh $(ECO2_SRC) eco/eco2_rtl.patch eco/eco2_tb.patch
+eco2-sweep-coverage: $(ECO2_SRC)/design.json
 	@SIMULATE="$(SIMULATE)" tests/window_sweep/run.py --copy $(ECO2_SRC) --work build/eco2/sweep_22
 
 # hand-made faults in 2.2's window buffer, each of which the sweep must reject
