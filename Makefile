@@ -182,8 +182,11 @@ rtl-compare-selftest:
 # ECO 2's unit tests, window timing and RTL comparison on patched copies
 include eco/eco2_unit.mk
 
-# continuous integration: the function checks, the flow through placement and its checks
-ci: model-test unit bench-runs rtl-compare rtl-compare-selftest function ci-flow equivalence early check-floorplan check-selftest power-table-selftest
+# continuous integration: release 2.2's function checks on its patched copy (the testbench with the WINDOW reset
+# sweep, the sweep failing on 2.1's RTL, the register unit test and its variants, the comparison with 2.1), then
+# the flow through placement and its checks
+ci: model-test unit eco2-unit eco2-bench-runs eco2-sweep-21 eco2-rtl-compare eco2-rtl-compare-selftest eco2-function \
+    ci-flow equivalence early check-floorplan check-selftest power-table-selftest
 	@echo "ci: all steps passed"
 
 .PHONY: model-test function ci

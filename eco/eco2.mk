@@ -14,7 +14,7 @@ ECO2_RTL := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL))
 ECO2_CONFIG := signoff/kura_fcrx_900ps_eco2.toml
 ECO2_SIGNOFF ?= build/signoff/kura_fcrx_900ps_eco2
 
-.PHONY: eco2-src eco2-synth eco2 eco2-views eco2-views-readback eco2-checks eco2-equivalence eco2-paths eco2-signoff eco2-ci
+.PHONY: eco2-src eco2-synth eco2 eco2-views eco2-views-readback eco2-checks eco2-equivalence eco2-paths eco2-signoff eco2-function
 
 $(ECO2_KEYS)/%.key: FORCE
 	@scripts/content_key.sh $@ $(filter-out FORCE,$^)
@@ -136,6 +136,7 @@ eco2-signoff: $(ECO2)/views/kura_fcrx_ff.lib $(ECO2)/synth/kura_fcrx.v
 	if [ $$status -eq 0 ]; then echo "eco2-signoff: all passed"; else echo "eco2-signoff: FAILED"; fi; \
 	exit $$status
 
-# the testbench of release 2.2 on its patched sources, as CI runs it
-eco2-ci: $(ECO2_SRC)/design.json
-	signoff run $(ECO2_CONFIG) --only design,bench --out build/signoff/eco2_ci
+# sign-off's function checks on release 2.2's patched sources, as CI runs them (ECO2_CHECKS=... to choose)
+ECO2_CHECKS ?= lock,design,bench,coverage,mutants
+eco2-function: $(ECO2_SRC)/design.json
+	signoff run $(ECO2_CONFIG) --only $(ECO2_CHECKS) --out build/signoff/eco2_function
