@@ -7,7 +7,8 @@ the plan. Findings R1 to R13 come from that review and S1 to S5 from a second re
 Each held, and the Design plan and the Interface chapter carry its fix. Findings E1 to E3 come from a review of the
 plan's ECO 1 section, which release 1.1 implements, against the requirements and the released design's reset logic.
 Findings G1 to G3 come from a review of the plan's section on the 900 ps grade (release 2.0) against the budgets at
-0.9 ns.
+0.9 ns. Findings P1 to P3 come from a review of the plan's power recovery (release 2.1), and Q1 to Q5 from a review of
+the plan's ECO 2 section (release 2.2) against the register file's and the AXI4-Lite engine's cycles.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +223,52 @@ Findings G1 to G3 come from a review of the plan's section on the 900 ps grade (
        14,758.8 um\ :sup:`2`. The floorplan check holds it.
      - The floorplan check on the first placement (run w1: 14,686.8 um\ :sup:`2`) and its self-test case
        area-over-ceiling.
+   * - Q1
+     - A take at T = 1001 with blk_sync for the next block at 1002 is applied at 1002 in release 2.1. Held to its
+       answer edge E = 1004, the write would miss the claimed block and wait about 512 cycles, so that block's egress
+       data, WINDOW_PENDING and the answer to the next WINDOW write would all change in ordinary traffic.
+     - serious
+     - The buffer remembers a boundary seen from T + 1 to E and is applied at E with rst_n_sync high. The claimed
+       block loads its first weights five edges after blk_sync and E is at most two edges after a boundary at T + 1,
+       so the write still lands between blocks. The Window writes section says "the later of E and the block
+       boundary".
+     - The plan's cycle account, confirmed by ``make eco2-window-timing`` (least five edges from blk_sync to a weight
+       load over the bench and directed runs), and ``make eco2-rtl-compare``: ports and SRAM accesses equal to
+       release 2.1 in every cycle of the twelve bench runs and of five directed runs with the boundary at T + 1 and
+       T + 2, busy and idle.
+   * - Q2
+     - With a core reset between C0 and C1 and the extractor busy, an OKAY buffer (T = C-1) and an SLVERR one (T = C0)
+       look alike at C1 and C2, and only the asynchronously cleared synchronizer stage shows the reset at C1. A take
+       at C2 is answered at C3, T + 1, not at T + 3.
+     - serious
+     - A waiting buffer whose E has passed is applied at the first edge with rst_n_sync low (C3), the edge that
+       clears WINDOW_PENDING, and one taken at C0 to C2 is dropped. The register file counts the edges since the take
+       in two new flops, and only rst_n_sync, a register output in functional mode, reaches the new apply term. The
+       Interface chapter tables the answer edge of each take.
+     - The directed reset sweep in the patched testbench's three reset runs (run v1), the register unit test's engine
+       sweep and its required-to-fail variants (``make eco2-unit``), and the new paths timed by name at SS and FF in
+       both modes (``make eco2-paths``, run x1).
+   * - Q3
+     - If every sweep point writes the same weight, a point that wrongly wrote the table leaves the value that every
+       later SLVERR point reads back. The locked runs put no reset near a WINDOW write, so sign-off's mutants of the
+       new terms would meet no test.
+     - minor
+     - Each point writes a weight that differs from the entry's value before it. The sweep runs with the core reset,
+       the AXI4-Lite reset and both, inside the ECO configuration's three reset runs.
+     - The sweep failing on release 2.1's RTL at 32 points (run v1, ``make eco2-sweep-21``), four faulty variants
+       that it rejects (``make eco2-sweep-variants``), and sign-off's mutants on the ECO configuration (run x2).
+   * - Q4
+     - No net of release 2.1 carries "E has passed", "answered OKAY" or "a boundary was seen", and the layout has no
+       spare cells. A flop added after scan insertion would stand outside every chain.
+     - minor
+     - New cells from the start: three scan flops and seven gates placed in free sites by ECO placement, with every
+       other cell locked, and the flops stitched into the nearest core_clk chain.
+     - The ECO stage's own check of every kept cell and its targets (run x1), sign-off's frozen check and goals
+       cells_added and nets_rerouted (run x2), and the scan shift simulation of the ECO's layout through every chain
+       (``make eco2-checks``).
+   * - Q5
+     - With test_mode high the reset ports reach core_in_reset and the new enable through no flop, so an assertion
+       near an edge can be seen by one and not the other.
+     - minor
+     - The rule is stated for functional mode only.
+     - None. The Interface chapter's Window writes section says so.
