@@ -55,9 +55,9 @@ eco2: $(ECO2)/final/kura_fcrx.gds
 ECO2_VIEWS_RUN := $(ECO2)/views_run
 ECO2_VIEWS_LISTED := kura_fcrx.gds=eco2 kura_fcrx.lef=views_func+lef_outline kura_fcrx.v=views_func \
                      kura_fcrx_func.sdc=views_func kura_fcrx_shift.sdc=views_shift \
-                     kura_fcrx_ss.lib=views_ss kura_fcrx_ss.spef=views_ss kura_fcrx_ff.lib=views_ff \
-                     kura_fcrx_ff.spef=views_ff kura_fcrx_slices.tsv=slice_report
-$(ECO2_KEYS)/views.key: $(ECO2_KEYS)/eco2.key $(BACKEND_COMMON) flow/views.tcl flow/settings/finish.tcl flow/lef_outline.py \
+                     kura_fcrx_ss.lib=views_ss kura_fcrx_ss.spef=views_parasitics kura_fcrx_ff.lib=views_ff \
+                     kura_fcrx_ff.spef=views_parasitics kura_fcrx_slices.tsv=slice_report
+$(ECO2_KEYS)/views.key: $(ECO2_KEYS)/eco2.key $(BACKEND_COMMON) flow/views.tcl flow/views_parasitics.tcl flow/settings/finish.tcl flow/lef_outline.py \
                         flow/views_manifest.py scripts/slice_report.py
 $(ECO2)/views/kura_fcrx_ff.lib: $(ECO2_KEYS)/views.key | $(ECO2)/final/kura_fcrx.gds
 	@rm -rf $(ECO2_VIEWS_RUN) $(ECO2)/views
@@ -67,6 +67,9 @@ $(ECO2)/views/kura_fcrx_ff.lib: $(ECO2_KEYS)/views.key | $(ECO2)/final/kura_fcrx
 	@ln -s $(CURDIR)/$(ECO2) $(ECO2_VIEWS_RUN)/build/eco2
 	@ln -s $(CURDIR)/$(ECO2)/final $(ECO2_VIEWS_RUN)/build/flow/final
 	@ln -s $(CURDIR)/$(ECO2)/views $(ECO2_VIEWS_RUN)/build/flow/views
+	@echo "views: release 2.2, parasitics"
+	@(cd $(ECO2_VIEWS_RUN) && openroad -no_init -no_splash -threads 4 -exit flow/views_parasitics.tcl) \
+	    > $(ECO2_LOGS)/views_parasitics.log 2>&1 || { tail -n 30 $(ECO2_LOGS)/views_parasitics.log; exit 1; }
 	@for view in func shift ss ff; do \
 	    echo "views: release 2.2, $$view"; \
 	    (cd $(ECO2_VIEWS_RUN) && VIEW=$$view $(LAYOUT) flow/views.tcl) > $(ECO2_LOGS)/views_$$view.log 2>&1 \
