@@ -30,6 +30,22 @@ kura_fcrx_900ps,setup_slack_ns,0.039045
 kura_fcrx_900ps,synth_cells,57454
 kura_fcrx_900ps,timed_endpoints,58658
 kura_fcrx_900ps,wire_length_um,436731
+kura_fcrx_900ps_eco2,bench_cycles,15153
+kura_fcrx_900ps_eco2,bench_msps,750
+kura_fcrx_900ps_eco2,cell_area_um2,10423
+kura_fcrx_900ps_eco2,core_area_um2,32998
+kura_fcrx_900ps_eco2,die_area_um2,33804
+kura_fcrx_900ps_eco2,excepted_endpoints,5003
+kura_fcrx_900ps_eco2,exceptions,7
+kura_fcrx_900ps_eco2,grade_msps,833.333
+kura_fcrx_900ps_eco2,hold_slack_ns,0.006854
+kura_fcrx_900ps_eco2,max_delays_ns,4.5
+kura_fcrx_900ps_eco2,period_ns,0.9
+kura_fcrx_900ps_eco2,power_mw,87.849
+kura_fcrx_900ps_eco2,setup_slack_ns,0.039045
+kura_fcrx_900ps_eco2,synth_cells,57000
+kura_fcrx_900ps_eco2,timed_endpoints,58670
+kura_fcrx_900ps_eco2,wire_length_um,436804
 kura_fcrx_eco1,bench_cycles,15145
 kura_fcrx_eco1,bench_msps,750
 kura_fcrx_eco1,cell_area_um2,9524.17
