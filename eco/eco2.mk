@@ -143,3 +143,14 @@ eco2-signoff: $(ECO2)/views/kura_fcrx_ff.lib $(ECO2)/synth/kura_fcrx.v
 ECO2_CHECKS ?= lock,design,bench,coverage,mutants
 eco2-function: $(ECO2_SRC)/design.json
 	signoff run $(ECO2_CONFIG) --only $(ECO2_CHECKS) --out build/signoff/eco2_function
+
+# the picture of release 2.2's layout for the README, drawn in the views' linked folder
+eco2-picture: $(ECO2)/views/kura_fcrx_ff.lib
+	@cd $(ECO2_VIEWS_RUN) && QT_QPA_PLATFORM=offscreen PICTURE=$(CURDIR)/$(ECO2)/final/layout_full.png \
+	    openroad -no_init -exit flow/layout_picture.tcl > $(CURDIR)/$(ECO2_LOGS)/layout_picture.log 2>&1 \
+	    || { tail -n 20 $(CURDIR)/$(ECO2_LOGS)/layout_picture.log; exit 1; }
+	@mkdir -p doc/figures
+	@convert $(ECO2)/final/layout_full.png -resize 800x -colors 32 +dither -strip doc/figures/layout.png
+	@echo "picture: doc/figures/layout.png ($$(stat -c %s doc/figures/layout.png) bytes)"
+
+.PHONY: eco2-picture
