@@ -7,17 +7,60 @@ kura-fcrx is delivered as one flat hard macro, an L-shaped block of 225.18 x 150
 lists what the block needs at its boundary and how software brings it up. Ports and registers are specified in the
 Interface chapter.
 
-This page describes release 2.1, the grade of 900 ps with its power recovered, with core_clk at 1.11 GHz and axil_clk
-at 556 MHz. Each SRAM clock pin is gated to its port's accesses, and the timing loops' idle update stages are gated.
-Its figures come from run w6, the sign-off of the layout that commit 354a5c7 and later build (the layout of run w5).
+This page describes release 2.2, the grade of 900 ps with its power recovered and ECO 2 applied, with core_clk at
+1.11 GHz and axil_clk at 556 MHz. Release 2.2 is release 2.1's routed layout with ten cells added in the register
+file, so every figure of this page is that of release 2.1 unless the section below says otherwise. The figures come
+from run w6, the sign-off of release 2.1's layout that commit 354a5c7 and later build (the layout of run w5), and
+the comparison below from run x2, the sign-off of release 2.2.
 ``make integration-figures`` writes every table of this page, under the same title, to
 build/flow/reports/integration.txt (and integration.json). It reads the final layout with sign-off's parasitics at
 each corner, or with its own extraction, which it then names, when sign-off's files belong to another layout, and it
 reads the figures and logs of sign-off's run folder. It fails if a figure cannot be found. After a later sign-off
 run, run it with ``INTEGRATION_RUN=<run>`` and replace the tables and the run name here. The notes of releases 1.0,
-1.1 and 2.0 are this page at their own commits.
+1.1, 2.0 and 2.1 are this page at their own commits.
 
-Release 2.1 has release 2.0's function, pins, port budgets in picoseconds, outline, modes, reset behaviour and cycle
+What release 2.2 changes for the chip
+=====================================
+
+Only what the window table holds after a core reset changes. A WINDOW write answered OKAY is in the table once the
+core is out of reset, and one answered SLVERR never reaches it (Interface chapter, "Window writes" and "Resets at the
+ports"). Software that takes SLVERR to mean "not written" is right about the table from release 2.2 on. With
+release 2.1 and earlier, write the entry again after a core reset that may have cut a WINDOW write off. The rule holds
+in functional mode. Every port keeps release 2.1's cycles and responses, and no register but the window table changes
+what it holds.
+
+.. list-table:: Release 2.2 against release 2.1
+   :header-rows: 1
+
+   * - Item
+     - 2.1 (run w6)
+     - 2.2 (run x2)
+   * - Cells
+     - 63,513 placed, 10,421 um\ :sup:`2`
+     - 63,523 placed, 10,423 um\ :sup:`2`: three scan flops and seven gates near u_regs, every other cell in place
+   * - Registers in the scan chains
+     - 14,128, core chains of 935 to 936 flops
+     - 14,131, the three new flops in chain 6 (938 flops)
+   * - Pins, pin order, outline, supply straps, port budgets
+     - as release 2.0
+     - unchanged (sign-off's frozen check)
+   * - Power on the workload, static IR drop
+     - 87.84 mW, 1.15%
+     - 87.85 mW, 1.15%
+   * - Worst setup at SS (func, shift), worst hold at FF
+     - +39.0, +263.8 and +6.9 ps
+     - +39.0, +263.9 and +6.9 ps
+   * - Mean core_clk and axil_clk insertion at the registers, SS
+     - 259.1 and 268.8 ps
+     - 259.1 and 268.8 ps
+
+The hand-off views of release 2.2 are written by ``make eco2-views`` to build/eco2/views with the same view writer
+as release 2.1's (see Hand-off views). Their netlist holds the ten new cells and the new chain order, and their
+parasitics come from OpenROAD's extraction, as for every view written from this commit on. The views delivered with
+release 2.1 carried the layout tool's own extraction (see Hand-off views). The abstract's pins and the timing
+models' arcs are those of release 2.1, and the models' values move by the extraction's change only.
+
+Release 2.1, and with it release 2.2, has release 2.0's function, pins, port budgets in picoseconds, outline, modes, reset behaviour and cycle
 timing at every port (FFT_LATENCY stays 538 cycles, and the first egress beat 86 cycles after the first bin read).
 What differs for you:
 

@@ -16,7 +16,8 @@ constraints are those of 1.0 with the patches in eco/ applied.
 
 Runs g1 and later are the 900 ps grade (release 2.0), a new implementation of release 1.1's function from RTL with
 core_clk at 0.9 ns. Their WNS is at 0.9 ns. Runs w0 and later are release 2.1, the grade's power recovery, on the same
-period and outline.
+period and outline. Runs v1 and x1 and later are release 2.2, ECO 2 on release 2.1's routed database: v1 is the
+WINDOW reset sweep on 2.1's RTL, and v2 the views' readback study.
 
 .. list-table::
    :header-rows: 1
@@ -432,3 +433,33 @@ period and outline.
      - 0 (sign-off)
      - 10,421
      - :doc:`v2_views_readback`
+   * - v1
+     - 5531c72
+     - WINDOW reset sweep in the simulator and Verilator: fails on 2.1's RTL at 32 of 208 points, passes on ECO 2's copy
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - :doc:`v1_window_sweep_21`
+   * - x1
+     - 1ebd4d2
+     - ECO 2 stage on w5's routed database: 10 cells added, 8 nets of 2.1 routed again, 0 router markers, 51 s
+     - +24.8
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 10,423
+     - :doc:`x1_eco2_stage`
+   * - x2
+     - 317b724
+     - sign-off of the ECO configuration with --record, SIGNOFF PASS, 29 passed, cells_added 10, nets_rerouted 18; every project check
+     - +39.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,423
+     - :doc:`x2_eco2_signoff`
