@@ -463,3 +463,13 @@ WINDOW reset sweep on 2.1's RTL, and v2 the views' readback study.
      - 0 (sign-off)
      - 10,423
      - :doc:`x2_eco2_signoff`
+   * - x3
+     - 317b724
+     - release run of the ECO configuration, SIGNOFF PASS, 30 passed, nothing open, record 18 of 18
+     - +39.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,423
+     - :doc:`x3_release`
