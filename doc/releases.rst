@@ -2,10 +2,11 @@
 Releases
 ========
 
-kura-fcrx has four signed-off releases. Release 1.0 is the block at 1.0 GHz, release 1.1 is 1.0 changed by a
+kura-fcrx has five signed-off releases. Release 1.0 is the block at 1.0 GHz, release 1.1 is 1.0 changed by a
 metal-only ECO so that the port handshakes fall at clock edges when a reset is asserted, release 2.0 is release
-1.1's function implemented again from RTL at 0.9 ns (1.11 GHz), the 900 ps grade, and release 2.1 is the 900 ps grade
-with its power recovered. Each release is one commit, and you
+1.1's function implemented again from RTL at 0.9 ns (1.11 GHz), the 900 ps grade, release 2.1 is the 900 ps grade
+with its power recovered, and release 2.2 is 2.1 changed by ECO 2 so that the window table holds exactly the WINDOW
+writes answered OKAY when a core reset cuts one off. Each release is one commit, and you
 rebuild and sign it from that commit in a fresh clone. This chapter gives what each release changed, its measured
 figures with the runs that produced them, what it closed and what it leaves open. Every run named here has its row
 in the table of runs (Runs) and its record beside it.
@@ -44,6 +45,13 @@ in the table of runs (Runs) and its record beside it.
      - w6
      - w7
      - w8 (65 minutes)
+   * - 2.2
+     - 317b724
+     - ECO 2 on 2.1's routed database: ten cells, so that a WINDOW write answered SLVERR never reaches the window
+       table and one answered OKAY survives a core reset
+     - x2
+     - x3
+     -
 
 
 Rebuilding a release
@@ -64,9 +72,25 @@ folder outside your checkout, check out the release commit and run its own ``mak
     git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-2.1
     cd /tmp/kura-fcrx-2.1 && git checkout ac855f7 && make signoff && make views-readback
 
-Release 1.1's ``make signoff`` builds and signs release 1.0 on the way, applies the ECO and signs 1.1. Each of these
+    git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-2.2
+    cd /tmp/kura-fcrx-2.2 && git checkout 317b724 && make signoff && make views-readback
+
+Release 1.1's ``make signoff`` builds and signs release 1.0 on the way, applies the ECO and signs 1.1, and release
+2.2's does the same for 2.1 and ECO 2. Each of these
 rebuilds gave the same DEF as the release, bit for bit, and every figure of its table below. The times in the table
 above were taken on 8 threads beside other runs, except w8's, which ran on 4.
+
+
+Release 2.2
+===========
+
+Release 2.2 is commit 317b724: release 2.1's routed database with ECO 2 applied by ``eco/eco2.tcl`` (run x1), from
+the RTL, testbench and unit-test patches in eco/ that make applies to a copy in build/eco2/src. It is signed by
+``signoff/kura_fcrx_900ps_eco2.toml``, which includes the 900 ps grade's locked limits and a frozen table that starts
+at 2.1's final DEF. The README gives its figures against 2.1's, from the sign-off run x2, and what it closes and
+leaves open. The Interface chapter's "Window writes" and "Resets at the ports" give the behaviour, the plan's section
+"ECO 2" the change and its cycle account, and the Design review's findings Q1 to Q5 the tests and runs that cover it.
+Runs v1 (the sweep failing on 2.1), x1 (the ECO stage) and x2 have records in runs/.
 
 
 Release 2.1
