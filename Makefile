@@ -147,17 +147,28 @@ CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(CONFIG) --only $(CHECKS) --out build/signoff/function
 
-# the unit tests of the RTL's parts
+# the unit tests of the RTL's parts, four at a time, each in a build folder of its own and with its
+# output kept together
+UNIT_PARTS := unit-ctl unit-extract unit-fft512 unit-ifft unit-cmul unit-sram unit-mutants
 unit:
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target $(UNIT_PARTS)
+
+unit-ctl:
 	$(MAKE) -C tests/unit/ctl all
+unit-extract:
 	$(MAKE) -C tests/unit/extract all
+unit-fft512:
 	tests/unit/fft512/run.sh $(BUILD)/unit/fft512
+unit-ifft:
 	tests/unit/ifft/run.sh $(BUILD)/unit/ifft
+unit-cmul:
 	tests/unit/cmul/run.sh $(BUILD)/unit/cmul
+unit-sram:
 	SIMULATE="$(SIMULATE)" tests/unit/sram/run.sh $(BUILD)/unit/sram
+unit-mutants:
 	tests/unit/mutants/run.sh $(BUILD)/unit/mutants
 
-.PHONY: unit
+.PHONY: unit $(UNIT_PARTS)
 
 # every testbench run in the simulator
 bench-runs:
