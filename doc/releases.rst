@@ -51,7 +51,7 @@ in the table of runs (Runs) and its record beside it.
        table and one answered OKAY survives a core reset
      - x2
      - x3
-     -
+     - x4 (2 hours 18 minutes)
 
 
 Rebuilding a release
@@ -90,7 +90,8 @@ the RTL, testbench and unit-test patches in eco/ that make applies to a copy in 
 at 2.1's final DEF. The README gives its figures against 2.1's, from the sign-off run x2, and what it closes and
 leaves open. The Interface chapter's "Window writes" and "Resets at the ports" give the behaviour, the plan's section
 "ECO 2" the change and its cycle account, and the Design review's findings Q1 to Q5 the tests and runs that cover it.
-Runs v1 (the sweep failing on 2.1), x1 (the ECO stage) and x2 have records in runs/.
+Runs v1 (the sweep failing on 2.1), x1 (the ECO stage), x2, x3 (the release run) and x4 (the fresh-clone rebuild,
+with the specification's locked files beside the clone) have records in runs/.
 
 
 Release 2.1

@@ -473,3 +473,13 @@ WINDOW reset sweep on 2.1's RTL, and v2 the views' readback study.
      - 0 (sign-off)
      - 10,423
      - :doc:`x3_release`
+   * - x4
+     - 317b724
+     - make signoff and make views-readback in a fresh clone with the locked files beside it: 2.1 and 2.2 SIGNOFF PASS, lock checks pass, every project check and both readbacks, same DEF files
+     - +39.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,423
+     - :doc:`x3_release`
