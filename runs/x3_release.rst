@@ -38,3 +38,16 @@ Both final DEF files equal the recorded ones bit for bit: 2.1's sha256 1c566393.
 95d7bb91... (run x1). Every figure of the README's 2.2 column was produced again: setup +39.0 ps, hold +6.9 ps,
 87.85 mW, cells_added 10 and nets_rerouted 18. The readback of 2.2's views read shift SS setup 0.88 ps and 2.1's
 1.05 ps below sign-off.
+
+CI
+==
+
+``.ci/run`` in a fresh clone with an empty HOME and the locked files beside it passed in 29 minutes 30 seconds at
+317b724 beside runs x3 and x4, and in 21 minutes 43 seconds at 4f838e5 beside the end of x4. Its unit tests then ran
+one after another, and ``make unit`` now runs them four at a time (commit 20880a4). On a quiet machine CI then passed
+in 17 minutes 55 seconds at 20880a4, with release 2.2's function checks on the ECO configuration (the bench with the
+WINDOW reset sweep, coverage and mutants), the sweep failing on 2.1's RTL, the register unit test with its variants and
+the cycle comparison with 2.1::
+
+    ci: all steps passed
+    real    17m55.401s
