@@ -17,7 +17,8 @@ constraints are those of 1.0 with the patches in eco/ applied.
 Runs g1 and later are the 900 ps grade (release 2.0), a new implementation of release 1.1's function from RTL with
 core_clk at 0.9 ns. Their WNS is at 0.9 ns. Runs w0 and later are release 2.1, the grade's power recovery, on the same
 period and outline. Runs v1 and x1 and later are release 2.2, ECO 2 on release 2.1's routed database: v1 is the
-WINDOW reset sweep on 2.1's RTL, and v2 the views' readback study.
+WINDOW reset sweep on 2.1's RTL, and v2 the views' readback study. Run d1 measures the cell density of release 2.2's
+placed database, ahead of release 3.0's smaller outline.
 
 .. list-table::
    :header-rows: 1
@@ -483,3 +484,13 @@ WINDOW reset sweep on 2.1's RTL, and v2 the views' readback study.
      - 0 (sign-off)
      - 10,423
      - :doc:`x3_release`
+   * - d1
+     - edb3a52
+     - density study of 2.2's placed database
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 9,906 (detailed placement), 10,423 (final DEF)
+     - :doc:`d1_density_22`
