@@ -34,7 +34,8 @@ their own. The script ran at commit edb3a52 with PLATFORM_DIR set to the kit::
      - the scripted slice sites of flow/slices.tcl
      - 7d5341661e9a9bcd...
 
-The map below is of the detailed placement. Gray boxes are the SRAMs, light gray their 2 um halos, the hatched
+The map below is the first command's PNG of the detailed placement, reduced for this record with
+``convert placed_22.png -resize 800x +dither -colors 32 -strip``. Gray boxes are the SRAMs, light gray their 2 um halos, the hatched
 corner the notch, and the red boxes the empty regions, numbered as in the table further down.
 
 .. image:: ../doc/figures/density_22.png
