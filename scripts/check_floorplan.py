@@ -36,6 +36,17 @@ UTILIZATION_GROWTH = 0.08
 FLUSH = 0.05
 ROWS_BESIDE = 14.0
 
+# The register file, contexts and timing loops are planned for the bottom arm and the rows under
+# the framer row (the L west of the foot, below the framer row's halo), next to the units that they
+# feed; at least this share of each unit's cells must stand there.
+REGISTER_UNITS = ["u_regs", "u_loops"]
+REGISTER_REGION_SHARE = 0.90
+
+# The foot's corner channel, between the notch's inner edge and stage 1's delay line, holds
+# stage 1's five word registers and nothing else of the slices.
+CORNER_REGISTERS = ["u_fft.pipe_corner", "u_fft.pipe_input", "u_fft.u_stage1.pipe_feed",
+                    "u_fft.u_stage1.pipe_output", "u_fft.u_stage1.gen_sram_line.u_delay.pipe_feed_hold"]
+
 failures = []
 
 
@@ -349,6 +360,51 @@ def main():
             elif gap > FLUSH and rows < ROWS_BESIDE - 1e-3:
                 fail(f"{macro} has {rows:.2f} um of rows on its {side} side, neither flush nor {ROWS_BESIDE:.0f} um")
     note(f"{len(macros)} macros checked")
+
+    # the register units' region: the L west of the foot, below the framer row's halo
+    framer_boxes = [box for name, box in macros.items() if name.startswith("u_framer")]
+    if len(framer_boxes) != 4:
+        fail(f"{len(framer_boxes)} framer SRAMs found, not 4")
+    else:
+        framer_bottom = min(box[1] for box in framer_boxes) - settings["macro_halo"]
+        framer_west = min(box[0] for box in framer_boxes) - settings["macro_halo"]
+        region_area = (inner_x - margin) * (framer_bottom - margin)
+        note(f"register region: x {margin:.2f} to {inner_x:.2f}, y {margin:.2f} to {framer_bottom:.2f} um "
+             f"({region_area:.0f} um2, macros and halos inside it included); top arm west of the framer row "
+             f"{framer_west - margin:.2f} um wide")
+        for unit in REGISTER_UNITS:
+            cells = [box for name, box in boxes.items() if name.split(".")[0] == unit]
+            if not cells:
+                fail(f"no cell of {unit} is placed")
+                continue
+            inside = sum(1 for box in cells if (box[0] + box[2]) / 2 < inner_x and (box[1] + box[3]) / 2 < framer_bottom)
+            west_arm = sum(1 for box in cells if (box[0] + box[2]) / 2 < framer_west and (box[1] + box[3]) / 2 >= framer_bottom)
+            area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in cells)
+            share = inside / len(cells)
+            note(f"{unit}: {len(cells)} cells, {area:.0f} um2, {100 * share:.1f}% in the register region, "
+                 f"{west_arm} in the top arm west of the framer row")
+            if share < REGISTER_REGION_SHARE:
+                fail(f"{unit} has {100 * share:.1f}% of its cells in the register region, under {100 * REGISTER_REGION_SHARE:.0f}%")
+
+    # the foot's corner channel: stage 1's five word registers, checked by name
+    stage1 = [box for name, box in macros.items() if name.startswith("u_fft.u_stage1.")]
+    if len(stage1) != 1:
+        fail(f"{len(stage1)} stage 1 delay lines found, not 1")
+    else:
+        channel_east = stage1[0][0] - settings["macro_halo"]
+        note(f"corner channel: x {inner_x:.2f} to {channel_east:.2f} um ({channel_east - inner_x:.2f} um of rows), "
+             f"below y {inner_y:.2f}")
+        for register in CORNER_REGISTERS:
+            flops = [box for name, box in boxes.items()
+                     if name.replace("\\", "").startswith(register + "[") and design.components[name]["master"].startswith(("SDFH", "DFFH"))]
+            if not flops:
+                fail(f"corner channel: no flop of {register} is placed")
+                continue
+            outside = [box for box in flops if box[0] < inner_x - 1e-6 or box[2] > channel_east + 1e-6 or box[3] > inner_y + 1e-6]
+            note(f"corner channel: {register}: {len(flops)} flops, {len(flops) - len(outside)} inside")
+            if outside:
+                fail(f"corner channel: {len(outside)} flops of {register} lie outside it, the first at "
+                     f"({outside[0][0]:.2f}, {outside[0][1]:.2f})")
 
     # pins: every port on its edge and layer
     for port, pin in sorted(design.pins.items()):
