@@ -46,11 +46,25 @@ foreach inst $fft_stages {
 }
 
 # place one SRAM with its lower-left corner at x y, its M4 pins on track: a pin centre
-# lies 0.060 um above the origin and the M4 tracks lie 0.012 um above a multiple of 0.048
+# lies 0.060 um above the origin and the M4 tracks lie 0.012 um above a multiple of 0.048.
+# In x the pin column (0.024 um wide, on the west edge in R0 and the east edge in MY) must hold
+# no M5 track (those lie 0.012 um east of a multiple of 0.048), so that the router reaches the
+# pins on M4 and lays no M5 wire or via on the column: with a track through the pin column of
+# stage 1's delay line, whose pins face the narrow corner channel, the first layouts of release
+# 3.0 left 258 and 387 spacing, short and end-of-line markers there. A column that holds a track
+# moves west, by at most 0.047 um, until it stands midway between two tracks; one that holds
+# none stays, so that the back-to-back framer SRAMs still abut. Returns the x of the placed
+# lower-left corner.
 proc place_memory {inst x y orient {snap up}} {
     set steps [expr {$y / 0.048}]
     set steps [expr {$snap eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
     set y [expr {$steps * 0.048}]
+    set pin_west [expr {round(1000.0 * ($orient eq "MY" ? $x + [width_of $inst] - 0.024 : $x))}]
+    set phase [expr {$pin_west % 48}]
+    if {$phase <= 12 || $phase >= 36} {
+        set x [expr {($pin_west - ($phase - 24) % 48) / 1000.0 - ($orient eq "MY" ? [width_of $inst] - 0.024 : 0.0)}]
+        set x [expr {round($x * 1000.0) / 1000.0}]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
@@ -58,6 +72,7 @@ proc place_memory {inst x y orient {snap up}} {
     puts [format "macros: %-48s %s at (%.3f, %.3f) to (%.3f, %.3f)" [$inst getName] $orient \
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    return [expr {[$box xMin] / double($dbu)}]
 }
 proc width_of {inst} { global dbu; expr {[[$inst getMaster] getWidth] / double($dbu)} }
 proc height_of {inst} { global dbu; expr {[[$inst getMaster] getHeight] / double($dbu)} }
@@ -67,9 +82,9 @@ proc height_of {inst} { global dbu; expr {[[$inst getMaster] getHeight] / double
 set x $inner_x
 foreach {west east} $framer_srams {
     set x [expr {$x - [width_of $east]}]
-    place_memory $east $x [expr {$core_top - [height_of $east]}] R0 down
+    set x [place_memory $east $x [expr {$core_top - [height_of $east]}] R0 down]
     set x [expr {$x - $framer_channel - [width_of $west]}]
-    place_memory $west $x [expr {$core_top - [height_of $west]}] MY down
+    set x [place_memory $west $x [expr {$core_top - [height_of $west]}] MY down]
 }
 
 # place the long FFT's delay lines, which hang from the notch's lower edge in stage order from the
@@ -77,14 +92,14 @@ foreach {west east} $framer_srams {
 set x $core_right
 foreach inst [lreverse $fft_stages] {
     set x [expr {$x - [width_of $inst]}]
-    place_memory $inst $x [expr {$inner_y - [height_of $inst]}] R0 down
+    set x [place_memory $inst $x [expr {$inner_y - [height_of $inst]}] R0 down]
     set x [expr {$x - $fft_channel}]
 }
 
 # place the bin buffer, a mirrored pair on the south edge of the bottom arm, west of the foot
 lassign $bin_srams west east
 set x [expr {$inner_x - $bin_to_foot - [width_of $east]}]
-place_memory $east $x $core_bottom R0
+set x [place_memory $east $x $core_bottom R0]
 set x [expr {$x - $bin_channel - [width_of $west]}]
 place_memory $west $x $core_bottom MY
 

@@ -47,6 +47,8 @@ proc require_clean_routing {stage file} {
     set markers [router_violations $file]
     puts "$stage: $markers router violations"
     if {$markers > 0} {
+        # keep the unclean layout beside the report, for its study; no later stage reads it
+        write_def [file rootname $file]_unclean.def
         error "$stage: the router's check reports $markers markers ($file)"
     }
 }
