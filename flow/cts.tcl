@@ -310,7 +310,7 @@ $root_input disconnect
 $root_input connect $root_net
 detailed_placement
 set sram_net [[[$block findInst $sram_root] findITerm Y] getNet]
-clock_tree_synthesis -clk_nets [list [$sram_net getName]] -buf_list $clock_buffers -no_inverters \
+clock_tree_synthesis -clk_nets [list [$sram_net getName]] -buf_list $sram_clock_buffers -no_inverters \
     -max_skew $clock_max_skew
 estimate_parasitics -placement
 

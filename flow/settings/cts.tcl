@@ -22,7 +22,12 @@ set clock_port_spread_bound 12.0
 # them, within the tolerance
 set sram_clock_lead 80
 set sram_clock_tolerance 10
-set sram_root_buffer BUFx12f_ASAP7_75t_L
+# The SRAM tree's cells are SLVT: in the compact outline the register tree is shorter (about
+# 256 ps of insertion at SS against 265 and more in release 2.2), and with LVT cells the SRAM
+# pins led by only 68.6 to 77.4 ps, under the tolerance. The faster tree leads by more, and
+# the delay stages below then bring it back into the window.
+set sram_root_buffer BUFx12f_ASAP7_75t_SL
+set sram_clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set sram_delay_buffer BUFx4_ASAP7_75t_L
 # delay cells that may stand at an SRAM gate's clock pin
 set sram_gate_delay_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
