@@ -149,7 +149,7 @@ function:
 
 # the unit tests of the RTL's parts, four at a time, each in a build folder of its own and with its
 # output kept together
-UNIT_PARTS := unit-ctl unit-extract unit-fft512 unit-ifft unit-cmul unit-sram unit-mutants
+UNIT_PARTS := unit-ctl unit-extract unit-fft512 unit-ifft unit-cmul unit-sram unit-mutants unit-window
 unit:
 	@$(MAKE) --no-print-directory -j 4 --output-sync=target $(UNIT_PARTS)
 
@@ -167,6 +167,8 @@ unit-sram:
 	SIMULATE="$(SIMULATE)" tests/unit/sram/run.sh $(BUILD)/unit/sram
 unit-mutants:
 	tests/unit/mutants/run.sh $(BUILD)/unit/mutants
+unit-window:
+	tests/unit/window/run.sh $(BUILD)/unit/window
 
 .PHONY: unit $(UNIT_PARTS)
 
@@ -190,13 +192,12 @@ rtl-compare-selftest:
 
 .PHONY: rtl-compare rtl-compare-selftest
 
-# ECO 2's unit tests, window timing and RTL comparison on patched copies
+# ECO 2's window timing and RTL comparison on patched copies
 include eco/eco2_unit.mk
 
 # continuous integration: release 2.2's function checks on its patched copy (the testbench with the WINDOW reset
-# sweep, the sweep failing on 2.1's RTL, the register unit test and its variants, the comparison with 2.1), then
-# the flow through placement and its checks
-ci: model-test unit eco2-unit eco2-bench-runs eco2-sweep-21 eco2-rtl-compare eco2-rtl-compare-selftest eco2-function \
+# sweep, the sweep failing on 2.1's RTL, the comparison with 2.1), then the flow through placement and its checks
+ci: model-test unit eco2-bench-runs eco2-sweep-21 eco2-rtl-compare eco2-rtl-compare-selftest eco2-function \
     ci-flow equivalence early check-floorplan check-selftest power-table-selftest
 	@echo "ci: all steps passed"
 
