@@ -178,6 +178,16 @@ bench-runs:
 
 .PHONY: bench-runs
 
+# rtl/ and tb/ against release 2.1's with ECO 2's patches applied, as release 2.2 built them
+sources-check:
+	@scripts/sources_check.sh $(BUILD)/sources_check
+
+# planted differences that the comparison must find
+sources-check-selftest:
+	@scripts/sources_check.sh $(BUILD)/sources_check_selftest --self-test
+
+.PHONY: sources-check sources-check-selftest
+
 include eco/eco2_tests.mk
 
 # release 2.0's RTL against the current RTL over every bench run: ports and SRAM accesses per cycle
@@ -197,7 +207,7 @@ include eco/eco2_unit.mk
 
 # continuous integration: release 2.2's function checks on its patched copy (the testbench with the WINDOW reset
 # sweep, the sweep failing on 2.1's RTL, the comparison with 2.1), then the flow through placement and its checks
-ci: model-test unit eco2-bench-runs eco2-sweep-21 eco2-rtl-compare eco2-rtl-compare-selftest eco2-function \
+ci: model-test unit sources-check sources-check-selftest eco2-bench-runs eco2-sweep-21 eco2-rtl-compare eco2-rtl-compare-selftest eco2-function \
     ci-flow equivalence early check-floorplan check-selftest power-table-selftest
 	@echo "ci: all steps passed"
 
