@@ -131,7 +131,6 @@ versions:
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 include scripts/port_paths.mk
-include eco/eco2.mk
 else
 cts route finish:
 	@echo "$@: not in the flow yet; the flow ends at detailed placement (make place)"
@@ -188,27 +187,63 @@ sources-check-selftest:
 
 .PHONY: sources-check sources-check-selftest
 
-include eco/eco2_tests.mk
+# release 2.1, whose RTL the WINDOW sweep and the comparison take from git
+RELEASE_21 := ac855f7
 
-# release 2.0's RTL against the current RTL over every bench run: ports and SRAM accesses per cycle
-COMPARE_REFERENCE ?= 32aa066
+# the WINDOW reset sweep in the three reset runs, with the extractor's state at every point
+window-sweep:
+	@SIMULATE="$(SIMULATE)" tests/window_sweep/run.py --work $(BUILD)/window_sweep
+
+# the sweep on release 2.1's RTL with the current testbench, which it must reject
+window-sweep-21:
+	@rm -rf $(BUILD)/window_sweep_21
+	@mkdir -p $(BUILD)/window_sweep_21
+	@git archive $(RELEASE_21) rtl | tar -x -C $(BUILD)/window_sweep_21
+	@SIMULATE="$(SIMULATE)" tests/window_sweep/run.py --rtl $(BUILD)/window_sweep_21/rtl --work $(BUILD)/window_sweep_21/run \
+	    --expect-fail
+
+# faults planted in the window buffer, each of which the sweep must reject
+SWEEP_VARIANTS := $(sort $(wildcard tests/window_sweep/variants/*.patch))
+window-sweep-variants:
+	@test -n "$(SWEEP_VARIANTS)" || { echo "window-sweep-variants: no variant in tests/window_sweep/variants"; exit 1; }
+	@status=0; for variant in $(SWEEP_VARIANTS); do \
+	    name=$$(basename $$variant .patch); \
+	    folder=$(BUILD)/window_sweep_variants/$$name; \
+	    echo "variant $$name"; \
+	    rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/; \
+	    if ! patch -p1 --forward --no-backup-if-mismatch -d $$folder < $$variant > $$folder/patch.log 2>&1 \
+	        || grep -q -e '\.rej$$' -e 'offset\|fuzz' $$folder/patch.log; then \
+	        cat $$folder/patch.log; echo "window-sweep-variants: $$variant does not apply cleanly"; status=1; continue; \
+	    fi; \
+	    SIMULATE="$(SIMULATE)" tests/window_sweep/run.py --rtl $$folder/rtl --work $$folder/run --expect-fail \
+	        --coverage report || status=1; \
+	done; exit $$status
+
+.PHONY: window-sweep window-sweep-21 window-sweep-variants
+
+# Release 2.1's RTL against the current RTL over every run of 2.1's testbench and the directed WINDOW write runs:
+# ports and SRAM accesses in every cycle. The current testbench's WINDOW sweep rejects 2.1, so its runs cannot be
+# compared.
+COMPARE_REFERENCE ?= $(RELEASE_21)
 rtl-compare:
-	@SIMULATE="$(SIMULATE)" scripts/rtl_compare.py --work $(BUILD)/rtl_compare --reference $(COMPARE_REFERENCE)
+	@SIMULATE="$(SIMULATE)" scripts/rtl_compare.py --work $(BUILD)/rtl_compare --reference $(COMPARE_REFERENCE) \
+	    --reference-bench --directed
 
 # planted differences that the comparison must find
 rtl-compare-selftest:
 	@SIMULATE="$(SIMULATE)" scripts/rtl_compare.py --work $(BUILD)/rtl_compare_selftest --reference $(COMPARE_REFERENCE) \
-	    --self-test
+	    --reference-bench --directed --self-test
 
-.PHONY: rtl-compare rtl-compare-selftest
+# block boundaries, weight loads and WINDOW writes, from the window probe
+window-timing:
+	@SIMULATE="$(SIMULATE)" scripts/window_timing.py --work $(BUILD)/window_timing --directed
 
-# ECO 2's window timing and RTL comparison on patched copies
-include eco/eco2_unit.mk
+.PHONY: rtl-compare rtl-compare-selftest window-timing
 
-# continuous integration: release 2.2's function checks on its patched copy (the testbench with the WINDOW reset
-# sweep, the sweep failing on 2.1's RTL, the comparison with 2.1), then the flow through placement and its checks
-ci: model-test unit sources-check sources-check-selftest eco2-bench-runs eco2-sweep-21 eco2-rtl-compare eco2-rtl-compare-selftest eco2-function \
-    ci-flow equivalence early check-floorplan check-selftest power-table-selftest
+# continuous integration: the function checks of the sources (the sweep failing on 2.1's RTL and the comparison
+# with 2.1 among them), then the flow through placement and its checks
+ci: model-test unit sources-check sources-check-selftest bench-runs window-sweep-21 rtl-compare rtl-compare-selftest \
+    function ci-flow equivalence early check-floorplan check-selftest power-table-selftest
 	@echo "ci: all steps passed"
 
 .PHONY: model-test function ci
@@ -224,7 +259,7 @@ power-table-selftest:
 
 .PHONY: power-table power-table-selftest
 
-# whole sign-off of release 2.1 and the project's own checks of it, then the same for release 2.2
+# whole sign-off and the project's own checks
 signoff: views
 	@status=0; \
 	signoff run $(CONFIG) || status=1; \
@@ -235,8 +270,6 @@ signoff: views
 	scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(BUILD)/final/kura_fcrx.def || status=1; \
 	scripts/check_floorplan.py --def $(BUILD)/final/kura_fcrx.def --chains $(BUILD)/cts/scan_chains.json \
 	    --settings flow/settings --netlist $(BUILD)/synth/kura_fcrx.v --limits signoff/kura_fcrx_900ps.limits.toml || status=1; \
-	echo "signoff: release 2.1 $$([ $$status -eq 0 ] && echo passed || echo FAILED), release 2.2 follows"; \
-	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: all passed"; else echo "signoff: FAILED"; fi; \
 	exit $$status
 

@@ -1,7 +1,7 @@
 # ECO 2, release 2.2: RTL. A WINDOW write is applied to the table at the later of its answer edge E and a block
 # boundary, and an OKAY write still waiting is applied at the first edge of a core reset. The Design plan, section
-# "ECO 2: window writes cut off by a core reset", gives the change; make applies this patch (patch -p1) to a copy
-# of rtl/, tb/ and constraints/ in build/eco2/src.
+# "ECO 2: window writes cut off by a core reset", gives the change. Release 2.2 applied this patch (patch -p1) to
+# a copy of release 2.1's rtl/, and make sources-check applies it again to show that rtl/ is the result.
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
 @@ -168,9 +168,38 @@

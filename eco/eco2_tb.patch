@@ -1,7 +1,8 @@
 # ECO 2, release 2.2: testbench. The three reset runs end with a sweep of WINDOW writes against the run's reset,
 # asserted in every core_clk cycle from before the write's first beat to after its response, with the extractor idle,
 # busy and fetching a block's first context at T + 1 and at T + 2. Each point is judged by its response and by a read
-# of the entry after the reset. make applies this patch (patch -p1) after eco2_rtl.patch to the copy in build/eco2/src.
+# of the entry after the reset. Release 2.2 applied this patch (patch -p1) after eco2_rtl.patch to a copy of release
+# 2.1's tb/. make sources-check applies it again, and make window-sweep-21 runs 2.1's RTL under the result.
 --- a/tb/kura_fcrx_tb.sv
 +++ b/tb/kura_fcrx_tb.sv
 @@ -698,6 +698,8 @@

@@ -2,7 +2,8 @@
 # takes WINDOW writes with a boundary (blk_sync, extractor_idle) at T + 1, T + 2, E = T + 3 and later, and
 # with its synchronized reset low from T + 1 to T + 6, and checks WINDOW_PENDING and the table after every
 # edge. A sweep of core, AXI4-Lite and both resets over WINDOW writes through the engine checks that the
-# table holds exactly the writes answered OKAY. make applies this patch (patch -p1) to a copy of tests/unit.
+# table holds exactly the writes answered OKAY. Release 2.2 applied this patch (patch -p1) to a copy of tests/unit,
+# and tests/unit/ctl/registers_tb.sv now holds it.
 --- a/tests/unit/ctl/registers_tb.sv
 +++ b/tests/unit/ctl/registers_tb.sv
 @@ -181,6 +181,52 @@

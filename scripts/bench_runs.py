@@ -3,8 +3,8 @@
 
 bench_runs.py --work DIR [--jobs N] [--plusargs "+cases=DIR"] [--design FILE]
 
-Runs every line of the bench's plusargs in design.json (or FILE, such as the design.json
-of a patched copy, whose paths are relative to the project's root) with the command in SIMULATE,
+Runs every line of the bench's plusargs in design.json (or FILE, whose paths are relative
+to the project's root) with the command in SIMULATE,
 which takes a file list, then --top and the plusargs. A run passes when its last line
 is BENCH PASS; any other ending, a non-zero exit or a time-out fails it.
 """

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """RTL comparison with an earlier release over the bench runs
 
-rtl_compare.py --work DIR [--reference COMMIT] [--candidate DESIGN] [--directed] [--jobs N] [--self-test]
+rtl_compare.py --work DIR [--reference COMMIT] [--reference-bench] [--directed] [--jobs N] [--self-test]
 
 Simulates the bench's plusargs lines on the RTL of the work tree and on the RTL of the reference
 commit, each with tests/compare/kura_trace.sv bound in, and requires the two traces of every run to
@@ -9,10 +9,11 @@ be equal: every output port of kura_fcrx at each edge of core_clk, and every acc
 SRAMs at the wrapper pins on core_clk edges and at the macro pins on the macro clock's edges.
 Faults that the trace itself finds (a missing or extra macro clock edge, scan_en high) fail too.
 SIMULATE holds the simulator command, which takes a file list, then --top and the plusargs.
---candidate takes the RTL from the design.json of a patched copy instead of the work tree, with the
-work tree's bench, models and cells. --directed adds the runs of tests/compare/window_boundary_tb.sv,
+--reference-bench runs the reference commit's testbench and plusargs on both sides, for a reference
+whose RTL the current testbench is meant to reject. --directed adds the runs of tests/compare/window_boundary_tb.sv,
 which take a WINDOW write one or two edges before a block boundary.
---self-test runs planted differences instead, and requires each to fail the comparison.
+--self-test runs planted differences instead, and requires each to fail the comparison, the window
+buffer's among them with --directed.
 """
 import argparse
 import concurrent.futures
@@ -62,11 +63,12 @@ def design_sources(design, tree):
 
 
 def reference_tree(commit, work):
-    """the reference commit's design files, models and cells, written below work"""
+    """the reference commit's design files, models, cells and bench, written below work"""
     tree = work / "reference"
     shutil.rmtree(tree, ignore_errors=True)
     design = json.loads(git_show(commit, "design.json"))
     names = list(design["files"]) + git_files(commit, "macros", ".v") + git_files(commit, "tb/cells", ".v")
+    names += design["bench"]["files"]
     for name in names:
         path = tree / name
         path.parent.mkdir(parents=True, exist_ok=True)
@@ -75,7 +77,7 @@ def reference_tree(commit, work):
 
 
 def design_path(design, name):
-    """the design file that stands for rtl/NAME, in the work tree or in a patched copy"""
+    """the design file that stands for rtl/NAME"""
     matches = [path for path in design["files"] if path == name or path.endswith("/" + name)]
     if len(matches) != 1:
         raise SystemExit(f"rtl-compare: {name} is not one file of the design")
@@ -244,7 +246,7 @@ PLANTED = [
      "m_axis_tuser delayed by one cycle"),
 ]
 
-# planted in a patched copy of ECO 2 and found by the directed runs alone
+# planted in the window buffer and found by the directed runs alone
 WINDOW_PLANTED = [
     ("window-boundary-forgotten", "rtl/reg_file.sv", "      window_seen <= window_seen | window_boundary;",
      "      window_seen <= 1'b0;",
@@ -255,8 +257,8 @@ WINDOW_PLANTED = [
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
-    parser.add_argument("--reference", default="32aa066")
-    parser.add_argument("--candidate", help="design.json of a patched copy, in place of the work tree's RTL")
+    parser.add_argument("--reference", default="ac855f7")
+    parser.add_argument("--reference-bench", action="store_true", help="run the reference commit's testbench")
     parser.add_argument("--directed", action="store_true", help="add the directed WINDOW write runs")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--self-test", action="store_true")
@@ -269,14 +271,14 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     design = json.loads((ROOT / "design.json").read_text())
     bench = design["bench"]
-    if args.candidate:
-        design = json.loads(Path(args.candidate).read_text())
-        design["bench"] = bench
-        print(f"rtl-compare: candidate {args.candidate}, {len(design['files'])} RTL files")
 
     # the reference release's RTL
     reference, reference_design = reference_tree(args.reference, work)
     print(f"rtl-compare: reference {args.reference}, {len(reference_design['files'])} RTL files in {reference}")
+    if args.reference_bench:
+        bench = dict(reference_design["bench"])
+        bench["files"] = [str(reference / name) for name in bench["files"]]
+        print(f"rtl-compare: the testbench and plusargs of {args.reference} on both sides")
     command = shlex.split(simulate_command)
     benches = [("", bench, list(enumerate(bench["plusargs"])))]
     if args.directed:
@@ -294,7 +296,7 @@ def main():
         failed = 0
         for folder, harness, runs in benches:
             (work / folder).mkdir(parents=True, exist_ok=True)
-            sides = sides_for(design, ROOT, "candidate" if args.candidate else "current", harness, work / folder)
+            sides = sides_for(design, ROOT, "current", harness, work / folder)
             failed += run_all(runs, sides, work / folder, args.jobs, "rtl-compare")[0]
         if len(benches) > 1:
             total = sum(len(runs) for _, _, runs in benches)
@@ -305,7 +307,7 @@ def main():
     # only through the bench's own verdict. A window difference must fail a directed run.
     missed = 0
     planted = [(entry, benches[0][1], benches[0][2][:1]) for entry in PLANTED]
-    if args.candidate and args.directed:
+    if args.directed:
         planted += [(entry, DIRECTED, list(enumerate(DIRECTED["plusargs"]))) for entry in WINDOW_PLANTED]
     for (name, path, old, new, what), harness, runs in planted:
         tree = copy_tree(design, work, f"planted-{name}")

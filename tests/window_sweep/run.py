@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""WINDOW reset sweep of a patched copy, with the probe
+"""WINDOW reset sweep, with the probe
 
-run.py --copy DIR --work DIR [--expect-fail] [--coverage report]
+run.py --work DIR [--rtl DIR] [--expect-fail] [--coverage report]
 
-Runs the bench's reset runs from DIR/design.json (a copy made by eco/copy_sources.sh) in
-the simulator given by SIMULATE, under the probe top window_sweep_probe, then classes
-every sweep point with coverage.py. Without --expect-fail every run must pass. With it,
+Runs the bench's reset runs of design.json, with the RTL files taken from the folder given by
+--rtl in place of rtl/ (such as another release's RTL or a variant), in the simulator given by
+SIMULATE, under the probe top window_sweep_probe, then classes every sweep point with coverage.py. Without --expect-fail every run must pass. With it,
 each run must either pass or stop in the sweep after a wrong point, and at least one must
 stop there, as on an RTL that the sweep is meant to reject. The coverage check must pass
 too, unless --coverage report (for runs that may stop early).
@@ -59,7 +59,7 @@ def judge(output, expect_fail):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--copy", required=True)
+    parser.add_argument("--rtl", default="rtl", help="folder that stands for rtl/")
     parser.add_argument("--work", required=True)
     parser.add_argument("--expect-fail", action="store_true")
     parser.add_argument("--coverage", choices=["require", "report"], default="require")
@@ -68,16 +68,19 @@ def main():
     if not simulate:
         print("window-sweep: SIMULATE is not set")
         return 1
-    design_path = ROOT / args.copy / "design.json"
-    if not design_path.is_file():
-        print(f"window-sweep: {design_path} is missing")
-        return 1
+    design_path = ROOT / "design.json"
     design = json.loads(design_path.read_text())
+    rtl = Path(args.rtl).resolve()
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
-    # file list: the copy's design and bench, the SRAM and cell models, the probe
-    files = list(design["files"])
+    # file list: the design with its RTL from --rtl, the SRAM and cell models, the bench and the probe
+    files = [str(rtl / Path(name).relative_to("rtl")) if name.startswith("rtl/") else name for name in design["files"]]
+    absent = [name for name in files if not (ROOT / name).is_file()]
+    if absent:
+        print(f"window-sweep: {len(absent)} design files missing, the first {absent[0]}")
+        return 1
+    print(f"window-sweep: {len(files)} RTL files from {rtl}")
     files += sorted(str(path.relative_to(ROOT)) for path in (ROOT / "macros").glob("*.v"))
     files += sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb/cells").glob("*.v"))
     files += design["bench"]["files"] + [str((HERE / "probe.sv").relative_to(ROOT))]
