@@ -7,8 +7,8 @@ KEYS := $(BUILD)/keys
 LOGS := $(BUILD)/logs
 RTL := rtl/kura_pkg.sv $(filter-out rtl/kura_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 KIT := flow/kit.tcl
-# the sign-off configuration of the current design, the 900 ps grade
-CONFIG := signoff/kura_fcrx_900ps.toml
+# the sign-off configuration of the current design, the 900 ps grade in the compact outline
+CONFIG := signoff/kura_fcrx_900ps_compact.toml
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOOR_SETTINGS := flow/settings/floorplan.tcl flow/settings/outline.tcl
 
@@ -110,7 +110,7 @@ early: $(BUILD)/8_detail_place.odb
 # the placed design and the flow settings against the floorplan and scan targets
 check-floorplan: $(BUILD)/8_detail_place.odb
 	scripts/check_floorplan.py --def $(BUILD)/8_detail_place.def --chains $(BUILD)/scan_chains.json --settings flow/settings \
-	    --netlist $(BUILD)/synth/kura_fcrx.v --limits signoff/kura_fcrx_900ps.limits.toml
+	    --netlist $(BUILD)/synth/kura_fcrx.v --limits signoff/kura_fcrx_900ps_compact.limits.toml
 
 # slice displacement against the scripted sites (DEF=... for another database)
 slice-report: $(BUILD)/8_detail_place.odb
@@ -250,16 +250,16 @@ ci: model-test unit sources-check sources-check-selftest bench-runs window-sweep
 
 # power of the workload by unit, by class and for each SRAM, from sign-off's power check
 # (POWER_RUN=DIR for another sign-off folder)
-POWER_RUN ?= build/signoff/kura_fcrx_900ps
+POWER_RUN ?= build/signoff/kura_fcrx_900ps_compact
 power-table:
-	scripts/power_table.py --signoff-dir $(POWER_RUN) --limits signoff/kura_fcrx_900ps.limits.toml
+	scripts/power_table.py --signoff-dir $(POWER_RUN) --limits signoff/kura_fcrx_900ps_compact.limits.toml
 
 power-table-selftest:
 	tests/checks/power_table_selftest.sh $(BUILD)/power_table_selftest
 
 .PHONY: power-table power-table-selftest
 
-# whole sign-off and the project's own checks
+# whole sign-off of release 3.0 and the project's own checks
 signoff: views
 	@status=0; \
 	signoff run $(CONFIG) || status=1; \
@@ -269,7 +269,8 @@ signoff: views
 	    VIEWS=$(BUILD)/views || status=1; \
 	scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(BUILD)/final/kura_fcrx.def || status=1; \
 	scripts/check_floorplan.py --def $(BUILD)/final/kura_fcrx.def --chains $(BUILD)/cts/scan_chains.json \
-	    --settings flow/settings --netlist $(BUILD)/synth/kura_fcrx.v --limits signoff/kura_fcrx_900ps.limits.toml || status=1; \
+	    --settings flow/settings --netlist $(BUILD)/synth/kura_fcrx.v --limits signoff/kura_fcrx_900ps_compact.limits.toml \
+	    || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: all passed"; else echo "signoff: FAILED"; fi; \
 	exit $$status
 

@@ -5,7 +5,7 @@
 include tools/backend.mk
 
 BACKEND_COMMON := $(KIT) flow/corners.tcl flow/rc.tcl flow/stage_reports.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl $(CONSTRAINTS)
-SIGNOFF_PARASITICS ?= build/signoff/kura_fcrx_900ps/parasitics
+SIGNOFF_PARASITICS ?= build/signoff/kura_fcrx_900ps_compact/parasitics
 # The ECO times the layout on its own extraction, so that a build from the sources alone
 # gives the same layout; ECO_PARASITICS=FOLDER makes it use sign-off's files instead.
 ECO_PARASITICS ?=

@@ -1,7 +1,7 @@
 # Integration figures
 
 # Runs in the layout tool. RUN names the sign-off run whose folder SIGNOFF_RUN holds
-# (build/signoff/kura_fcrx_900ps unless set), and LAYOUT_DB the database (the final layout
+# (build/signoff/kura_fcrx_900ps_compact unless set), and LAYOUT_DB the database (the final layout
 # unless set). Every figure is printed as the rows of the integration chapter's tables.
 source flow/kit.tcl
 source flow/settings/floorplan.tcl
@@ -10,10 +10,10 @@ source flow/settings/eco.tcl
 set_thread_count 4
 
 set run [expr {[info exists ::env(RUN)] ? $::env(RUN) : ""}]
-set signoff_run [expr {[info exists ::env(SIGNOFF_RUN)] ? $::env(SIGNOFF_RUN) : "build/signoff/kura_fcrx_900ps"}]
+set signoff_run [expr {[info exists ::env(SIGNOFF_RUN)] ? $::env(SIGNOFF_RUN) : "build/signoff/kura_fcrx_900ps_compact"}]
 set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "build/flow/final/kura_fcrx.odb"}]
 set abstract build/flow/views/kura_fcrx.lef
-set limits_file signoff/kura_fcrx_900ps.limits.toml
+set limits_file signoff/kura_fcrx_900ps_compact.limits.toml
 set out build/flow/reports
 file mkdir $out
 

@@ -11,8 +11,8 @@ views="${1:?views folder}"
 build="${BUILD:-build/flow}"
 layout="${LAYOUT:?layout tool command}"
 timer="${TIMER:-sta -no_init -no_splash -exit}"
-signoff_report="${SIGNOFF_REPORT:-build/signoff/kura_fcrx_900ps/report.json}"
-signoff_parasitics="${SIGNOFF_PARASITICS:-build/signoff/kura_fcrx_900ps/parasitics}"
+signoff_report="${SIGNOFF_REPORT:-build/signoff/kura_fcrx_900ps_compact/report.json}"
+signoff_parasitics="${SIGNOFF_PARASITICS:-build/signoff/kura_fcrx_900ps_compact/parasitics}"
 # the driver that the limits give every port
 driver="${DRIVER:-BUFx2_ASAP7_75t_L}"
 work="${WORK:-$build/readback}"
@@ -25,7 +25,7 @@ export PLATFORM_DIR="${PLATFORM_DIR:?kit folder}"
 # half of 10 ps for hold and of 30 ps (core_clk) for setup. On sign-off's own parasitics
 # and driver nothing differs but the port budgets' reference register, so every check
 # there is held to the hold figure.
-limits="${LIMITS:-signoff/kura_fcrx_900ps.limits.toml}"
+limits="${LIMITS:-signoff/kura_fcrx_900ps_compact.limits.toml}"
 tolerances=$(python3 - "$limits" <<'PY'
 import sys, tomllib
 with open(sys.argv[1], "rb") as f:

@@ -11,7 +11,7 @@ source flow/settings/pdn.tcl
 source flow/settings/eco.tcl
 
 set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "build/flow/final/kura_fcrx.odb"}]
-set signoff_dir [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : "build/signoff/kura_fcrx_900ps/parasitics"}]
+set signoff_dir [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : "build/signoff/kura_fcrx_900ps_compact/parasitics"}]
 set paths_file [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : "build/flow/reports/worst_paths.tsv"}]
 set path_count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 3000}]
 if {![file exists $database]} {

@@ -2,7 +2,7 @@
 # Power table self-test
 set -u
 work=${1:?usage: power_table_selftest.sh WORK_DIR}
-limits=signoff/kura_fcrx_900ps.limits.toml
+limits=signoff/kura_fcrx_900ps_compact.limits.toml
 rm -rf "$work" && mkdir -p "$work"
 failures=0
 

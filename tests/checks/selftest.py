@@ -436,7 +436,7 @@ def late_sram_gate(build, work):
 # report lacks the SRAM power must fail it
 
 def figure_missing(build, work):
-    signoff = build.parent / "signoff/kura_fcrx_900ps"
+    signoff = build.parent / "signoff/kura_fcrx_900ps_compact"
     folder = work / "signoff_run"
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)

@@ -1,4 +1,4 @@
-include = "signoff/kura_fcrx_900ps.limits.toml"
+include = "signoff/kura_fcrx_900ps_compact.limits.toml"
 design = "design.json"
 patience = 2
 
