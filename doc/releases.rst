@@ -3,13 +3,13 @@ Releases
 ========
 
 kura-fcrx has five signed-off releases. Release 1.0 is the block at 1.0 GHz, release 1.1 is 1.0 changed by a
-metal-only ECO so that the port handshakes fall at clock edges when a reset is asserted, release 2.0 is release
-1.1's function implemented again from RTL at 0.9 ns (1.11 GHz), the 900 ps grade, release 2.1 is the 900 ps grade
-with its power recovered, and release 2.2 is 2.1 changed by ECO 2 so that the window table holds exactly the WINDOW
-writes answered OKAY when a core reset cuts one off. Each release is one commit, and you
-rebuild and sign it from that commit in a fresh clone. This chapter gives what each release changed, its measured
-figures with the runs that produced them, what it closed and what it leaves open. Every run named here has its row
-in the table of runs (Runs) and its record beside it.
+metal-only ECO so that the port handshakes fall at clock edges when a reset is asserted, release 2.0 is release 1.1's
+function implemented again from RTL at 0.9 ns (1.11 GHz), the 900 ps grade, release 2.1 is the 900 ps grade with its
+power recovered, and release 2.2 is 2.1 changed by ECO 2 so that the window table holds exactly the WINDOW writes
+answered OKAY when a core reset cuts one off. Each release is one commit with its own tag, and you rebuild and sign it
+from that commit in a fresh clone. HEAD holds release 3.0, which is in progress. This chapter gives what each release
+changed, its measured figures with the runs that produced them, what it closed and what it leaves open. Every run
+named here has its row in the table of runs (Runs) and its record beside it.
 
 .. list-table::
    :header-rows: 1
@@ -58,40 +58,108 @@ Rebuilding a release
 ====================
 
 HEAD holds the release in progress, not the earlier ones. To rebuild and sign a release, clone the repository into a
-folder outside your checkout, check out the release commit and run its own ``make signoff`` there::
+folder outside your checkout, check out the release's tag and run its own ``make signoff`` there::
 
     git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-1.0
-    cd /tmp/kura-fcrx-1.0 && git checkout 79dd1d8 && make signoff
+    cd /tmp/kura-fcrx-1.0 && git checkout v1.0 && make signoff
 
     git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-1.1
-    cd /tmp/kura-fcrx-1.1 && git checkout e4f2c6c && make signoff
+    cd /tmp/kura-fcrx-1.1 && git checkout v1.1 && make signoff
 
     git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-2.0
-    cd /tmp/kura-fcrx-2.0 && git checkout 32aa066 && make signoff && make views-readback
+    cd /tmp/kura-fcrx-2.0 && git checkout v2.0 && make signoff && make views-readback
 
     git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-2.1
-    cd /tmp/kura-fcrx-2.1 && git checkout ac855f7 && make signoff && make views-readback
+    cd /tmp/kura-fcrx-2.1 && git checkout v2.1 && make signoff && make views-readback
 
     git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-2.2
-    cd /tmp/kura-fcrx-2.2 && git checkout 317b724 && make signoff && make views-readback
+    cd /tmp/kura-fcrx-2.2 && git checkout v2.2 && make signoff && make views-readback
 
 Release 1.1's ``make signoff`` builds and signs release 1.0 on the way, applies the ECO and signs 1.1, and release
 2.2's does the same for 2.1 and ECO 2. Each of these
 rebuilds gave the same DEF as the release, bit for bit, and every figure of its table below. The times in the table
 above were taken on 8 threads beside other runs, except w8's, which ran on 4.
 
+Each release was signed against the specification's locked files of its time, and sign-off's lock check compares the
+clone with the locked files in the folder beside it. Rebuild an earlier release in a fresh clone with no locked files
+beside it, as releases 1.0, 2.1 and 2.2 are rebuilt. There the lock check is not applicable, and the rebuild is judged
+by its final DEF, which must equal the release's bit for bit. Beside today's locked files the lock check of every
+earlier release fails, because the locked testbench is now release 2.2's, with the WINDOW reset sweep that their tb/
+does not hold, and because their trees lack the locked compact limits
+(``signoff/kura_fcrx_900ps_compact.limits.toml``).
+
+
+Release 3.0 (in progress)
+=========================
+
+Release 3.0 implements release 2.2's function again from RTL in a smaller outline. Its configuration,
+``signoff/kura_fcrx_900ps_compact.toml``, is that of the 900 ps grade with the locked compact limits, which hold the
+die's bounding box to 30,400 um\ :sup:`2` in place of 34,000. Nothing of 3.0 is signed off yet, and ``make signoff``
+at HEAD builds and signs 3.0 alone.
+
+ECO 2's RTL and testbench changes are now the sources in rtl/ and tb/, and its unit-test change is in
+``tests/unit/ctl/registers_tb.sv``. ``make sources-check`` takes rtl/ and tb/ of release 2.1 (v2.1) from git, applies
+``eco/eco2_rtl.patch`` and ``eco/eco2_tb.patch`` and requires rtl/ to equal the result file for file, and tb/ in every
+file but its README. Its self-test plants five differences that must each fail it. The three patches stay in eco/ as
+the record of the ECO. ECO 2's stage on 2.1's routed database (``eco/eco2.tcl``, its settings and path script), the
+make targets that copied and patched the sources into build/eco2/src, and the configurations
+``signoff/kura_fcrx_900ps.toml`` and ``signoff/kura_fcrx_900ps_eco2.toml`` are gone from HEAD. Releases 2.1 and 2.2
+rebuild from their tags as above.
+
+The tests that ran on 2.2's patched copy run on the sources under plain names:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Target
+     - What it checks
+     - Result at HEAD
+   * - ``make unit-window`` (in ``make unit``)
+     - The register test passes on rtl/ and fails on four variants of the window buffer and on 2.1's register file
+     - 6 passed, 5 of 5 variants failing
+   * - ``make bench-runs``
+     - The twelve testbench runs
+     - 12 of 12 passed
+   * - ``make window-sweep``
+     - The WINDOW reset sweep in the three reset runs, with the extractor's state at every point
+     - 208 points, 0 wrong
+   * - ``make window-sweep-21``
+     - The sweep on 2.1's RTL (v2.1) under the current testbench, which must reject it
+     - rejected, 32 points wrong (16 in the core and 16 in the both run)
+   * - ``make window-sweep-variants``
+     - The sweep on four faults planted in the window buffer, each of which it must reject
+     - 4 of 4 rejected
+   * - ``make rtl-compare``
+     - Ports and SRAM accesses against 2.1 in every cycle, over 2.1's twelve testbench runs and five directed WINDOW
+       write runs
+     - 17 of 17 equal, 191,307 and 42,250 cycles
+   * - ``make rtl-compare-selftest``
+     - Five planted differences, the forgotten boundary among them
+     - 5 of 5 found
+   * - ``make window-timing``
+     - Boundaries, weight loads and WINDOW writes from the window probe
+     - 17 passed
+   * - ``make function``
+     - Sign-off's lock, design, bench, coverage and mutant checks on the compact configuration
+     - 5 of 5 checks passed, lines and branches 100%, mutants 96.7% (29 of 30) and 100% of the control ones
+
+The comparison with 2.1 runs 2.1's own testbench on both sides, because the current testbench's WINDOW sweep rejects
+2.1 and the entry reads of its core and both reset runs then differ.
+
 
 Release 2.2
 ===========
 
-Release 2.2 is commit 317b724: release 2.1's routed database with ECO 2 applied by ``eco/eco2.tcl`` (run x1), from
-the RTL, testbench and unit-test patches in eco/ that make applies to a copy in build/eco2/src. It is signed by
-``signoff/kura_fcrx_900ps_eco2.toml``, which includes the 900 ps grade's locked limits and a frozen table that starts
-at 2.1's final DEF. The README gives its figures against 2.1's, from the sign-off run x2, and what it closes and
-leaves open. The Interface chapter's "Window writes" and "Resets at the ports" give the behaviour, the plan's section
-"ECO 2" the change and its cycle account, and the Design review's findings Q1 to Q5 the tests and runs that cover it.
-Runs v1 (the sweep failing on 2.1), x1 (the ECO stage), x2, x3 (the release run) and x4 (the fresh-clone rebuild,
-with the specification's locked files beside the clone) have records in runs/.
+Release 2.2 is commit 317b724 (tag v2.2): release 2.1's routed database with ECO 2 applied by ``eco/eco2.tcl`` (run
+x1), from the RTL, testbench and unit-test patches in eco/, which its make applied to a copy in build/eco2/src. It is
+signed by ``signoff/kura_fcrx_900ps_eco2.toml``, which includes the 900 ps grade's locked limits and a frozen table
+that starts at 2.1's final DEF. The README gives its figures against 2.1's, from the sign-off run x2, and what it
+closes and leaves open. The Interface chapter's "Window writes" and "Resets at the ports" give the behaviour, the
+plan's section "ECO 2" the change and its cycle account, and the Design review's findings Q1 to Q5 the tests and runs
+that cover it. Runs v1 (the sweep failing on 2.1), x1 (the ECO stage), x2, x3 (the release run) and x4 (the
+fresh-clone rebuild, with the specification's locked files beside the clone) have records in runs/. The eco2- make
+targets named for release 2.2 are those of v2.2.
 
 
 Release 2.1
