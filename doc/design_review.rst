@@ -232,8 +232,8 @@ the plan's ECO 2 section (release 2.2) against the register file's and the AXI4-
        block loads its first weights five edges after blk_sync and E is at most two edges after a boundary at T + 1,
        so the write still lands between blocks. The Window writes section says "the later of E and the block
        boundary".
-     - The plan's cycle account, confirmed by ``make eco2-window-timing`` (least five edges from blk_sync to a weight
-       load over the bench and directed runs), and ``make eco2-rtl-compare``: ports and SRAM accesses equal to
+     - The plan's cycle account, confirmed by ``make window-timing`` (least five edges from blk_sync to a weight
+       load over the bench and directed runs), and ``make rtl-compare``: ports and SRAM accesses equal to
        release 2.1 in every cycle of the twelve bench runs and of five directed runs with the boundary at T + 1 and
        T + 2, busy and idle.
    * - Q2
@@ -246,8 +246,8 @@ the plan's ECO 2 section (release 2.2) against the register file's and the AXI4-
        in two new flops, and only rst_n_sync, a register output in functional mode, reaches the new apply term. The
        Interface chapter tables the answer edge of each take.
      - The directed reset sweep in the patched testbench's three reset runs (run v1), the register unit test's engine
-       sweep and its required-to-fail variants (``make eco2-unit``), and the new paths timed by name at SS and FF in
-       both modes (``make eco2-paths``, run x1).
+       sweep and its required-to-fail variants (``make unit-window``), and the new paths timed by name at SS and FF in
+       both modes (``make eco2-paths`` of v2.2, run x1).
    * - Q3
      - If every sweep point writes the same weight, a point that wrongly wrote the table leaves the value that every
        later SLVERR point reads back. The locked runs put no reset near a WINDOW write, so sign-off's mutants of the
@@ -255,8 +255,8 @@ the plan's ECO 2 section (release 2.2) against the register file's and the AXI4-
      - minor
      - Each point writes a weight that differs from the entry's value before it. The sweep runs with the core reset,
        the AXI4-Lite reset and both, inside the ECO configuration's three reset runs.
-     - The sweep failing on release 2.1's RTL at 32 points (run v1, ``make eco2-sweep-21``), four faulty variants
-       that it rejects (``make eco2-sweep-variants``), and sign-off's mutants on the ECO configuration (run x2).
+     - The sweep failing on release 2.1's RTL at 32 points (run v1, ``make window-sweep-21``), four faulty variants
+       that it rejects (``make window-sweep-variants``), and sign-off's mutants on the ECO configuration (run x2).
    * - Q4
      - No net of release 2.1 carries "E has passed", "answered OKAY" or "a boundary was seen", and the layout has no
        spare cells. A flop added after scan insertion would stand outside every chain.
@@ -265,7 +265,7 @@ the plan's ECO 2 section (release 2.2) against the register file's and the AXI4-
        other cell locked, and the flops stitched into the nearest core_clk chain.
      - The ECO stage's own check of every kept cell and its targets (run x1), sign-off's frozen check and goals
        cells_added and nets_rerouted (run x2), and the scan shift simulation of the ECO's layout through every chain
-       (``make eco2-checks``).
+       (``make eco2-checks`` of v2.2).
    * - Q5
      - With test_mode high the reset ports reach core_in_reset and the new enable through no flop, so an assertion
        near an edge can be seen by one and not the other.

@@ -54,11 +54,11 @@ what it holds.
      - 259.1 and 268.8 ps
      - 259.1 and 268.8 ps
 
-The hand-off views of release 2.2 are written by ``make eco2-views`` to build/eco2/views with the same view writer
-as release 2.1's (see Hand-off views). Their netlist holds the ten new cells and the new chain order, and their
+The hand-off views of release 2.2 were written by ``make eco2-views`` of v2.2 to build/eco2/views with the same view
+writer as release 2.1's (see Hand-off views). Their netlist holds the ten new cells and the new chain order, and their
 parasitics come from OpenROAD's extraction, as for every view written from this commit on. The views delivered with
-release 2.1 carried the layout tool's own extraction (see Hand-off views). The abstract's pins and the timing
-models' arcs are those of release 2.1, and the models' values move by the extraction's change only.
+release 2.1 carried the layout tool's own extraction (see Hand-off views). The abstract's pins and the timing models'
+arcs are those of release 2.1, and the models' values move by the extraction's change only.
 
 Release 2.1, and with it release 2.2, has release 2.0's function, pins, port budgets in picoseconds, outline, modes, reset behaviour and cycle
 timing at every port (FFT_LATENCY stays 538 cycles, and the first egress beat 86 cycles after the first bin read).

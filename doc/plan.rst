@@ -1004,7 +1004,7 @@ subband's last load comes with its eighth bin from the end. Under the saturated 
 edges before the next blk_sync. A WINDOW read is taken four or more edges after the take of the write before it,
 because the engine serves one request at a time, so it never samples the table between T and E.
 
-The account was confirmed in the simulator. ``make eco2-window-timing`` binds a probe into the patched design and
+The account was confirmed in the simulator. ``make window-timing`` binds a probe into the design and
 measures every boundary and every weight load in the twelve bench runs and in the five directed runs of the RTL
 comparison, which take a WINDOW write one or two edges before a boundary. The script fails on a load within two
 edges of a boundary. It failed as it should on a copy whose blk_sync came three edges late (2 edges to the load).
@@ -1051,20 +1051,20 @@ What is checked
 
    * - Target
      - Check
-   * - ``eco2-unit``
-     - The register test of tests/unit/ctl, patched, on the patched register file. A second register file is
+   * - ``unit-window``
+     - The register test of tests/unit/ctl on the register file. A second register file is
        driven at its request port with a boundary (blk_sync or extractor_idle) at T + 1, T + 2, E and later and
        with rst_n_sync low from T + 1 to T + 6, and WINDOW_PENDING and the table are checked after every edge.
        WINDOW writes through the engine are swept over core, AXI4-Lite and both resets. Four variants of the
        register file (applied at T + 1, boundary not remembered, an OKAY buffer dropped at C3, a SLVERR buffer
        applied at C3) and release 2.1's register file must fail it.
-   * - ``eco2-unit-all``
-     - The above, then every unit test of ``make unit`` on the patched copy.
-   * - ``eco2-rtl-compare``
-     - Release 2.1 against the patched copy, ports and SRAM accesses in every cycle, over the twelve bench runs
+   * - ``unit``
+     - Every unit test, the above among them.
+   * - ``rtl-compare``
+     - Release 2.1 against the sources, ports and SRAM accesses in every cycle, over 2.1's twelve bench runs
        and the five directed runs. Its self-test also plants a boundary that is not remembered, which the busy and
        claim runs must find.
-   * - ``eco2-window-timing``
+   * - ``window-timing``
      - The figures above.
    * - ``model-test``
      - The model's rule for a WINDOW write near a core reset (OKAY in the table, SLVERR not).
