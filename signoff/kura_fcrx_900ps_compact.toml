@@ -1,42 +1,23 @@
-include = "signoff/kura_fcrx_900ps.limits.toml"
-# Release 2.2: ECO 2 on the routed database of release 2.1. The RTL, bench and constraints are
-# the patched copy that make writes to build/eco2/src; the rest is as in signoff/kura_fcrx_900ps.toml.
-design = "build/eco2/src/design.json"
+include = "signoff/kura_fcrx_900ps_compact.limits.toml"
+design = "design.json"
 patience = 2
 
 # axil_clk is core_clk divided by two at the source, with aligned rising edges
 related_clocks = [["axil_clk", "core_clk"]]
 
 [files]
-synth = "build/eco2/synth/kura_fcrx.v"
-def = "build/eco2/final/kura_fcrx.def"
-gds = "build/eco2/final/kura_fcrx.gds"
+synth = "build/flow/synth/kura_fcrx.v"
+def = "build/flow/final/kura_fcrx.def"
+gds = "build/flow/final/kura_fcrx.gds"
 
 # modes
 [[mode]]
 name = "func"
-sdc = ["build/eco2/src/constraints/func.sdc"]
+sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/eco2/src/constraints/shift.sdc"]
-
-# The ECO places ten new cells in free sites and routes their nets and the nets whose pins
-# move; the ports, their pins and order, and the outline stay as release 2.1 has them.
-[frozen]
-start = "build/flow/final/kura_fcrx.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 2.2 is an ECO on the routed database of release 2.1 that adds cells but moves none"
-
-# the ECO's own targets (eco/eco2_settings.tcl): the three flops and seven gates, and the
-# eight nets whose pins change, the ten new nets and up to ten neighbours of the router's
-[[goal]]
-figure = "cells_added"
-max = 10
-
-[[goal]]
-figure = "nets_rerouted"
-max = 28
+sdc = ["constraints/shift.sdc"]
 
 # memories: the kit's views with the project's own models
 [[macro]]
