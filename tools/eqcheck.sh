@@ -5,7 +5,9 @@
 # WORK_DIR must be a real path (no symbolic link on the way): eqcheck refuses those,
 # and inputs in its own folder, so they go into WORK_DIR/in. RACE=hold takes a clear or
 # preset that ends at a clock edge as settled before that edge, for a design whose clear
-# pins are driven by registers of the same clock and timed by removal checks.
+# pins are driven by registers of the same clock and timed by removal checks. THREADS and
+# BUDGET (seconds of wall time) bound the search, 8 and 1800 by default. TRACE names a
+# VCD file in WORK_DIR for the waves of a difference.
 
 set -eu
 database="$1"
@@ -68,9 +70,10 @@ constants: {scan_en: 0}
 control_rule: off
 ${RACE:+race: $RACE
 }hints: ['in/stages']
-threads: 8
-budget_wall_s: 1800
-report_json: 'report.json'
+threads: ${THREADS:-8}
+budget_wall_s: ${BUDGET:-1800}
+${TRACE:+trace_vcd: '$TRACE'
+}report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
 
