@@ -11,6 +11,10 @@ LAYOUT := laypnr -exit
 # ends at a clock edge is taken as settled before it, as the removal checks hold it.
 EQUIVALENCE := RACE=hold tools/eqcheck.sh
 
+# negative control: tools/eqcheck_refute.sh POINT DATABASE STAGES WORK_DIR RTL.., passes only
+# on a counterexample at the output port POINT
+EQUIVALENCE_REFUTE := RACE=hold THREADS=4 tools/eqcheck_refute.sh
+
 # the netlist for equivalence, without the scan outputs: tools/functional_netlist.tcl
 FUNCTIONAL_NETLIST := laypnr -exit tools/functional_netlist.tcl
 
