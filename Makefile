@@ -123,6 +123,7 @@ check-selftest: $(BUILD)/7_scan_stitch.odb $(BUILD)/8_detail_place.odb
 # the last netlist of ci-flow against the RTL
 equivalence: ci-flow
 	$(EQUIVALENCE) $(BUILD)/7_scan_stitch.odb $(BUILD)/synth/stages $(realpath build)/flow/equivalence $(RTL)
+include scripts/equivalence.mk
 
 versions:
 	@$(TOOL_VERSIONS)
