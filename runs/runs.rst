@@ -17,7 +17,8 @@ constraints are those of 1.0 with the patches in eco/ applied.
 Runs g1 and later are the 900 ps grade (release 2.0), a new implementation of release 1.1's function from RTL with
 core_clk at 0.9 ns. Their WNS is at 0.9 ns. Runs w0 and later are release 2.1, the grade's power recovery, on the same
 period and outline. Runs v1 and x1 and later are release 2.2, ECO 2 on release 2.1's routed database: v1 is the
-WINDOW reset sweep on 2.1's RTL, and v2 the views' readback study.
+WINDOW reset sweep on 2.1's RTL, and v2 the views' readback study. Run q1 is the equivalence check's negative control on
+release 2.2's layout.
 
 .. list-table::
    :header-rows: 1
@@ -483,3 +484,13 @@ WINDOW reset sweep on 2.1's RTL, and v2 the views' readback study.
      - 0 (sign-off)
      - 10,423
      - :doc:`x3_release`
+   * - q1
+     - 7aae979
+     - equivalence check's negative controls on x1's layout: planted faults refuted at s_axil_arready (netlist) and s_axil_awready (RTL) in 292 s and 295 s; clean inputs fail
+     - +39.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,423
+     - :doc:`q1_equivalence_control`
