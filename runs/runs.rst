@@ -18,7 +18,8 @@ Runs g1 and later are the 900 ps grade (release 2.0), a new implementation of re
 core_clk at 0.9 ns. Their WNS is at 0.9 ns. Runs w0 and later are release 2.1, the grade's power recovery, on the same
 period and outline. Runs v1 and x1 and later are release 2.2, ECO 2 on release 2.1's routed database: v1 is the
 WINDOW reset sweep on 2.1's RTL, and v2 the views' readback study. Run d1 measures the cell density of release 2.2's
-placed database, ahead of release 3.0's smaller outline.
+placed database, ahead of release 3.0's smaller outline, and run q1 is the equivalence check's negative control on
+release 2.2's layout.
 
 .. list-table::
    :header-rows: 1
@@ -494,3 +495,13 @@ placed database, ahead of release 3.0's smaller outline.
      - not run
      - 9,906 (detailed placement), 10,423 (final DEF)
      - :doc:`d1_density_22`
+   * - q1
+     - 7aae979
+     - equivalence check's negative controls on x1's layout: planted faults refuted at s_axil_arready (netlist) and s_axil_awready (RTL) in 292 s and 295 s; clean inputs fail
+     - +39.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,423
+     - :doc:`q1_equivalence_control`
