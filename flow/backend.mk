@@ -3,6 +3,7 @@
 # Included by the Makefile after BUILD, KEYS, LOGS, KIT, CONSTRAINTS, LAYOUT and layout_step.
 
 include tools/backend.mk
+include scripts/congestion.mk
 
 BACKEND_COMMON := $(KIT) flow/corners.tcl flow/rc.tcl flow/stage_reports.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl $(CONSTRAINTS)
 SIGNOFF_PARASITICS ?= build/signoff/kura_fcrx_900ps_compact/parasitics

@@ -27,7 +27,8 @@ foreach {layer adjustment} $layer_adjustments {
 if {![check_routability -congestion_iterations $congestion_iterations -report_file $out/routability.rpt]} {
     error "route: the placed layout will not route clean ($out/routability.rpt)"
 }
-global_route -congestion_report_file $out/congestion.rpt -congestion_iterations $congestion_iterations -verbose
+global_route -congestion_report_file $out/congestion.rpt -congestion_iterations $congestion_iterations -verbose \
+    -guide_file $out/route.guide
 puts "route: global route without overflow after [expr {[clock seconds] - $started}] s"
 
 # repair on global routes, at both corners

@@ -1,4 +1,11 @@
 # Power grid settings, widths and pitches in microns
+#
+# The compact outline keeps release 2.2's pitches. The M5 and M6 straps at 5.4 um (20 rows) feed
+# every row within 2.7 um; release 2.2 dropped 1.15% of the supply at them, against the 3% limit,
+# and the compact outline draws the same power from 10% less area, about 1.3% by that ratio.
+# A wider pitch would give back few tracks: global routing of the compact outline's first layouts
+# used 19.6% of the tracks with no overflow. The M9 straps stay at 10.8 um, two to a pair of M8
+# straps, as the block's supply pins.
 
 # cell rails on M1 and M2
 set rail_width 0.018
