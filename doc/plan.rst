@@ -422,75 +422,137 @@ Outline
 -------
 
 The outline is an L with a 1.5:1 bounding box. Its north-east notch, 35% of the width by 50% of the height, belongs
-to the carrier's final decimator. The L keeps 1 - 0.35 x 0.5 = 82.5% of the bounding box. Utilization counts standard
-cells and macros over the L's own area and starts at 54%.
+to the carrier's final decimator. The L keeps 1 - 0.35 x 0.5 = 82.5% of the bounding box, and the core L is the L
+inset by 1.08 um (four rows) on every edge. Utilization counts standard cells, with every flop counted as its scan
+twin, and macros over the core L.
 
-.. list-table:: Outline from the plan's estimate
+The die area limit sets the outline. The compact grade allows at most 30,400 um\ :sup:`2` of bounding box
+(die_area_um2), and ``make outline`` (flow/size_outline.tcl) takes the largest 1.5:1 box within that limit at whole
+rows and sites, with an even number of rows so that the notch's lower edge falls on a row boundary. From release
+3.0's first synthesis it gives the outline below, which the flow reads from flow/settings/outline.tcl.
+
+.. list-table:: Outline of release 3.0 (make outline)
    :header-rows: 1
 
    * - Item
      - Value
-   * - Standard cells (estimate)
-     - 7,500 um\ :sup:`2`
-   * - 6 x fakeram_256x64 (16.72 x 42.00 um)
-     - 4,213 um\ :sup:`2`
-   * - fakeregfile_128x64 (8.36 x 33.60 um)
-     - 281 um\ :sup:`2`
-   * - 2 x fakeregfile_64x64 (8.36 x 28.00 um)
-     - 468 um\ :sup:`2`
+   * - Standard cells, flops counted as scan flops
+     - 57,000 cells (14,131 flops), 9,666.7 um\ :sup:`2`
+   * - Macros
+     - 9, 4,962.5 um\ :sup:`2`
    * - Cells and macros
-     - 12,463 um\ :sup:`2`
-   * - Area of the L at 54%
-     - 23,079 um\ :sup:`2`
-   * - Bounding box (L / 0.825)
-     - 27,974 um\ :sup:`2`
-   * - Bounding box, width x height
-     - 204.8 x 136.6 um
-   * - Notch, width x height
-     - 71.7 x 68.3 um
-   * - Top arm width
-     - 133.1 um
-
-The macros take 21.5% of the L. These dimensions rest on the plan's estimate of 7,500 um\ :sup:`2` of cells. They are
-replaced by the figure of the first synthesis with scan flops, and the outline becomes a goal at RTL freeze.
-
-The first synthesis gave 52,581 cells and 8,858 um\ :sup:`2` with every flop counted as a scan flop.
-``make outline`` sized the L from that figure, and the flow uses the result below. The RTL was frozen at its content
-of commit 215a2b6, so this outline can be locked as a goal.
-
-.. list-table:: Outline from the first synthesis
-   :header-rows: 1
-
-   * - Item
-     - Value
+     - 14,629.2 um\ :sup:`2`
    * - Die, width x height
-     - 218.7 x 145.8 um
+     - 213.030 x 142.020 um, 30,254.5 um\ :sup:`2` (518 rows, 3,905 sites)
    * - Notch, from its inner corner to the north-east corner
-     - (142.182, 72.9) to (218.7, 145.8) um, 76.5 x 72.9 um
-   * - Utilization of the core L, cells and macros, at sizing
-     - 54.1%
-   * - Utilization of the core L after placement
-     - 55.1% (9,094 um\ :sup:`2` of cells, 4,962 um\ :sup:`2` of macros over 25,526 um\ :sup:`2`)
-   * - Placed cells, final layout
-     - 57,926: 52,383 synthesized and 5,543 added by the layout (run s5)
+     - (138.456, 71.010) to (213.030, 142.020) um, 74.574 x 71.010 um
+   * - Core L
+     - 24,196.8 um\ :sup:`2`
+   * - Starting utilization of the core L
+     - 60.46%
+
+The floorplan check holds the synthesized cells and macros to an area ceiling of 62% of the core L
+(15,002 um\ :sup:`2`), and the placed cells and macros to a window of 59.5% to 68.5% of it, one point below the
+outline step's target of 60.5% and eight points above it for the cells that the layout adds. The check also holds the
+die's bounding box to die_area_um2. The outline step's target, the check's ceiling and window and the README changed
+together in one commit (finding A4).
+
+Releases 1.0 to 2.2 were sized instead at the requirements' starting utilization of 54%. The plan's estimate of
+7,500 um\ :sup:`2` of cells gave 204.8 x 136.6 um, release 1.0's first synthesis (52,581 cells, 8,858 um\ :sup:`2`)
+gave 218.7 x 145.8 um at 54.1%, and the 900 ps grade gave 225.18 x 150.12 um (33,804 um\ :sup:`2`) at 54.16% (see
+Speed grade of 900 ps). That rule can't hold within 30,400 um\ :sup:`2`: the grade's 14,665.6 um\ :sup:`2` of
+cells and macros at 54% need a core L of 27,159 um\ :sup:`2`, about 33,900 um\ :sup:`2` of die.
 
 Macros
 ------
 
 The datapath follows the L. Every SRAM stands in R0 or MY, so that its M4 pins stay horizontal on a vertical edge,
 and every SRAM is flush with the core edge or has at least 14 um of rows beside it, because narrower rows get no tap
-cells.
+cells. Every SRAM has a 2 um halo, so a channel of 14 um of rows between two SRAMs is 18 um wide.
 
 * The four framer SRAMs stand along the north edge of the top arm, next to the ingress pins, as two mirrored pairs
-  (MY and R0) whose pins face a channel of at least 14 um between them. The pairs stand back to back, so the row
-  takes 4 x 16.72 + 2 x 14 = 94.9 um of the top arm's 133.1 um. The row sits flush with the notch's inner edge, and
-  the 26.3 um of rows under it carry the ingress pins and the block read.
-* The long FFT turns the notch's corner into the foot under the notch (71.7 x 68.3 um). Its three two-port SRAMs stand
-  there with their pins facing the butterflies of stages 1 to 3.
-* The two bin-buffer SRAMs stand in the bottom arm just west of the foot, as a mirrored pair.
+  (MY and R0) whose pins face a channel between them. The pairs stand back to back, so the row takes
+  4 x 16.72 + 2 x 18 = 102.9 um, each channel being 14 um of rows and two 2 um halos. The row sits flush with the
+  notch's inner edge. The 27.0 um of rows between its halo and the top of the foot carry the ingress pins and the
+  block read.
+* The long FFT turns the notch's corner into the foot under the notch. Its three two-port SRAMs hang from the notch's
+  lower edge in stage order from the corner eastward, the last against the east edge, with their pins facing west to
+  the butterflies of stages 1 to 3.
+* The two bin-buffer SRAMs stand on the south edge of the bottom arm as a mirrored pair, 18 um west of the foot.
 * The extractor, rotator and short IFFT run west along the bottom arm, and the egress sits at the west edge.
-* The register file, contexts and timing loops sit in the 38.2 um left at the west end of the top arm, next to the
-  units that they feed.
+* The register file, contexts and timing loops stand at the west end of the bottom arm and in the rows under the
+  framer row, next to the extractor, rotator and IFFT that they feed.
+
+The top arm keeps 33.4 um west of the framer row in release 3.0, 31.4 um of rows outside the halo, against 41.3 um in
+release 2.2. The floorplan check reports 31.42 um at the first placement (run y1) and 31.37 um in run y6, where the
+pin-column rule below has moved the row's three western SRAMs 0.032 to 0.048 um west. The register file, contexts and loops are
+about 2,070 um\ :sup:`2` of cells with 3,590 flops, far more than those rows take, so they are planned south of the
+framer row (finding A2). No region or fence is set for them. Their ports (s_axil\_ and err\_) are on the south edge,
+and the placer keeps them in the bottom arm, as it did in release 2.2 (run d1).
+
+The floorplan check holds them there. Its register region is the L west of the foot and below the framer row's halo,
+x = 1.08 to 137.38 um and y = 1.08 to 96.93 um (13,064 um\ :sup:`2` with the macros and halos inside it), and at least
+90% of the cells of u_regs and of u_loops must stand in it. At the first placement (run y1) u_regs had 6,627 cells
+(1,245 um\ :sup:`2`) and u_loops 4,324 cells (766 um\ :sup:`2`), every one of them in the region.
+
+The foot's corner channel lies between the notch's inner edge (x = 137.38 um) and the halo of stage 1's delay line. In
+release 3.0 it is 11.46 um of rows, against about 9.5 um first estimated. It holds stage 1's five word registers
+(u_fft.pipe_corner, u_fft.pipe_input, u_fft.u_stage1.pipe_feed, u_fft.u_stage1.pipe_output and
+u_fft.u_stage1.gen_sram_line.u_delay.pipe_feed_hold, 32 flops each), which the floorplan check finds by name. All
+160 flops stood in the channel at the first placement.
+
+Each SRAM stands with its M4 pins on the M4 tracks. Its pin column (0.024 um wide, on the west edge in R0 and the
+east edge in MY) must also hold no M5 track, so that the router reaches the pins on M4 and lays no M5 wire or via on
+the column. The macro step (place_memory in flow/macros.tcl) therefore moves an SRAM whose pin column holds an M5
+track west, by at most 0.047 um, until the column stands midway between two tracks. An SRAM whose column holds no
+track stays where it is, so that the back-to-back framer SRAMs still abut. In the first placement and route of release
+3.0 (run y1) a track ran through the pin column of stage 1's delay line, whose pins face the narrow corner channel,
+and the router left 258 spacing, short and end-of-line markers at those pins. A first fix that centred the column on
+a track left 387. With the rule the route closed with none (run y4).
+
+.. list-table:: SRAM places in release 3.0 (run y6)
+   :header-rows: 1
+
+   * - SRAM
+     - Orientation
+     - Lower left (um)
+     - Upper right (um)
+   * - u_framer.g_antenna[2].u_buffer.u_macro
+     - MY
+     - (34.448, 98.928)
+     - (51.168, 140.928)
+   * - u_framer.g_antenna[3].u_buffer.u_macro
+     - R0
+     - (69.184, 98.928)
+     - (85.904, 140.928)
+   * - u_framer.g_antenna[0].u_buffer.u_macro
+     - MY
+     - (85.904, 98.928)
+     - (102.624, 140.928)
+   * - u_framer.g_antenna[1].u_buffer.u_macro
+     - R0
+     - (120.656, 98.928)
+     - (137.376, 140.928)
+   * - u_fft.u_stage1 delay line (fakeregfile_128x64)
+     - R0
+     - (150.840, 36.288)
+     - (159.200, 69.888)
+   * - u_fft.u_stage2 delay line (fakeregfile_64x64)
+     - R0
+     - (177.230, 41.904)
+     - (185.590, 69.904)
+   * - u_fft.u_stage3 delay line (fakeregfile_64x64)
+     - R0
+     - (203.590, 41.904)
+     - (211.950, 69.904)
+   * - u_bins.u_half0.u_macro
+     - MY
+     - (67.904, 1.104)
+     - (84.624, 43.104)
+   * - u_bins.u_half1.u_macro
+     - R0
+     - (102.656, 1.104)
+     - (119.376, 43.104)
 
 Pins
 ----
