@@ -597,11 +597,11 @@ there spreads sideways in M5 and M6, so the mesh above them is dense and every S
      - Use
      - Pitch
    * - M5
-     - core straps, and SRAM straps tied to the SRAM's M4 pins
-     - SRAM straps 2.7 um, 0.12 um wide
+     - core straps, and SRAM straps tied to the SRAM's M4 pins (0.12 um wide)
+     - core straps 5.4 um, SRAM straps 2.7 um
    * - M6
-     - core straps
-     - as the flow settings give
+     - core straps (0.288 um wide)
+     - 5.4 um
    * - M7
      - straps that join M6 to M8 (0.544 um wide)
      - 5.4 um
@@ -609,11 +609,18 @@ there spreads sideways in M5 and M6, so the mesh above them is dense and every S
      - mesh (1.6 um wide)
      - 5.4 um
    * - M9
-     - mesh and block supply pins, 20 per net
+     - mesh and block supply pins, one per strap
      - 10.8 um
 
 With this grid the static analysis gave 1.32% on VDD and 1.20% on VSS,
 worst at the stage-3 register file of the long FFT (run i1 in the table of runs).
+
+Release 3.0 keeps these pitches in the compact outline. The M5 and M6 straps at 5.4 um (20 rows) feed every row
+within 2.7 um. Release 2.2 dropped 1.15% of the supply with them, and the compact outline draws about the same power
+from 10% less area, about 1.3% by that ratio against the 3% limit. A wider pitch would give back few tracks, because
+global routing in the compact outline uses 19.2% of the tracks with no overflow (run y6). The M9 straps stay at
+10.8 um, two to a pair of M8 straps, as the block's supply pins. The IR drop of release 3.0 comes from its sign-off
+(sign-off figures: see the Releases chapter).
 
 
 Clock tree
