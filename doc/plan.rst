@@ -964,9 +964,14 @@ Each SRAM clock pin is 25 fF, which the clock-gate wrapper's ICGx2 would drive w
 delay at SS. The SRAM gate is therefore an ICGx8DC (about 41 ps of slew and 36 ps of delay at SS into the pin), locked
 in the macro step beside its macro's clock pin with about 2.2 um of output wire. The SRAM branch of the clock tree ends
 at the 12 gates' clock pins, and the gate's delay is budgeted inside the lead, so each macro pin keeps 80 +/- 10 ps of
-lead at SS over the registers that launch into its port. The branch is taken ahead of the register tree's root buffer
-only if the lead would otherwise fall below 70 ps. In run w1 it came out at 72.6 to 81.5 ps without that, so the branch
-stays below the root buffer as in release 2.0.
+lead at SS over the registers that launch into its port.
+
+The flow (flow/cts.tcl) gives the 12 gates a tree of their own. It is fed from the clock port ahead of the register
+tree's root buffer, through a root buffer of its own placed beside that one. Delay stages, first on the whole tree and
+then at each gate, bring every macro pin to 80 +/- 10 ps of lead at SS. Below the root buffer, as in release 2.0, the
+leads came out at 72.6 to 81.5 ps in run w1, but stage 1's read clock led by only 67.6 ps in runs w2 and w4, because
+its launching registers sit late in the long FFT's gated branch. The tree is therefore fed ahead of the root buffer from
+run w5 on, and release 2.1 was signed with it (runs w2 to w5).
 
 The gate's clock pin sees the clock one gate delay before the macro pin. An enable path into a gate therefore has the
 period less the lead (up to 90 ps), the gate's delay (36 ps), its enable setup (78 to 95 ps at SS for slews of 5 to
