@@ -11,9 +11,10 @@ antenna and context. A second-order timing loop per user takes error words from 
 sets the delay that the rotator applies.
 
 The block is hardened in ASAP7 as one flat macro at 1.0 GHz with about 58,000 placed cells (the first plan said
-53,000, see Sizing) and nine SRAMs. A faster grade closes at 1.11 GHz (see Speed grade of 900 ps). The radio-unit
-SoC carries 16 copies. Bit-exact rules for every rounding, scaling and saturation point are in the
-Arithmetic chapter. Ports and registers are in the Interface chapter.
+53,000, see Sizing) and nine SRAMs. A faster grade closes at 1.11 GHz (see Speed grade of 900 ps), and release 3.0
+fits that grade into a smaller outline (see Area recovery of the 900 ps grade). The radio-unit SoC carries 16 copies.
+Bit-exact rules for every rounding, scaling and saturation point are in the Arithmetic chapter. Ports and registers
+are in the Interface chapter.
 
 
 Units and pipeline
@@ -1146,3 +1147,106 @@ What is checked
 The locked bench has no WINDOW write whose first boundary falls at T + 2 or at a busy claim. Only the directed runs
 and the unit test cover them, one write each in the directed runs. The timing of the new flops and their paths
 belongs to the ECO's layout stage.
+
+
+Area recovery of the 900 ps grade (release 3.0)
+===============================================
+
+Release 3.0 is the 900 ps grade with release 2.2's function in a smaller outline. The compact grade's limits hold the
+die's bounding box to 30,400 um\ :sup:`2` in place of 34,000, and every other limit stays the grade's. It is a new
+implementation from RTL. The function, the cycles at every port, the pin edges and pin order, the port budgets,
+memories, modes, clocks and resets stay release 2.2's. The die area limit sets the outline (see Outline), and the
+macros keep release 2.2's arrangement with the widths, register region and corner channel that the Macros section
+gives. The power grid keeps release 2.2's pitches (see Power grid).
+
+What does not change
+--------------------
+
+* The RTL is release 2.2's patched copy. rtl/ and tb/ are release 2.1's with ECO 2's patches applied, which
+  ``make sources-check`` holds file for file. The sources were switched in one landing (finding A3): it copied the
+  locked files, applied the three patches, ran the register unit test and its four variants with release 2.1's
+  register file as the case that must fail (``make unit-window``), and retired the copy targets.
+* The ports and SRAM accesses. ``make rtl-compare`` compares them with release 2.1 in every cycle of 2.1's twelve
+  testbench runs and five directed WINDOW runs.
+* Equivalence of the layout netlist with the RTL, which sign-off proves. ``make equivalence-negative`` shows the check
+  refuting a fault planted in the netlist and one planted in the RTL (run q1).
+* The earlier releases. Each release is signed against the locked files of its time. Releases 2.1 and 2.2 are rebuilt
+  in a fresh clone with no locked files beside it, where the lock check is not applicable, and their final DEF must
+  equal the release's bit for bit (finding A1, run a1).
+
+The Releases chapter gives the results of these targets at HEAD.
+
+What was checked at the first placement
+---------------------------------------
+
+.. list-table:: Floorplan check at the first placement (run y1)
+   :header-rows: 1
+   :widths: 34 34 32
+
+   * - Check
+     - Rule
+     - Run y1
+   * - Die bounding box
+     - at most 30,400 um\ :sup:`2`
+     - 30,254.5 um\ :sup:`2`
+   * - Synthesized cells and macros
+     - at most 62% of the core L, 15,002 um\ :sup:`2`
+     - 14,629.2 um\ :sup:`2`
+   * - u_regs in the register region
+     - at least 90% of its cells
+     - 100% of 6,627 cells (1,245 um\ :sup:`2`)
+   * - u_loops in the register region
+     - at least 90% of its cells
+     - 100% of 4,324 cells (766 um\ :sup:`2`)
+   * - Stage 1's five word registers in the corner channel
+     - every flop
+     - 160 of 160
+
+On the detailed placement of run y6 the check passes as well, with 61.3% of the core L placed, u_regs at 6,619
+cells and u_loops at 4,324, both wholly in the register region, and 160 of 160 flops in the corner channel.
+
+Density
+-------
+
+.. image:: figures/density_30_placed.png
+   :width: 800
+   :alt: Cell density of release 3.0's first placement in 9.99 um bins
+
+In the density map of the first placement (``scripts/density_map.py``, 9.99 um bins) the cells fill 55.4% of the
+free rows overall. The west end of the top arm (region 1, (1.08, 90.99) to (32.40, 140.94) um, about 1,351 um\ :sup:`2` of rows)
+stands at 0.9%, because nothing is tied there: the register file, contexts and loops sit in their planned region south
+of it. Run d1 found the same in release 2.2, and its record holds 2.2's map. The smaller empty regions (2 to 7) lie
+beside the bin-buffer and framer SRAMs.
+
+Placement and routing
+---------------------
+
+The placer's target density stays 0.65 with no cell padding, and global routing keeps release 2.2's layer adjustments
+(M3 10%, M5 and M7 5%). flow/settings/place.tcl and flow/settings/route.tcl give the reasons. A target of 0.65 keeps
+the placer's bins above the 55.4% that the cells fill, so the slices' rows and the channels are not drained, and
+padding would only raise the density of a die that starts at 60.5%.
+
+.. image:: figures/congestion_30.png
+   :width: 800
+   :alt: Routing demand over free tracks per 0.57 um gcell, worst layer and the sums by direction
+
+``make congestion-map`` draws the congestion map from the global router's guides (``scripts/congestion_map.py``,
+0.57 um gcells). In run y6 global routing ends without overflow, and the router counts 19.2% of the tracks used. The
+tightest gcells are on M4 at the pin edge of stage 3's delay line, where the pins are reached (189% to 236% of the
+free tracks), and on M2 in the IFFT logic near the west edge (up to 177%). Detailed routing of run y6 ends with no
+marker.
+
+Clock tree
+----------
+
+The register tree keeps release 2.2's cells and bounds. In the compact outline (run y6) the core_clk trunk has 126
+buffers (71 BUFx12f, 47 BUFx16f and 8 BUFx8). A trunk buffer grows one size only where its loads see more than 50 ps
+of slew at SS on the wire estimate. Four grew, which took the worst slew at trunk loads from 57.8 to 51.6 ps at SS and
+leaves room for extraction under the 60 ps limit. The register tree's skew is 26.7 ps, and the port registers lie
+within 13.4 ps of the mean. The mean insertion at SS is 256.6 ps for core_clk and 245.0 ps for axil_clk, which takes
+4 delay stages.
+
+The SRAM tree is built as in release 2.1 (see SRAM clock gating), on SLVT buffers (finding A5). With LVT cells the
+shorter register tree of the compact outline left leads of only 68.6 to 77.4 ps. With SLVT the tree led by 91.4 to
+102.3 ps, and one delay cell at each gate brought every pin to 80.1 to 86.3 ps (run y6). The clock report at every
+corner comes from sign-off (sign-off figures: see the Releases chapter).
