@@ -7,8 +7,9 @@ the plan. Findings R1 to R13 come from that review and S1 to S5 from a second re
 Each held, and the Design plan and the Interface chapter carry its fix. Findings E1 to E3 come from a review of the
 plan's ECO 1 section, which release 1.1 implements, against the requirements and the released design's reset logic.
 Findings G1 to G3 come from a review of the plan's section on the 900 ps grade (release 2.0) against the budgets at
-0.9 ns. Findings P1 to P3 come from a review of the plan's power recovery (release 2.1), and Q1 to Q5 from a review of
-the plan's ECO 2 section (release 2.2) against the register file's and the AXI4-Lite engine's cycles.
+0.9 ns. Findings P1 to P3 come from a review of the plan's power recovery (release 2.1), Q1 to Q5 from a review of
+the plan's ECO 2 section (release 2.2) against the register file's and the AXI4-Lite engine's cycles, and A1 to A5
+from a review of the plan's section on the area recovery of the 900 ps grade (release 3.0).
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +273,44 @@ the plan's ECO 2 section (release 2.2) against the register file's and the AXI4-
      - minor
      - The rule is stated for functional mode only.
      - None. The Interface chapter's Window writes section says so.
+   * - A1
+     - The new locked files stop releases 2.1 and 2.2 from passing their own lock check. At 2.2's commit tb/ holds
+       release 1.1's testbench, without the WINDOW reset sweep, and the compact limits are missing, so a rebuild
+       beside today's locked files fails where the release itself passed.
+     - serious
+     - Each release is signed against the locked files of its time. An earlier release is rebuilt and signed in a
+       fresh clone with no locked files beside it, where the lock check is not applicable, and its final DEF is
+       compared with the release's bit for bit. The Releases chapter states the failure beside today's locked files.
+     - The fresh-clone rebuild of release 2.2 with no locked files beside it (run a1).
+   * - A2
+     - The framer row is 102.9 um wide, not 94.9, so the top arm keeps only 31 um of rows west of it. The register
+       file, contexts and timing loops, about 2,070 um\ :sup:`2` of cells with 3,590 flops, don't fit there.
+     - serious
+     - They are planned for the west end of the bottom arm and the rows under the framer row, next to the extractor,
+       rotator and IFFT. The Macros section gives the true widths.
+     - The density map of the first placement (run y1) and the floorplan check's figures for the register region
+       (100% of u_regs and u_loops in it), and its check of the corner channel's five word registers by name
+       (160 of 160 flops).
+   * - A3
+     - Switching the sources from ECO 2's patched copy to rtl/ and tb/ breaks CI at any commit where the sources, the
+       unit test and the copy targets disagree.
+     - serious
+     - One landing copies the locked files, applies the three patches, runs the register unit test and its four
+       variants with release 2.1's register file as the case that must fail, and retires the copy targets
+       (``make unit-window``, ``make sources-check``).
+     - CI on that landing.
+   * - A4
+     - The starting utilization of 54% can't hold within 30,400 um\ :sup:`2`: the grade's 14,665.6 um\ :sup:`2` of
+       cells and macros at 54% need a core L of 27,159 um\ :sup:`2`, about 33,900 um\ :sup:`2` of die.
+     - minor
+     - The die area limit sets the outline. The outline step's target, the floorplan check's ceiling and utilization
+       window and the README change in one commit.
+     - The floorplan check at the first placement (run y1: 14,629.2 um\ :sup:`2` against a ceiling of
+       15,002 um\ :sup:`2`) and its self-test.
+   * - A5
+     - The plan's power recovery section describes an SRAM clock branch below the register tree's root buffer,
+       which the flow no longer builds.
+     - minor
+     - The plan describes the tree that the flow builds: fed from the clock port ahead of the register tree's root
+       buffer, with its own root buffer, its own tree to the 12 gates and delay stages on the tree and at each gate.
+     - The clock report's SRAM leads on release 3.0's layout (sign-off figures: see the Releases chapter).
