@@ -2,22 +2,123 @@
 Integration notes
 =================
 
-kura-fcrx is delivered as one flat hard macro, an L-shaped block of 225.18 x 150.12 um whose north-east notch, 78.84 x
-75.06 um, is left for the carrier's final decimator. The radio-unit SoC carries 16 copies, one per carrier. This page
+kura-fcrx is delivered as one flat hard macro, an L-shaped block of 213.03 x 142.02 um whose north-east notch, 74.574 x
+71.010 um, is left for the carrier's final decimator. The radio-unit SoC carries 16 copies, one per carrier. This page
 lists what the block needs at its boundary and how software brings it up. Ports and registers are specified in the
 Interface chapter.
 
-This page describes release 2.2, the grade of 900 ps with its power recovered and ECO 2 applied, with core_clk at
-1.11 GHz and axil_clk at 556 MHz. Release 2.2 is release 2.1's routed layout with ten cells added in the register
-file, so every figure of this page is that of release 2.1 unless the section below says otherwise. The figures come
-from run w6, the sign-off of release 2.1's layout that commit 354a5c7 and later build (the layout of run w5), and
-the comparison below from run x2, the sign-off of release 2.2.
-``make integration-figures`` writes every table of this page, under the same title, to
+This page describes release 3.0, which is in progress: release 2.2's function, ports and port budgets in the compact
+outline, with core_clk at 1.11 GHz and axil_clk at 556 MHz. Release 3.0 is not signed off yet, so the figures that
+only its sign-off gives (power, IR drop, slack, clock insertion at every corner, the views' readback) are not on this
+page yet (sign-off figures: see the Releases chapter). Where a section needs such figures, it keeps release 2.2's and
+names their run: run w6, the sign-off of release 2.1's layout, which release 2.2 keeps with ten cells added, and run
+x2, the sign-off of release 2.2. The outline, pins, supply straps and clock tree cells below are release 3.0's, from
+its layout of run y6. ``make integration-figures`` writes every table of this page, under the same title, to
 build/flow/reports/integration.txt (and integration.json). It reads the final layout with sign-off's parasitics at
 each corner, or with its own extraction, which it then names, when sign-off's files belong to another layout, and it
 reads the figures and logs of sign-off's run folder. It fails if a figure cannot be found. After a later sign-off
-run, run it with ``INTEGRATION_RUN=<run>`` and replace the tables and the run name here. The notes of releases 1.0,
-1.1, 2.0 and 2.1 are this page at their own commits.
+run, run it with ``INTEGRATION_RUN=<run>`` and replace the tables and the run name here. The notes of releases 1.0
+to 2.2 are this page at their own commits.
+
+What release 3.0 changes for the chip
+=====================================
+
+Release 3.0 is release 2.2's function implemented again from RTL in a smaller outline. The function, ports, port
+budgets, modes, clocks and reset behaviour are release 2.2's, and so are the cycles at every port. The pins stay on
+the same edges and layers in the same order. What differs for you is the size of the block, the place of each pin
+along its edge, the supply straps and the cells of the SRAM clock tree.
+
+.. list-table:: Release 3.0 against release 2.2
+   :header-rows: 1
+
+   * - Item
+     - 2.2
+     - 3.0 (run y6)
+   * - Die and LEF abstract (bounding box)
+     - 225.180 x 150.120 um, 33,804 um\ :sup:`2`
+     - 213.030 x 142.020 um, 30,254.5 um\ :sup:`2`
+   * - Notch's inner corner, notch
+     - (146.340, 75.060), 78.840 x 75.060 um
+     - (138.456, 71.010), 74.574 x 71.010 um
+   * - Pins
+     - 247 signal pins, by edge as in Outline, notch and pins
+     - the same edges, layers and order on every edge, at the positions below
+   * - Supply straps on M9
+     - 20 for VDD and 21 for VSS
+     - 19 for VDD and 20 for VSS, at the same width, pitch and first centres (see Supply)
+   * - SRAM clock tree
+     - LVT buffers
+     - SLVT buffers, a BUFx12f root and 8 tree buffers (BUFx12f and BUFx16f). The delay cells at the gates are
+       chosen from LVT and SLVT buffers as in release 2.2 (12 cells, BUFx8 and BUFx12f).
+   * - 16 copies in the SoC
+     - 540,864 um\ :sup:`2` of bounding box
+     - 484,072 um\ :sup:`2`, about 10% less
+
+The SRAM clock tree is on SLVT cells because the register tree of the compact outline is shorter (256.6 ps of mean
+core_clk insertion at SS in run y6). With LVT cells the SRAM pins led their registers by 68.6 to 77.4 ps, some below
+the 80 +/- 10 ps window that keeps the SRAM inputs within hold at FF. With SLVT cells every lead lies in the window
+at SS (80.1 to 86.3 ps at the clock-tree stage of run y6). The tree's cells count in the SLVT share, whose limit of
+28% is unchanged.
+
+The pins keep their order and layer on every edge, but each group moves with the shorter edges. The table gives the
+centre of the first and last pin of each group along its edge, from each release's final DEF, and the pitch between
+neighbouring pins. Release 2.2's pins are release 2.1's, which its ECO kept. The pins stand on routing tracks, so the pitch takes one of two values.
+
+.. list-table:: Pin positions along each edge, release 2.2 and release 3.0 (run y6)
+   :header-rows: 1
+   :widths: 18 18 16 14 16 14
+
+   * - Group (pins)
+     - Edge, layer
+     - 2.2 first to last (um)
+     - 2.2 pitch (um)
+     - 3.0 first to last (um)
+     - 3.0 pitch (um)
+   * - s_axis\_ (35), s_axis_tdata[0] to s_axis_tvalid
+     - notch's inner edge, M4, y at x = 146.244 (2.2) and 138.360 (3.0)
+     - 76.044 to 104.028
+     - 0.816, 0.864
+     - 72.012 to 95.916
+     - 0.672, 0.720
+   * - m_axis\_ (42), m_axis_tdata[0] to m_axis_tvalid
+     - west, M4, y at x = 0.096
+     - 2.076 to 72.972
+     - 1.728, 1.776
+     - 2.076 to 68.940
+     - 1.584, 1.632
+   * - s_axil\_ (106), s_axil_araddr[0] to s_axil_wvalid
+     - south, M5, x at y = 0.096
+     - 2.076 to 55.116
+     - 0.480, 0.528
+     - 2.076 to 49.212
+     - 0.432, 0.480
+   * - err\_ (26), err_data[0] to err_valid
+     - south, M5
+     - 56.124 to 72.828
+     - 0.624, 0.672
+     - 50.220 to 64.908
+     - 0.576, 0.624
+   * - Clocks (2), axil_clk and core_clk
+     - south, M5
+     - 130.236 and 140.316
+     - 10.080
+     - 122.364 and 132.444
+     - 10.080
+   * - Resets (2), axil_rst_n and core_rst_n
+     - south, M5
+     - 135.276 and 145.356
+     - 10.080
+     - 127.404 and 137.436
+     - 10.032
+   * - Scan and test (34), scan_en, scan_in[15:0], scan_out[15:0], test_mode
+     - south, M5
+     - 147.324 to 223.116
+     - 2.256, 2.304
+     - 139.452 to 210.972
+     - 2.160, 2.208
+
+The clocks and resets alternate on the south edge (axil_clk, axil_rst_n, core_clk, core_rst_n), about 5 um apart.
+The hand-off views of release 3.0 and its figures of power, slack and readback follow its sign-off.
 
 What release 2.2 changes for the chip
 =====================================
