@@ -224,7 +224,9 @@ drives, taken midway between the early and the late arrival (the constraints der
 The SRAM clock pins are taken early on purpose, so that the SRAM inputs meet hold at FF (see SRAM views). Their tree
 is fed from the core_clk pin ahead of the register tree's root buffer and ends at 12 clock gates (ICGx8DC), one
 beside each SRAM clock pin. Each gate passes an edge only in a cycle in which its port is accessed, or while scan_en
-is high, and has its own delay stage where the lead needs it.
+is high, and has its own delay stage where the lead needs it. From release 3.0 on the tree's buffers are SLVT (see What
+release 3.0 changes for the chip). The tables of this section are release 2.2's, and release 3.0's come from its
+sign-off.
 
 .. list-table:: Clock insertion at the registers, run w6
    :header-rows: 1
@@ -403,8 +405,9 @@ corner.
      - 27.8
      - d >= -27.8
 
-In run w6 this gives -27.8 ps <= d <= +22.8 ps: axil_clk may reach its pin at most 27.8 ps before core_clk reaches
-its own, and at most 22.8 ps after. The hold paths at FF set both limits. Balance the two pins as one tree, at every
+For release 2.2 (run w6) this gives -27.8 ps <= d <= +22.8 ps: axil_clk may reach its pin at most 27.8 ps before
+core_clk reaches its own, and at most 22.8 ps after. The hold paths at FF set both limits. Release 3.0's bounds come
+from its sign-off. Balance the two pins as one tree, at every
 corner.
 
 
@@ -569,27 +572,30 @@ obstruction inside the notch, and the notch holds no cells, wires or obstruction
 final decimator, which abuts the notch's inner vertical edge where the ingress pins are. Check that your placer treats
 the notch as free, since a bounding-box abstract would block it. The block has no pins on the notch's horizontal edge.
 
-.. list-table:: Outline, database and LEF abstract (run w6)
+.. list-table:: Outline, database and LEF abstract (run y6)
    :header-rows: 1
 
    * - Item
      - Database
      - LEF abstract
    * - Die (bounding box)
-     - 225.180 x 150.120 um
-     - SIZE 225.18 BY 150.12
+     - 213.030 x 142.020 um
+     - SIZE 213.03 BY 142.02
    * - Origin
      - (0.000, 0.000)
      - FOREIGN at (0, 0), no ORIGIN, so (0, 0)
    * - Outline
-     - L with vertices (0.000, 0.000) (0.000, 150.120) (146.340, 150.120) (146.340, 75.060) (225.180, 75.060) (225.180, 0.000)
+     - L with vertices (0.000, 0.000) (0.000, 142.020) (138.456, 142.020) (138.456, 71.010) (213.030, 71.010) (213.030, 0.000)
      - not carried, the abstract is a box
    * - Notch's inner corner
-     - (146.340, 75.060)
-     - no shape east of x = 146.340 above y = 75.060
+     - (138.456, 71.010)
+     - no shape east of x = 138.456 above y = 71.010
    * - Notch
-     - (146.340, 75.060) to (225.180, 150.120), 78.840 x 75.060 um
-     - 0 of 35981 pins and obstructions inside
+     - (138.456, 71.010) to (213.030, 142.020), 74.574 x 71.010 um
+     - 0 of 35773 pins and obstructions inside
+
+Release 2.2's outline was 225.180 x 150.120 um with the notch from (146.340, 75.060), and its abstract held 35981
+shapes (run w6).
 
 .. list-table:: Pins
    :header-rows: 1
@@ -617,7 +623,7 @@ The supply pins are the block's M9 straps, which the database holds as special w
 north. West of the notch they span the die, and under the notch they end below its floor. Connect your grid to them
 along their length.
 
-.. list-table:: Supply straps on M9, from the database (run w6)
+.. list-table:: Supply straps on M9, from the database (run y6)
    :header-rows: 1
 
    * - Net
@@ -632,26 +638,30 @@ along their length.
      - M9
      - 1.600
      - 10.800
-     - 20
+     - 19
      - 9.180
-     - 7 from y = 1.071 to 74.060, 13 from y = 1.071 to 149.049
-     - 20, 20 on the straps
+     - 7 from y = 1.071 to 70.010, 12 from y = 1.071 to 140.949
+     - 19, 19 on the straps
    * - VSS
      - M9
      - 1.600
      - 10.800
-     - 21
+     - 20
      - 6.480
-     - 8 from y = 1.071 to 74.060, 13 from y = 1.071 to 149.049
-     - 21, 21 on the straps
+     - 7 from y = 1.071 to 70.010, 13 from y = 1.071 to 140.949
+     - 20, 20 on the straps
 
-Sign-off analyses the static IR drop from those pins inward at the workload's power (87.84 mW, see Power) and at
-0.70 V, the supply of the typical corner. The limit is 3% per rail. If your chip allows 3% from its bumps to any cell,
-the part left to your grid from the bumps to the block's pins is the difference below. In run w6 the IR drop figure
-(ir_drop_pct, the worse rail, now VSS) is 1.15% (8.04 mV), so 1.85% of the supply, 62% of the budget, is left to your
-grid.
+Release 2.2's straps (run w6) had the same width, pitch and first centres, 20 for VDD and 21 for VSS, and ran to
+y = 74.060 under the notch and to 149.049 west of it.
 
-.. list-table:: Static IR drop, run w6, at 0.70 V
+Sign-off analyses the static IR drop from those pins inward at the workload's power (see Power) and at 0.70 V, the
+supply of the typical corner. The limit is 3% per rail. If your chip allows 3% from its bumps to any cell, the part
+left to your grid from the bumps to the block's pins is the difference below. The figures are release 2.2's, and
+release 3.0's come from its sign-off (sign-off figures: see the Releases chapter). In run w6 the IR drop figure
+(ir_drop_pct, the worse rail, VSS) is 1.15% (8.04 mV) at 87.84 mW, so 1.85% of the supply, 62% of the budget, is
+left to your grid.
+
+.. list-table:: Static IR drop of release 2.2, run w6, at 0.70 V
    :header-rows: 1
 
    * - Net
@@ -675,7 +685,7 @@ Power
 =====
 
 Sign-off's power check runs the sustained workload on the final netlist with sign-off's parasitics at the typical
-corner. The table groups its figures.
+corner. The table groups its figures for release 2.2, and release 3.0's come from its sign-off.
 
 .. list-table:: Power on the workload, run w6
    :header-rows: 1
