@@ -1168,8 +1168,9 @@ What does not change
   register file as the case that must fail (``make unit-window``), and retired the copy targets.
 * The ports and SRAM accesses. ``make rtl-compare`` compares them with release 2.1 in every cycle of 2.1's twelve
   testbench runs and five directed WINDOW runs.
-* Equivalence of the layout netlist with the RTL, which sign-off proves. ``make equivalence-negative`` shows the check
-  refuting a fault planted in the netlist and one planted in the RTL (run q1).
+* Equivalence of the layout netlist with the RTL, which sign-off's equivalence check must prove.
+  ``make equivalence-negative`` shows that check refuting a fault planted in the netlist and one planted in the RTL
+  (run q1).
 * The earlier releases. Each release is signed against the locked files of its time. Releases 2.1 and 2.2 are rebuilt
   in a fresh clone with no locked files beside it, where the lock check is not applicable, and their final DEF must
   equal the release's bit for bit (finding A1, run a1).
