@@ -171,7 +171,7 @@ cell-table:
 	    DATABASE=$$database DUMP=$(REPORTS)/cells/$$stage.tsv TRACE=$$trace $(LAYOUT) scripts/inserted_cells.tcl \
 	        > $(LOGS)/cells_$$stage.log 2>&1 || { tail -n 20 $(LOGS)/cells_$$stage.log; exit 1; }; \
 	done
-	@synthesized=$$(sed -n 's/^kura_fcrx_900ps,synth_cells,//p' runs/signoff.csv); \
+	@synthesized=$$(sed -n 's/^kura_fcrx_900ps_compact,synth_cells,//p' runs/signoff.csv); \
 	test -n "$$synthesized" || { echo "cell-table: runs/signoff.csv records no synth_cells"; exit 1; }; \
 	$(PYTHON_EXE) scripts/inserted_cells.py --dumps $(REPORTS)/cells --out $(REPORTS)/inserted_cells.rst \
 	    --json $(REPORTS)/inserted_cells.json --synthesized $$synthesized > $(LOGS)/cell_table.log 2>&1; status=$$?; \

@@ -62,6 +62,33 @@ def move_macro(build, work):
     return write(work / "macro_moved.def", text.replace(old, new, 1))
 
 
+def scatter_loops(build, work):
+    """Move every fifth cell of the timing loops to the west end of the top arm, out of the register region."""
+    text = read_def(build)
+    count = 0
+    def moved(match):
+        nonlocal count
+        count += 1
+        if count % 5:
+            return match.group(0)
+        return f"{match.group(1)}( {5 * def_unit(text)} {120 * def_unit(text)} ){match.group(4)}"
+    text = re.sub(r"(- u_loops\.\S+ \S+ \+ (?:SOURCE \S+ \+ )?PLACED )\( (-?\d+) (-?\d+) \)( \w+ ;)", moved, text)
+    if count < 100:
+        raise RuntimeError(f"only {count} placed cells of u_loops in the DEF")
+    return write(work / "loops_scattered.def", text)
+
+
+def corner_flop_out(build, work):
+    """Move one flop of the corner register out of the foot's corner channel, 20 um west."""
+    text = read_def(build)
+    match = re.search(r"- (u_fft\.pipe_corner\\\[0\\\]\S*) (\S+) \+ FIXED \( (-?\d+) (-?\d+) \) (\w+) ;", text)
+    if not match:
+        raise RuntimeError("no fixed flop u_fft.pipe_corner[0] in the DEF")
+    name, master, x, y, orient = match.groups()
+    new = f"- {name} {master} + FIXED ( {int(x) - 20 * def_unit(text)} {y} ) {orient} ;"
+    return write(work / "corner_flop_out.def", text.replace(match.group(0), new, 1))
+
+
 def move_port(build, work):
     """Move scan_en from the south edge to 50 um up the west edge."""
     text = read_def(build)
@@ -131,7 +158,7 @@ def floorplan_command(build, def_file=None, chains=None, settings=None, limits=N
     return [str(ROOT / "scripts/check_floorplan.py"), "--def", str(def_file or build / "8_detail_place.def"),
             "--chains", str(chains or build / "scan_chains.json"), "--settings", str(settings or ROOT / "flow/settings"),
             "--netlist", str(build / "synth/kura_fcrx.v"),
-            "--limits", str(limits or ROOT / "signoff/kura_fcrx_900ps.limits.toml")]
+            "--limits", str(limits or ROOT / "signoff/kura_fcrx_900ps_compact.limits.toml")]
 
 
 def floorplan_def(maker):
@@ -148,10 +175,10 @@ def declared_clock(build, work):
 
 
 def small_budget(build, work):
-    text = (ROOT / "signoff/kura_fcrx_900ps.limits.toml").read_text()
-    if not re.search(r'^max = 34000\.0$', text, re.M):
-        raise RuntimeError("no die area budget of 34000 in the limits")
-    path = write(work / "small_budget.toml", re.sub(r'^max = 34000\.0$', "max = 30000.0", text, flags=re.M))
+    text = (ROOT / "signoff/kura_fcrx_900ps_compact.limits.toml").read_text()
+    if not re.search(r'^max = 30400\.0$', text, re.M):
+        raise RuntimeError("no die area budget of 30400 in the limits")
+    path = write(work / "small_budget.toml", re.sub(r'^max = 30400\.0$', "max = 30000.0", text, flags=re.M))
     return floorplan_command(build, limits=path), {}
 
 
@@ -161,9 +188,9 @@ def low_ceiling(build, work):
     shutil.copytree(ROOT / "flow/settings", settings)
     floorplan = settings / "floorplan.tcl"
     text = floorplan.read_text()
-    if not re.search(r"^set area_ceiling 0\.545$", text, re.M):
-        raise RuntimeError("no area_ceiling 0.545 in flow/settings/floorplan.tcl")
-    floorplan.write_text(re.sub(r"^set area_ceiling 0\.545$", "set area_ceiling 0.53", text, flags=re.M))
+    if not re.search(r"^set area_ceiling 0\.62$", text, re.M):
+        raise RuntimeError("no area_ceiling 0.62 in flow/settings/floorplan.tcl")
+    floorplan.write_text(re.sub(r"^set area_ceiling 0\.62$", "set area_ceiling 0.58", text, flags=re.M))
     return floorplan_command(build, settings=settings), {}
 
 
@@ -514,6 +541,10 @@ PLACED = [
     Case("check_floorplan", "macro-flipped", floorplan_def(flip_macro), r"has orientation FS, not R0 or MY"),
     Case("check_floorplan", "macro-moved", floorplan_def(move_macro), r"is not on the north edge of the top arm"),
     Case("check_floorplan", "port-wrong-edge", floorplan_def(move_port), r"port scan_en at .* is not on the south edge"),
+    Case("check_floorplan", "loops-out-of-region", floorplan_def(scatter_loops),
+         r"u_loops has [\d.]+% of its cells in the register region, under 90%"),
+    Case("check_floorplan", "corner-flop-out", floorplan_def(corner_flop_out),
+         r"corner channel: 1 flops of u_fft\.pipe_corner lie outside it"),
     Case("check_floorplan", "chain-mixed-clocks", floorplan_def(mix_clocks), r"chain 1: \S+ is clocked by axil_clk, not core_clk"),
     Case("check_floorplan", "chain-declared-clock", declared_clock, r"chain 1 is on axil_clk, not core_clk"),
     Case("check_floorplan", "signal-layer-m8", high_layers, r"signal layers M2-M8 leave M1 to M7"),
