@@ -54,3 +54,8 @@ equivalence-negative-rtl: equivalence-negative-inputs
 	    || { cat $(NEGATIVE_DIR)/rtl_fault/patch.log; echo "equivalence-negative: FAIL the patch does not apply cleanly"; exit 1; }
 	@$(EQUIVALENCE_REFUTE) $(NEGATIVE_RTL_POINT) $(EQUIVALENCE_DATABASE) $(EQUIVALENCE_STAGES) \
 	    $(NEGATIVE_DIR)/rtl $(NEGATIVE_RTL)
+
+# the final layout's netlist against the RTL
+.PHONY: final-equivalence
+final-equivalence: $(BUILD)/eco/kura_fcrx.gds
+	$(EQUIVALENCE) $(BUILD)/final/kura_fcrx.odb $(BUILD)/synth/stages $(realpath build)/flow/final_equivalence $(RTL)
