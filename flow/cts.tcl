@@ -264,6 +264,44 @@ if {[llength $grown]} {
     }
 }
 
+# shrink the trunk buffers that are larger than their loads need
+# The builder sizes the trunk for its own slew target, and many of its buffers drive their
+# loads well under clock_trunk_slew. Each trunk buffer that was not grown above takes the next
+# smaller tree cell if its loads then still see at most clock_trunk_slew at the slow corner,
+# which keeps the trunk no larger than the slew limit less its margin for extraction needs.
+# The step is undone as a whole if it takes the skew or the port-register spread past its bound.
+set grown_cells [lmap entry $grown {lindex $entry 0}]
+set shrunk {}
+lassign [register_spread core_clk] sized_skew sized_spread
+foreach entry $trunk {
+    set inst [lindex $entry 0]
+    if {[lsearch -exact $grown_cells $inst] >= 0} continue
+    set master [[$inst getMaster] getName]
+    set index [lsearch $clock_buffers $master]
+    if {$index <= 0} continue
+    replace_cell [$inst getName] [lindex $clock_buffers [expr {$index - 1}]]
+    if {[worst_slew [buffer_loads $inst]] > $clock_trunk_slew} {
+        replace_cell [$inst getName] $master
+    } else {
+        lappend shrunk [list $inst $master]
+    }
+}
+if {[llength $shrunk]} {
+    lassign [register_spread core_clk] shrunk_skew shrunk_spread
+    if {$shrunk_skew > max($sized_skew, $clock_skew_bound) + 0.05
+        || $shrunk_spread > max($sized_spread, $clock_port_spread_bound) + 0.05} {
+        foreach entry $shrunk {
+            replace_cell [[lindex $entry 0] getName] [lindex $entry 1]
+        }
+        puts [format "cts: %d trunk buffers left at their size: the smaller cells give skew %.1f ps, port registers within %.1f ps" \
+            [llength $shrunk] $shrunk_skew $shrunk_spread]
+    } else {
+        set trunk_slew [tcl::mathfunc::max {*}[lmap entry $trunk {worst_slew [buffer_loads [lindex $entry 0]]}]]
+        puts [format "cts: %d trunk buffers one size smaller, trunk now %s; worst slew at trunk loads %.1f ps; skew %.1f ps, port registers within %.1f ps" \
+            [llength $shrunk] [tree_cells $trunk] $trunk_slew $shrunk_skew $shrunk_spread]
+    }
+}
+
 # Return the mean slow-corner arrival at the registers that launch into an SRAM clock pin's port.
 proc sram_launch {iterm} {
     set inst [$iterm getInst]

@@ -10,7 +10,7 @@ set die_area_max 30400.0
 # floorplan check's utilization window starts from
 set target_utilization 0.605
 # synthesized cells, flops as scan flops, and macros may take at most this share of the core L:
-# about 330 um2 above release 3.0's first synthesis
+# about 370 um2 above release 3.0's first synthesis
 set area_ceiling 0.62
 set aspect_ratio 1.5
 set notch_width_share 0.35

@@ -2,7 +2,8 @@
 #
 # The compact outline keeps release 2.2's pitches. The M5 and M6 straps at 5.4 um (20 rows) feed
 # every row within 2.7 um; release 2.2 dropped 1.15% of the supply at them, against the 3% limit,
-# and the compact outline draws the same power from 10% less area, about 1.3% by that ratio.
+# and the compact outline draws the same power from 10% less area, about 1.3% by that ratio;
+# sign-off measured 0.97% on the compact outline's first routed layout (run z1).
 # A wider pitch would give back few tracks: global routing of the compact outline's first layouts
 # used 19.6% of the tracks with no overflow. The M9 straps stay at 10.8 um, two to a pair of M8
 # straps, as the block's supply pins.
