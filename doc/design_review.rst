@@ -281,7 +281,8 @@ from a review of the plan's section on the area recovery of the 900 ps grade (re
      - Each release is signed against the locked files of its time. An earlier release is rebuilt and signed in a
        fresh clone with no locked files beside it, where the lock check is not applicable, and its final DEF is
        compared with the release's bit for bit. The Releases chapter states the failure beside today's locked files.
-     - The fresh-clone rebuild of release 2.2 with no locked files beside it (run a1).
+     - The fresh-clone rebuild of release 2.2 with no locked files beside it (run a1): 2.1's and 2.2's final DEF
+       equal the releases' bit for bit, and the lock check is not applicable.
    * - A2
      - The framer row is 102.9 um wide, not 94.9, so the top arm keeps only 31 um of rows west of it. The register
        file, contexts and timing loops, about 2,070 um\ :sup:`2` of cells with 3,590 flops, don't fit there.
@@ -313,4 +314,4 @@ from a review of the plan's section on the area recovery of the 900 ps grade (re
      - minor
      - The plan describes the tree that the flow builds: fed from the clock port ahead of the register tree's root
        buffer, with its own root buffer, its own tree to the 12 gates and delay stages on the tree and at each gate.
-     - The clock report's SRAM leads on release 3.0's layout (sign-off figures: see the Releases chapter).
+     - The clock report's SRAM leads on release 3.0's layout: 75.1 to 81.6 ps at SS on all 12 pins (run z1).

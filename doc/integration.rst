@@ -656,8 +656,9 @@ y = 74.060 under the notch and to 149.049 west of it.
 
 Sign-off analyses the static IR drop from those pins inward at the workload's power (see Power) and at 0.70 V, the
 supply of the typical corner. The limit is 3% per rail. If your chip allows 3% from its bumps to any cell, the part
-left to your grid from the bumps to the block's pins is the difference below. The figures are release 2.2's, and
-release 3.0's come from its sign-off (sign-off figures: see the Releases chapter). In run w6 the IR drop figure
+left to your grid from the bumps to the block's pins is the difference below. Release 3.0's sign-off (run z1) gives
+0.97% (6.78 mV) at 87.85 mW, so 2.03% of the supply, 68% of the budget, is left to your grid. The table is release
+2.2's. In run w6 the IR drop figure
 (ir_drop_pct, the worse rail, VSS) is 1.15% (8.04 mV) at 87.84 mW, so 1.85% of the supply, 62% of the budget, is
 left to your grid.
 

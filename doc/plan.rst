@@ -620,8 +620,8 @@ Release 3.0 keeps these pitches in the compact outline. The M5 and M6 straps at 
 within 2.7 um. Release 2.2 dropped 1.15% of the supply with them, and the compact outline draws about the same power
 from 10% less area, about 1.3% by that ratio against the 3% limit. A wider pitch would give back few tracks, because
 global routing in the compact outline uses 19.2% of the tracks with no overflow (run y6). The M9 straps stay at
-10.8 um, two to a pair of M8 straps, as the block's supply pins. The IR drop of release 3.0 comes from its sign-off
-(sign-off figures: see the Releases chapter).
+10.8 um, two to a pair of M8 straps, as the block's supply pins. Sign-off measured 0.97% of IR drop on release 3.0's routed layout (run
+z1), less than the ratio suggested.
 
 
 Clock tree
@@ -1243,11 +1243,17 @@ Clock tree
 The register tree keeps release 2.2's cells and bounds. In the compact outline (run y6) the core_clk trunk has 126
 buffers (71 BUFx12f, 47 BUFx16f and 8 BUFx8). A trunk buffer grows one size only where its loads see more than 50 ps
 of slew at SS on the wire estimate. Four grew, which took the worst slew at trunk loads from 57.8 to 51.6 ps at SS and
-leaves room for extraction under the 60 ps limit. The register tree's skew is 26.7 ps, and the port registers lie
-within 13.4 ps of the mean. The mean insertion at SS is 256.6 ps for core_clk and 245.0 ps for axil_clk, which takes
-4 delay stages.
+leaves room for extraction under the 60 ps limit; the clock report on the routed layout reads 49.6 ps at SS (run
+z1). A trunk buffer also goes one size smaller where its loads would still see at most 50 ps, so that the trunk is
+no larger than the slew limit with its margin needs, unless the smaller cells together take the skew or the port
+spread past its bound. In the compact outline 82 trunk buffers qualified, and together they raised the skew to
+46.0 ps against the bound of 28.8, so the step was undone and the trunk stays as built (run y7, whose final DEF is
+y6's bit for bit), as sizing down did in release 2.1 (run w1). The register tree's skew is 26.7 ps, and the port
+registers lie within 13.4 ps of the mean. The mean insertion at SS is 256.6 ps for core_clk and 245.0 ps for
+axil_clk, which takes 4 delay stages.
 
 The SRAM tree is built as in release 2.1 (see SRAM clock gating), on SLVT buffers (finding A5). With LVT cells the
 shorter register tree of the compact outline left leads of only 68.6 to 77.4 ps. With SLVT the tree led by 91.4 to
-102.3 ps, and one delay cell at each gate brought every pin to 80.1 to 86.3 ps (run y6). The clock report at every
-corner comes from sign-off (sign-off figures: see the Releases chapter).
+102.3 ps, and one delay cell at each gate brought every pin to 80.1 to 86.3 ps (run y6). On the routed layout the
+clock report gives 75.1 to 81.6 ps at SS and 40.4 to 45.0 ps at FF, with at most 43.7 ps of slew at the 12 pins at
+SS (run z1).

@@ -89,13 +89,55 @@ does not hold, and because their trees lack the locked compact limits
 (``signoff/kura_fcrx_900ps_compact.limits.toml``).
 
 
-Release 3.0 (in progress)
-=========================
+Release 3.0
+===========
 
 Release 3.0 implements release 2.2's function again from RTL in a smaller outline. Its configuration,
 ``signoff/kura_fcrx_900ps_compact.toml``, is that of the 900 ps grade with the locked compact limits, which hold the
-die's bounding box to 30,400 um\ :sup:`2` in place of 34,000. Nothing of 3.0 is signed off yet, and ``make signoff``
-at HEAD builds and signs 3.0 alone.
+die's bounding box to 30,400 um\ :sup:`2` in place of 34,000. ``make signoff`` at HEAD builds and signs 3.0 alone.
+The layout of run y6 is signed off by run z1 (SIGNOFF PASS, 28 checks passed); the README gives its figures against
+the targets.
+
+What changed for the layout (plan, "Area recovery of the 900 ps grade (release 3.0)"; runs y1 to y6):
+
+* The outline comes from the die limit: 213.030 x 142.020 um, 30,254.5 um\ :sup:`2`, so synthesis's cells and macros
+  start at 60.46% of the core L. The floorplan check's area ceiling (62%) and utilization window (59.5% to 68.5%)
+  follow, and it checks the register units' region and the foot's corner channel by name.
+* An SRAM whose M4 pin column holds an M5 track moves west by at most 0.047 um. With a track through stage 1's pin
+  column, beside the 11.46 um corner channel, the router left 258 markers (run y1); with the rule, none (run y4).
+* The SRAM clock tree is built of SLVT buffers, because the shorter register tree (256.6 ps of insertion at SS) left
+  the LVT tree's leads at 68.6 to 77.4 ps; the clock report of z1's layout gives 75.1 to 81.6 ps at SS.
+* The placer's density, padding, layer adjustments and strap pitches stay release 2.2's, each with its reason in
+  flow/settings; IR drop is 0.97%, against 1.15% in 2.2.
+
+3.0 against 2.2, from runs z1 and x2: die 30,254.5 against 33,804 um\ :sup:`2`; power 87.85 mW against 87.85;
+setup at SS +36.8 ps against +39.0 (func); hold at FF +8.0 ps against +6.9; placed cells 61,897 against 63,523;
+cell area 10,290 against 10,423 um\ :sup:`2`; wire 426,505 um; SLVT share 11.2% against 10.6%; clock-path slew
+49.6 ps against 48.3 at SS.
+
+Open in 3.0, and known weaknesses:
+
+* Power and IR drop rest on the kit's abstract SRAM views, which have no layout and carry each SRAM at Liberty's
+  power plus the specification's 4 mW, so both are estimates, as in every release since 1.0.
+* 61,897 placed cells against the plan's 53,000, within the ceiling of 106,000.
+* Sign-off's DRC ran the deck on 66 of the die's 330 windows (a sampled check), and its LVS traces metal and vias to
+  the cells' pins without extracting devices, because the kit has no LVS deck. The router's own check of the whole
+  layout found no marker.
+* Sign-off's RTL check rests 1,124 of its 43,394 compare points on 20,000 random cycles, not on a proof; the
+  equivalence checker proves the whole layout netlist equal to the RTL.
+* The equivalence proof takes a clear or preset that ends at a clock edge as settled (race: hold), and holds scan_en
+  at 0 but not test_mode; both negative controls' counterexamples set test_mode to 1. Its controls refute faults
+  within a few clock edges of the reset; a fault deep behind a WINDOW write (run q1's window_age control) ended
+  without a verdict, which counts as a failure.
+* The mutant draw (30 and 20) left one survivor, the test enable of stage 3's read gate stuck at 1, which the SRAM
+  unit test catches.
+* The west end of the top arm (about 1,351 um\ :sup:`2` of rows) holds next to no cells: nothing is tied there.
+  A smaller outline would need logic moved there, or the framer row narrowed.
+* The floorplan check's comment on the area ceiling says "about 330 um2" above 3.0's first synthesis; the margin is
+  372.8 um\ :sup:`2`. The comment lies in a layout setting, so it is corrected with the next layout.
+* Carried over: split slices as blocks of 24-row columns; the corner register at the FFT's input; the locked
+  testbench's comments naming the first bin read; the 16-bin delay range of -2048 to +300; faults at A1 or A2 of a
+  reset that the testbench can't see; the sweep's measured 1,048-cycle boundary offset (see Release 2.2).
 
 ECO 2's RTL and testbench changes are now the sources in rtl/ and tb/, and its unit-test change is in
 ``tests/unit/ctl/registers_tb.sv``. ``make sources-check`` takes rtl/ and tb/ of release 2.1 (v2.1) from git, applies
@@ -154,12 +196,144 @@ Release 2.2
 Release 2.2 is commit 317b724 (tag v2.2): release 2.1's routed database with ECO 2 applied by ``eco/eco2.tcl`` (run
 x1), from the RTL, testbench and unit-test patches in eco/, which its make applied to a copy in build/eco2/src. It is
 signed by ``signoff/kura_fcrx_900ps_eco2.toml``, which includes the 900 ps grade's locked limits and a frozen table
-that starts at 2.1's final DEF. The README gives its figures against 2.1's, from the sign-off run x2, and what it
-closes and leaves open. The Interface chapter's "Window writes" and "Resets at the ports" give the behaviour, the
+that starts at 2.1's final DEF. Its figures against 2.1's are those of the sign-off run x2 below. The Interface chapter's "Window writes" and "Resets at the ports" give the behaviour, the
 plan's section "ECO 2" the change and its cycle account, and the Design review's findings Q1 to Q5 the tests and runs
 that cover it. Runs v1 (the sweep failing on 2.1), x1 (the ECO stage), x2, x3 (the release run) and x4 (the
 fresh-clone rebuild, with the specification's locked files beside the clone) have records in runs/. The eco2- make
 targets named for release 2.2 are those of v2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Item
+     - Target
+     - 2.1 (run w6)
+     - 2.2 (run x2)
+   * - Sign-off verdict, func and shift modes
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 29 checks passed (frozen added)
+   * - Cells added, nets routed again (the ECO's own targets)
+     - at most 10 and 28
+     -
+     - 10 and 18, no cell of 2.1 moved, resized or removed
+   * - Ports, pins, pin order, outline, placement against 2.1
+     - unchanged
+     -
+     - 0 changes (sign-off's frozen check)
+   * - A WINDOW write answered SLVERR under a core reset
+     - never in the table
+     - in the table at 32 of 128 sweep points (run v1)
+     - never; the sweep passes in all three reset runs
+   * - Ports and SRAM accesses against release 2.1
+     - equal in every cycle
+     -
+     - equal over the twelve bench runs (191,307 cycles) and five directed runs (42,250 cycles)
+   * - Power on the workload
+     - at most 95 mW
+     - 87.84 mW
+     - 87.85 mW
+   * - Setup slack at SS, core_clk at 0.9 ns
+     - 0 or more
+     - +39.0 ps (func), +263.8 ps (shift)
+     - +39.0 ps (func), +263.9 ps (shift)
+   * - Hold slack, worst corner
+     - 0 or more
+     - +6.9 ps at FF
+     - +6.9 ps at FF
+   * - New paths, by name at SS and FF in both modes
+     - 0 or more
+     -
+     - 597 checks a corner, worst setup +106.2 ps, worst hold +16.6 ps (``make eco2-paths``)
+   * - Throughput
+     - bench_msps at least 750, grade_msps at least 833
+     - 750.0 and 833.3
+     - 750.0 and 833.3
+   * - Die area (bounding box of the L)
+     - at most 34,000 um\ :sup:`2`
+     - 33,804 um\ :sup:`2`
+     - 33,804 um\ :sup:`2`, the same outline
+   * - Placed cells, cell area
+     - within 106,000
+     - 63,513, 10,421 um\ :sup:`2`
+     - 63,523, 10,423 um\ :sup:`2`
+   * - Static IR drop, SLVT share, clock-path slew
+     - at most 3%, 28%, 60 ps
+     - 1.15%, 10.6%, 48.3 ps at SS
+     - 1.15%, 10.6%, 48.3 ps at SS
+   * - SRAM clock lead at SS (each of 12 pins)
+     - 80 +/- 10 ps
+     - 74.9 to 86.2 ps
+     - 74.9 to 86.2 ps
+   * - Lines and branches covered, mutants caught (all and control)
+     - at least 90%, 85% and 70%
+     - 100% and 100%, 96.7% and 100%
+     - 100% and 100%, 96.7% and 100%
+   * - DRC and LVS
+     - clean
+     - clean, DRC on 74 of 368 windows
+     - clean, DRC on 74 of 368 windows
+   * - Equivalence of the layout netlist with the patched RTL
+     - proved
+     -
+     - equivalent (``make eco2-equivalence``)
+   * - Clock report, Vt share, scan flush, four-state reset, port paths, slices, floorplan
+     - pass
+     - all pass (run w6)
+     - all pass, the scan flush through all 16 chains with the new flops in chain 6 (``make eco2-checks``)
+   * - Hand-off views read back
+     - within 5 ps, or 15 ps for setup on the views' parasitics
+     - 16 of 16, largest 12.54 ps on the views' parasitics
+     - 16 of 16, largest 0.88 ps (``make eco2-views-readback``)
+
+Closed in 2.2:
+
+* The WINDOW write defect. The directed reset sweep asserts the core reset, the AXI4-Lite reset or both in each
+  core_clk cycle from before a WINDOW write's first beat to after its response, with the extractor idle, busy and at a
+  block boundary at T + 1 and T + 2, and compares each response with the entry read back. It fails on 2.1's RTL at 32
+  points (run v1) and passes on 2.2 inside the three reset runs of the ECO configuration's bench.
+* The register unit test covers the new terms and fails on each of four RTL variants (apply at T + 1, boundary not
+  remembered, OKAY buffer dropped at C3, SLVERR buffer applied at C3) and on 2.1's register file (``make eco2-unit``).
+  Every unit test, the model's checks and the twelve bench runs pass on the patched copy (``make eco2-unit-all``,
+  ``make model-test``, ``make eco2-bench-runs``).
+* The plan's cycle account, confirmed in the simulator: a claimed block loads its first weights five edges after
+  blk_sync, so a write applied at E still lands between blocks (``make eco2-window-timing``).
+* The ECO stage (``make eco2``, run x1) adds ten cells by ECO placement and fails if any other cell changes. It routes
+  only the changed nets and reports them. Sign-off's frozen check and goals hold it.
+* The views' readback: the 12.54 ps of 2.1 came from the layout tool's extraction of the views' SPEF, which reads
+  10.9% more wire capacitance than sign-off's. The view writer now extracts as sign-off does (run v2).
+* Release: the release run x3 on 317b724 gives SIGNOFF PASS with 30 checks, the record compared (18 of 18) and
+  nothing open. v2.2's ``make signoff`` builds and signs 2.1, then applies ECO 2 and signs 2.2 with the project's
+  checks. In a fresh clone with the specification's locked files beside it (run x4) it rebuilt both DEF files bit for
+  bit, both lock checks passed, and every project check and both readbacks passed.
+* CI (``.ci/run``, fresh clone, empty HOME) runs release 2.2's function checks on the ECO configuration, the sweep on
+  2.1's RTL, the register unit test with its variants and the comparison with 2.1, and passed in 17 min 55 s.
+
+Open in 2.2:
+
+* Sign-off's mutant draw (30 and 20 mutants) fell on none of the new terms. Its one survivor is 2.1's (the test
+  enable of stage 3's read gate stuck at 1), which the SRAM unit test catches. The new terms are held by the sweep's
+  and the unit test's faulty variants instead.
+* The sweep finds its block boundaries from a measured 1,048 cycles between a block's last beat and the boundary,
+  which the specification does not give, and it sweeps no boundary where one block is claimed while the previous is
+  still being extracted. It judges the table after the reset, not the cycle of the apply. The directed runs of
+  ``make eco2-rtl-compare`` and the probe of ``make eco2-window-timing`` cover those.
+* With the views' parasitics now sign-off's own, the readback's second comparison repeats the first and no longer
+  tests an independent extraction. The flow's own stage reports still time on the layout tool's extraction. The views
+  delivered with 2.1 keep the old parasitics.
+* The equivalence proof takes a clear that ends at a clock edge as settled, as in 2.1. On bad inputs (2.1's netlist
+  against 2.2's RTL, and the ECO netlist with one input of the wait gate moved) it ended without a verdict after
+  1,800 s, which counts as a failure, and named no difference (run x1).
+* The floorplan check lets 2.2's core chains differ by 3 flops (935 to 938), where it holds 2.1's to 1, because the
+  three new flops join the nearest chain.
+* Sign-off's DRC draws 74 of 368 windows, and none of its draws seen so far holds two of the ten new cells
+  (window_seen and the wait gate). The router's own check of the whole layout found no marker (run x1).
+* Carried over from 2.1: the SRAM saving rests on the kit's abstract SRAM views, and power and IR drop are estimates;
+  the register tree's trunk was not made smaller; 63,523 placed cells against the plan's 53,000; split slices as
+  blocks of 24-row columns; the corner register at the FFT's input; the locked testbench's comments naming the first
+  bin read; DRC on a sample of windows and LVS without devices; 1,118 compare points of sign-off's RTL check on random
+  simulation; the 16-bin delay range of -2048 to +300; and faults at A1 or A2 of a reset invisible to the testbench.
 
 
 Release 2.1

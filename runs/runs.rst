@@ -21,6 +21,9 @@ WINDOW reset sweep on 2.1's RTL, and v2 the views' readback study. Run d1 measur
 placed database, ahead of release 3.0's smaller outline, and run q1 is the equivalence check's negative control on
 release 2.2's layout.
 
+Runs y1 and later are release 3.0, the 900 ps grade implemented again from RTL in the compact outline: y1 to y6 are
+its layouts, z1 its whole sign-off, and a1 the rebuild of release 2.2 in a fresh clone with no locked files beside it.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 14 16 9 9 9 9 8 10 16
@@ -505,3 +508,83 @@ release 2.2's layout.
      - 0 (sign-off)
      - 10,423
      - :doc:`q1_equivalence_control`
+   * - y1
+     - 522d728
+     - compact outline, routed with 2.2's macro step: detailed routing left 258 markers at stage 1's pin column
+     - +24.9 (global routes, repaired)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 258 (router's own check)
+     - 9,870 (placed)
+     - :doc:`y1_compact_layouts`
+   * - y2
+     - not committed
+     - pin columns centred on an M5 track: 387 markers at stage 1's pins
+     - +24.6 (global routes, repaired)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 387 (router's own check)
+     - not read
+     - :doc:`y1_compact_layouts`
+   * - y3
+     - not committed
+     - every pin column between two tracks: 1 marker, the back-to-back framer pair 0.040 um apart
+     - not read
+     - not read
+     - not read
+     - 0
+     - 1 (router's own check)
+     - not read
+     - :doc:`y1_compact_layouts`
+   * - y4
+     - 7002f39
+     - routed clean; SRAM clock leads 68.6 to 77.4 ps at SS, under the window
+     - +36.2
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (router's own check)
+     - not read
+     - :doc:`y1_compact_layouts`
+   * - y5
+     - 2ef9a25
+     - SLVT SRAM tree: leads 80.1 to 86.3 ps; routed clean
+     - +32.3
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 (router's own check)
+     - not read
+     - :doc:`y1_compact_layouts`
+   * - y6
+     - a064b99
+     - y5's layout with the settings' reasons and the router's guides; finished, ECO, views
+     - +32.3
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 (router's own check)
+     - 10,290 (sign-off)
+     - :doc:`y1_compact_layouts`
+   * - z1
+     - 6a87b0a
+     - whole sign-off of release 3.0 on y6 with --record: SIGNOFF PASS, 28 passed; every project check
+     - +36.8
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,290
+     - :doc:`z1_signoff`
+   * - a1
+     - 317b724
+     - release 2.2 rebuilt (make eco2) in a fresh clone with no locked files beside it: 2.1's and 2.2's DEF bit for bit, lock check not applicable
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - :doc:`z1_signoff`
