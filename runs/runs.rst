@@ -22,7 +22,7 @@ placed database, ahead of release 3.0's smaller outline, and run q1 is the equiv
 release 2.2's layout.
 
 Runs y1 and later are release 3.0, the 900 ps grade implemented again from RTL in the compact outline: y1 to y6 are
-its layouts, z1 its whole sign-off, and a1 the rebuild of release 2.2 in a fresh clone with no locked files beside it.
+its layouts (y7's final DEF is y6's), z1 its whole sign-off, and a1 the rebuild of release 2.2 in a fresh clone with no locked files beside it.
 
 .. list-table::
    :header-rows: 1
@@ -567,6 +567,16 @@ its layouts, z1 its whole sign-off, and a1 the rebuild of release 2.2 in a fresh
      - 0
      - 0 (router's own check)
      - 10,290 (sign-off)
+     - :doc:`y1_compact_layouts`
+   * - y7
+     - 6a38b6d
+     - trunk sizing step: 82 buffers one size smaller would give 46.0 ps of skew, so undone; final DEF y6's bit for bit
+     - +32.3
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 (router's own check)
+     - 10,290 (sign-off of y6)
      - :doc:`y1_compact_layouts`
    * - z1
      - 6a87b0a

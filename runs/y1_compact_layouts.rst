@@ -74,6 +74,12 @@ Runs
      - +32.3 / +6.7
      - the same layout as y5; finishing, the timing ECO and the views; signed off in run z1
 
+Run y7 (commit 6a38b6d) added a step to the clock tree stage that takes each trunk buffer one size smaller where
+its loads would still see at most 50 ps at SS, undone as a whole if the skew or the port spread passes its bound.
+82 of the 126 trunk buffers qualified, and together they gave 46.0 ps of skew against the bound of 28.8, so the step
+was undone. With it, and with two settings comments corrected, the final DEF is y6's bit for bit (sha256
+f0a507e614302424...), so run z1's sign-off stands for it.
+
 The placed slack of y4 to y6 is worse than y1's because the SRAMs moved by 0.030 to 0.048 um and global placement
 followed a different course; the tree's repair closes it in every run. The placement is the same in y4, y5 and y6.
 
