@@ -7,18 +7,14 @@ kura-fcrx is delivered as one flat hard macro, an L-shaped block of 213.03 x 142
 lists what the block needs at its boundary and how software brings it up. Ports and registers are specified in the
 Interface chapter.
 
-This page describes release 3.0, which is in progress: release 2.2's function, ports and port budgets in the compact
-outline, with core_clk at 1.11 GHz and axil_clk at 556 MHz. Release 3.0 is not signed off yet, so the figures that
-only its sign-off gives (power, IR drop, slack, clock insertion at every corner, the views' readback) are not on this
-page yet (sign-off figures: see the Releases chapter). Where a section needs such figures, it keeps release 2.2's and
-names their run: run w6, the sign-off of release 2.1's layout, which release 2.2 keeps with ten cells added, and run
-x2, the sign-off of release 2.2. The outline, pins, supply straps and clock tree cells below are release 3.0's, from
-its layout of run y6. ``make integration-figures`` writes every table of this page, under the same title, to
-build/flow/reports/integration.txt (and integration.json). It reads the final layout with sign-off's parasitics at
-each corner, or with its own extraction, which it then names, when sign-off's files belong to another layout, and it
-reads the figures and logs of sign-off's run folder. It fails if a figure cannot be found. After a later sign-off
-run, run it with ``INTEGRATION_RUN=<run>`` and replace the tables and the run name here. The notes of releases 1.0
-to 2.2 are this page at their own commits.
+This page describes release 3.0, which has release 2.2's function, ports and port budgets in the compact outline,
+with core_clk at 1.11 GHz and axil_clk at 556 MHz. Its layout is that of run y6, which run z1 signed off (SIGNOFF
+PASS, 28 checks). On the workload the block draws 87.85 mW, and its worst slack is +36.8 ps for setup at SS and
++8.0 ps for hold at FF. The figures on this page are run z1's unless another run is named.
+``make integration-figures INTEGRATION_RUN=z1`` writes the tables of power, IR drop, clock insertion, crossing slack,
+port budgets, supply straps and outline, under the titles used here, to build/flow/reports/integration.txt (and
+integration.json). It reads the final layout and the figures, logs and parasitics of sign-off's run folder, and it
+fails if a figure cannot be found. The notes of releases 1.0 to 2.2 are this page at their own commits.
 
 What release 3.0 changes for the chip
 =====================================
@@ -32,8 +28,8 @@ along its edge, the supply straps and the cells of the SRAM clock tree.
    :header-rows: 1
 
    * - Item
-     - 2.2
-     - 3.0 (run y6)
+     - 2.2 (run x2)
+     - 3.0 (run z1)
    * - Die and LEF abstract (bounding box)
      - 225.180 x 150.120 um, 33,804 um\ :sup:`2`
      - 213.030 x 142.020 um, 30,254.5 um\ :sup:`2`
@@ -50,21 +46,28 @@ along its edge, the supply straps and the cells of the SRAM clock tree.
      - LVT buffers
      - SLVT buffers, a BUFx12f root and 8 tree buffers (BUFx12f and BUFx16f). The delay cells at the gates are
        chosen from LVT and SLVT buffers as in release 2.2 (12 cells, BUFx8 and BUFx12f).
+   * - SLVT share of the placed cells
+     - 10.6% of 63,523
+     - 11.2% of 61,897
    * - 16 copies in the SoC
      - 540,864 um\ :sup:`2` of bounding box
      - 484,072 um\ :sup:`2`, about 10% less
 
-The SRAM clock tree is on SLVT cells because the register tree of the compact outline is shorter (256.6 ps of mean
-core_clk insertion at SS in run y6). With LVT cells the SRAM pins led their registers by 68.6 to 77.4 ps, some below
-the 80 +/- 10 ps window that keeps the SRAM inputs within hold at FF. With SLVT cells every lead lies in the window
-at SS (80.1 to 86.3 ps at the clock-tree stage of run y6). The tree's cells count in the SLVT share, whose limit of
-28% is unchanged.
+The die, notch and straps of release 3.0 are those of the tables in Outline, notch and pins and in Supply. Its SRAM
+clock tree's cells are read from the final DEF of run y6.
+
+The SRAM clock tree is on SLVT cells because the register tree of the compact outline is shorter, with a mean core_clk
+insertion at SS of 244.0 ps against 259.1 ps in release 2.2 (runs z1 and x2). With LVT cells the SRAM pins led their
+registers by only 68.6 to 77.4 ps (run y4), some below the 80 +/- 10 ps window that keeps the SRAM inputs within
+hold at FF. With SLVT cells every lead lies in the window at SS, at 75.1 to 81.6 ps on the final layout (run z1). The
+tree's cells count in the SLVT share, whose limit of 28% is unchanged.
 
 The pins keep their order and layer on every edge, but each group moves with the shorter edges. The table gives the
 centre of the first and last pin of each group along its edge, from each release's final DEF, and the pitch between
-neighbouring pins. Release 2.2's pins are release 2.1's, which its ECO kept. The pins stand on routing tracks, so the pitch takes one of two values.
+neighbouring pins. Release 2.2's pins are release 2.1's, which its ECO kept. The pins stand on routing tracks, so
+the pitch takes one of two values.
 
-.. list-table:: Pin positions along each edge, release 2.2 and release 3.0 (run y6)
+.. list-table:: Pin positions along each edge, release 2.2 (run x2) and release 3.0 (run y6)
    :header-rows: 1
    :widths: 18 18 16 14 16 14
 
@@ -118,7 +121,10 @@ neighbouring pins. Release 2.2's pins are release 2.1's, which its ECO kept. The
      - 2.160, 2.208
 
 The clocks and resets alternate on the south edge (axil_clk, axil_rst_n, core_clk, core_rst_n), about 5 um apart.
-The hand-off views of release 3.0 and its figures of power, slack and readback follow its sign-off.
+The timing and power at the boundary change little. Against release 2.2 (run x2), release 3.0 draws the same
+87.85 mW on the workload, its worst setup slack at SS in func mode is +36.8 ps against +39.0 ps, its worst hold slack
+at FF is +8.0 ps against +6.9 ps, and its static IR drop is 0.97% against 1.15%. The clock insertion is shorter and
+the skew that your tree may leave between the two clock pins is now -19.1 ps <= d <= +24.4 ps (see Clocks).
 
 What release 2.2 changes for the chip
 =====================================
@@ -224,11 +230,11 @@ drives, taken midway between the early and the late arrival (the constraints der
 The SRAM clock pins are taken early on purpose, so that the SRAM inputs meet hold at FF (see SRAM views). Their tree
 is fed from the core_clk pin ahead of the register tree's root buffer and ends at 12 clock gates (ICGx8DC), one
 beside each SRAM clock pin. Each gate passes an edge only in a cycle in which its port is accessed, or while scan_en
-is high, and has its own delay stage where the lead needs it. From release 3.0 on the tree's buffers are SLVT (see What
-release 3.0 changes for the chip). The tables of this section are release 2.2's, and release 3.0's come from its
-sign-off.
+is high, and has its own delay stage where the lead needs it. From release 3.0 on the tree's buffers are SLVT (see
+What release 3.0 changes for the chip). The tables are measured on sign-off's parasitics of run z1, and the last
+column of the first gives the mean clock arrival among sign-off's own figures.
 
-.. list-table:: Clock insertion at the registers, run w6
+.. list-table:: Clock insertion at the registers, run z1
    :header-rows: 1
 
    * - Clock, sinks
@@ -241,38 +247,38 @@ sign-off.
      - Sign-off's mean (ps)
    * - core_clk registers
      - SS
-     - 14036
-     - 259.1
-     - 247.1
-     - 274.3
-     - 27.2
-     - 259.2
+     - 14039
+     - 244.0
+     - 229.8
+     - 256.1
+     - 26.4
+     - 244.1
    * - core_clk registers
      - FF
-     - 14036
-     - 156.6
-     - 147.5
-     - 165.1
-     - 17.6
-     - 156.5
+     - 14039
+     - 148.5
+     - 137.9
+     - 157.3
+     - 19.4
+     - 148.5
    * - axil_clk registers
      - SS
      - 99
-     - 268.8
-     - 265.8
-     - 271.1
-     - 5.3
-     - 268.8
+     - 234.1
+     - 230.0
+     - 235.1
+     - 5.1
+     - 234.1
    * - axil_clk registers
      - FF
      - 99
-     - 162.1
-     - 160.4
-     - 163.5
-     - 3.1
-     - 162.1
+     - 140.8
+     - 138.1
+     - 141.9
+     - 3.8
+     - 140.8
 
-.. list-table:: Clock insertion at the SRAM clock pins (core_clk), run w6
+.. list-table:: Clock insertion at the SRAM clock pins (core_clk), run z1
    :header-rows: 1
 
    * - SRAM
@@ -283,81 +289,81 @@ sign-off.
      - Ahead of core_clk's mean, FF (ps)
    * - u_bins.u_half0.u_macro
      - clk
-     - 185.9
-     - 73.2
-     - 109.9
-     - 46.6
+     - 165.9
+     - 78.1
+     - 105.6
+     - 42.9
    * - u_bins.u_half1.u_macro
      - clk
-     - 183.3
-     - 75.8
-     - 107.8
-     - 48.7
+     - 170.1
+     - 73.9
+     - 106.9
+     - 41.7
    * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
      - wclk
-     - 168.4
-     - 90.7
-     - 100.5
-     - 56.1
+     - 170.7
+     - 73.4
+     - 107.4
+     - 41.2
    * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
      - rclk
-     - 175.2
-     - 83.9
-     - 103.8
-     - 52.8
+     - 164.5
+     - 79.5
+     - 104.9
+     - 43.6
    * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - wclk
-     - 178.6
-     - 80.5
-     - 106.2
-     - 50.3
+     - 162.9
+     - 81.1
+     - 103.4
+     - 45.1
    * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - rclk
-     - 184.2
-     - 74.9
-     - 109.3
-     - 47.3
+     - 162.8
+     - 81.2
+     - 103.3
+     - 45.3
    * - u_fft.u_stage3.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - wclk
-     - 180.7
-     - 78.4
-     - 108.3
-     - 48.2
+     - 159.5
+     - 84.5
+     - 101.1
+     - 47.4
    * - u_fft.u_stage3.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - rclk
-     - 185.5
-     - 73.6
-     - 110.1
-     - 46.4
+     - 164.7
+     - 79.3
+     - 105.3
+     - 43.3
    * - u_framer.g_antenna\[0\].u_buffer.u_macro
      - clk
-     - 180.9
-     - 78.2
-     - 110.5
-     - 46.1
+     - 161.8
+     - 82.3
+     - 103.2
+     - 45.3
    * - u_framer.g_antenna\[1\].u_buffer.u_macro
      - clk
-     - 181.0
-     - 78.1
-     - 110.5
-     - 46.1
+     - 161.9
+     - 82.1
+     - 103.4
+     - 45.2
    * - u_framer.g_antenna\[2\].u_buffer.u_macro
      - clk
-     - 181.4
-     - 77.7
-     - 111.2
-     - 45.3
+     - 163.3
+     - 80.7
+     - 105.4
+     - 43.2
    * - u_framer.g_antenna\[3\].u_buffer.u_macro
      - clk
-     - 181.2
-     - 77.9
-     - 111.0
-     - 45.6
+     - 163.1
+     - 80.9
+     - 105.1
+     - 43.4
 
-The table measures each SRAM clock pin against the mean of all 14,036 core_clk registers. The tolerance of
-80 +/- 10 ps at SS applies instead to each pin's lead over the registers that launch into its port, which the flow's
-clock report checks. On the layout of run w5 it gives 74.9 to 86.2 ps at SS and 46.7 to 52.1 ps at FF. Stage 1's
-write clock, for example, is 90.7 ps ahead of the mean and 86.2 ps ahead of its own launching registers.
+The table measures each SRAM clock pin against the mean of all 14,039 core_clk registers, which it leads by 73.4 to
+84.5 ps at SS and 41.2 to 47.4 ps at FF. The tolerance of 80 +/- 10 ps at SS applies instead to each pin's lead over
+the registers that launch into its port, which the flow's clock report checks. On the final layout it gives 75.1 to
+81.6 ps at SS and 40.4 to 45.0 ps at FF (run z1).
 
 Skew between the two clock pins
 -------------------------------
@@ -376,7 +382,7 @@ the reset paths between the domains with setup and hold. They already hold the b
 and 10 ps hold across the domains) and the skew of its own trees, so d is what your tree may add on top, at every
 corner.
 
-.. list-table:: Slack of the crossings in func mode, run w6
+.. list-table:: Slack of the crossings in func mode, run z1
    :header-rows: 1
 
    * - Paths
@@ -386,29 +392,28 @@ corner.
      - Bound on d (ps)
    * - core_clk to axil_clk
      - setup
-     - 387.3
-     - 585.5
-     - d >= -387.3
+     - 362.9
+     - 574.7
+     - d >= -362.9
    * - core_clk to axil_clk
      - hold
-     - 61.1
-     - 22.8
-     - d <= +22.8
+     - 55.3
+     - 24.4
+     - d <= +24.4
    * - axil_clk to core_clk
      - setup
-     - 66.0
-     - 408.9
-     - d <= +66.0
+     - 81.4
+     - 425.8
+     - d <= +81.4
    * - axil_clk to core_clk
      - hold
-     - 59.1
-     - 27.8
-     - d >= -27.8
+     - 52.3
+     - 19.1
+     - d >= -19.1
 
-For release 2.2 (run w6) this gives -27.8 ps <= d <= +22.8 ps: axil_clk may reach its pin at most 27.8 ps before
-core_clk reaches its own, and at most 22.8 ps after. The hold paths at FF set both limits. Release 3.0's bounds come
-from its sign-off. Balance the two pins as one tree, at every
-corner.
+For release 3.0 (run z1) this gives -19.1 ps <= d <= +24.4 ps: axil_clk may reach its pin at most 19.1 ps before
+core_clk reaches its own, and at most 24.4 ps after. The hold paths at FF set both limits. Balance the two pins as
+one tree, at every corner.
 
 
 Resets
@@ -461,11 +466,12 @@ built tree whose arrival is nearest the mean, at every corner.
 
 As an example, the ingress takes 350 ps of the 900 ps cycle outside the block and leaves 550 ps to the block. Your
 registers that exchange data with the block must therefore be clocked at the block's pin arrival plus the mean
-insertion of the clock (in run w6, 259.1 ps at SS and 156.6 ps at FF for core_clk, 268.8 ps and 162.1 ps for
-axil_clk), or the difference comes out of your part of the cycle. Every port is timed with a BUFx2_ASAP7_75t_L driving it and 5 fF on each output. The scan ports are
-timed in shift mode at 100 MHz. scan_en and test_mode are held constant in both modes, so they have no budget.
+insertion of the clock (in run z1, 244.0 ps at SS and 148.5 ps at FF for core_clk, 234.1 ps and 140.8 ps for
+axil_clk), or the difference comes out of your part of the cycle. Every port is timed with a BUFx2_ASAP7_75t_L
+driving it and 5 fF on each output. The scan ports are timed in shift mode at 100 MHz. scan_en and test_mode are held
+constant in both modes, so they have no budget.
 
-.. list-table:: Port budgets, as the block was closed (run w6)
+.. list-table:: Port budgets, as the block was closed (run z1)
    :header-rows: 1
 
    * - Interface
@@ -572,7 +578,7 @@ obstruction inside the notch, and the notch holds no cells, wires or obstruction
 final decimator, which abuts the notch's inner vertical edge where the ingress pins are. Check that your placer treats
 the notch as free, since a bounding-box abstract would block it. The block has no pins on the notch's horizontal edge.
 
-.. list-table:: Outline, database and LEF abstract (run y6)
+.. list-table:: Outline, database and LEF abstract (run z1)
    :header-rows: 1
 
    * - Item
@@ -594,8 +600,8 @@ the notch as free, since a bounding-box abstract would block it. The block has n
      - (138.456, 71.010) to (213.030, 142.020), 74.574 x 71.010 um
      - 0 of 35773 pins and obstructions inside
 
-Release 2.2's outline was 225.180 x 150.120 um with the notch from (146.340, 75.060), and its abstract held 35981
-shapes (run w6).
+The abstract holds 35,773 pins and obstructions, none of them in the notch. Release 2.2's outline is compared with
+this one in What release 3.0 changes for the chip.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -623,7 +629,7 @@ The supply pins are the block's M9 straps, which the database holds as special w
 north. West of the notch they span the die, and under the notch they end below its floor. Connect your grid to them
 along their length.
 
-.. list-table:: Supply straps on M9, from the database (run y6)
+.. list-table:: Supply straps on M9, from the database (run z1)
    :header-rows: 1
 
    * - Net
@@ -651,18 +657,13 @@ along their length.
      - 7 from y = 1.071 to 70.010, 13 from y = 1.071 to 140.949
      - 20, 20 on the straps
 
-Release 2.2's straps (run w6) had the same width, pitch and first centres, 20 for VDD and 21 for VSS, and ran to
-y = 74.060 under the notch and to 149.049 west of it.
-
 Sign-off analyses the static IR drop from those pins inward at the workload's power (see Power) and at 0.70 V, the
 supply of the typical corner. The limit is 3% per rail. If your chip allows 3% from its bumps to any cell, the part
-left to your grid from the bumps to the block's pins is the difference below. Release 3.0's sign-off (run z1) gives
-0.97% (6.78 mV) at 87.85 mW, so 2.03% of the supply, 68% of the budget, is left to your grid. The table is release
-2.2's. In run w6 the IR drop figure
-(ir_drop_pct, the worse rail, VSS) is 1.15% (8.04 mV) at 87.84 mW, so 1.85% of the supply, 62% of the budget, is
-left to your grid.
+left to your grid from the bumps to the block's pins is the difference below. In run z1 the IR drop figure
+(ir_drop_pct, the worse rail, VDD) is 0.97% (6.78 mV) at 87.85 mW, so 2.03% of the supply, 68% of the budget, is left
+to your grid.
 
-.. list-table:: Static IR drop of release 2.2, run w6, at 0.70 V
+.. list-table:: Static IR drop, run z1, at 0.70 V
    :header-rows: 1
 
    * - Net
@@ -671,24 +672,24 @@ left to your grid.
      - Limit
      - Left to the chip's grid
    * - VDD
-     - 7.72
-     - 1.10%
+     - 6.78
+     - 0.97%
      - 3%
-     - 1.90% (13.3 mV)
+     - 2.03% (14.2 mV)
    * - VSS
-     - 8.04
-     - 1.15%
+     - 6.49
+     - 0.93%
      - 3%
-     - 1.85% (13.0 mV)
+     - 2.07% (14.5 mV)
 
 
 Power
 =====
 
 Sign-off's power check runs the sustained workload on the final netlist with sign-off's parasitics at the typical
-corner. The table groups its figures for release 2.2, and release 3.0's come from its sign-off.
+corner. The table groups its figures for release 3.0.
 
-.. list-table:: Power on the workload, run w6
+.. list-table:: Power on the workload, run z1
    :header-rows: 1
 
    * - Group
@@ -701,23 +702,23 @@ corner. The table groups its figures for release 2.2, and release 3.0's come fro
      - 58.3%
    * - Clock tree
      - ``clock_power_mw``
-     - 6.84
-     - 7.8%
+     - 6.58
+     - 7.5%
    * - Registers
      - ``sequential_power_mw``
-     - 17.67
-     - 20.1%
+     - 17.76
+     - 20.2%
    * - Other logic
      - ``combinational_power_mw``
-     - 12.14
-     - 13.8%
+     - 12.30
+     - 14.0%
    * - Total
      - ``power_mw``
-     - 87.84
+     - 87.85
      - 100%
 
 Both analyses count each SRAM at its Liberty power on the workload plus 4 mW. The SRAM views carry internal and
-leakage power, which the power analysis uses (15.20 mW for the nine SRAMs in run w6). The limits give 4 mW per SRAM
+leakage power, which the power analysis uses (15.20 mW for the nine SRAMs in run z1). The limits give 4 mW per SRAM
 (macro_mw in the [power] table), and sign-off adds that figure to each SRAM instance, so macro_power_mw is 15.20 + 9 x 4
 = 51.20 mW and power_mw includes it. The static IR analysis runs at that same total, so it also counts each SRAM at
 its Liberty power plus 4 mW, not at 4 mW alone. These lines of sign-off's run show it, for the first bin-buffer SRAM
@@ -725,24 +726,24 @@ and both rails (power in watts):
 
 ::
 
-    power/instances.tsv:  u_bins.u_half0.u_macro  fakeram_256x64  0.0015246754046529531  3.671569402285968e-6
-                          0.00012889999197795987  0.0016572470776736736
-    ir/VDD.tcl:           "u_bins.u_half0.u_macro" "0.005657247077673674"
+    power/instances.tsv:  u_bins.u_half0.u_macro  fakeram_256x64  0.0015246754046529531  3.961819857067894e-6
+                          0.00012889999197795987  0.0016575371846556664
+    ir/VDD.tcl:           "u_bins.u_half0.u_macro" "0.0056575371846556664"
     ir/VDD.log:           Total power      : 8.78e-02 W
     ir/VDD.log:           Supply voltage   : 7.00e-01 V
-    ir/VDD.log:           Percentage drop  : 1.10 %
+    ir/VDD.log:           Percentage drop  : 0.97 %
     ir/VSS.log:           Total power      : 8.78e-02 W
-    ir/VSS.log:           Percentage drop  : 1.15 %
+    ir/VSS.log:           Percentage drop  : 0.93 %
 
-``make power-table`` splits the power check's instance table by cell class, which shows where release 2.1 saves
-against release 2.0:
+``make power-table`` splits the power check's instance table by cell class. The table compares release 3.0 with
+release 2.0, the last release without SRAM clock gates:
 
 .. list-table:: Power by class on the workload
    :header-rows: 1
 
    * - Class
      - 2.0, run w0 (mW)
-     - 2.1, run w6 (mW)
+     - 3.0, run z1 (mW)
    * - SRAM clock pins
      - 36.00
      - 13.99
@@ -751,28 +752,27 @@ against release 2.0:
      - 36.05
    * - Scan flops
      - 17.98
-     - 17.62
+     - 17.72
    * - Clock gates
      - 0.34
-     - 0.45
+     - 0.41
    * - Clock buffers and inverters
      - 6.99
-     - 6.28
+     - 6.05
    * - Other logic
      - 12.35
-     - 12.17
+     - 12.34
    * - Leakage
      - 1.31
      - 1.29
    * - Total
      - 111.01
-     - 87.84
+     - 87.85
 
-Run w0 reads the power check of release 2.0's layout, that of run g4. Against release 2.0 (111.01 mW), release 2.1
-draws 23.17 mW less: 22.01 mW in the SRAM clock pins, 0.71 mW in the clock buffers and inverters, 0.36 mW in the scan
-flops and 0.20 mW in other logic and leakage, against 0.11 mW more in the clock gates. Each framer SRAM now takes
-0.46 to 0.48 mW of Liberty power (2.99 mW in release 2.0), each long-FFT register file 3.02 mW (6.01 mW) and each
-bin-buffer half 1.53 mW (3.00 mW).
+Run w0 reads the power check of release 2.0's layout, that of run g4. Against release 2.0, release 3.0 draws
+23.16 mW less. Of that, 22.01 mW is saved in the SRAM clock pins and 0.94 mW in the clock buffers and inverters, and
+no other class moves by more than 0.26 mW. With its 4 mW, each bin-buffer half takes 5.66 mW, each FFT register file
+7.15 to 7.16 mW and each framer SRAM 4.60 to 4.61 mW, against 7.13, 10.14 to 10.15 and 7.13 mW in release 2.0.
 The workload sends no error words, so it never clocks the timing loops' gated update stages. With error words
 arriving, those stages draw a little more.
 
@@ -791,8 +791,8 @@ The nine SRAMs are the ASAP7 kit's abstract memories, whose Liberty views are ty
 
 * The block's SS and FF Liberty carry the same SRAM timing at both corners, with a 10% derate on the SRAM views.
 * The SRAMs' 50 ps input hold applies at FF as well, which is why each SRAM clock pin leads the registers that launch
-  into its port by 80 +/- 10 ps at SS (74.9 to 86.2 ps at SS and 46.7 to 52.1 ps at FF on the layout of run w5, see
-  Insertion delay).
+  into its port by 80 +/- 10 ps at SS (75.1 to 81.6 ps at SS and 40.4 to 45.0 ps at FF in run z1, see Insertion
+  delay).
 * The views' power is that of the typical corner, and sign-off adds 4 mW to each SRAM (see Power).
 * Every figure that rests on these views is an estimate. When real memory views replace them, the SRAM clock offset
   and the SRAM paths must be timed again. With real memories the saving of the SRAM clock gates and the lead must be
@@ -858,18 +858,18 @@ the other half stays for jitter and the chip's own tree. Each check is held to h
 kind over the two clocks: 5 ps for hold (10 ps) and 15 ps for setup (30 ps on core_clk). On sign-off's own parasitics
 nothing differs but the port budgets' reference register, so every check there is held to 5 ps. The readback reads
 the uncertainties from the limits file and derives the tolerances as it runs. The views' constraints name the
-register nearest the mean clock arrival on the views' parasitics as the port budgets' reference, at SS. On release
-2.1's layout these are u_regs.g_weight[108].entry_q[2] for core_clk and u_axil.w_data[17] for axil_clk. Sign-off's
-session names u_rotator.pipe_align3[2] for core_clk, whose clock the timer puts 1.05 ps earlier. Chosen on
+register nearest the mean clock arrival on the views' parasitics as the port budgets' reference, at SS. Chosen on
 unextracted wires, the first views of release 2.0 named one whose clock sign-off's extraction put 5.1 ps off the
 mean.
 
-On release 2.1's layout (run w5, after its sign-off run w6) the readback passes all 16 timing checks, with the
-largest difference 1.05 ps on both parasitics (shift mode, setup at SS, 262.75 ps against sign-off's 263.80 ps). The
-views delivered with release 2.1 carried the layout tool's own extraction, which reads about 11% more wire
-capacitance than sign-off's. On those views the same check read 12.54 ps below sign-off, within the 15 ps
-tolerance, and their SS model's clock-to-output reaches 560.86 ps against 552.89 ps now. Release 2.0's largest
-difference on the views' SPEF was 7.45 ps.
+No readback of release 3.0's views is recorded, so run ``make views-readback`` on them before you rely on their
+models. The last recorded readback is that of release 2.1's layout (run w5, against its sign-off run w6). There the
+views' constraints named u_regs.g_weight[108].entry_q[2] for core_clk and u_axil.w_data[17] for axil_clk, and
+sign-off's session named u_rotator.pipe_align3[2] for core_clk, whose clock the timer put 1.05 ps earlier. The
+readback passed all 16 timing checks, with the largest difference 1.05 ps on both parasitics (shift mode, setup at
+SS, 262.75 ps against sign-off's 263.80 ps). The views first delivered with release 2.1 carried the layout tool's own
+extraction, which reads about 11% more wire capacitance than sign-off's, and on them the same check read 12.54 ps
+below sign-off, within the 15 ps tolerance.
 
 Scan has 16 chains. Chain 0 holds the axil_clk flops and chains 1 to 15 hold the core_clk flops. For shift, set
 scan_en and test_mode high and run both clocks at 100 MHz.
