@@ -3,9 +3,14 @@
 #
 # views_readback.sh VIEWS_DIR
 # Reads the hand-off views in fresh sessions: the layout tool places the abstract with
-# both models, and the timer times the netlist and constraints in each mode at each
-# corner, on sign-off's parasitics and on the views' own. Writes what was read to VIEWS_DIR/readback.txt and
-# exits 1 on any fault.
+# both models, and the timer times the views' netlist and constraints in each mode at each
+# corner. Each worst slack is compared with sign-off's three times:
+#   (a) on sign-off's parasitics, which tests the netlist and the constraints alone
+#   (b) on the views' own SPEF, which sign-off's extraction writes as well, so this checks
+#       the file as written and not the extraction
+#   (c) on the layout tool's own extraction of the final layout, which is independent of
+#       sign-off's and so tests the wires that (b) takes on trust
+# Writes what was read to VIEWS_DIR/readback.txt and exits 1 on any fault.
 
 views="${1:?views folder}"
 build="${BUILD:-build/flow}"
@@ -16,6 +21,7 @@ signoff_parasitics="${SIGNOFF_PARASITICS:-build/signoff/kura_fcrx_900ps_compact/
 # the driver that the limits give every port
 driver="${DRIVER:-BUFx2_ASAP7_75t_L}"
 work="${WORK:-$build/readback}"
+database="${FINAL_DB:-$build/final/kura_fcrx.odb}"
 export PLATFORM_DIR="${PLATFORM_DIR:?kit folder}"
 
 # Derive the tolerances from the specification's clock uncertainty. A chip that times the
@@ -38,6 +44,16 @@ PY
 hold_tolerance="${tolerances% *}"
 setup_tolerance="${tolerances#* }"
 reproduce_tolerance="$hold_tolerance"
+
+# Plant a tighter tolerance on (c) for the self-test, which must then see (c) fail. The
+# variable can only tighten, so that no run passes on it that would fail without it.
+independent_hold_tolerance="$hold_tolerance"
+independent_setup_tolerance="$setup_tolerance"
+planted="${SELFTEST_INDEPENDENT_TOLERANCE:-}"
+if [ -n "$planted" ]; then
+    independent_hold_tolerance=$(awk -v a="$planted" -v b="$hold_tolerance" 'BEGIN { print (a + 0 < b + 0) ? a : b }')
+    independent_setup_tolerance=$(awk -v a="$planted" -v b="$setup_tolerance" 'BEGIN { print (a + 0 < b + 0) ? a : b }')
+fi
 
 mkdir -p "$work"
 out="$views/readback.txt"
@@ -121,6 +137,35 @@ grep "^readback: SPEF" "$work/readback.txt"
 # place the abstract with both models in the layout tool
 VIEWS="$views" WORK="$work" session layout $layout scripts/views_readback.tcl
 
+# extract the final layout in the layout tool, apart from sign-off's extraction
+independent_spef="$work/kura_fcrx_layout.spef"
+rm -f "$independent_spef"
+if [ -s "$database" ]; then
+    FINAL_DB="$database" SPEF="$independent_spef" session extraction $layout scripts/views_extraction.tcl
+else
+    say "FAIL no final layout at $database"
+    status=1
+fi
+
+# compare its capacitance with sign-off's, on the nets that both files hold
+python3 - "$signoff_parasitics/SS.spef" "$independent_spef" >> "$work/readback.txt" <<'EOF'
+import sys
+totals = []
+for path in sys.argv[1:]:
+    try:
+        with open(path) as spef:
+            totals.append({line.split()[1]: float(line.split()[2]) for line in spef if line.startswith("*D_NET")})
+    except OSError as error:
+        print(f"readback: SPEF layout tool's extraction not compared: {error}")
+        sys.exit(0)
+signoff, layout = totals
+shared = signoff.keys() & layout.keys()
+ratio = sum(layout[net] for net in shared) / sum(signoff[net] for net in shared)
+print(f"readback: SPEF layout tool's extraction {len(layout)} nets, {sum(layout.values()):.3f} pF in all, "
+      f"{100 * (ratio - 1):+.1f}% against sign-off's SS file on the {len(shared)} nets that both hold")
+EOF
+grep "^readback: SPEF layout" "$work/readback.txt"
+
 # run-time copies of the kit's sequential views for the timer
 # The kit's clock gates give their CLK to GCLK arc the condition "(ENA) + (!ENA * SE)".
 # With scan_en held at 1 by case analysis the timer then passes no clock edge through a
@@ -143,11 +188,11 @@ for corner in SS FF; do
     done
 done
 
-# time the netlist in each mode at each corner in the timer, first with sign-off's
-# parasitics, then with the views' own, both with the inputs driven as sign-off drives
-# them. The views carry no driving cell, so that you set your own, and a session without
-# one would measure the driver's delay on paths from the inputs together with the views'
-# parasitics, which is what the second session judges.
+# time the netlist in each mode at each corner in the timer on each of the three sets of
+# parasitics, always with the inputs driven as sign-off drives them. The views carry no
+# driving cell, so that you set your own, and a session without one would measure the
+# driver's delay on paths from the inputs together with the parasitics under test. The
+# kit has one set of extraction rules, so the layout tool's one file serves both corners.
 for corner in ss ff; do
     upper=$(echo $corner | tr a-z A-Z)
     for mode in func shift; do
@@ -156,16 +201,28 @@ for corner in ss ff; do
             session "timer_${mode}_${corner}_signoff" $timer scripts/views_timing.tcl
         SEQ_LIBERTY="$liberty" VIEWS="$views" CORNER=$corner MODE=$mode TOOL=views DRIVER="$driver" \
             session "timer_${mode}_$corner" $timer scripts/views_timing.tcl
+        SEQ_LIBERTY="$liberty" VIEWS="$views" CORNER=$corner MODE=$mode TOOL=layout-extraction \
+            SPEF="$independent_spef" DRIVER="$driver" \
+            session "timer_${mode}_${corner}_layout" $timer scripts/views_timing.tcl
     done
 done
 
 # compare with sign-off's figures
-# With sign-off's parasitics and driver, the netlist and the constraints must give
-# sign-off's slack within reproduce_tolerance. With the views' own parasitics the
-# difference also holds whatever the views' SPEF adds, and is held to extraction_tolerance.
+# On sign-off's parasitics and driver (a), the netlist and the constraints must give
+# sign-off's slack within reproduce_tolerance. On the views' SPEF (b) and on the layout
+# tool's extraction (c) the difference also holds whatever the wires add, and is held to
+# the tolerance of its kind.
+say "(a) sign-off's parasitics: the views' netlist and constraints against sign-off's"
+say "(b) the views' SPEF, written by sign-off's extraction: the file as written"
+say "(c) the layout tool's extraction of the final layout: wires extracted apart from sign-off"
 slack() {
     sed -n "s/^readback: $1 $2 $3 $4 worst \(-*[0-9.]*\) ps$/\1/p" "$work/readback.txt" | head -n 1
 }
+compare() {
+    awk -v a="$1" -v b="$2" -v t="$3" \
+        'BEGIN { d = a - b; printf "%+.2f ps, %s", d, (d <= t && -d <= t) ? "within" : "beyond" }'
+}
+: > "$work/differences.txt"
 for corner in ss ff; do
     for mode in func shift; do
         for check in setup hold; do
@@ -173,24 +230,47 @@ for corner in ss ff; do
                 "$signoff_report" "${check}_slack_${mode}_$(echo $corner | tr a-z A-Z)_ns" 2>/dev/null)
             reproduced=$(slack signoff-parasitics $mode $corner $check)
             viewed=$(slack views $mode $corner $check)
-            if [ -z "$signoff" ] || [ -z "$reproduced" ] || [ -z "$viewed" ]; then
-                say "FAIL $mode $corner $check: no slack from sign-off ('$signoff'), from the timer on sign-off's parasitics ('$reproduced') or on the views' ('$viewed')"
+            extracted=$(slack layout-extraction $mode $corner $check)
+            if [ -z "$signoff" ]; then
+                say "FAIL $mode $corner $check: no slack in sign-off's report"
                 status=1
                 continue
             fi
-            first=$(awk -v a="$reproduced" -v b="$signoff" -v t="$reproduce_tolerance" \
-                'BEGIN { d = a - b; printf "%+.2f ps, %s", d, (d <= t && -d <= t) ? "within" : "beyond" }')
             extraction_tolerance=$([ $check = setup ] && echo "$setup_tolerance" || echo "$hold_tolerance")
-            second=$(awk -v a="$viewed" -v b="$signoff" -v t="$extraction_tolerance" \
-                'BEGIN { d = a - b; printf "%+.2f ps, %s", d, (d <= t && -d <= t) ? "within" : "beyond" }')
-            say "$mode $corner $check: sign-off $signoff ps; timer on sign-off's parasitics $reproduced ps ($first $reproduce_tolerance ps);" \
-                "timer on the views' parasitics $viewed ps ($second $extraction_tolerance ps)"
-            case "$first$second" in
-                *beyond*) status=1 ;;
-            esac
+            independent_tolerance=$([ $check = setup ] && echo "$independent_setup_tolerance" || echo "$independent_hold_tolerance")
+            line="$mode $corner $check: sign-off $signoff ps"
+            for comparison in a b c; do
+                case $comparison in
+                    a) value="$reproduced" tolerance="$reproduce_tolerance" ;;
+                    b) value="$viewed" tolerance="$extraction_tolerance" ;;
+                    c) value="$extracted" tolerance="$independent_tolerance" ;;
+                esac
+                if [ -z "$value" ]; then
+                    line="$line; ($comparison) FAIL no slack from the timer"
+                    status=1
+                    continue
+                fi
+                result=$(compare "$value" "$signoff" "$tolerance")
+                line="$line; ($comparison) $value ps ($result $tolerance ps)"
+                echo "$comparison $mode $corner $check $value $signoff" >> "$work/differences.txt"
+                case "$result" in
+                    *beyond*) status=1 ;;
+                esac
+            done
+            say "$line"
         done
     done
 done
+
+# largest difference of each comparison
+for comparison in a b c; do
+    awk -v c=$comparison '$1 == c { d = $5 - $6; if (!n++ || (d < 0 ? -d : d) > (w < 0 ? -w : w)) { w = d; at = $2 " " $3 " " $4 } }
+        END { if (n) printf "(%s) largest difference %+.2f ps, %s\n", c, w, at; else printf "(%s) FAIL no slack to compare\n", c }' \
+        "$work/differences.txt" | while read -r line; do say "$line"; done
+done
+if [ -n "$planted" ]; then
+    say "self-test: (c) held to $independent_setup_tolerance ps setup and $independent_hold_tolerance ps hold, planted by SELFTEST_INDEPENDENT_TOLERANCE"
+fi
 
 if [ $status -eq 0 ]; then
     say "pass"
