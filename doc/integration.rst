@@ -848,20 +848,27 @@ budgets). Check the files that you receive against manifest.tsv.
 ``make views-readback`` reads the views back in fresh sessions. It checks that every view is present, that neither
 SDC holds a driving cell and that each model was written from its own corner alone, and it compares the two SPEF files
 net by net. It places the abstract with both models in an empty die, and it times the netlist in each mode at each
-corner, once on sign-off's parasitics and once on the views' SPEF, both with the BUFx2_ASAP7_75t_L driver that
-sign-off puts on every input. The results go to readback.txt in the same folder.
+corner three times, always with the BUFx2_ASAP7_75t_L driver that sign-off puts on every input, and compares each
+worst slack with sign-off's:
+
+* (a) on sign-off's parasitics, which tests the netlist and the constraints,
+* (b) on the views' SPEF, which sign-off's extraction also writes, so this checks the file as written,
+* (c) on the layout tool's own extraction of the final layout, which is independent of sign-off's extraction, so
+  this checks the wires of the views' SPEF against a second extractor.
+
+The results go to readback.txt in the same folder.
 
 The tolerances come from the specification's clock uncertainty, which is set aside for what the block's timing
 does not model. A chip that times the block from its views may lose at most half of it to the views' error, so that
 the other half stays for jitter and the chip's own tree. Each check is held to half the smallest uncertainty of its
-kind over the two clocks: 5 ps for hold (10 ps) and 15 ps for setup (30 ps on core_clk). On sign-off's own parasitics
-nothing differs but the port budgets' reference register, so every check there is held to 5 ps. The readback reads
-the uncertainties from the limits file and derives the tolerances as it runs. The views' constraints name the
-register nearest the mean clock arrival on the views' parasitics as the port budgets' reference, at SS. On release
-2.1's layout these are u_regs.g_weight[108].entry_q[2] for core_clk and u_axil.w_data[17] for axil_clk. Sign-off's
-session names u_rotator.pipe_align3[2] for core_clk, whose clock the timer puts 1.05 ps earlier. Chosen on
-unextracted wires, the first views of release 2.0 named one whose clock sign-off's extraction put 5.1 ps off the
-mean.
+kind over the two clocks: 5 ps for hold (10 ps) and 15 ps for setup (30 ps on core_clk), in (b) and in (c). On
+sign-off's own parasitics (a) nothing differs but the port budgets' reference register, so every check there is held
+to 5 ps. The readback reads the uncertainties from the limits file and derives the tolerances as it runs. The views'
+constraints name the register nearest the mean clock arrival on the views' parasitics as the port budgets' reference,
+at SS. On release 2.1's layout these are u_regs.g_weight[108].entry_q[2] for core_clk and u_axil.w_data[17] for
+axil_clk. Sign-off's session names u_rotator.pipe_align3[2] for core_clk, whose clock the timer puts 1.05 ps earlier.
+Chosen on unextracted wires, the first views of release 2.0 named one whose clock sign-off's extraction put 5.1 ps
+off the mean.
 
 On release 2.1's layout (run w5, after its sign-off run w6) the readback passes all 16 timing checks, with the
 largest difference 1.05 ps on both parasitics (shift mode, setup at SS, 262.75 ps against sign-off's 263.80 ps). The
