@@ -17,9 +17,9 @@ constraints are those of 1.0 with the patches in eco/ applied.
 Runs g1 and later are the 900 ps grade (release 2.0), a new implementation of release 1.1's function from RTL with
 core_clk at 0.9 ns. Their WNS is at 0.9 ns. Runs w0 and later are release 2.1, the grade's power recovery, on the same
 period and outline. Runs v1 and x1 and later are release 2.2, ECO 2 on release 2.1's routed database: v1 is the
-WINDOW reset sweep on 2.1's RTL, and v2 the views' readback study. Run d1 measures the cell density of release 2.2's
-placed database, ahead of release 3.0's smaller outline, and run q1 is the equivalence check's negative control on
-release 2.2's layout.
+WINDOW reset sweep on 2.1's RTL, and v2 the views' readback study. Run v3 is the views' readback of release 3.0 with
+an independent extraction. Run d1 measures the cell density of release 2.2's placed database, ahead of release 3.0's
+smaller outline, and run q1 is the equivalence check's negative control on release 2.2's layout.
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +425,16 @@ release 2.2's layout.
      - 0 (sign-off)
      - 10,421
      - :doc:`w7_release`
+   * - v3
+     - bf71457
+     - make views-readback with the layout tool's independent extraction as a third comparison, on release 3.0's views and final layout against its sign-off: 24 of 24, largest difference 3.40 ps on the views' SPEF and 7.59 ps on the independent extraction (+10.9% capacitance); fails with its tolerance planted at 0.1 ps
+     - +36.8
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 (sign-off)
+     - not read
+     - :doc:`v3_views_readback_independent`
    * - v2
      - f2dabe0
      - make views and make views-readback on w5's layout against w6: the views' SPEF equals sign-off's, readback 16 of 16, largest difference 1.05 ps (12.54 ps before)
