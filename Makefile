@@ -260,7 +260,8 @@ power-table-selftest:
 
 .PHONY: power-table power-table-selftest
 
-# whole sign-off of release 3.0 and the project's own checks
+# whole sign-off of release 3.0, the project's own checks and their self-tests, and the equivalence proof of the
+# final netlist with its two negative controls
 signoff: views
 	@status=0; \
 	signoff run $(CONFIG) || status=1; \
@@ -272,6 +273,8 @@ signoff: views
 	scripts/check_floorplan.py --def $(BUILD)/final/kura_fcrx.def --chains $(BUILD)/cts/scan_chains.json \
 	    --settings flow/settings --netlist $(BUILD)/synth/kura_fcrx.v --limits signoff/kura_fcrx_900ps_compact.limits.toml \
 	    || status=1; \
+	$(MAKE) --no-print-directory final-equivalence || status=1; \
+	$(MAKE) --no-print-directory -j 2 equivalence-negative || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: all passed"; else echo "signoff: FAILED"; fi; \
 	exit $$status
 
