@@ -15,6 +15,20 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# repair setup on the placement's estimates, so that the placed design meets the period at SS with
+# ideal clocks, its scan flops and clock gates, the derates and the uncertainty, before the clock
+# tree is built: without it, release 3.0's placements missed by 20 to 52 ps and only the tree's
+# repair closed them
+# The scan ports' paths are left to the repair after the tree, where the chains stand in leaf
+# order: the scan outputs' budgets are those of shift mode, which the ideal clocks here do not
+# bound, and the chains' last links are rewired there.
+estimate_parasitics -placement
+set_false_path -from [get_ports {scan_in* scan_en test_mode}]
+set_false_path -to [get_ports scan_out*]
+repair_timing -setup -setup_margin $place_setup_margin
+read_sdc constraints/flow.sdc
+global_connect
+
 detailed_placement -max_displacement $max_displacement
 check_placement
 

@@ -10,5 +10,8 @@
 set placement_density 0.65
 set placement_seed 1
 
+# setup margin of the repair after placement (ps), clocks still ideal
+set place_setup_margin 0
+
 # detailed placement may move a cell this far, in microns
 set max_displacement 20
