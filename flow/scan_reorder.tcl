@@ -84,9 +84,13 @@ proc scan_chains_in_db {in_port out_port count} {
 }
 
 # Return the input pin or port, on the net that the last flop drives, where the path to
-# the scan output port begins: the first point behind which only that path lies.
+# the scan output port begins: the first point behind which only that path lies and which
+# passes an even number of inverters to the port. A repair can hang the port's path on a
+# functional inverter of the last flop's output, and a tap behind that inverter would leave
+# the rewired chain with an odd number of inverters.
 proc scan_out_tap {out_bterm} {
     set tap $out_bterm
+    set inverted 0
     set net [$out_bterm getNet]
     while 1 {
         set driver [$net getFirstOutput]
@@ -94,9 +98,11 @@ proc scan_out_tap {out_bterm} {
             error "scan: [$out_bterm getName] has no driver"
         }
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)} $master]} {
             return $tap
         }
+        set inverted [expr {$inverted ^ [string match INV* $master]}]
         set input [$inst findITerm A]
         set upstream [$input getNet]
         set loads 0
@@ -105,7 +111,9 @@ proc scan_out_tap {out_bterm} {
                 incr loads
             }
         }
-        set tap $input
+        if {!$inverted} {
+            set tap $input
+        }
         if {$loads + [llength [$upstream getBTerms]] > 1} {
             return $tap
         }
