@@ -32,20 +32,20 @@ kura_fcrx_900ps,timed_endpoints,58658
 kura_fcrx_900ps,wire_length_um,436731
 kura_fcrx_900ps_compact,bench_cycles,15153
 kura_fcrx_900ps_compact,bench_msps,750
-kura_fcrx_900ps_compact,cell_area_um2,10290.2
+kura_fcrx_900ps_compact,cell_area_um2,10305.1
 kura_fcrx_900ps_compact,core_area_um2,29492.3
 kura_fcrx_900ps_compact,die_area_um2,30254.5
 kura_fcrx_900ps_compact,excepted_endpoints,5003
 kura_fcrx_900ps_compact,exceptions,7
 kura_fcrx_900ps_compact,grade_msps,833.333
-kura_fcrx_900ps_compact,hold_slack_ns,0.008007
+kura_fcrx_900ps_compact,hold_slack_ns,0.007909
 kura_fcrx_900ps_compact,max_delays_ns,4.5
 kura_fcrx_900ps_compact,period_ns,0.9
-kura_fcrx_900ps_compact,power_mw,87.8493
-kura_fcrx_900ps_compact,setup_slack_ns,0.036815
+kura_fcrx_900ps_compact,power_mw,88.3524
+kura_fcrx_900ps_compact,setup_slack_ns,0.041938
 kura_fcrx_900ps_compact,synth_cells,57000
 kura_fcrx_900ps_compact,timed_endpoints,58670
-kura_fcrx_900ps_compact,wire_length_um,426505
+kura_fcrx_900ps_compact,wire_length_um,432193
 kura_fcrx_900ps_eco2,bench_cycles,15153
 kura_fcrx_900ps_eco2,bench_msps,750
 kura_fcrx_900ps_eco2,cell_area_um2,10423
