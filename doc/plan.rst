@@ -1237,6 +1237,15 @@ tightest gcells are on M4 at the pin edge of stage 3's delay line, where the pin
 free tracks), and on M2 in the IFFT logic near the west edge (up to 177%). Detailed routing of run y6 ends with no
 marker.
 
+Setup is repaired after placement, with ideal clocks and the flow's constraints: the scan flops and clock gates, the
+5% derates and the setup uncertainty. Without that repair the placements of runs y1 to y7 missed the period by 20
+to 52 ps at SS, and only the repair after the tree closed them. With it (run y8) the placed design meets the period
+with +15.3 ps, before the tree is built; the repair resizes 7,074 cells (4,749 of them to SLVT), adds 168 buffers and
+removes 389, and the SLVT share of the routed layout is 11.8% against 11.2% without it. The scan ports' paths are
+left to the repair after the tree, where the chains are reordered: a repair can hang a scan output's path on a
+functional inverter of the last flop's output, so the reordering takes the output's tap where an even number of
+inverters lies between it and the port.
+
 Clock tree
 ----------
 

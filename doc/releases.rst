@@ -95,10 +95,11 @@ Release 3.0
 Release 3.0 implements release 2.2's function again from RTL in a smaller outline. Its configuration,
 ``signoff/kura_fcrx_900ps_compact.toml``, is that of the 900 ps grade with the locked compact limits, which hold the
 die's bounding box to 30,400 um\ :sup:`2` in place of 34,000. ``make signoff`` at HEAD builds and signs 3.0 alone.
-The layout of run y6 is signed off by run z1 (SIGNOFF PASS, 28 checks passed); the README gives its figures against
-the targets.
+The layout of run y8 is signed off by run z4 (SIGNOFF PASS, 28 checks passed); the README gives its figures against
+the targets. The earlier layout of run y6 was signed off too (run z1, and the release run z2 on a5543a5); release
+3.0 moved to y8's layout, which repairs setup after placement.
 
-What changed for the layout (plan, "Area recovery of the 900 ps grade (release 3.0)"; runs y1 to y6):
+What changed for the layout (plan, "Area recovery of the 900 ps grade (release 3.0)"; runs y1 to y8):
 
 * The outline comes from the die limit: 213.030 x 142.020 um, 30,254.5 um\ :sup:`2`, so synthesis's cells and macros
   start at 60.46% of the core L. The floorplan check's area ceiling (62%) and utilization window (59.5% to 68.5%)
@@ -106,24 +107,27 @@ What changed for the layout (plan, "Area recovery of the 900 ps grade (release 3
 * An SRAM whose M4 pin column holds an M5 track moves west by at most 0.047 um. With a track through stage 1's pin
   column, beside the 11.46 um corner channel, the router left 258 markers (run y1); with the rule, none (run y4).
 * The SRAM clock tree is built of SLVT buffers, because the shorter register tree (256.6 ps of insertion at SS) left
-  the LVT tree's leads at 68.6 to 77.4 ps; the clock report of z1's layout gives 75.1 to 81.6 ps at SS.
+  the LVT tree's leads at 68.6 to 77.4 ps; the clock report of y8's layout gives 74.5 to 86.8 ps at SS.
 * The placer's density, padding, layer adjustments and strap pitches stay release 2.2's, each with its reason in
   flow/settings; IR drop is 0.97%, against 1.15% in 2.2.
+* Setup is repaired after placement, so that the placed design meets the period at SS with ideal clocks before the
+  tree (+15.3 ps, run y8), and the scan reordering keeps an even number of inverters on the path to each scan
+  output.
 
-3.0 against 2.2, from runs z1 and x2: die 30,254.5 against 33,804 um\ :sup:`2`; power 87.85 mW against 87.85;
-setup at SS +36.8 ps against +39.0 (func); hold at FF +8.0 ps against +6.9; placed cells 61,897 against 63,523;
-cell area 10,290 against 10,423 um\ :sup:`2`; wire 426,505 um; SLVT share 11.2% against 10.6%; clock-path slew
-49.6 ps against 48.3 at SS.
+3.0 against 2.2, from runs z4 and x2: die 30,254.5 against 33,804 um\ :sup:`2`; power 88.35 mW against 87.85;
+setup at SS +41.9 ps against +39.0 (func); hold at FF +7.9 ps against +6.9; placed cells 62,024 against 63,523;
+cell area 10,305 against 10,423 um\ :sup:`2`; wire 432,193 um; SLVT share 11.8% against 10.6%; clock-path slew
+48.5 ps against 48.3 at SS; SRAM clock leads 74.5 to 86.8 ps against 74.9 to 86.2 at SS.
 
 Open in 3.0, and known weaknesses:
 
 * Power and IR drop rest on the kit's abstract SRAM views, which have no layout and carry each SRAM at Liberty's
   power plus the specification's 4 mW, so both are estimates, as in every release since 1.0.
-* 61,897 placed cells against the plan's 53,000, within the ceiling of 106,000.
+* 62,024 placed cells against the plan's 53,000, within the ceiling of 106,000.
 * Sign-off's DRC ran the deck on 66 of the die's 330 windows (a sampled check), and its LVS traces metal and vias to
   the cells' pins without extracting devices, because the kit has no LVS deck. The router's own check of the whole
   layout found no marker.
-* Sign-off's RTL check rests 1,124 of its 43,394 compare points on 20,000 random cycles, not on a proof; the
+* Sign-off's RTL check rests 1,120 of its 43,394 compare points on 20,000 random cycles, not on a proof; the
   equivalence checker proves the whole layout netlist equal to the RTL.
 * The equivalence proof takes a clear or preset that ends at a clock edge as settled (race: hold), and holds scan_en
   at 0 but not test_mode; both negative controls' counterexamples set test_mode to 1. Its controls refute faults

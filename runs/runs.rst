@@ -22,7 +22,8 @@ an independent extraction. Run d1 measures the cell density of release 2.2's pla
 smaller outline, and run q1 is the equivalence check's negative control on release 2.2's layout.
 
 Runs y1 and later are release 3.0, the 900 ps grade implemented again from RTL in the compact outline: y1 to y6 are
-its layouts (y7's final DEF is y6's), z1 its whole sign-off, and a1 the rebuild of release 2.2 in a fresh clone with no locked files beside it.
+its layouts (y7's final DEF is y6's; y8 is release 3.0's), z1 and z4 their whole sign-offs, z2 a release run on
+y6's layout that y8 superseded, and a1 the rebuild of release 2.2 in a fresh clone with no locked files beside it.
 
 .. list-table::
    :header-rows: 1
@@ -608,3 +609,33 @@ its layouts (y7's final DEF is y6's), z1 its whole sign-off, and a1 the rebuild 
      - not run
      - not read
      - :doc:`z1_signoff`
+   * - y8
+     - 9c023d1
+     - setup repair after placement: placed +15.3 ps at SS (TNS 0); routed clean; release 3.0's layout
+     - +35.0
+     - 0
+     - +7.9 (FF, after the timing ECO)
+     - 0
+     - 0 (router's own check)
+     - 10,305 (sign-off)
+     - :doc:`y1_compact_layouts`
+   * - z2
+     - a5543a5
+     - release run on y6's layout (--release): SIGNOFF PASS, 29 passed, record 18 of 18; superseded by y8's layout
+     - +36.8
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,290
+     - :doc:`z1_signoff`
+   * - z4
+     - 9cc79ad
+     - whole sign-off of y8's layout with --record: SIGNOFF PASS, 28 passed; every project check
+     - +41.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,305
+     - :doc:`z4_signoff`

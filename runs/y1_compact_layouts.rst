@@ -1,5 +1,5 @@
 ==========================================================
-Runs y1 to y6: release 3.0's layouts in the compact outline
+Runs y1 to y8: release 3.0's layouts in the compact outline
 ==========================================================
 
 Release 3.0 lays out release 2.2's RTL (rtl/ at 45edd01, equal to ECO 2's patched copy file for file) in the outline
@@ -83,7 +83,22 @@ f0a507e614302424...), so run z1's sign-off stands for it.
 The placed slack of y4 to y6 is worse than y1's because the SRAMs moved by 0.030 to 0.048 um and global placement
 followed a different course; the tree's repair closes it in every run. The placement is the same in y4, y5 and y6.
 
-What y1 to y6 decided
+Run y8: setup repair after placement
+====================================
+
+The placements of y1 to y7 missed the period at SS by 20 to 52 ps with ideal clocks (scan flops, clock gates, the
+derates and the uncertainty counted), and only the tree's repair closed them. Run y8 (commits 38374aa and 9c023d1)
+repairs setup after placement (flow/detail_place.tcl, margin 0, with the scan ports' paths left to the repair after
+the tree): the placed design meets the period with +15.3 ps (TNS 0), the repair resizing 7,074 cells (4,749 of them
+to another threshold voltage), adding 168 buffers and removing 389. A first try without the scan ports left out
+stopped at the tree stage: the repair had hung scan_out[4]'s path on a functional inverter of the last flop's output,
+and the reordering's tap behind that inverter left chain 4 with an odd number of inverters; a second, with the scan
+ports left out, stopped the same way at chain 13. The reordering now takes the tap at the first point behind which
+only the port's path lies with an even number of inverters to the port. Then: after the tree +28.8 / +6.6 ps, global
+route without overflow, 0 router markers, +35.0 / +3.5 ps routed, and after the timing ECO +35.0 / +7.9 ps. The
+final DEF (sha256 2cd5a823bbcea48b...) is signed off by run z4, and it is release 3.0's layout.
+
+What y1 to y8 decided
 =====================
 
 * An SRAM's M4 pin column must hold no M5 track. flow/macros.tcl moves an SRAM whose column holds one west by at most
@@ -94,6 +109,7 @@ What y1 to y6 decided
 * The SRAM clock tree is built of SLVT buffers (flow/settings/cts.tcl).
 * The layout settings stay release 2.2's, each with its reason written in flow/settings: the placer's density 0.65
   with no padding, the layer adjustments, the strap pitches.
+* Setup is repaired after placement, so that the placed design meets the period before the clock tree (y8).
 
 Checks at the first placement
 =============================

@@ -124,3 +124,12 @@ ones bit for bit: 2.1's sha256 1c56639316ce7e97..., 2.2's 95d7bb9156117b7e.... S
 both configurations of the clone (``--only lock``), reported it not applicable, with no locked files to compare; a
 run that judges nothing else ends SIGNOFF FAIL by sign-off's rule, which is no verdict on the release.
 No whole sign-off ran in a1: 2.2's whole sign-off with a lock beside it is run x4.
+
+Run z2: release run on y6's layout
+==================================
+
+``signoff run signoff/kura_fcrx_900ps_compact.toml --release -j 8`` on commit a5543a5, whose layout is y6's (run y7
+rebuilt it bit for bit), 29 min: SIGNOFF PASS with 29 checks passed, the record compared (18 of 18) and nothing
+open. Release 3.0 moved to the layout of run y8 afterwards, which repairs setup after placement so that the placed
+design meets the period before the clock tree, so a5543a5 is not a release; its sign-off stands as a record of
+y6's layout.
