@@ -639,3 +639,13 @@ y6's layout that y8 superseded, and a1 the rebuild of release 2.2 in a fresh clo
      - 0 (sign-off)
      - 10,305
      - :doc:`z4_signoff`
+   * - v4
+     - b3204cd
+     - views' readback of y8's layout against z4: 24 of 24 comparisons pass, largest 0.84 ps (a, b) and 7.09 ps (c, independent extraction)
+     - +41.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,305
+     - :doc:`v4_views_readback_30`
