@@ -8,13 +8,14 @@ lists what the block needs at its boundary and how software brings it up. Ports 
 Interface chapter.
 
 This page describes release 3.0, which has release 2.2's function, ports and port budgets in the compact outline,
-with core_clk at 1.11 GHz and axil_clk at 556 MHz. Its layout is that of run y6, which run z1 signed off (SIGNOFF
-PASS, 28 checks). On the workload the block draws 87.85 mW, and its worst slack is +36.8 ps for setup at SS and
-+8.0 ps for hold at FF. The figures on this page are run z1's unless another run is named.
-``make integration-figures INTEGRATION_RUN=z1`` writes the tables of power, IR drop, clock insertion, crossing slack,
-port budgets, supply straps and outline, under the titles used here, to build/flow/reports/integration.txt (and
-integration.json). It reads the final layout and the figures, logs and parasitics of sign-off's run folder, and it
-fails if a figure cannot be found. The notes of releases 1.0 to 2.2 are this page at their own commits.
+with core_clk at 1.11 GHz and axil_clk at 556 MHz. Its layout is that of run y8, which repairs setup after
+placement, and run z4 signed it off (SIGNOFF PASS, 28 checks). On the workload the block draws 88.35 mW, and its worst
+slack is +41.9 ps for setup at SS and +7.9 ps for hold at FF. The figures on this page are run z4's unless another run
+is named. ``make integration-figures INTEGRATION_RUN=z4`` writes the tables of power, IR drop, clock insertion,
+crossing slack, port budgets, supply straps and outline, under the titles used here, to
+build/flow/reports/integration.txt (and integration.json). It reads the final layout and the figures, logs and
+parasitics of sign-off's run folder, and it fails if a figure cannot be found. The notes of releases 1.0 to 2.2 are
+this page at their own commits.
 
 What release 3.0 changes for the chip
 =====================================
@@ -29,7 +30,7 @@ along its edge, the supply straps and the cells of the SRAM clock tree.
 
    * - Item
      - 2.2 (run x2)
-     - 3.0 (run z1)
+     - 3.0 (run z4)
    * - Die and LEF abstract (bounding box)
      - 225.180 x 150.120 um, 33,804 um\ :sup:`2`
      - 213.030 x 142.020 um, 30,254.5 um\ :sup:`2`
@@ -45,21 +46,21 @@ along its edge, the supply straps and the cells of the SRAM clock tree.
    * - SRAM clock tree
      - LVT buffers
      - SLVT buffers, a BUFx12f root and 8 tree buffers (BUFx12f and BUFx16f). The delay cells at the gates are
-       chosen from LVT and SLVT buffers as in release 2.2 (12 cells, BUFx8 and BUFx12f).
+       chosen from LVT and SLVT buffers as in release 2.2 (12 cells, BUFx2, BUFx4, BUFx8 and BUFx12f).
    * - SLVT share of the placed cells
      - 10.6% of 63,523
-     - 11.2% of 61,897
+     - 11.8% of 62,024
    * - 16 copies in the SoC
      - 540,864 um\ :sup:`2` of bounding box
      - 484,072 um\ :sup:`2`, about 10% less
 
 The die, notch and straps of release 3.0 are those of the tables in Outline, notch and pins and in Supply. Its SRAM
-clock tree's cells are read from the final DEF of run y6.
+clock tree's cells are read from the final DEF of run y8.
 
 The SRAM clock tree is on SLVT cells because the register tree of the compact outline is shorter, with a mean core_clk
-insertion at SS of 244.0 ps against 259.1 ps in release 2.2 (runs z1 and x2). With LVT cells the SRAM pins led their
+insertion at SS of 246.9 ps against 259.1 ps in release 2.2 (runs z4 and x2). With LVT cells the SRAM pins led their
 registers by only 68.6 to 77.4 ps (run y4), some below the 80 +/- 10 ps window that keeps the SRAM inputs within
-hold at FF. With SLVT cells every lead lies in the window at SS, at 75.1 to 81.6 ps on the final layout (run z1). The
+hold at FF. With SLVT cells every lead lies in the window at SS, at 74.5 to 86.8 ps on the final layout (run z4). The
 tree's cells count in the SLVT share, whose limit of 28% is unchanged.
 
 The pins keep their order and layer on every edge, but each group moves with the shorter edges. The table gives the
@@ -67,7 +68,7 @@ centre of the first and last pin of each group along its edge, from each release
 neighbouring pins. Release 2.2's pins are release 2.1's, which its ECO kept. The pins stand on routing tracks, so
 the pitch takes one of two values.
 
-.. list-table:: Pin positions along each edge, release 2.2 (run x2) and release 3.0 (run y6)
+.. list-table:: Pin positions along each edge, release 2.2 (run x2) and release 3.0 (run y8)
    :header-rows: 1
    :widths: 18 18 16 14 16 14
 
@@ -121,10 +122,10 @@ the pitch takes one of two values.
      - 2.160, 2.208
 
 The clocks and resets alternate on the south edge (axil_clk, axil_rst_n, core_clk, core_rst_n), about 5 um apart.
-The timing and power at the boundary change little. Against release 2.2 (run x2), release 3.0 draws the same
-87.85 mW on the workload, its worst setup slack at SS in func mode is +36.8 ps against +39.0 ps, its worst hold slack
-at FF is +8.0 ps against +6.9 ps, and its static IR drop is 0.97% against 1.15%. The clock insertion is shorter and
-the skew that your tree may leave between the two clock pins is now -19.1 ps <= d <= +24.4 ps (see Clocks).
+The timing and power at the boundary change little. Against release 2.2 (run x2), release 3.0 draws 88.35 mW on the
+workload against 87.85 mW, its worst setup slack at SS in func mode is +41.9 ps against +39.0 ps, its worst hold
+slack at FF is +7.9 ps against +6.9 ps, and its static IR drop is 0.97% against 1.15%. The clock insertion is shorter
+and the skew that your tree may leave between the two clock pins is now -24.2 ps <= d <= +21.8 ps (see Clocks).
 
 What release 2.2 changes for the chip
 =====================================
@@ -231,10 +232,10 @@ The SRAM clock pins are taken early on purpose, so that the SRAM inputs meet hol
 is fed from the core_clk pin ahead of the register tree's root buffer and ends at 12 clock gates (ICGx8DC), one
 beside each SRAM clock pin. Each gate passes an edge only in a cycle in which its port is accessed, or while scan_en
 is high, and has its own delay stage where the lead needs it. From release 3.0 on the tree's buffers are SLVT (see
-What release 3.0 changes for the chip). The tables are measured on sign-off's parasitics of run z1, and the last
+What release 3.0 changes for the chip). The tables are measured on sign-off's parasitics of run z4, and the last
 column of the first gives the mean clock arrival among sign-off's own figures.
 
-.. list-table:: Clock insertion at the registers, run z1
+.. list-table:: Clock insertion at the registers, run z4
    :header-rows: 1
 
    * - Clock, sinks
@@ -248,37 +249,37 @@ column of the first gives the mean clock arrival among sign-off's own figures.
    * - core_clk registers
      - SS
      - 14039
-     - 244.0
-     - 229.8
-     - 256.1
-     - 26.4
-     - 244.1
+     - 246.9
+     - 235.1
+     - 254.9
+     - 19.9
+     - 247.0
    * - core_clk registers
      - FF
      - 14039
-     - 148.5
-     - 137.9
-     - 157.3
-     - 19.4
-     - 148.5
+     - 151.5
+     - 141.9
+     - 157.1
+     - 15.2
+     - 151.5
    * - axil_clk registers
      - SS
      - 99
-     - 234.1
-     - 230.0
-     - 235.1
-     - 5.1
-     - 234.1
+     - 238.5
+     - 235.6
+     - 239.6
+     - 4.0
+     - 238.5
    * - axil_clk registers
      - FF
      - 99
-     - 140.8
-     - 138.1
-     - 141.9
-     - 3.8
-     - 140.8
+     - 144.3
+     - 142.7
+     - 145.3
+     - 2.6
+     - 144.3
 
-.. list-table:: Clock insertion at the SRAM clock pins (core_clk), run z1
+.. list-table:: Clock insertion at the SRAM clock pins (core_clk), run z4
    :header-rows: 1
 
    * - SRAM
@@ -289,81 +290,81 @@ column of the first gives the mean clock arrival among sign-off's own figures.
      - Ahead of core_clk's mean, FF (ps)
    * - u_bins.u_half0.u_macro
      - clk
-     - 165.9
-     - 78.1
-     - 105.6
-     - 42.9
+     - 166.6
+     - 80.3
+     - 106.1
+     - 45.3
    * - u_bins.u_half1.u_macro
      - clk
-     - 170.1
-     - 73.9
-     - 106.9
-     - 41.7
-   * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
-     - wclk
-     - 170.7
-     - 73.4
+     - 170.8
+     - 76.1
      - 107.4
-     - 41.2
+     - 44.1
+   * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
+     - wclk
+     - 171.4
+     - 75.5
+     - 108.0
+     - 43.5
    * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
      - rclk
-     - 164.5
-     - 79.5
-     - 104.9
-     - 43.6
+     - 165.1
+     - 81.8
+     - 105.4
+     - 46.0
    * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - wclk
-     - 162.9
-     - 81.1
-     - 103.4
-     - 45.1
+     - 167.2
+     - 79.7
+     - 104.7
+     - 46.7
    * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - rclk
-     - 162.8
-     - 81.2
-     - 103.3
-     - 45.3
+     - 168.2
+     - 78.7
+     - 105.0
+     - 46.5
    * - u_fft.u_stage3.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - wclk
-     - 159.5
-     - 84.5
-     - 101.1
-     - 47.4
+     - 164.3
+     - 82.6
+     - 104.8
+     - 46.6
    * - u_fft.u_stage3.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - rclk
-     - 164.7
-     - 79.3
-     - 105.3
-     - 43.3
+     - 169.6
+     - 77.2
+     - 107.6
+     - 43.9
    * - u_framer.g_antenna\[0\].u_buffer.u_macro
      - clk
-     - 161.8
-     - 82.3
-     - 103.2
-     - 45.3
+     - 166.5
+     - 80.4
+     - 106.8
+     - 44.6
    * - u_framer.g_antenna\[1\].u_buffer.u_macro
      - clk
-     - 161.9
-     - 82.1
-     - 103.4
-     - 45.2
+     - 170.6
+     - 76.3
+     - 108.1
+     - 43.4
    * - u_framer.g_antenna\[2\].u_buffer.u_macro
      - clk
-     - 163.3
-     - 80.7
-     - 105.4
-     - 43.2
+     - 162.2
+     - 84.6
+     - 104.4
+     - 47.0
    * - u_framer.g_antenna\[3\].u_buffer.u_macro
      - clk
-     - 163.1
-     - 80.9
-     - 105.1
+     - 167.1
+     - 79.8
+     - 108.0
      - 43.4
 
-The table measures each SRAM clock pin against the mean of all 14,039 core_clk registers, which it leads by 73.4 to
-84.5 ps at SS and 41.2 to 47.4 ps at FF. The tolerance of 80 +/- 10 ps at SS applies instead to each pin's lead over
-the registers that launch into its port, which the flow's clock report checks. On the final layout it gives 75.1 to
-81.6 ps at SS and 40.4 to 45.0 ps at FF (run z1).
+The table measures each SRAM clock pin against the mean of all 14,039 core_clk registers, which it leads by 75.5 to
+84.6 ps at SS and 43.4 to 47.0 ps at FF. The tolerance of 80 +/- 10 ps at SS applies instead to each pin's lead over
+the registers that launch into its port, which the flow's clock report checks. On the final layout it gives 74.5 to
+86.8 ps at SS and 42.3 to 49.3 ps at FF (run z4).
 
 Skew between the two clock pins
 -------------------------------
@@ -382,7 +383,7 @@ the reset paths between the domains with setup and hold. They already hold the b
 and 10 ps hold across the domains) and the skew of its own trees, so d is what your tree may add on top, at every
 corner.
 
-.. list-table:: Slack of the crossings in func mode, run z1
+.. list-table:: Slack of the crossings in func mode, run z4
    :header-rows: 1
 
    * - Paths
@@ -392,27 +393,27 @@ corner.
      - Bound on d (ps)
    * - core_clk to axil_clk
      - setup
-     - 362.9
-     - 574.7
-     - d >= -362.9
+     - 419.1
+     - 602.1
+     - d >= -419.1
    * - core_clk to axil_clk
      - hold
-     - 55.3
-     - 24.4
-     - d <= +24.4
+     - 54.3
+     - 21.8
+     - d <= +21.8
    * - axil_clk to core_clk
      - setup
-     - 81.4
-     - 425.8
-     - d <= +81.4
+     - 41.4
+     - 404.8
+     - d <= +41.4
    * - axil_clk to core_clk
      - hold
-     - 52.3
-     - 19.1
-     - d >= -19.1
+     - 61.6
+     - 24.2
+     - d >= -24.2
 
-For release 3.0 (run z1) this gives -19.1 ps <= d <= +24.4 ps: axil_clk may reach its pin at most 19.1 ps before
-core_clk reaches its own, and at most 24.4 ps after. The hold paths at FF set both limits. Balance the two pins as
+For release 3.0 (run z4) this gives -24.2 ps <= d <= +21.8 ps: axil_clk may reach its pin at most 24.2 ps before
+core_clk reaches its own, and at most 21.8 ps after. The hold paths at FF set both limits. Balance the two pins as
 one tree, at every corner.
 
 
@@ -466,12 +467,12 @@ built tree whose arrival is nearest the mean, at every corner.
 
 As an example, the ingress takes 350 ps of the 900 ps cycle outside the block and leaves 550 ps to the block. Your
 registers that exchange data with the block must therefore be clocked at the block's pin arrival plus the mean
-insertion of the clock (in run z1, 244.0 ps at SS and 148.5 ps at FF for core_clk, 234.1 ps and 140.8 ps for
+insertion of the clock (in run z4, 246.9 ps at SS and 151.5 ps at FF for core_clk, 238.5 ps and 144.3 ps for
 axil_clk), or the difference comes out of your part of the cycle. Every port is timed with a BUFx2_ASAP7_75t_L
 driving it and 5 fF on each output. The scan ports are timed in shift mode at 100 MHz. scan_en and test_mode are held
 constant in both modes, so they have no budget.
 
-.. list-table:: Port budgets, as the block was closed (run z1)
+.. list-table:: Port budgets, as the block was closed (run z4)
    :header-rows: 1
 
    * - Interface
@@ -578,7 +579,7 @@ obstruction inside the notch, and the notch holds no cells, wires or obstruction
 final decimator, which abuts the notch's inner vertical edge where the ingress pins are. Check that your placer treats
 the notch as free, since a bounding-box abstract would block it. The block has no pins on the notch's horizontal edge.
 
-.. list-table:: Outline, database and LEF abstract (run z1)
+.. list-table:: Outline, database and LEF abstract (run z4)
    :header-rows: 1
 
    * - Item
@@ -598,9 +599,9 @@ the notch as free, since a bounding-box abstract would block it. The block has n
      - no shape east of x = 138.456 above y = 71.010
    * - Notch
      - (138.456, 71.010) to (213.030, 142.020), 74.574 x 71.010 um
-     - 0 of 35773 pins and obstructions inside
+     - 0 of 36296 pins and obstructions inside
 
-The abstract holds 35,773 pins and obstructions, none of them in the notch. Release 2.2's outline is compared with
+The abstract holds 36,296 pins and obstructions, none of them in the notch. Release 2.2's outline is compared with
 this one in What release 3.0 changes for the chip.
 
 .. list-table:: Pins
@@ -629,7 +630,7 @@ The supply pins are the block's M9 straps, which the database holds as special w
 north. West of the notch they span the die, and under the notch they end below its floor. Connect your grid to them
 along their length.
 
-.. list-table:: Supply straps on M9, from the database (run z1)
+.. list-table:: Supply straps on M9, from the database (run z4)
    :header-rows: 1
 
    * - Net
@@ -659,11 +660,11 @@ along their length.
 
 Sign-off analyses the static IR drop from those pins inward at the workload's power (see Power) and at 0.70 V, the
 supply of the typical corner. The limit is 3% per rail. If your chip allows 3% from its bumps to any cell, the part
-left to your grid from the bumps to the block's pins is the difference below. In run z1 the IR drop figure
-(ir_drop_pct, the worse rail, VDD) is 0.97% (6.78 mV) at 87.85 mW, so 2.03% of the supply, 68% of the budget, is left
+left to your grid from the bumps to the block's pins is the difference below. In run z4 the IR drop figure
+(ir_drop_pct, the worse rail, VDD) is 0.97% (6.78 mV) at 88.35 mW, so 2.03% of the supply, 68% of the budget, is left
 to your grid.
 
-.. list-table:: Static IR drop, run z1, at 0.70 V
+.. list-table:: Static IR drop, run z4, at 0.70 V
    :header-rows: 1
 
    * - Net
@@ -677,7 +678,7 @@ to your grid.
      - 3%
      - 2.03% (14.2 mV)
    * - VSS
-     - 6.49
+     - 6.50
      - 0.93%
      - 3%
      - 2.07% (14.5 mV)
@@ -689,7 +690,7 @@ Power
 Sign-off's power check runs the sustained workload on the final netlist with sign-off's parasitics at the typical
 corner. The table groups its figures for release 3.0.
 
-.. list-table:: Power on the workload, run z1
+.. list-table:: Power on the workload, run z4
    :header-rows: 1
 
    * - Group
@@ -699,26 +700,26 @@ corner. The table groups its figures for release 3.0.
    * - SRAMs
      - ``macro_power_mw``
      - 51.20
-     - 58.3%
+     - 58.0%
    * - Clock tree
      - ``clock_power_mw``
-     - 6.58
-     - 7.5%
+     - 6.89
+     - 7.8%
    * - Registers
      - ``sequential_power_mw``
-     - 17.76
+     - 17.81
      - 20.2%
    * - Other logic
      - ``combinational_power_mw``
-     - 12.30
-     - 14.0%
+     - 12.45
+     - 14.1%
    * - Total
      - ``power_mw``
-     - 87.85
+     - 88.35
      - 100%
 
 Both analyses count each SRAM at its Liberty power on the workload plus 4 mW. The SRAM views carry internal and
-leakage power, which the power analysis uses (15.20 mW for the nine SRAMs in run z1). The limits give 4 mW per SRAM
+leakage power, which the power analysis uses (15.20 mW for the nine SRAMs in run z4). The limits give 4 mW per SRAM
 (macro_mw in the [power] table), and sign-off adds that figure to each SRAM instance, so macro_power_mw is 15.20 + 9 x 4
 = 51.20 mW and power_mw includes it. The static IR analysis runs at that same total, so it also counts each SRAM at
 its Liberty power plus 4 mW, not at 4 mW alone. These lines of sign-off's run show it, for the first bin-buffer SRAM
@@ -726,13 +727,13 @@ and both rails (power in watts):
 
 ::
 
-    power/instances.tsv:  u_bins.u_half0.u_macro  fakeram_256x64  0.0015246754046529531  3.961819857067894e-6
-                          0.00012889999197795987  0.0016575371846556664
-    ir/VDD.tcl:           "u_bins.u_half0.u_macro" "0.0056575371846556664"
-    ir/VDD.log:           Total power      : 8.78e-02 W
+    power/instances.tsv:  u_bins.u_half0.u_macro  fakeram_256x64  0.0015246754046529531  3.745960157175432e-6
+                          0.00012889999197795987  0.0016573213506489992
+    ir/VDD.tcl:           "u_bins.u_half0.u_macro" "0.005657321350649"
+    ir/VDD.log:           Total power      : 8.84e-02 W
     ir/VDD.log:           Supply voltage   : 7.00e-01 V
     ir/VDD.log:           Percentage drop  : 0.97 %
-    ir/VSS.log:           Total power      : 8.78e-02 W
+    ir/VSS.log:           Total power      : 8.84e-02 W
     ir/VSS.log:           Percentage drop  : 0.93 %
 
 ``make power-table`` splits the power check's instance table by cell class. The table compares release 3.0 with
@@ -743,7 +744,7 @@ release 2.0, the last release without SRAM clock gates:
 
    * - Class
      - 2.0, run w0 (mW)
-     - 3.0, run z1 (mW)
+     - 3.0, run z4 (mW)
    * - SRAM clock pins
      - 36.00
      - 13.99
@@ -752,26 +753,26 @@ release 2.0, the last release without SRAM clock gates:
      - 36.05
    * - Scan flops
      - 17.98
-     - 17.72
+     - 17.77
    * - Clock gates
      - 0.34
-     - 0.41
+     - 0.39
    * - Clock buffers and inverters
      - 6.99
-     - 6.05
+     - 6.40
    * - Other logic
      - 12.35
-     - 12.34
+     - 12.47
    * - Leakage
      - 1.31
-     - 1.29
+     - 1.30
    * - Total
      - 111.01
-     - 87.85
+     - 88.35
 
 Run w0 reads the power check of release 2.0's layout, that of run g4. Against release 2.0, release 3.0 draws
-23.16 mW less. Of that, 22.01 mW is saved in the SRAM clock pins and 0.94 mW in the clock buffers and inverters, and
-no other class moves by more than 0.26 mW. With its 4 mW, each bin-buffer half takes 5.66 mW, each FFT register file
+22.66 mW less. Of that, 22.01 mW is saved in the SRAM clock pins and 0.59 mW in the clock buffers and inverters, and
+no other class moves by more than 0.21 mW. With its 4 mW, each bin-buffer half takes 5.66 mW, each FFT register file
 7.15 to 7.16 mW and each framer SRAM 4.60 to 4.61 mW, against 7.13, 10.14 to 10.15 and 7.13 mW in release 2.0.
 The workload sends no error words, so it never clocks the timing loops' gated update stages. With error words
 arriving, those stages draw a little more.
@@ -791,7 +792,7 @@ The nine SRAMs are the ASAP7 kit's abstract memories, whose Liberty views are ty
 
 * The block's SS and FF Liberty carry the same SRAM timing at both corners, with a 10% derate on the SRAM views.
 * The SRAMs' 50 ps input hold applies at FF as well, which is why each SRAM clock pin leads the registers that launch
-  into its port by 80 +/- 10 ps at SS (75.1 to 81.6 ps at SS and 40.4 to 45.0 ps at FF in run z1, see Insertion
+  into its port by 80 +/- 10 ps at SS (74.5 to 86.8 ps at SS and 42.3 to 49.3 ps at FF in run z4, see Insertion
   delay).
 * The views' power is that of the typical corner, and sign-off adds 4 mW to each SRAM (see Power).
 * Every figure that rests on these views is an estimate. When real memory views replace them, the SRAM clock offset
@@ -852,10 +853,10 @@ net by net. It places the abstract with both models in an empty die, and it time
 corner three times, always with the BUFx2_ASAP7_75t_L driver that sign-off puts on every input, and compares each
 worst slack with sign-off's:
 
-* (a) on sign-off's parasitics, which tests the netlist and the constraints,
-* (b) on the views' SPEF, which sign-off's extraction also writes, so this checks the file as written,
-* (c) on the layout tool's own extraction of the final layout, which is independent of sign-off's extraction, so
-  this checks the wires of the views' SPEF against a second extractor.
+(a) on sign-off's parasitics, which tests the netlist and the constraints,
+(b) on the views' SPEF, which sign-off's extraction also writes, so this checks the file as written,
+(c) on the layout tool's own extraction of the final layout, which is independent of sign-off's extraction, so
+    this checks the wires of the views' SPEF against a second extractor.
 
 The results go to readback.txt in the same folder.
 
@@ -869,13 +870,13 @@ constraints name the register nearest the mean clock arrival on the views' paras
 at SS. Chosen on unextracted wires, the first views of release 2.0 named one whose clock sign-off's extraction put
 5.1 ps off the mean.
 
-The readback of release 3.0's views (run v3, against sign-off run z1) passed every check: 8 timing checks (func and
-shift, SS and FF, setup and hold), each compared three ways. The largest differences from sign-off are +3.40 ps in
-(a) and in (b) (shift mode, setup at FF; the views choose the port budgets' reference register at SS, sign-off at
-each corner) and -7.59 ps in (c) (shift mode, setup at SS). The layout tool's own extraction reads 10.9% more wire
-capacitance than sign-off's, as run v2 found on release 2.1, where the same comparison read 12.54 ps below sign-off.
-The views' SPEF is sign-off's extraction, so (b) repeats (a) and checks the file as written; (c) is the independent
-comparison.
+The readback of release 3.0's views (run v4, against sign-off run z4) passed every check: 8 timing checks (func and
+shift, SS and FF, setup and hold), each compared three ways. The largest differences from sign-off are -0.84 ps in
+(a) and in (b) (setup at FF, in func and shift mode alike, since the views choose the port budgets' reference
+register at SS and sign-off at each corner) and -7.09 ps in (c) (shift mode, setup at SS). The layout tool's own
+extraction reads 10.6% more wire capacitance than sign-off's, as run v2 found on release 2.1, where the same
+comparison read 12.54 ps below sign-off. The views' SPEF is sign-off's extraction, so (b) repeats (a) and checks the
+file as written, and (c) is the independent comparison.
 
 Scan has 16 chains. Chain 0 holds the axil_clk flops and chains 1 to 15 hold the core_clk flops. For shift, set
 scan_en and test_mode high and run both clocks at 100 MHz.
