@@ -2,12 +2,13 @@
 Releases
 ========
 
-kura-fcrx has five signed-off releases. Release 1.0 is the block at 1.0 GHz, release 1.1 is 1.0 changed by a
+kura-fcrx has six signed-off releases. Release 1.0 is the block at 1.0 GHz, release 1.1 is 1.0 changed by a
 metal-only ECO so that the port handshakes fall at clock edges when a reset is asserted, release 2.0 is release 1.1's
 function implemented again from RTL at 0.9 ns (1.11 GHz), the 900 ps grade, release 2.1 is the 900 ps grade with its
 power recovered, and release 2.2 is 2.1 changed by ECO 2 so that the window table holds exactly the WINDOW writes
-answered OKAY when a core reset cuts one off. Each release is one commit with its own tag, and you rebuild and sign it
-from that commit in a fresh clone. HEAD holds release 3.0, which is in progress. This chapter gives what each release
+answered OKAY when a core reset cuts one off, and release 3.0 is 2.2's function implemented again from RTL in an outline
+with 10% less die. Each release is one commit with its own tag, and you rebuild and sign it
+from that commit in a fresh clone. HEAD holds release 3.0 and the records made after it. This chapter gives what each release
 changed, its measured figures with the runs that produced them, what it closed and what it leaves open. Every run
 named here has its row in the table of runs (Runs) and its record beside it.
 
@@ -52,12 +53,18 @@ named here has its row in the table of runs (Runs) and its record beside it.
      - x2
      - x3
      - x4 (2 hours 18 minutes)
+   * - 3.0
+     - 96622d4
+     - The 900 ps grade in the compact outline: 2.2's function from RTL in 30,254.5 um\ :sup:`2` of die
+     - z4
+     - z5
+     - z6 (about 1 hour 20 minutes)
 
 
 Rebuilding a release
 ====================
 
-HEAD holds the release in progress, not the earlier ones. To rebuild and sign a release, clone the repository into a
+HEAD holds release 3.0 and its later records, not the earlier releases. To rebuild and sign a release, clone the repository into a
 folder outside your checkout, check out the release's tag and run its own ``make signoff`` there::
 
     git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-1.0
@@ -74,6 +81,9 @@ folder outside your checkout, check out the release's tag and run its own ``make
 
     git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-2.2
     cd /tmp/kura-fcrx-2.2 && git checkout v2.2 && make signoff && make views-readback
+
+    git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-3.0
+    cd /tmp/kura-fcrx-3.0 && git checkout v3.0 && make signoff && make views-readback
 
 Release 1.1's ``make signoff`` builds and signs release 1.0 on the way, applies the ECO and signs 1.1, and release
 2.2's does the same for 2.1 and ECO 2. Each of these
@@ -96,7 +106,11 @@ Release 3.0 implements release 2.2's function again from RTL in a smaller outlin
 ``signoff/kura_fcrx_900ps_compact.toml``, is that of the 900 ps grade with the locked compact limits, which hold the
 die's bounding box to 30,400 um\ :sup:`2` in place of 34,000. ``make signoff`` at HEAD builds and signs 3.0 alone.
 The layout of run y8 is signed off by run z4 (SIGNOFF PASS, 28 checks passed); the README gives its figures against
-the targets. The earlier layout of run y6 was signed off too (run z1, and the release run z2 on a5543a5); release
+the targets. Release 3.0 is commit 96622d4 (local tag v3.0): the release run z5 gives SIGNOFF PASS with 29 checks
+passed, the record compared (18 of 18) and nothing open, and run z6 rebuilt it in a fresh clone with the locked
+files beside it, to the same final DEF bit for bit (sha256 2cd5a823bbcea48b...), with ``make signoff`` (sign-off,
+every project check and self-test, the equivalence proof and both negative controls) and ``make views-readback``
+passing. CI from a fresh clone with an empty HOME passed in 15 min 2 s. The earlier layout of run y6 was signed off too (run z1, and the release run z2 on a5543a5); release
 3.0 moved to y8's layout, which repairs setup after placement.
 
 What changed for the layout (plan, "Area recovery of the 900 ps grade (release 3.0)"; runs y1 to y8):

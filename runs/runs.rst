@@ -22,7 +22,7 @@ an independent extraction. Run d1 measures the cell density of release 2.2's pla
 smaller outline, and run q1 is the equivalence check's negative control on release 2.2's layout.
 
 Runs y1 and later are release 3.0, the 900 ps grade implemented again from RTL in the compact outline: y1 to y6 are
-its layouts (y7's final DEF is y6's; y8 is release 3.0's), z1 and z4 their whole sign-offs, z2 a release run on
+its layouts (y7's final DEF is y6's; y8 is release 3.0's), z1 and z4 their whole sign-offs, z5 the release run, z6 the fresh-clone rebuild and c2 CI; z2 was a release run on
 y6's layout that y8 superseded, and a1 the rebuild of release 2.2 in a fresh clone with no locked files beside it.
 
 .. list-table::
@@ -649,3 +649,33 @@ y6's layout that y8 superseded, and a1 the rebuild of release 2.2 in a fresh clo
      - 0 (sign-off)
      - 10,305
      - :doc:`v4_views_readback_30`
+   * - z5
+     - 96622d4
+     - release run of release 3.0 (--release): SIGNOFF PASS, 29 passed, record 18 of 18, nothing open
+     - +41.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,305
+     - :doc:`z5_release`
+   * - z6
+     - 96622d4
+     - make signoff and make views-readback in a fresh clone with the locked files beside it: same DEF bit for bit, SIGNOFF PASS, every project check, both negative controls, readback
+     - +41.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,305
+     - :doc:`z5_release`
+   * - c2
+     - 96622d4
+     - CI from a fresh clone with an empty HOME: passed in 15 min 2 s
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - :doc:`z5_release`
