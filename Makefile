@@ -5,7 +5,9 @@ include tools/tools.mk
 BUILD := build/flow
 KEYS := $(BUILD)/keys
 LOGS := $(BUILD)/logs
-RTL := rtl/kura_pkg.sv $(filter-out rtl/kura_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# kura_fcrx's RTL; the derivative's top file only sets its context count
+RTL_TOP_C32 := rtl/kura_fcrx_c32.sv
+RTL := rtl/kura_pkg.sv $(filter-out rtl/kura_pkg.sv $(RTL_TOP_C32),$(sort $(wildcard rtl/*.sv)))
 KIT := flow/kit.tcl
 # the sign-off configuration of the current design, the 900 ps grade in the compact outline
 CONFIG := signoff/kura_fcrx_900ps_compact.toml
