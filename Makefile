@@ -2,15 +2,31 @@
 
 include tools/tools.mk
 
-BUILD := build/flow
-KEYS := $(BUILD)/keys
-LOGS := $(BUILD)/logs
+# the product: kura_fcrx (release 3.0) or its 32-context derivative kura_fcrx_c32
+PRODUCT ?= kura_fcrx
+PRODUCTS := kura_fcrx kura_fcrx_c32
+
 # kura_fcrx's RTL; the derivative's top file only sets its context count
 RTL_TOP_C32 := rtl/kura_fcrx_c32.sv
-RTL := rtl/kura_pkg.sv $(filter-out rtl/kura_pkg.sv $(RTL_TOP_C32),$(sort $(wildcard rtl/*.sv)))
-KIT := flow/kit.tcl
-# the sign-off configuration of the current design, the 900 ps grade in the compact outline
+RTL_SHARED := rtl/kura_pkg.sv $(filter-out rtl/kura_pkg.sv $(RTL_TOP_C32),$(sort $(wildcard rtl/*.sv)))
+
+ifeq ($(PRODUCT),kura_fcrx)
+BUILD := build/flow
+RTL := $(RTL_SHARED)
+# the 900 ps grade in the compact outline
 CONFIG := signoff/kura_fcrx_900ps_compact.toml
+DESIGN_JSON := design.json
+else ifeq ($(PRODUCT),kura_fcrx_c32)
+BUILD := build/c32
+RTL := $(RTL_SHARED) $(RTL_TOP_C32)
+CONFIG := signoff/kura_fcrx_c32.toml
+DESIGN_JSON := design_c32.json
+else
+$(error PRODUCT must be one of $(PRODUCTS))
+endif
+KEYS := $(BUILD)/keys
+LOGS := $(BUILD)/logs
+KIT := flow/kit.tcl
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOOR_SETTINGS := flow/settings/floorplan.tcl flow/settings/outline.tcl
 
