@@ -7,13 +7,14 @@
 # preset that ends at a clock edge as settled before that edge, for a design whose clear
 # pins are driven by registers of the same clock and timed by removal checks. THREADS and
 # BUDGET (seconds of wall time) bound the search, 8 and 1800 by default. TRACE names a
-# VCD file in WORK_DIR for the waves of a difference.
+# VCD file in WORK_DIR for the waves of a difference. TOP names the product (kura_fcrx by default).
 
 set -eu
 database="$1"
 stages="$2"
 work="$3"
 shift 3
+top="${TOP:-kura_fcrx}"
 kit="$PLATFORM_DIR/lib/NLDM"
 
 rm -rf "$work"
@@ -40,7 +41,7 @@ for lib in $libs; do
     lib_flags="$lib_flags --lib $lib"
 done
 # shellcheck disable=SC2086
-gatesyn ref --top kura_fcrx $lib_flags --remove-port scan_out -o "$work/in/ref.v" --findings "$work/findings.txt" "$@" \
+gatesyn ref --top "$top" $lib_flags --remove-port scan_out -o "$work/in/ref.v" --findings "$work/findings.txt" "$@" \
     > "$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log"; exit 1; }
 cp -r "$stages" "$work/in/stages"
 
@@ -57,8 +58,8 @@ cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'kura_fcrx'
-verilog_design2_top: 'kura_fcrx'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [$lib_list]
 mode: replace
 golden_x: $golden_x

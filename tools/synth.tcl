@@ -1,11 +1,12 @@
 # kura-fcrx synthesis
 #
 # gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..
-# The kit folder comes from PLATFORM_DIR.
+# The kit folder comes from PLATFORM_DIR, the top from PRODUCT (kura_fcrx by default).
 
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set kit $::env(PLATFORM_DIR)
+set top [expr {[info exists ::env(PRODUCT)] ? $::env(PRODUCT) : "kura_fcrx"}]
 file mkdir $out_dir
 
 set_thread_count 4
@@ -45,7 +46,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top kura_fcrx {*}$rtl_files
+read_rtl -top $top {*}$rtl_files
 
 # keep the units as modules, so the flat netlist names each cell by its unit
 set_keep_hierarchy framer fft512 bin_buffer extractor rotator ifft32 egress timing_loops reg_file axil_slave reset_sync
@@ -54,7 +55,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
 
-write_netlist -flat -paths $out_dir/kura_fcrx.v
+write_netlist -flat -paths $out_dir/$top.v
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
