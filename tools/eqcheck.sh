@@ -7,14 +7,14 @@
 # preset that ends at a clock edge as settled before that edge, for a design whose clear
 # pins are driven by registers of the same clock and timed by removal checks. THREADS and
 # BUDGET (seconds of wall time) bound the search, 8 and 1800 by default. TRACE names a
-# VCD file in WORK_DIR for the waves of a difference. TOP names the product (kura_fcrx by default).
+# VCD file in WORK_DIR for the waves of a difference. TOP or else PRODUCT names the top (kura_fcrx by default).
 
 set -eu
 database="$1"
 stages="$2"
 work="$3"
 shift 3
-top="${TOP:-kura_fcrx}"
+top="${TOP:-${PRODUCT:-kura_fcrx}}"
 kit="$PLATFORM_DIR/lib/NLDM"
 
 rm -rf "$work"
