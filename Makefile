@@ -16,19 +16,37 @@ RTL := $(RTL_SHARED)
 # the 900 ps grade in the compact outline
 CONFIG := signoff/kura_fcrx_900ps_compact.toml
 DESIGN_JSON := design.json
+CORE_PREFIX :=
+SETTINGS_OVERLAY :=
+FIGURES := doc/figures
 else ifeq ($(PRODUCT),kura_fcrx_c32)
 BUILD := build/c32
 RTL := $(RTL_SHARED) $(RTL_TOP_C32)
 CONFIG := signoff/kura_fcrx_c32.toml
 DESIGN_JSON := design_c32.json
+# the derivative's top wraps kura_fcrx as u_core, and its settings add to kura_fcrx's
+CORE_PREFIX := u_core
+SETTINGS_OVERLAY := flow/settings/c32
+FIGURES := doc/figures/c32
 else
 $(error PRODUCT must be one of $(PRODUCTS))
 endif
+SIGNOFF_NAME := $(basename $(notdir $(CONFIG)))
+LIMITS := signoff/$(SIGNOFF_NAME).limits.toml
+CORE_PATH := $(if $(CORE_PREFIX),$(CORE_PREFIX).)
+
+# the layout scripts read the product from the environment
+export PRODUCT CORE_PREFIX SETTINGS_OVERLAY SIGNOFF_NAME
+export FLOW_BUILD := $(BUILD)
+
+# a stage's settings: kura_fcrx's file, then the product's own additions
+settings = flow/settings/$(1).tcl $(wildcard $(SETTINGS_OVERLAY)/$(1).tcl)
+
 KEYS := $(BUILD)/keys
 LOGS := $(BUILD)/logs
-KIT := flow/kit.tcl
+KIT := flow/kit.tcl flow/product.tcl
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOOR_SETTINGS := flow/settings/floorplan.tcl flow/settings/outline.tcl
+FLOOR_SETTINGS := $(call settings,floorplan) $(call settings,outline)
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -51,43 +69,43 @@ $(KEYS)/%.key: FORCE
 
 # synthesis
 $(KEYS)/synth.key: $(RTL) tools/synth.tcl $(CONSTRAINTS)
-$(BUILD)/synth/kura_fcrx.v: $(KEYS)/synth.key
+$(BUILD)/synth/$(PRODUCT).v: $(KEYS)/synth.key
 	@mkdir -p $(BUILD)/synth $(LOGS)
 	@echo "synthesis: $(words $(RTL)) RTL files"
 	@$(SYNTHESIZE) $(BUILD)/synth constraints/func.sdc $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -n 30 $(LOGS)/synth.log; exit 1; }
 	@scripts/cells_by_unit.py $@ | tee $(BUILD)/synth/cells_by_unit.txt
-synth: $(BUILD)/synth/kura_fcrx.v
+synth: $(BUILD)/synth/$(PRODUCT).v
 
 # outline from the synthesized netlist: rewrites flow/settings/outline.tcl
-outline: $(BUILD)/synth/kura_fcrx.v
+outline: $(BUILD)/synth/$(PRODUCT).v
 	$(call layout_step,flow/size_outline.tcl,outline)
 	@grep "^outline:" $(LOGS)/outline.log
 
 # floorplan, macros and pins, power grid, scan flops, slices
 $(KEYS)/floorplan.key: $(KEYS)/synth.key $(KIT) flow/floorplan.tcl $(FLOOR_SETTINGS) constraints/flow.sdc
-$(BUILD)/1_floorplan.odb: $(KEYS)/floorplan.key | $(BUILD)/synth/kura_fcrx.v
+$(BUILD)/1_floorplan.odb: $(KEYS)/floorplan.key | $(BUILD)/synth/$(PRODUCT).v
 	$(call layout_step,flow/floorplan.tcl,1_floorplan)
 
-$(KEYS)/macros.key: $(KEYS)/floorplan.key flow/macros.tcl flow/pins.tcl flow/dataflow.tcl flow/settings/macros.tcl flow/settings/pins.tcl
+$(KEYS)/macros.key: $(KEYS)/floorplan.key flow/macros.tcl flow/pins.tcl flow/dataflow.tcl $(call settings,macros) $(call settings,pins)
 $(BUILD)/2_macros.odb: $(KEYS)/macros.key | $(BUILD)/1_floorplan.odb
 	$(call layout_step,flow/macros.tcl,2_macros)
 
-$(KEYS)/pdn.key: $(KEYS)/macros.key flow/pdn.tcl flow/settings/pdn.tcl
+$(KEYS)/pdn.key: $(KEYS)/macros.key flow/pdn.tcl $(call settings,pdn)
 $(BUILD)/3_pdn.odb: $(KEYS)/pdn.key | $(BUILD)/2_macros.odb
 	$(call layout_step,flow/pdn.tcl,3_pdn)
 
-$(KEYS)/scan_swap.key: $(KEYS)/pdn.key flow/scan_swap.tcl flow/settings/scan.tcl
+$(KEYS)/scan_swap.key: $(KEYS)/pdn.key flow/scan_swap.tcl $(call settings,scan)
 $(BUILD)/4_scan_swap.odb: $(KEYS)/scan_swap.key | $(BUILD)/3_pdn.odb
 	$(call layout_step,flow/scan_swap.tcl,4_scan_swap)
 
-$(KEYS)/slices.key: $(KEYS)/scan_swap.key flow/slices.tcl flow/settings/slices.tcl
+$(KEYS)/slices.key: $(KEYS)/scan_swap.key flow/slices.tcl $(call settings,slices)
 $(BUILD)/5_slices.odb: $(KEYS)/slices.key | $(BUILD)/4_scan_swap.odb
 	$(call layout_step,flow/slices.tcl,5_slices)
 
 floorplan: $(BUILD)/5_slices.odb
 
 # global placement, scan stitching, repair and detailed placement
-$(KEYS)/global_place.key: $(KEYS)/slices.key flow/global_place.tcl flow/rc.tcl flow/settings/place.tcl
+$(KEYS)/global_place.key: $(KEYS)/slices.key flow/global_place.tcl flow/rc.tcl $(call settings,place)
 $(BUILD)/6_global_place.odb: $(KEYS)/global_place.key | $(BUILD)/5_slices.odb
 	$(call layout_step,flow/global_place.tcl,6_global_place)
 
@@ -103,8 +121,8 @@ $(BUILD)/8_detail_place.odb: $(KEYS)/detail_place.key | $(BUILD)/7_scan_stitch.o
 place: $(BUILD)/8_detail_place.odb picture
 
 # picture of the placed layout, drawn by OpenROAD from the DEF
-picture: doc/figures/placed.png
-doc/figures/placed.png: $(BUILD)/8_detail_place.odb flow/picture.tcl
+picture: $(FIGURES)/placed.png
+$(FIGURES)/placed.png: $(BUILD)/8_detail_place.odb flow/picture.tcl
 	@mkdir -p $(dir $@)
 	@QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/placed_full.png openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	    || { tail -n 20 $(LOGS)/picture.log; exit 1; }
@@ -127,8 +145,8 @@ early: $(BUILD)/8_detail_place.odb
 
 # the placed design and the flow settings against the floorplan and scan targets
 check-floorplan: $(BUILD)/8_detail_place.odb
-	scripts/check_floorplan.py --def $(BUILD)/8_detail_place.def --chains $(BUILD)/scan_chains.json --settings flow/settings \
-	    --netlist $(BUILD)/synth/kura_fcrx.v --limits signoff/kura_fcrx_900ps_compact.limits.toml
+	scripts/check_floorplan.py --def $(BUILD)/8_detail_place.def --chains $(BUILD)/scan_chains.json --settings flow/settings $(SETTINGS_OVERLAY) \
+	    --netlist $(BUILD)/synth/$(PRODUCT).v --limits $(LIMITS)
 
 # slice displacement against the scripted sites (DEF=... for another database)
 slice-report: $(BUILD)/8_detail_place.odb
@@ -140,8 +158,9 @@ check-selftest: $(BUILD)/7_scan_stitch.odb $(BUILD)/8_detail_place.odb
 
 # the last netlist of ci-flow against the RTL
 equivalence: ci-flow
-	$(EQUIVALENCE) $(BUILD)/7_scan_stitch.odb $(BUILD)/synth/stages $(realpath build)/flow/equivalence $(RTL)
+	$(EQUIVALENCE) $(BUILD)/7_scan_stitch.odb $(BUILD)/synth/stages $(realpath build)/$(notdir $(BUILD))/equivalence $(RTL)
 include scripts/equivalence.mk
+include scripts/lef_compare.mk
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -269,9 +288,9 @@ ci: model-test unit sources-check sources-check-selftest bench-runs window-sweep
 
 # power of the workload by unit, by class and for each SRAM, from sign-off's power check
 # (POWER_RUN=DIR for another sign-off folder)
-POWER_RUN ?= build/signoff/kura_fcrx_900ps_compact
+POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
 power-table:
-	scripts/power_table.py --signoff-dir $(POWER_RUN) --limits signoff/kura_fcrx_900ps_compact.limits.toml
+	scripts/power_table.py --signoff-dir $(POWER_RUN) --limits $(LIMITS)
 
 power-table-selftest:
 	tests/checks/power_table_selftest.sh $(BUILD)/power_table_selftest
@@ -285,11 +304,11 @@ signoff: views
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory backend-checks || status=1; \
 	$(MAKE) --no-print-directory backend-selftest || status=1; \
-	$(MAKE) --no-print-directory port-paths NETLIST=$(BUILD)/final/kura_fcrx.v SDC=constraints/func.sdc \
+	$(MAKE) --no-print-directory port-paths NETLIST=$(BUILD)/final/$(PRODUCT).v SDC=constraints/func.sdc \
 	    VIEWS=$(BUILD)/views || status=1; \
-	scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(BUILD)/final/kura_fcrx.def || status=1; \
-	scripts/check_floorplan.py --def $(BUILD)/final/kura_fcrx.def --chains $(BUILD)/cts/scan_chains.json \
-	    --settings flow/settings --netlist $(BUILD)/synth/kura_fcrx.v --limits signoff/kura_fcrx_900ps_compact.limits.toml \
+	scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(BUILD)/final/$(PRODUCT).def || status=1; \
+	scripts/check_floorplan.py --def $(BUILD)/final/$(PRODUCT).def --chains $(BUILD)/cts/scan_chains.json \
+	    --settings flow/settings $(SETTINGS_OVERLAY) --netlist $(BUILD)/synth/$(PRODUCT).v --limits $(LIMITS) \
 	    || status=1; \
 	$(MAKE) --no-print-directory final-equivalence || status=1; \
 	$(MAKE) --no-print-directory -j 2 equivalence-negative || status=1; \

@@ -5,8 +5,8 @@
 include tools/backend.mk
 include scripts/congestion.mk
 
-BACKEND_COMMON := $(KIT) flow/corners.tcl flow/rc.tcl flow/stage_reports.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl $(CONSTRAINTS)
-SIGNOFF_PARASITICS ?= build/signoff/kura_fcrx_900ps_compact/parasitics
+BACKEND_COMMON := $(KIT) flow/corners.tcl flow/rc.tcl flow/stage_reports.tcl $(call settings,floorplan) $(call settings,pdn) $(CONSTRAINTS)
+SIGNOFF_PARASITICS ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 # The ECO times the layout on its own extraction, so that a build from the sources alone
 # gives the same layout; ECO_PARASITICS=FOLDER makes it use sign-off's files instead.
 ECO_PARASITICS ?=
@@ -32,9 +32,9 @@ endef
 define layout_picture
 	@QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/final/layout_full.png openroad -no_init -exit flow/layout_picture.tcl \
 	    > $(LOGS)/layout_picture.log 2>&1 || { tail -n 20 $(LOGS)/layout_picture.log; exit 1; }
-	@mkdir -p doc/figures
-	@convert $(BUILD)/final/layout_full.png -resize 800x -colors 32 +dither -strip doc/figures/layout.png
-	@echo "picture: doc/figures/layout.png ($$(stat -c %s doc/figures/layout.png) bytes)"
+	@mkdir -p $(FIGURES)
+	@convert $(BUILD)/final/layout_full.png -resize 800x -colors 32 +dither -strip $(FIGURES)/layout.png
+	@echo "picture: $(FIGURES)/layout.png ($$(stat -c %s $(FIGURES)/layout.png) bytes)"
 endef
 
 # the stage's summary lines from its log
@@ -43,55 +43,55 @@ define stage_summary
 endef
 
 # clock tree, with the SRAM tree and repair at both corners
-$(KEYS)/cts.key: $(KEYS)/detail_place.key $(BACKEND_COMMON) flow/cts.tcl flow/scan_reorder.tcl flow/settings/cts.tcl flow/settings/scan.tcl
-$(BUILD)/cts/kura_fcrx.odb: $(KEYS)/cts.key | $(BUILD)/8_detail_place.odb
+$(KEYS)/cts.key: $(KEYS)/detail_place.key $(BACKEND_COMMON) flow/cts.tcl flow/scan_reorder.tcl $(call settings,cts) $(call settings,scan)
+$(BUILD)/cts/$(PRODUCT).odb: $(KEYS)/cts.key | $(BUILD)/8_detail_place.odb
 	$(call layout_step,flow/cts.tcl,cts)
 	$(call stage_summary,cts,cts)
-cts: $(BUILD)/cts/kura_fcrx.odb
+cts: $(BUILD)/cts/$(PRODUCT).odb
 
 # global and detailed routing
-$(KEYS)/route.key: $(KEYS)/cts.key $(BACKEND_COMMON) flow/route.tcl flow/settings/route.tcl
-$(BUILD)/route/kura_fcrx.odb: $(KEYS)/route.key | $(BUILD)/cts/kura_fcrx.odb
+$(KEYS)/route.key: $(KEYS)/cts.key $(BACKEND_COMMON) flow/route.tcl $(call settings,route)
+$(BUILD)/route/$(PRODUCT).odb: $(KEYS)/route.key | $(BUILD)/cts/$(PRODUCT).odb
 	$(call layout_step,flow/route.tcl,route)
 	$(call stage_summary,route,route)
-route: $(BUILD)/route/kura_fcrx.odb
+route: $(BUILD)/route/$(PRODUCT).odb
 
 # fill, final checks and the layout at build/flow/final
-$(KEYS)/finish.key: $(KEYS)/route.key $(BACKEND_COMMON) flow/finish.tcl flow/settings/finish.tcl flow/merge_gds.py
-$(BUILD)/finish/kura_fcrx.gds: $(KEYS)/finish.key | $(BUILD)/route/kura_fcrx.odb
+$(KEYS)/finish.key: $(KEYS)/route.key $(BACKEND_COMMON) flow/finish.tcl $(call settings,finish) flow/merge_gds.py
+$(BUILD)/finish/$(PRODUCT).gds: $(KEYS)/finish.key | $(BUILD)/route/$(PRODUCT).odb
 	$(call layout_step,flow/finish.tcl,finish)
 	$(call stage_summary,finish,finish)
-	$(call merge_gds,$(BUILD)/finish/kura_fcrx.def,$@,finish_gds)
+	$(call merge_gds,$(BUILD)/finish/$(PRODUCT).def,$@,finish_gds)
 	@mkdir -p $(BUILD)/final
-	@cp -f $(addprefix $(BUILD)/finish/kura_fcrx.,odb def v sdc gds) $(BUILD)/final/
+	@cp -f $(addprefix $(BUILD)/finish/$(PRODUCT).,odb def v sdc gds) $(BUILD)/final/
 	$(call layout_picture)
-finish: $(BUILD)/finish/kura_fcrx.gds
+finish: $(BUILD)/finish/$(PRODUCT).gds
 
 # timing ECO on the finished layout, on its own extraction unless ECO_PARASITICS is given
-$(KEYS)/eco.key: $(KEYS)/finish.key $(BACKEND_COMMON) flow/eco.tcl flow/settings/eco.tcl \
+$(KEYS)/eco.key: $(KEYS)/finish.key $(BACKEND_COMMON) flow/eco.tcl $(call settings,eco) \
                  $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
-$(BUILD)/eco/kura_fcrx.gds: $(KEYS)/eco.key | $(BUILD)/finish/kura_fcrx.gds
+$(BUILD)/eco/$(PRODUCT).gds: $(KEYS)/eco.key | $(BUILD)/finish/$(PRODUCT).gds
 	@SIGNOFF_PARASITICS=$(ECO_PARASITICS) $(LAYOUT) flow/eco.tcl > $(LOGS)/eco.log 2>&1 \
 	    || { tail -n 30 $(LOGS)/eco.log; exit 1; }
 	$(call stage_summary,eco,eco)
-	$(call merge_gds,$(BUILD)/eco/kura_fcrx.def,$@,eco_gds)
-	@cp -f $(addprefix $(BUILD)/eco/kura_fcrx.,odb def v sdc gds) $(BUILD)/final/
+	$(call merge_gds,$(BUILD)/eco/$(PRODUCT).def,$@,eco_gds)
+	@cp -f $(addprefix $(BUILD)/eco/$(PRODUCT).,odb def v sdc gds) $(BUILD)/final/
 	$(call layout_picture)
-eco: $(BUILD)/eco/kura_fcrx.gds
+eco: $(BUILD)/eco/$(PRODUCT).gds
 
-layout-picture: $(BUILD)/finish/kura_fcrx.gds
+layout-picture: $(BUILD)/finish/$(PRODUCT).gds
 	$(call layout_picture)
 
 # hand-off views of the final layout: the parasitics in OpenROAD, as sign-off extracts them,
 # then each mode and each corner in a session of its own
-VIEWS_LISTED := kura_fcrx.gds=eco kura_fcrx.lef=views_func+lef_outline kura_fcrx.v=views_func \
-                kura_fcrx_func.sdc=views_func kura_fcrx_shift.sdc=views_shift \
-                kura_fcrx_ss.lib=views_ss kura_fcrx_ss.spef=views_parasitics kura_fcrx_ff.lib=views_ff \
-                kura_fcrx_ff.spef=views_parasitics \
-                kura_fcrx_slices.tsv=slice_report
-$(KEYS)/views.key: $(KEYS)/eco.key $(BACKEND_COMMON) flow/views.tcl flow/views_parasitics.tcl flow/settings/finish.tcl \
+VIEWS_LISTED := $(PRODUCT).gds=eco $(PRODUCT).lef=views_func+lef_outline $(PRODUCT).v=views_func \
+                $(PRODUCT)_func.sdc=views_func $(PRODUCT)_shift.sdc=views_shift \
+                $(PRODUCT)_ss.lib=views_ss $(PRODUCT)_ss.spef=views_parasitics $(PRODUCT)_ff.lib=views_ff \
+                $(PRODUCT)_ff.spef=views_parasitics \
+                $(PRODUCT)_slices.tsv=slice_report
+$(KEYS)/views.key: $(KEYS)/eco.key $(BACKEND_COMMON) flow/views.tcl flow/views_parasitics.tcl $(call settings,finish) \
                    flow/lef_outline.py flow/views_manifest.py scripts/slice_report.py
-$(BUILD)/views/kura_fcrx_ff.lib: $(KEYS)/views.key | $(BUILD)/eco/kura_fcrx.gds
+$(BUILD)/views/$(PRODUCT)_ff.lib: $(KEYS)/views.key | $(BUILD)/eco/$(PRODUCT).gds
 	@mkdir -p $(LOGS)
 	@rm -f $(BUILD)/views/manifest.tsv
 	@echo "views: parasitics"
@@ -102,21 +102,21 @@ $(BUILD)/views/kura_fcrx_ff.lib: $(KEYS)/views.key | $(BUILD)/eco/kura_fcrx.gds
 	    VIEW=$$view $(LAYOUT) flow/views.tcl > $(LOGS)/views_$$view.log 2>&1 \
 	        || { tail -n 30 $(LOGS)/views_$$view.log; exit 1; }; \
 	done
-	@$(PYTHON_EXE) flow/lef_outline.py --lef $(BUILD)/views/kura_fcrx_box.lef --def $(BUILD)/final/kura_fcrx.def \
-	    --out $(BUILD)/views/kura_fcrx.lef
-	@rm -f $(BUILD)/views/kura_fcrx_box.lef
-	@cp -f $(BUILD)/final/kura_fcrx.gds $(BUILD)/views/
-	@scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(BUILD)/final/kura_fcrx.def \
-	    --table $(BUILD)/views/kura_fcrx_slices.tsv
+	@$(PYTHON_EXE) flow/lef_outline.py --lef $(BUILD)/views/$(PRODUCT)_box.lef --def $(BUILD)/final/$(PRODUCT).def \
+	    --out $(BUILD)/views/$(PRODUCT).lef
+	@rm -f $(BUILD)/views/$(PRODUCT)_box.lef
+	@cp -f $(BUILD)/final/$(PRODUCT).gds $(BUILD)/views/
+	@scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(BUILD)/final/$(PRODUCT).def \
+	    --table $(BUILD)/views/$(PRODUCT)_slices.tsv
 	@$(PYTHON_EXE) flow/views_manifest.py --dir $(BUILD)/views --out $(BUILD)/views/manifest.tsv $(VIEWS_LISTED)
-views: $(BUILD)/views/kura_fcrx_ff.lib
+views: $(BUILD)/views/$(PRODUCT)_ff.lib
 
 # the views read back in fresh sessions of the layout tool and the timer
-views-readback: $(BUILD)/views/kura_fcrx_ff.lib
+views-readback: $(BUILD)/views/$(PRODUCT)_ff.lib
 	@LAYOUT="$(LAYOUT)" scripts/views_readback.sh $(BUILD)/views
 
 # the project's own checks of the final layout
-clock-report: $(BUILD)/eco/kura_fcrx.gds
+clock-report: $(BUILD)/eco/$(PRODUCT).gds
 	@status=0; for mode in func shift; do \
 	    MODE=$$mode $(LAYOUT) scripts/clock_report.tcl > $(LOGS)/clock_report_$$mode.log 2>&1 || status=1; \
 	    grep "^clock-report:" $(LOGS)/clock_report_$$mode.log; \
@@ -133,21 +133,21 @@ integration-figures:
 	    [ $$status -eq 0 ] || { grep -q "^integration: FAIL" $(LOGS)/integration_figures.log \
 	        || tail -n 20 $(LOGS)/integration_figures.log; exit 1; }
 
-vt-share: $(BUILD)/eco/kura_fcrx.gds
+vt-share: $(BUILD)/eco/$(PRODUCT).gds
 	@$(LAYOUT) scripts/vt_share.tcl > $(LOGS)/vt_share.log 2>&1; status=$$?; \
 	    grep "^vt-share:" $(LOGS)/vt_share.log; exit $$status
 
-scan-shift: $(BUILD)/eco/kura_fcrx.gds
-	@scripts/scan_shift --netlist $(BUILD)/final/kura_fcrx.v --chains $(BUILD)/cts/scan_chains.json --work $(BUILD)/scan_shift
+scan-shift: $(BUILD)/eco/$(PRODUCT).gds
+	@scripts/scan_shift --netlist $(BUILD)/final/$(PRODUCT).v --chains $(BUILD)/cts/scan_chains.json --work $(BUILD)/scan_shift
 
-reset-x: $(BUILD)/eco/kura_fcrx.gds
+reset-x: $(BUILD)/eco/$(PRODUCT).gds
 	@FOUR_STATE_SIMULATE="$(FOUR_STATE_SIMULATE)" FOUR_STATE_TOP="$(FOUR_STATE_TOP)" \
-	    scripts/reset_x --netlist $(BUILD)/final/kura_fcrx.v --work $(BUILD)/reset_x
+	    scripts/reset_x --netlist $(BUILD)/final/$(PRODUCT).v --work $(BUILD)/reset_x
 
 backend-checks: clock-report vt-share scan-shift reset-x
 
 # the same checks, each run on bad copies of the final layout's inputs and required to fail
-backend-selftest: $(BUILD)/eco/kura_fcrx.gds
+backend-selftest: $(BUILD)/eco/$(PRODUCT).gds
 	@LAYOUT="$(LAYOUT)" FOUR_STATE_SIMULATE="$(FOUR_STATE_SIMULATE)" FOUR_STATE_TOP="$(FOUR_STATE_TOP)" \
 	    tests/checks/selftest.py backend --build $(BUILD) --work $(BUILD)/selftest
 
@@ -155,8 +155,8 @@ backend-selftest: $(BUILD)/eco/kura_fcrx.gds
 REPORTS := $(BUILD)/reports
 CELL_STAGES := 1_floorplan:1_floorplan 2_macros:2_macros 3_pdn:3_pdn 4_scan_swap:4_scan_swap 5_slices:5_slices \
                6_global_place:6_global_place 7_scan_stitch:7_scan_stitch 8_detail_place:8_detail_place \
-               cts:cts/kura_fcrx route_global:route/kura_fcrx_global route:route/kura_fcrx finish:finish/kura_fcrx \
-               eco:eco/kura_fcrx
+               cts:cts/$(PRODUCT) route_global:route/$(PRODUCT)_global route:route/$(PRODUCT) finish:finish/$(PRODUCT) \
+               eco:eco/$(PRODUCT)
 
 .PHONY: cell-table hold-causes hold-margin worst-paths
 
@@ -171,7 +171,7 @@ cell-table:
 	    DATABASE=$$database DUMP=$(REPORTS)/cells/$$stage.tsv TRACE=$$trace $(LAYOUT) scripts/inserted_cells.tcl \
 	        > $(LOGS)/cells_$$stage.log 2>&1 || { tail -n 20 $(LOGS)/cells_$$stage.log; exit 1; }; \
 	done
-	@synthesized=$$(sed -n 's/^kura_fcrx_900ps_compact,synth_cells,//p' runs/signoff.csv); \
+	@synthesized=$$(sed -n 's/^$(SIGNOFF_NAME),synth_cells,//p' runs/signoff.csv); \
 	test -n "$$synthesized" || { echo "cell-table: runs/signoff.csv records no synth_cells"; exit 1; }; \
 	$(PYTHON_EXE) scripts/inserted_cells.py --dumps $(REPORTS)/cells --out $(REPORTS)/inserted_cells.rst \
 	    --json $(REPORTS)/inserted_cells.json --synthesized $$synthesized > $(LOGS)/cell_table.log 2>&1; status=$$?; \
@@ -179,7 +179,7 @@ cell-table:
 
 # hold slack at the clock tree stage with its hold buffers taken out again
 hold-causes:
-	@test -f $(BUILD)/cts/kura_fcrx.odb || { echo "hold-causes: missing $(BUILD)/cts/kura_fcrx.odb"; exit 1; }
+	@test -f $(BUILD)/cts/$(PRODUCT).odb || { echo "hold-causes: missing $(BUILD)/cts/$(PRODUCT).odb"; exit 1; }
 	@mkdir -p $(REPORTS) $(LOGS)
 	@$(LAYOUT) scripts/hold_causes.tcl > $(LOGS)/hold_causes.log 2>&1; status=$$?; \
 	    grep "^hold-causes:" $(LOGS)/hold_causes.log; exit $$status
@@ -196,7 +196,7 @@ hold-margin:
 
 # the worst setup and hold paths of the final layout on sign-off's parasitics, by cause
 worst-paths:
-	@test -f $(BUILD)/final/kura_fcrx.odb || { echo "worst-paths: missing $(BUILD)/final/kura_fcrx.odb"; exit 1; }
+	@test -f $(BUILD)/final/$(PRODUCT).odb || { echo "worst-paths: missing $(BUILD)/final/$(PRODUCT).odb"; exit 1; }
 	@mkdir -p $(REPORTS) $(LOGS)
 	@SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(LAYOUT) scripts/worst_paths.tcl > $(LOGS)/worst_paths.log 2>&1; \
 	    status=$$?; grep "^worst-paths:" $(LOGS)/worst_paths.log; [ $$status -eq 0 ] || exit 1

@@ -1,10 +1,10 @@
 # Clock tree
 
 source flow/kit.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
-source flow/settings/cts.tcl
-source flow/settings/scan.tcl
+source_settings floorplan
+source_settings pdn
+source_settings cts
+source_settings scan
 source flow/stage_reports.tcl
 source flow/scan_reorder.tcl
 
@@ -13,7 +13,7 @@ source flow/corners.tcl
 read_sdc constraints/flow.sdc
 source flow/rc.tcl
 
-set out build/flow/cts
+set out $::flow_build/cts
 file mkdir $out
 set block [ord::get_db_block]
 set started [clock seconds]
@@ -608,5 +608,5 @@ sram_gate_report cts $out/sram_gates.rpt
 report_design_area
 puts "cts: [expr {[clock seconds] - $started}] s"
 
-write_db $out/kura_fcrx.odb
-write_def $out/kura_fcrx.def
+write_db $out/${::design}.odb
+write_def $out/${::design}.def

@@ -1,12 +1,12 @@
 # Repair and detailed placement
 
 source flow/kit.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
-source flow/settings/place.tcl
+source_settings floorplan
+source_settings pdn
+source_settings place
 source flow/report.tcl
 
-read_db build/flow/7_scan_stitch.odb
+read_db $::flow_build/7_scan_stitch.odb
 read_sdc constraints/flow.sdc
 source flow/rc.tcl
 
@@ -37,6 +37,6 @@ estimate_parasitics -placement
 report_by_unit "after detailed placement" 2000
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db build/flow/8_detail_place.odb
-write_def build/flow/8_detail_place.def
-write_verilog build/flow/8_detail_place.v
+write_db $::flow_build/8_detail_place.odb
+write_def $::flow_build/8_detail_place.def
+write_verilog $::flow_build/8_detail_place.v

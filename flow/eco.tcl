@@ -1,22 +1,22 @@
 # Timing ECO on the finished layout
 
 source flow/kit.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
-source flow/settings/finish.tcl
-source flow/settings/eco.tcl
+source_settings floorplan
+source_settings pdn
+source_settings finish
+source_settings eco
 source flow/stage_reports.tcl
 
 # The ECO times the layout in sign-off's own modes, whose constraints differ from the
 # flow's where a mode holds a test input constant.
-read_db build/flow/finish/kura_fcrx.odb
+read_db $::flow_build/finish/${::design}.odb
 set ::clock_tree_built 1
 set corner_modes {func shift}
 source flow/corners.tcl
 source flow/rc.tcl
 
-set out build/flow/eco
-file mkdir $out build/flow/final
+set out $::flow_build/eco
+file mkdir $out $::flow_build/final
 set block [ord::get_db_block]
 set started [clock seconds]
 
@@ -144,15 +144,15 @@ puts "eco: [check_antennas -report_file $out/antenna.rpt] antenna violations"
 puts "eco: [check_wiring] wiring faults"
 
 # the final layout, written before extraction
-write_db $out/kura_fcrx.odb
-write_def $out/kura_fcrx.def
-write_verilog -remove_cells $physical_cells $out/kura_fcrx.v
-write_sdc -mode func $out/kura_fcrx.sdc
+write_db $out/${::design}.odb
+write_def $out/${::design}.def
+write_verilog -remove_cells $physical_cells $out/${::design}.v
+write_sdc -mode func $out/${::design}.sdc
 
 # timing on extracted wires at both corners
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/kura_fcrx.spef
-read_spef $out/kura_fcrx.spef
+write_spef $out/${::design}.spef
+read_spef $out/${::design}.spef
 timing_summary eco after
 sram_gate_report eco $out/sram_gates.rpt func_ss
 foreach scene $timing_scenes {

@@ -1,18 +1,18 @@
 # Fill and final checks
 
 source flow/kit.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
-source flow/settings/finish.tcl
+source_settings floorplan
+source_settings pdn
+source_settings finish
 source flow/stage_reports.tcl
 
-read_db build/flow/route/kura_fcrx.odb
+read_db $::flow_build/route/${::design}.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 source flow/rc.tcl
 
-set out build/flow/finish
+set out $::flow_build/finish
 file mkdir $out
 
 # close the rows and join the new cells to the supplies
@@ -27,10 +27,10 @@ puts "finish: [check_wiring] wiring faults"
 report_design_area
 
 # layout, netlist and constraints, written before extraction
-write_db $out/kura_fcrx.odb
-write_def $out/kura_fcrx.def
-write_verilog -remove_cells $physical_cells $out/kura_fcrx.v
-write_sdc $out/kura_fcrx.sdc
+write_db $out/${::design}.odb
+write_def $out/${::design}.def
+write_verilog -remove_cells $physical_cells $out/${::design}.v
+write_sdc $out/${::design}.sdc
 
 # timing on extracted wires at both corners
 extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules

@@ -1,11 +1,11 @@
 # Floorplan
 
 source flow/kit.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/outline.tcl
+source_settings floorplan
+source_settings outline
 
-read_verilog build/flow/synth/kura_fcrx.v
-link_design kura_fcrx
+read_verilog $::flow_build/synth/${::design}.v
+link_design ${::design}
 read_sdc constraints/flow.sdc
 
 # cut the notch out of the north-east corner of the die
@@ -37,5 +37,5 @@ set rows [llength [$block getRows]]
 puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um from (%.3f, %.3f), %d rows" \
     $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] $notch_x $notch_y $rows]
 
-write_db build/flow/1_floorplan.odb
-write_def build/flow/1_floorplan.def
+write_db $::flow_build/1_floorplan.odb
+write_def $::flow_build/1_floorplan.def

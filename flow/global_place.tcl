@@ -1,11 +1,11 @@
 # Global placement
 
 source flow/kit.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
-source flow/settings/place.tcl
+source_settings floorplan
+source_settings pdn
+source_settings place
 
-read_db build/flow/5_slices.odb
+read_db $::flow_build/5_slices.odb
 read_sdc constraints/flow.sdc
 source flow/rc.tcl
 
@@ -18,5 +18,5 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
-write_db build/flow/6_global_place.odb
-write_def build/flow/6_global_place.def
+write_db $::flow_build/6_global_place.odb
+write_def $::flow_build/6_global_place.def

@@ -1,5 +1,7 @@
 # ASAP7 views at the slow corner
 
+source flow/product.tcl
+
 set kit $::env(PLATFORM_DIR)
 set memories {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 

@@ -1,12 +1,12 @@
 # Macro placement
 
 source flow/kit.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/outline.tcl
-source flow/settings/macros.tcl
+source_settings floorplan
+source_settings outline
+source_settings macros
 source flow/dataflow.tcl
 
-read_db build/flow/1_floorplan.odb
+read_db $::flow_build/1_floorplan.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,7 +21,7 @@ set core_top [expr {$die_height - $core_margin}]
 proc memories_of {unit master} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master && [string match "$unit*" [$inst getName]]} {
+        if {[[$inst getMaster] getName] eq $master && [string match "$unit*" [core_name [$inst getName]]]} {
             lappend found $inst
         }
     }
@@ -192,8 +192,8 @@ foreach inst [concat $framer_srams $fft_stages $bin_srams] {
 puts "macros: $sram_gates SRAM clock gates placed at their pins"
 
 # place the pins by interface
-source flow/settings/pins.tcl
+source_settings pins
 source flow/pins.tcl
 
-write_db build/flow/2_macros.odb
-write_def build/flow/2_macros.def
+write_db $::flow_build/2_macros.odb
+write_def $::flow_build/2_macros.def

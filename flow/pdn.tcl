@@ -1,10 +1,10 @@
 # Power grid
 
 source flow/kit.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
+source_settings floorplan
+source_settings pdn
 
-read_db build/flow/2_macros.odb
+read_db $::flow_build/2_macros.odb
 
 # connect every cell and SRAM to the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -45,5 +45,5 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-write_db build/flow/3_pdn.odb
-write_def build/flow/3_pdn.def
+write_db $::flow_build/3_pdn.odb
+write_def $::flow_build/3_pdn.def

@@ -29,7 +29,7 @@ proc macro_box {pattern} {
     set dbu [$block getDbUnitsPerMicron]
     set box {}
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
+        if {![[$inst getMaster] isBlock] || ![string match $pattern [core_name [$inst getName]]]} continue
         set b [$inst getBBox]
         set edges [lmap v [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] {expr {$v / double($dbu)}}]
         if {![llength $box]} {

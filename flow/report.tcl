@@ -2,7 +2,7 @@
 
 # return the unit of an instance, the first level of its name
 proc unit_of {name} {
-    set unit [lindex [split $name .] 0]
+    set unit [lindex [split [core_name $name] .] 0]
     expr {[string match u_* $unit] ? $unit : "top"}
 }
 

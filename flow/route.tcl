@@ -1,19 +1,19 @@
 # Routing
 
 source flow/kit.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
-source flow/settings/route.tcl
+source_settings floorplan
+source_settings pdn
+source_settings route
 source flow/stage_reports.tcl
 
-read_db build/flow/cts/kura_fcrx.odb
+read_db $::flow_build/cts/${::design}.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 source flow/rc.tcl
 set_routing_layers -clock $clock_layers
 
-set out build/flow/route
+set out $::flow_build/route
 file mkdir $out
 set started [clock seconds]
 
@@ -44,8 +44,8 @@ global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 estimate_parasitics -global_routing
 timing_summary route repaired
 
-write_db $out/kura_fcrx_global.odb
-write_def $out/kura_fcrx_global.def
+write_db $out/${::design}_global.odb
+write_def $out/${::design}_global.def
 
 # antennas on the global routes
 set antennas [check_antennas -report_file $out/antenna_global.rpt]
@@ -64,8 +64,8 @@ set wiring [check_wiring]
 puts "route: $wiring wiring faults"
 puts "route: [expr {[clock seconds] - $started}] s"
 
-write_db $out/kura_fcrx.odb
-write_def $out/kura_fcrx.def
+write_db $out/${::design}.odb
+write_def $out/${::design}.def
 
 # timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules

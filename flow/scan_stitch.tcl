@@ -1,9 +1,9 @@
 # Scan chain stitching
 
 source flow/kit.tcl
-source flow/settings/scan.tcl
+source_settings scan
 
-read_db build/flow/6_global_place.odb
+read_db $::flow_build/6_global_place.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -132,7 +132,7 @@ proc remove_if_idle {net} {
 }
 
 # stitch each SI to the previous flop's QN, so every stage inverts
-set json [open build/flow/scan_chains.json w]
+set json [open $::flow_build/scan_chains.json w]
 puts $json "\{"
 puts $json "  \"generator\": \"flow/scan_stitch.tcl\","
 puts $json "  \"note\": \"Each scan flop stores the complement of its scan input and shows it on QN. A bit entered on scan_in reaches flop k (from 1) inverted k times, and scan_out inverted as many times as the chain is long.\","
@@ -163,6 +163,6 @@ puts $json "  \]"
 puts $json "\}"
 close $json
 
-write_db build/flow/7_scan_stitch.odb
-write_def build/flow/7_scan_stitch.def
-write_verilog build/flow/7_scan_stitch.v
+write_db $::flow_build/7_scan_stitch.odb
+write_def $::flow_build/7_scan_stitch.def
+write_verilog $::flow_build/7_scan_stitch.v

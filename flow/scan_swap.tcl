@@ -1,9 +1,9 @@
 # Scan flop swap
 
 source flow/kit.tcl
-source flow/settings/scan.tcl
+source_settings scan
 
-read_db build/flow/3_pdn.odb
+read_db $::flow_build/3_pdn.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -42,5 +42,5 @@ foreach inst [$block getInsts] {
     }
 }
 
-write_db build/flow/4_scan_swap.odb
-write_def build/flow/4_scan_swap.def
+write_db $::flow_build/4_scan_swap.odb
+write_def $::flow_build/4_scan_swap.def

@@ -1,10 +1,10 @@
 # Outline sizing from the synthesized netlist
 
 source flow/kit.tcl
-source flow/settings/floorplan.tcl
+source_settings floorplan
 
-read_verilog build/flow/synth/kura_fcrx.v
-link_design kura_fcrx
+read_verilog $::flow_build/synth/${::design}.v
+link_design ${::design}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

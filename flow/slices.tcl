@@ -1,13 +1,13 @@
 # Slice placement
 
 source flow/kit.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/outline.tcl
-source flow/settings/macros.tcl
-source flow/settings/slices.tcl
+source_settings floorplan
+source_settings outline
+source_settings macros
+source_settings slices
 source flow/dataflow.tcl
 
-read_db build/flow/4_scan_swap.odb
+read_db $::flow_build/4_scan_swap.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,7 +19,7 @@ set registers [dict create]
 set splits [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set unit [lindex [split $name .] 0]
+    set unit [lindex [split [core_name $name] .] 0]
     set sliced 0
     foreach pattern $slice_units {
         if {[string match $pattern $unit]} { set sliced 1 }
@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 
 # order the word registers along the data flow from the framer
 set framer_srams [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match u_framer* [$inst getName]]} {set inst} continue
+    if {[[$inst getMaster] isBlock] && [string match u_framer* [core_name [$inst getName]]]} {set inst} continue
 }]
 set levels [register_levels $framer_srams]
 proc register_level {register} {
@@ -80,7 +80,7 @@ foreach item $items {
 
 # sort the FFT delay lines in stage order
 set delay_lines [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match u_fft* [$inst getName]]} {set inst} continue
+    if {[[$inst getMaster] isBlock] && [string match u_fft* [core_name [$inst getName]]]} {set inst} continue
 }]
 set delay_lines [lsort -command {apply {{a b} {
     upvar levels levels
@@ -154,7 +154,7 @@ proc centred_rows {y} {
 
 # put one register's bits in a column, bit 0 in the lowest row: a word register has its
 # I bits [15:0] below its Q bits [31:16]
-set sites_file [open build/flow/slice_sites.tsv w]
+set sites_file [open $::flow_build/slice_sites.tsv w]
 puts $sites_file "# Scripted slice sites, written by flow/slices.tcl"
 puts $sites_file "instance\tregister\tbit\tx_um\ty_um\torient\ttype"
 set slice_sites [dict create]
@@ -274,7 +274,7 @@ foreach line $delay_lines {
 # to the FFT.
 set fft_bottom [tcl::mathfunc::min {*}[lmap line $delay_lines {[$line getBBox] yMin}]]
 set bin_srams [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match u_bin* [$inst getName]]} {set inst} continue
+    if {[[$inst getMaster] isBlock] && [string match u_bin* [core_name [$inst getName]]]} {set inst} continue
 }]
 set bin_srams [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $bin_srams]
 set bin_top [tcl::mathfunc::max {*}[lmap inst $bin_srams {[$inst getBBox] yMax}]]
@@ -450,7 +450,7 @@ dict for {owner layout} $split_blocks {
 }
 close $sites_file
 
-puts "slices: sites written to build/flow/slice_sites.tsv"
+puts "slices: sites written to $::flow_build/slice_sites.tsv"
 
-write_db build/flow/5_slices.odb
-write_def build/flow/5_slices.def
+write_db $::flow_build/5_slices.odb
+write_def $::flow_build/5_slices.def

@@ -77,7 +77,7 @@ proc sram_gate_report {stage file {scene ss}} {
     if {[llength $gates] != 12} {
         error "$stage: [llength $gates] SRAM clock gates, not 12"
     }
-    set run [get_cells -quiet {u_egress.run$*}]
+    set run [get_cells -quiet "${::core_path}u_egress.run\$*"]
     if {[llength $run] != 1} {
         error "$stage: no single egress run register ([llength $run] cells match u_egress.run\$*)"
     }
@@ -98,7 +98,7 @@ proc sram_gate_report {stage file {scene ss}} {
     }
     puts $report "\nEgress run to the long FFT's SRAM clock gates, scene $scene\n"
     foreach gate $gates {
-        if {![string match u_fft.* $gate]} continue
+        if {![string match ${::core_path}u_fft.* $gate]} continue
         with_output_to_variable text [list report_checks -from $run -to [get_pins $gate/ENA] -scenes $scene \
             -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1]
         if {![regexp {\s(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text -> slack]} {

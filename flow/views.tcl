@@ -4,8 +4,9 @@
 # abstract and the netlist, and a corner (ss or ff) its Liberty model. Each runs in a
 # session of its own, so that no view takes the other corner's delays. The parasitics
 # come first, from flow/views_parasitics.tcl.
+source flow/product.tcl
 set view $::env(VIEW)
-set out build/flow/views
+set out $::flow_build/views
 file mkdir $out
 
 # read the kit, with the timing views of the session's corner only
@@ -36,11 +37,11 @@ if {$view eq "ff"} {
     source flow/kit.tcl
 }
 set_thread_count 4
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
-source flow/settings/finish.tcl
+source_settings floorplan
+source_settings pdn
+source_settings finish
 
-read_db build/flow/final/kura_fcrx.odb
+read_db $::flow_build/final/${::design}.odb
 if {$view eq "ff"} {
     define_scene ff -liberty $fast_libs
     set timing_scenes ff
@@ -60,21 +61,21 @@ if {$view in {func shift}} {
     # the constraints name it when they are read. On unextracted wires that choice was
     # 5.1 ps off the mean that sign-off sees on its extraction, so the views' extracted
     # wires are read first.
-    read_spef $out/kura_fcrx_ss.spef
+    read_spef $out/${::design}_ss.spef
     set ::clock_tree_built 1
     read_sdc constraints/$view.sdc
-    write_sdc $out/kura_fcrx_$view.sdc
+    write_sdc $out/${::design}_$view.sdc
 }
 
 if {$view eq "func"} {
-    write_abstract_lef $out/kura_fcrx_box.lef
-    write_verilog -remove_cells $physical_cells $out/kura_fcrx.v
+    write_abstract_lef $out/${::design}_box.lef
+    write_verilog -remove_cells $physical_cells $out/${::design}.v
 }
 
 if {$view in {ss ff}} {
     # timing model of one corner on the views' parasitics
-    read_sdc $out/kura_fcrx_func.sdc
-    read_spef $out/kura_fcrx_$view.spef
+    read_sdc $out/${::design}_func.sdc
+    read_spef $out/${::design}_$view.spef
     report_checks -path_delay min_max -format end
-    write_timing_model -scene $view -library_name kura_fcrx_$view $out/kura_fcrx_$view.lib
+    write_timing_model -scene $view -library_name ${::design}_$view $out/${::design}_$view.lib
 }

@@ -44,7 +44,13 @@ def instances(path):
             yield name.lstrip("\\"), cell
 
 
+# the derivative's top wraps kura_fcrx, whose units then sit below this instance
+CORE_PATH = os.environ.get("CORE_PREFIX", "") and os.environ["CORE_PREFIX"] + "."
+
+
 def unit_of(name):
+    if CORE_PATH and name.startswith(CORE_PATH):
+        name = name[len(CORE_PATH):]
     first = name.split(".")[0]
     return first if first.startswith("u_") else "top"
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan and scan check
 
-check_floorplan.py --def PLACED.def --chains scan_chains.json --settings flow/settings --netlist SYNTH.v
+check_floorplan.py --def PLACED.def --chains scan_chains.json --settings flow/settings [FOLDER..] --netlist SYNTH.v
                    [--limits LIMITS.toml] [--chain-spread N]
 
 Holds a placed design and the flow's settings to the floorplan and scan targets:
@@ -10,10 +10,13 @@ sides and layers, scan chains and their clocks, and routing layers, and the die'
 bounding box against the die_area_um2 goal of the limits file where one is given, and the
 synthesized cells and macros against the area ceiling of the core L. The core chains may
 differ in length by one flop, or by --chain-spread after an ECO that stitched flops into
-one link. Exits 1 on any failure. The kit's LEF views come from PLATFORM_DIR.
+one link. Exits 1 on any failure. The kit's LEF views come from PLATFORM_DIR. Settings folders
+are read in order, a later one adding to or overriding the first. CORE_PREFIX names the
+instance under which a wrapping top holds kura_fcrx's units.
 """
 import argparse
 import collections
+import fnmatch
 import json
 import os
 import re
@@ -32,13 +35,15 @@ EDGE_LAYER = {"notch": "M4", "west": "M4", "south": "M5"}
 REGIONS = {"u_framer": "top arm, north edge", "u_fft": "foot", "u_bin": "bottom arm, west of the foot"}
 
 # the placed utilization may exceed the floorplan's start by the repair buffers and taps
+# (utilization_growth in a product's settings)
 UTILIZATION_GROWTH = 0.08
 FLUSH = 0.05
 ROWS_BESIDE = 14.0
 
 # The register file, contexts and timing loops are planned for the bottom arm and the rows under
 # the framer row (the L west of the foot, below the framer row's halo), next to the units that they
-# feed; at least this share of each unit's cells must stand there.
+# feed; at least this share of each unit's cells must stand there (register_region_share in a
+# product's settings, where register_region_west_arm 1 adds the top arm west of the framer row).
 REGISTER_UNITS = ["u_regs", "u_loops"]
 REGISTER_REGION_SHARE = 0.90
 
@@ -46,6 +51,8 @@ REGISTER_REGION_SHARE = 0.90
 # stage 1's five word registers and nothing else of the slices.
 CORNER_REGISTERS = ["u_fft.pipe_corner", "u_fft.pipe_input", "u_fft.u_stage1.pipe_feed",
                     "u_fft.u_stage1.pipe_output", "u_fft.u_stage1.gen_sram_line.u_delay.pipe_feed_hold"]
+
+CORE_PREFIX = os.environ.get("CORE_PREFIX", "")
 
 failures = []
 
@@ -59,9 +66,14 @@ def note(text):
     print(f"check-floorplan: {text}")
 
 
-def read_settings(folder):
+def core_names(text):
+    """Return the text with kura_fcrx's names, the wrapping top's instance taken off."""
+    return re.sub(rf"(?<=[\s(\"]){CORE_PREFIX}\\?\.", "", text) if CORE_PREFIX else text
+
+
+def read_settings(folders):
     values = {}
-    for name in sorted(os.listdir(folder)):
+    for folder, name in [(folder, name) for folder in folders for name in sorted(os.listdir(folder))]:
         if not name.endswith(".tcl"):
             continue
         for line in open(os.path.join(folder, name)):
@@ -101,7 +113,7 @@ def section(text, name):
 
 class Design:
     def __init__(self, path):
-        text = open(path).read()
+        text = core_names(open(path).read())
         self.unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         points = re.search(r"DIEAREA(.*?);", text, re.S).group(1)
         self.die = [(int(x) / self.unit, int(y) / self.unit) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", points)]
@@ -210,7 +222,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist")
     parser.add_argument("--limits")
     parser.add_argument("--chain-spread", type=int, default=1, help="most flops between the longest and shortest core chain")
@@ -282,9 +294,10 @@ def main():
         fail("no LEF size for " + ", ".join(sorted(missing)))
     utilization = (cells + macros_area) / core_area
     target = settings["target_utilization"]
+    growth = settings.get("utilization_growth", UTILIZATION_GROWTH)
     note(f"utilization of the L {100 * utilization:.1f}% (cells {cells:.0f} um2, macros {macros_area:.0f} um2, core {core_area:.0f} um2)")
-    if utilization < target - 0.01 or utilization > target + UTILIZATION_GROWTH:
-        fail(f"utilization {100 * utilization:.1f}% is outside {100 * (target - 0.01):.0f}% to {100 * (target + UTILIZATION_GROWTH):.0f}%")
+    if utilization < target - 0.01 or utilization > target + growth:
+        fail(f"utilization {100 * utilization:.1f}% is outside {100 * (target - 0.01):.1f}% to {100 * (target + growth):.1f}%")
 
     # area ceiling: the synthesized cells, flops as scan flops, and the macros in a share of the core L
     synth_cells, synth_macros, synth_count = synthesized_area(args.netlist, sizes)
@@ -369,9 +382,13 @@ def main():
         framer_bottom = min(box[1] for box in framer_boxes) - settings["macro_halo"]
         framer_west = min(box[0] for box in framer_boxes) - settings["macro_halo"]
         region_area = (inner_x - margin) * (framer_bottom - margin)
+        west_arm_area = (framer_west - margin) * (core_top - framer_bottom)
+        with_west_arm = settings.get("register_region_west_arm", 0) == 1
+        region_share = settings.get("register_region_share", REGISTER_REGION_SHARE)
         note(f"register region: x {margin:.2f} to {inner_x:.2f}, y {margin:.2f} to {framer_bottom:.2f} um "
              f"({region_area:.0f} um2, macros and halos inside it included); top arm west of the framer row "
-             f"{framer_west - margin:.2f} um wide")
+             f"{framer_west - margin:.2f} um wide ({west_arm_area:.0f} um2), "
+             f"{'inside' if with_west_arm else 'outside'} the region")
         for unit in REGISTER_UNITS:
             cells = [box for name, box in boxes.items() if name.split(".")[0] == unit]
             if not cells:
@@ -380,11 +397,26 @@ def main():
             inside = sum(1 for box in cells if (box[0] + box[2]) / 2 < inner_x and (box[1] + box[3]) / 2 < framer_bottom)
             west_arm = sum(1 for box in cells if (box[0] + box[2]) / 2 < framer_west and (box[1] + box[3]) / 2 >= framer_bottom)
             area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in cells)
-            share = inside / len(cells)
+            share = (inside + (west_arm if with_west_arm else 0)) / len(cells)
             note(f"{unit}: {len(cells)} cells, {area:.0f} um2, {100 * share:.1f}% in the register region, "
                  f"{west_arm} in the top arm west of the framer row")
-            if share < REGISTER_REGION_SHARE:
-                fail(f"{unit} has {100 * share:.1f}% of its cells in the register region, under {100 * REGISTER_REGION_SHARE:.0f}%")
+            if share < region_share:
+                fail(f"{unit} has {100 * share:.1f}% of its cells in the register region, under {100 * region_share:.0f}%")
+
+        # the state that a product's settings name for the top arm west of the framer row
+        patterns = str(settings.get("west_arm_state", "")).split()
+        if patterns:
+            cells = [box for name, box in boxes.items()
+                     if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in patterns)]
+            west_arm = sum(1 for box in cells if (box[0] + box[2]) / 2 < framer_west and (box[1] + box[3]) / 2 >= framer_bottom)
+            wanted = settings.get("west_arm_share", 1.0)
+            share = west_arm / len(cells) if cells else 0.0
+            note(f"top arm west of the framer row: {west_arm} of {len(cells)} cells of {' '.join(patterns)} "
+                 f"({100 * share:.1f}%, at least {100 * wanted:.0f}%)")
+            if not cells:
+                fail(f"no cell matches {' '.join(patterns)}")
+            elif share < wanted:
+                fail(f"{100 * share:.1f}% of {' '.join(patterns)} stand in the top arm west of the framer row, under {100 * wanted:.0f}%")
 
     # the foot's corner channel: stage 1's five word registers, checked by name
     stage1 = [box for name, box in macros.items() if name.startswith("u_fft.u_stage1.")]
@@ -507,7 +539,7 @@ def clearance(side, box, macros, design, margin, core_right, core_top, inner_x, 
 
 def check_chains(path, design, spread):
     """Chains: count, clocks, order on the nets, balance, and every scan flop on one."""
-    chains = json.load(open(path))["chains"]
+    chains = json.loads(core_names(open(path).read()))["chains"]
     if len(chains) != 16:
         fail(f"{len(chains)} scan chains, not 16")
     drivers = {}

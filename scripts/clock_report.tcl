@@ -4,14 +4,14 @@
 # final layout unless LAYOUT_DB names another, the constraints those of constraints/ unless
 # CONSTRAINTS names another folder, and the reports go to REPORT_DIR if given.
 source flow/kit.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
-source flow/settings/cts.tcl
+source_settings floorplan
+source_settings pdn
+source_settings cts
 
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "build/flow/final/kura_fcrx.odb"}]
+set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "$::flow_build/final/${::design}.odb"}]
 set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
-set out [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flow/clock_report"}]
+set out [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$::flow_build/clock_report"}]
 file mkdir $out
 
 # Print a line and end the check as failed.

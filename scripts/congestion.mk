@@ -13,7 +13,7 @@ PYTHON_EXE ?= python3
 
 congestion-map:
 	@mkdir -p $(CONGESTION_DIR) $(LOGS)
-	@$(PYTHON_EXE) scripts/congestion_map.py $(ROUTE_DIR)/route.guide $(ROUTE_DIR)/kura_fcrx_global.def \
+	@$(PYTHON_EXE) scripts/congestion_map.py $(ROUTE_DIR)/route.guide $(ROUTE_DIR)/$(PRODUCT)_global.def \
 	    --route-log $(ROUTE_LOG) --out $(CONGESTION_DIR)/congestion > $(LOGS)/congestion_map.log 2>&1; status=$$?; \
 	    [ $$status -eq 0 ] || { tail -n 5 $(LOGS)/congestion_map.log; exit 1; }
 	@cat $(CONGESTION_DIR)/congestion.txt

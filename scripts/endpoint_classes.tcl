@@ -1,16 +1,16 @@
 # Failing endpoints of a placed database, for scripts/endpoint_classes.py
 #
-# Runs in the layout tool on LAYOUT_DB (build/flow/8_detail_place.odb unless set) with the
+# Runs in the layout tool on LAYOUT_DB ($::flow_build/8_detail_place.odb unless set) with the
 # functional constraints at the slow corner, clocks ideal and wires estimated from the
 # placement, and writes every endpoint with negative setup slack, with its worst path's
-# start, clocks, cells and locations, to ENDPOINTS (build/flow/reports/endpoints_placed.tsv).
+# start, clocks, cells and locations, to ENDPOINTS ($::flow_build/reports/endpoints_placed.tsv).
 source flow/kit.tcl
 set_thread_count 4
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
+source_settings floorplan
+source_settings pdn
 
-set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "build/flow/8_detail_place.odb"}]
-set out_file [expr {[info exists ::env(ENDPOINTS)] ? $::env(ENDPOINTS) : "build/flow/reports/endpoints_placed.tsv"}]
+set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "$::flow_build/8_detail_place.odb"}]
+set out_file [expr {[info exists ::env(ENDPOINTS)] ? $::env(ENDPOINTS) : "$::flow_build/reports/endpoints_placed.tsv"}]
 if {![file exists $database]} {
     puts "endpoint-classes: missing input $database"
     exit 1

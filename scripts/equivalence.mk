@@ -5,14 +5,14 @@
 #   make equivalence-negative EQUIVALENCE_DATABASE=DIR/kura_fcrx.odb EQUIVALENCE_STAGES=DIR/stages
 # NEGATIVE_KIND=none and NEGATIVE_PATCH=none plant no fault, and the controls must then fail.
 
-EQUIVALENCE_DATABASE ?= $(BUILD)/final/kura_fcrx.odb
+EQUIVALENCE_DATABASE ?= $(BUILD)/final/$(PRODUCT).odb
 EQUIVALENCE_STAGES ?= $(BUILD)/synth/stages
 EQUIVALENCE_RTL ?= $(RTL)
-NEGATIVE_DIR ?= $(realpath build)/flow/equivalence_negative
+NEGATIVE_DIR ?= $(realpath build)/$(notdir $(BUILD))/equivalence_negative
 
 # the netlist control: one register stage from its output port
 NEGATIVE_KIND ?= d_inverted
-NEGATIVE_AT ?= u_axil.arready_q*
+NEGATIVE_AT ?= $(CORE_PATH)u_axil.arready_q*
 NEGATIVE_POINT ?= s_axil_arready
 
 # the RTL control
@@ -57,5 +57,5 @@ equivalence-negative-rtl: equivalence-negative-inputs
 
 # the final layout's netlist against the RTL
 .PHONY: final-equivalence
-final-equivalence: $(BUILD)/eco/kura_fcrx.gds
-	$(EQUIVALENCE) $(BUILD)/final/kura_fcrx.odb $(BUILD)/synth/stages $(realpath build)/flow/final_equivalence $(RTL)
+final-equivalence: $(BUILD)/eco/$(PRODUCT).gds
+	$(EQUIVALENCE) $(BUILD)/final/$(PRODUCT).odb $(BUILD)/synth/stages $(realpath build)/$(notdir $(BUILD))/final_equivalence $(RTL)

@@ -5,10 +5,10 @@
 # input delay nor a max delay, an illegal macro or an unconnected supply.
 
 source flow/kit.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/outline.tcl
+source_settings floorplan
+source_settings outline
 
-read_db build/flow/7_scan_stitch.odb
+read_db $::flow_build/7_scan_stitch.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}

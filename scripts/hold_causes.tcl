@@ -4,11 +4,11 @@
 # buffers out again and times, at both corners, every endpoint that they served.
 source flow/kit.tcl
 set_thread_count 4
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
+source_settings floorplan
+source_settings pdn
 
-set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "build/flow/cts/kura_fcrx.odb"}]
-set out [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "build/flow/reports"}]
+set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "$::flow_build/cts/${::design}.odb"}]
+set out [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$::flow_build/reports"}]
 set margin 10.0
 if {![file exists $database]} {
     puts "hold-causes: missing input $database"

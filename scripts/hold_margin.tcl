@@ -5,18 +5,18 @@
 # netlist, on extracted wires. Writes one line per endpoint to SLACKS.
 source flow/kit.tcl
 set_thread_count 4
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
-source flow/settings/route.tcl
+source_settings floorplan
+source_settings pdn
+source_settings route
 
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : ""}]
-set databases [dict create estimate build/flow/route/kura_fcrx_global.odb extracted build/flow/route/kura_fcrx.odb]
+set databases [dict create estimate $::flow_build/route/${::design}_global.odb extracted $::flow_build/route/${::design}.odb]
 if {![dict exists $databases $parasitics]} {
     puts "hold-margin: PARASITICS must be estimate or extracted, not '$parasitics'"
     exit 1
 }
 set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : [dict get $databases $parasitics]}]
-set slacks [expr {[info exists ::env(SLACKS)] ? $::env(SLACKS) : "build/flow/reports/hold_margin_$parasitics.tsv"}]
+set slacks [expr {[info exists ::env(SLACKS)] ? $::env(SLACKS) : "$::flow_build/reports/hold_margin_$parasitics.tsv"}]
 if {![file exists $database]} {
     puts "hold-margin: missing input $database"
     exit 1

@@ -4,17 +4,17 @@
 # (build/signoff/kura_fcrx_900ps_compact unless set), and LAYOUT_DB the database (the final layout
 # unless set). Every figure is printed as the rows of the integration chapter's tables.
 source flow/kit.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
-source flow/settings/eco.tcl
+source_settings floorplan
+source_settings pdn
+source_settings eco
 set_thread_count 4
 
 set run [expr {[info exists ::env(RUN)] ? $::env(RUN) : ""}]
-set signoff_run [expr {[info exists ::env(SIGNOFF_RUN)] ? $::env(SIGNOFF_RUN) : "build/signoff/kura_fcrx_900ps_compact"}]
-set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "build/flow/final/kura_fcrx.odb"}]
-set abstract build/flow/views/kura_fcrx.lef
-set limits_file signoff/kura_fcrx_900ps_compact.limits.toml
-set out build/flow/reports
+set signoff_run [expr {[info exists ::env(SIGNOFF_RUN)] ? $::env(SIGNOFF_RUN) : "build/signoff/${::signoff_name}"}]
+set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "$::flow_build/final/${::design}.odb"}]
+set abstract $::flow_build/views/${::design}.lef
+set limits_file signoff/${::signoff_name}.limits.toml
+set out $::flow_build/reports
 file mkdir $out
 
 # Print a line and end the script as failed.

@@ -4,9 +4,9 @@
 # stand and rebuilds nothing. For another netlist, from the project root:
 #   make port-paths NETLIST=DIR/kura_fcrx.v SDC=DIR/func.sdc VIEWS=DIR/views
 
-NETLIST ?= build/flow/final/kura_fcrx.v
+NETLIST ?= $(BUILD)/final/$(PRODUCT).v
 SDC ?= constraints/func.sdc
-VIEWS ?= build/flow/views
+VIEWS ?= $(BUILD)/views
 PYTHON_EXE ?= python3
 
 .PHONY: port-paths

@@ -7,7 +7,7 @@ source flow/kit.tcl
 # The walk times nothing, so it needs few threads.
 set_thread_count 2
 
-set top kura_fcrx
+set top ${::design}
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : ""}]
 set sdc [expr {[info exists ::env(SDC)] && $::env(SDC) ne "" ? $::env(SDC) : "constraints/func.sdc"}]
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : ""}]

@@ -70,9 +70,15 @@ def read_table(path):
     return rows
 
 
+# the derivative's top wraps kura_fcrx, whose units then sit below this instance
+CORE_PATH = os.environ.get("CORE_PREFIX", "") and os.environ["CORE_PREFIX"] + "."
+
+
 def unit_of(instance):
     if CLOCK_TREE.match(instance):
         return "clock tree"
+    if CORE_PATH and instance.startswith(CORE_PATH):
+        instance = instance[len(CORE_PATH):]
     head = instance.split(".", 1)[0]
     if head.startswith("u_") and "." in instance:
         return head

@@ -1,8 +1,8 @@
 # Final layout extracted by the layout tool
 
 source flow/kit.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
+source_settings floorplan
+source_settings pdn
 
 set database $::env(FINAL_DB)
 set spef $::env(SPEF)

@@ -1,5 +1,6 @@
 # Views read back as a macro
 
+source flow/product.tcl
 set views $::env(VIEWS)
 set work $::env(WORK)
 set kit $::env(PLATFORM_DIR)
@@ -16,14 +17,14 @@ set_thread_count 4
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $views/kura_fcrx.lef
+read_lef $views/${::design}.lef
 foreach corner $corners {
-    read_liberty $views/kura_fcrx_$corner.lib
+    read_liberty $views/${::design}_$corner.lib
 }
 
 # ports of the netlist, bit by bit
 set ports {}
-set netlist [open $views/kura_fcrx.v]
+set netlist [open $views/${::design}.v]
 set declared 0
 while {[gets $netlist line] >= 0} {
     if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^\s;]+)\s*;} $line - direction msb lsb name]} {
@@ -40,7 +41,7 @@ while {[gets $netlist line] >= 0} {
     }
 }
 close $netlist
-puts "readback: netlist $views/kura_fcrx.v has [dict size $ports] port bits"
+puts "readback: netlist $views/${::design}.v has [dict size $ports] port bits"
 if {[dict size $ports] == 0} {
     fault "no ports in the netlist"
 }
@@ -48,14 +49,14 @@ if {[dict size $ports] == 0} {
 # an empty die larger than the block, with the block placed in it
 set top $work/readback_top.v
 set file [open $top w]
-puts $file "module kura_fcrx_top ();\n  kura_fcrx u_block ();\nendmodule"
+puts $file "module ${::design}_top ();\n  ${::design} u_block ();\nendmodule"
 close $file
 read_verilog $top
-link_design kura_fcrx_top
+link_design ${::design}_top
 set db [ord::get_db]
-set master [$db findMaster kura_fcrx]
+set master [$db findMaster ${::design}]
 if {$master eq "NULL"} {
-    fault "the LEF holds no macro kura_fcrx"
+    fault "the LEF holds no macro ${::design}"
     exit 1
 }
 set units [[ord::get_db_block] getDbUnitsPerMicron]
@@ -102,7 +103,7 @@ dict for {layers count} $layer_pins {
 
 # timing arcs and ports of each corner's model
 foreach corner $corners {
-    set cell [get_lib_cells kura_fcrx_$corner/kura_fcrx]
+    set cell [get_lib_cells ${::design}_$corner/${::design}]
     set roles [dict create setup 0 hold 0 clock-to-output 0 combinational 0 other 0]
     foreach arcs [$cell timing_arc_sets] {
         set role [$arcs role]
@@ -161,7 +162,7 @@ dict for {view names} $views_ports {
 # A fast model written beside the slow views took their clock-to-output, so each of the
 # fast model's tables must start below the same table of the slow one.
 foreach corner $corners {
-    set file [open $views/kura_fcrx_$corner.lib]
+    set file [open $views/${::design}_$corner.lib]
     set delays {}
     set unit ""
     set edge 0

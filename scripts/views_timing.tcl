@@ -1,5 +1,6 @@
 # Views timed from netlist, parasitics and constraints
 
+source flow/product.tcl
 set views $::env(VIEWS)
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -43,13 +44,13 @@ if {[info commands read_lef] ne ""} {
 }
 
 # read the block's views
-read_verilog $views/kura_fcrx.v
-link_design kura_fcrx
+read_verilog $views/${::design}.v
+link_design ${::design}
 # SPEF, where given, names other parasitics than the views' own; DRIVER drives every input
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$views/kura_fcrx_$corner.spef"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$views/${::design}_$corner.spef"}]
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc $views/kura_fcrx_$mode.sdc
+read_sdc $views/${::design}_$mode.sdc
 if {[info exists ::env(DRIVER)]} {
     set_driving_cell -lib_cell $::env(DRIVER) -pin Y [all_inputs]
 }

@@ -5,7 +5,7 @@
 source flow/kit.tcl
 
 set limit_pct 28.0
-set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "build/flow/final/kura_fcrx.odb"}]
+set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "$::flow_build/final/${::design}.odb"}]
 if {![file exists $database]} {
     puts "vt-share: missing input $database"
     puts "vt-share: FAIL"

@@ -6,13 +6,13 @@
 # scripts/worst_paths.py to classify.
 source flow/kit.tcl
 set_thread_count 4
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
-source flow/settings/eco.tcl
+source_settings floorplan
+source_settings pdn
+source_settings eco
 
-set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "build/flow/final/kura_fcrx.odb"}]
-set signoff_dir [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : "build/signoff/kura_fcrx_900ps_compact/parasitics"}]
-set paths_file [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : "build/flow/reports/worst_paths.tsv"}]
+set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "$::flow_build/final/${::design}.odb"}]
+set signoff_dir [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : "build/signoff/${::signoff_name}/parasitics"}]
+set paths_file [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : "$::flow_build/reports/worst_paths.tsv"}]
 set path_count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 3000}]
 if {![file exists $database]} {
     puts "worst-paths: missing input $database"
@@ -126,7 +126,7 @@ puts $out [join {section mode scene startpoint endpoint slack_ps logic buffers s
                  start_master end_master start_x start_y end_x end_y} \t]
 # The context registers' paths are searched on their own, since they need not be among
 # the worst of the design.
-set contexts [get_cells -quiet {u_regs.active* u_regs.g_context*shadow_q* u_regs.read_context*}]
+set contexts [get_cells -quiet [lmap pattern {u_regs.active* u_regs.g_context*shadow_q* u_regs.read_context*} {string cat $::core_path $pattern}]]
 if {![llength $contexts]} {
     close $out
     puts "worst-paths: FAIL: no context registers in $database"

@@ -1,6 +1,6 @@
 # Clock tree settings
 
-set placed_database build/flow/8_detail_place.odb
+set placed_database $::flow_build/8_detail_place.odb
 
 # the buffer put at each port that has none
 set port_buffer BUFx4_ASAP7_75t_L
