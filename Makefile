@@ -297,22 +297,39 @@ power-table-selftest:
 
 .PHONY: power-table power-table-selftest
 
-# whole sign-off of release 3.0, the project's own checks and their self-tests, and the equivalence proof of the
-# final netlist with its two negative controls
-signoff: views
+# Whole sign-off of both products, side by side: each product's layout and views, sign-off's run, the
+# project's own checks and the equivalence proof of the final netlist with its two negative controls; then
+# kura_fcrx's final DEF against release 3.0's, the derivative's abstract against kura_fcrx's, and the
+# self-tests of the layout checks.
+RELEASE_30_DEF := runs/release_30_def.sha256
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix signoff-,$(PRODUCTS)) || status=1; \
+	scripts/compare_def.sh build/flow/final/kura_fcrx.def $(RELEASE_30_DEF) || status=1; \
+	$(MAKE) --no-print-directory lef-compare || status=1; \
+	$(MAKE) --no-print-directory backend-selftest || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: all passed"; else echo "signoff: FAILED"; fi; \
+	exit $$status
+
+$(addprefix signoff-,$(PRODUCTS)): signoff-%:
+	@$(MAKE) --no-print-directory PRODUCT=$* signoff-product
+
+# one product: sign-off's run and the project's checks of its final layout
+signoff-product: views
 	@status=0; \
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory backend-checks || status=1; \
-	$(MAKE) --no-print-directory backend-selftest || status=1; \
 	$(MAKE) --no-print-directory port-paths NETLIST=$(BUILD)/final/$(PRODUCT).v SDC=constraints/func.sdc \
 	    VIEWS=$(BUILD)/views || status=1; \
 	scripts/slice_report.py --sites $(BUILD)/slice_sites.tsv --def $(BUILD)/final/$(PRODUCT).def || status=1; \
 	scripts/check_floorplan.py --def $(BUILD)/final/$(PRODUCT).def --chains $(BUILD)/cts/scan_chains.json \
 	    --settings flow/settings $(SETTINGS_OVERLAY) --netlist $(BUILD)/synth/$(PRODUCT).v --limits $(LIMITS) \
 	    || status=1; \
+	$(MAKE) --no-print-directory power-table || status=1; \
 	$(MAKE) --no-print-directory final-equivalence || status=1; \
 	$(MAKE) --no-print-directory -j 2 equivalence-negative || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: all passed"; else echo "signoff: FAILED"; fi; \
+	if [ $$status -eq 0 ]; then echo "signoff-product: $(PRODUCT) all passed"; else echo "signoff-product: $(PRODUCT) FAILED"; fi; \
 	exit $$status
 
+.PHONY: signoff-product $(addprefix signoff-,$(PRODUCTS))
 .PHONY: signoff

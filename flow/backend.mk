@@ -17,7 +17,7 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 PYTHON_EXE ?= python3
 
-.PHONY: cts route finish eco views views-readback layout-picture clock-report vt-share scan-shift reset-x backend-checks \
+.PHONY: cts route finish eco views views-readback views-readback-product layout-picture clock-report vt-share scan-shift reset-x backend-checks \
         backend-selftest integration-figures
 
 # stream a stage's DEF out with the cells' layouts; the SRAMs have none in the kit
@@ -111,8 +111,14 @@ $(BUILD)/views/$(PRODUCT)_ff.lib: $(KEYS)/views.key | $(BUILD)/eco/$(PRODUCT).gd
 	@$(PYTHON_EXE) flow/views_manifest.py --dir $(BUILD)/views --out $(BUILD)/views/manifest.tsv $(VIEWS_LISTED)
 views: $(BUILD)/views/$(PRODUCT)_ff.lib
 
-# the views read back in fresh sessions of the layout tool and the timer
-views-readback: $(BUILD)/views/$(PRODUCT)_ff.lib
+# the views of both products read back in fresh sessions of the layout tool and the timer
+views-readback:
+	@status=0; for product in $(PRODUCTS); do \
+	    $(MAKE) --no-print-directory PRODUCT=$$product views-readback-product || status=1; \
+	done; exit $$status
+
+views-readback-product: $(BUILD)/views/$(PRODUCT)_ff.lib
+	@echo "views-readback: $(PRODUCT)"
 	@LAYOUT="$(LAYOUT)" scripts/views_readback.sh $(BUILD)/views
 
 # the project's own checks of the final layout

@@ -13,15 +13,17 @@
 # Writes what was read to VIEWS_DIR/readback.txt and exits 1 on any fault.
 
 views="${1:?views folder}"
-build="${BUILD:-build/flow}"
+product="${PRODUCT:-kura_fcrx}"
+signoff_name="${SIGNOFF_NAME:-kura_fcrx_900ps_compact}"
+build="${FLOW_BUILD:-build/flow}"
 layout="${LAYOUT:?layout tool command}"
 timer="${TIMER:-sta -no_init -no_splash -exit}"
-signoff_report="${SIGNOFF_REPORT:-build/signoff/kura_fcrx_900ps_compact/report.json}"
-signoff_parasitics="${SIGNOFF_PARASITICS:-build/signoff/kura_fcrx_900ps_compact/parasitics}"
+signoff_report="${SIGNOFF_REPORT:-build/signoff/$signoff_name/report.json}"
+signoff_parasitics="${SIGNOFF_PARASITICS:-build/signoff/$signoff_name/parasitics}"
 # the driver that the limits give every port
 driver="${DRIVER:-BUFx2_ASAP7_75t_L}"
 work="${WORK:-$build/readback}"
-database="${FINAL_DB:-$build/final/kura_fcrx.odb}"
+database="${FINAL_DB:-$build/final/$product.odb}"
 export PLATFORM_DIR="${PLATFORM_DIR:?kit folder}"
 
 # Derive the tolerances from the specification's clock uncertainty. A chip that times the
@@ -31,7 +33,7 @@ export PLATFORM_DIR="${PLATFORM_DIR:?kit folder}"
 # half of 10 ps for hold and of 30 ps (core_clk) for setup. On sign-off's own parasitics
 # and driver nothing differs but the port budgets' reference register, so every check
 # there is held to the hold figure.
-limits="${LIMITS:-signoff/kura_fcrx_900ps_compact.limits.toml}"
+limits="${LIMITS:-signoff/$signoff_name.limits.toml}"
 tolerances=$(python3 - "$limits" <<'PY'
 import sys, tomllib
 with open(sys.argv[1], "rb") as f:
@@ -80,8 +82,8 @@ session() {
 }
 
 # check each view's presence
-for file in kura_fcrx.lef kura_fcrx.v kura_fcrx_ss.lib kura_fcrx_ff.lib kura_fcrx_ss.spef kura_fcrx_ff.spef \
-            kura_fcrx_func.sdc kura_fcrx_shift.sdc; do
+for file in ${product}.lef ${product}.v ${product}_ss.lib ${product}_ff.lib ${product}_ss.spef ${product}_ff.spef \
+            ${product}_func.sdc ${product}_shift.sdc; do
     if [ ! -s "$views/$file" ]; then
         say "FAIL $views/$file is missing or empty"
         status=1
@@ -90,7 +92,7 @@ done
 
 # check the constraints for a driving cell, which the models would count into every arc
 for mode in func shift; do
-    count=$(grep -c "set_driving_cell" "$views/kura_fcrx_$mode.sdc" 2>/dev/null)
+    count=$(grep -c "set_driving_cell" "$views/${product}_$mode.sdc" 2>/dev/null)
     if [ "${count:-x}" = 0 ]; then
         say "$mode constraints without a driving cell"
     else
@@ -115,7 +117,7 @@ for corner in ss ff; do
 done
 
 # compare the parasitics of the two corners, net by net
-python3 - "$views/kura_fcrx_ss.spef" "$views/kura_fcrx_ff.spef" >> "$work/readback.txt" <<'EOF'
+python3 - "$views/${product}_ss.spef" "$views/${product}_ff.spef" >> "$work/readback.txt" <<'EOF'
 import sys
 totals = []
 for path in sys.argv[1:]:
@@ -138,7 +140,7 @@ grep "^readback: SPEF" "$work/readback.txt"
 VIEWS="$views" WORK="$work" session layout $layout scripts/views_readback.tcl
 
 # extract the final layout in the layout tool, apart from sign-off's extraction
-independent_spef="$work/kura_fcrx_layout.spef"
+independent_spef="$work/${product}_layout.spef"
 rm -f "$independent_spef"
 if [ -s "$database" ]; then
     FINAL_DB="$database" SPEF="$independent_spef" session extraction $layout scripts/views_extraction.tcl

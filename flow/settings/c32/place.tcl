@@ -1,6 +1,6 @@
 # Placement settings of kura_fcrx_c32
 
-# The first placement (run p1) moved the register file's context arrays, the shadow and active
+# The first placement (run k1) moved the register file's context arrays, the shadow and active
 # words of all 32 contexts (1,152 flops and their 32 clock gates), into the top arm west of the
 # framer row, with the extractor's context selection beside them. The loops' per-user state,
 # 3,000 cells more than at 16 users, fills the bottom arm's west end under them, and the IFFT
