@@ -239,6 +239,19 @@ def case_over512():
             "num_contexts": 17}
 
 
+def case_workload32():
+    # 32 users on 16-bin subbands that tile the block, each with its own delay from -2048 to +300, the range of the
+    # 16-bin shape
+    users = [(7 * c + 3) % 32 for c in range(32)]
+    delays = [-2048 + (2348 * u) // 31 for u in range(32)]
+    contexts = [((16 * c + 8) % 512, 16, SHAPE_16, users[c]) for c in range(32)]
+    assert sorted((k0 + l) % 512 for k0, size, _, _ in contexts for l in range(size)) == list(range(512))
+    assert sorted(users) == list(range(32)) and min(delays) == -2048 and max(delays) == 300
+    setup = (standard_windows() + gain_write(4, 8) + delay_writes(delays) + context_writes(contexts, 32)
+             + commit_write())
+    return {"setup": setup, "ingress": interleave(multitone(707, 12, 3000.0, 1800.0)), "num_contexts": 32}
+
+
 CASES = {
     "workload": case_workload,
     "delays": case_delays,
@@ -246,6 +259,7 @@ CASES = {
     "commit": case_commit,
     "window": case_window,
     "over512": case_over512,
+    "workload32": case_workload32,
 }
 
 
@@ -329,15 +343,26 @@ SLVERR (WINDOW_PENDING still set) must be repeated.
 The over512 case needs NUM_CONTEXTS of 17 or more, because 16 contexts of at
 most 32 bins can never exceed 512 bins. Its setup writes 17 contexts.
 Configuration B (528 bins) is refused, so expected_b.hex equals expected.hex.
+With 16 contexts the writes to context 16 are answered SLVERR and the commit
+of the 512 bins left is never made. With 32 contexts the commit is made and
+refused.
 
 The delays case adds a tone of 22000 on bin 172 to its multitone signal, and
 two contexts whose delays put rotator products on rounding ties. A change to
 its ingress, contexts or delays moves those ties, and the two delays must then
 be found again with the model.
 
-The errors case places error words of out-of-range users 16, 20 and 31. No
-context uses these users, so the output is the same whether the build drops
-them (NUM_CONTEXTS = 16) or not.
+The errors case places error words of users 16, 20 and 31. No context uses
+these users, so the output is the same whether the build drops them
+(NUM_CONTEXTS = 16) or steers their loops (NUM_CONTEXTS = 32).
+
+The workload32 case is the sustained workload of the 32-context build: 32
+contexts of 16 bins with shape 1 (prolate16), first bins 8, 24, ... 504, so
+that every block's 512 bins are read once and context 31 wraps past bin 511.
+Context c has user (7c + 3) mod 32, and user u has the delay
+-2048 + floor(2348u / 31), from -2048 (user 0) to +300 (user 31), the range
+in which the 16-bin shape meets the limit on wrapped energy. It needs
+NUM_CONTEXTS = 32.
 
 Case       blocks  extractions  setup  setup_b  ingress  errors  expected  expected_b
 {table}
