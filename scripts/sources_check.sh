@@ -1,56 +1,79 @@
 #!/bin/bash
-# Sources against release 2.2's patched copy
+# Sources against release 3.0
 #
 # sources_check.sh WORK [--self-test]
-# Takes rtl/ and tb/ of release 2.1 from git, applies ECO 2's RTL and testbench patches to them as
-# release 2.2's make did, and requires rtl/ to equal the patched copy file for file and tb/ to
-# equal it in every file but its README. With --self-test, copies of the sources with a planted
-# difference must fail the comparison instead.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(realpath -m "$1")
 mode=${2:-}
-release_21=${RELEASE_21:-ac855f7}
-patches="eco/eco2_rtl.patch eco/eco2_tb.patch"
+release_30=${RELEASE_30:-96622d4}
+tb_patch=${TB_PATCH:-tests/sources/tb_c32.patch}
+top=kura_fcrx_c32.sv
 cd "$root"
 rm -rf "$work"
-mkdir -p "$work/patched"
+mkdir -p "$work/reference"
 
-# release 2.1's rtl/ and tb/, patched; offsets or fuzz mean the patch no longer fits
-if ! git archive "$release_21" rtl tb | tar -x -C "$work/patched"; then
-  echo "sources-check: FAIL rtl/ and tb/ of $release_21 cannot be read"
+if ! git archive "$release_30" rtl tb | tar -x -C "$work/reference"; then
+  echo "sources-check: FAIL rtl/ and tb/ of $release_30 cannot be read"
   exit 1
 fi
-for patch in $patches; do
-  log=$work/$(basename "$patch").log
-  if ! patch -p1 --forward --no-backup-if-mismatch -d "$work/patched" < "$patch" > "$log" 2>&1 \
-      || grep -q -e '\.rej$' -e 'offset\|fuzz' "$log"; then
-    cat "$log"
-    echo "sources-check: FAIL $patch does not apply cleanly to $release_21"
-    exit 1
-  fi
-done
-echo "sources-check: $release_21 patched with $patches in $work/patched"
 
-# compare a tree's rtl/ and tb/ with the patched copy; 0 when equal
+# the patch may touch the testbench alone; offsets or fuzz mean that it no longer fits
+touched=$(grep -E '^\+\+\+ ' "$tb_patch" | awk '{print $2}' | sort -u | tr '\n' ' ')
+if [ "$touched" != "b/tb/kura_fcrx_tb.sv " ]; then
+  echo "sources-check: FAIL $tb_patch must change tb/kura_fcrx_tb.sv alone, it changes: $touched"
+  exit 1
+fi
+log=$work/tb_patch.log
+if ! patch -p1 --forward --no-backup-if-mismatch -d "$work/reference" < "$tb_patch" > "$log" 2>&1 \
+    || grep -q -e '\.rej$' -e 'offset\|fuzz' "$log"; then
+  cat "$log"
+  echo "sources-check: FAIL $tb_patch does not apply cleanly to $release_30"
+  exit 1
+fi
+
+# derive the 32-context top from 3.0's port list
+ports=$(awk '/^\) \($/ {on = 1; next} on && /^\);$/ {exit} on' "$work/reference/rtl/kura_fcrx.sv")
+if [ -z "$ports" ]; then
+  echo "sources-check: FAIL no port list found in kura_fcrx.sv of $release_30"
+  exit 1
+fi
+{
+  echo "// kura-fcrx 32-context top"
+  echo "module kura_fcrx_c32 ("
+  echo "$ports"
+  echo ");"
+  echo
+  echo "  kura_fcrx #("
+  echo "    .NUM_CONTEXTS (32)"
+  echo "  ) u_core ("
+  echo "    .*"
+  echo "  );"
+  echo
+  echo "endmodule"
+} > "$work/reference/rtl/$top"
+echo "sources-check: $release_30 with $tb_patch and the derived rtl/$top in $work/reference"
+
+# compare a tree's rtl/ and tb/ with the reference; 0 when equal
+# The testbench's README is left out, so that it can be edited without a new patch.
 compare() {
   local tree=$1 log=$2
-  diff -r "$work/patched/rtl" "$tree/rtl" > "$log" 2>&1
+  diff -r "$work/reference/rtl" "$tree/rtl" > "$log" 2>&1
   local rtl_status=$?
-  diff -r --exclude=README.rst "$work/patched/tb" "$tree/tb" >> "$log" 2>&1
+  diff -r --exclude=README.rst "$work/reference/tb" "$tree/tb" >> "$log" 2>&1
   local tb_status=$?
   [ $rtl_status -eq 0 ] && [ $tb_status -eq 0 ]
 }
 
 if [ "$mode" != --self-test ]; then
   if compare "$root" "$work/diff.log"; then
-    echo "sources-check: rtl/ ($(ls rtl | wc -l) files) and tb/ equal release 2.2's patched copy"
+    echo "sources-check: rtl/ ($(ls rtl | wc -l) files) equals release 3.0's with rtl/$top, and tb/ equals 3.0's with $tb_patch"
     echo "1 passed, 0 failed"
     exit 0
   fi
   head -n 40 "$work/diff.log"
-  echo "sources-check: FAIL the sources differ from release 2.2's patched copy, see $work/diff.log"
+  echo "sources-check: FAIL the sources differ from release 3.0's with the declared changes, see $work/diff.log"
   echo "0 passed, 1 failed"
   exit 1
 fi
@@ -75,9 +98,14 @@ caught=0
 missed=0
 plant changed-line "one line of the register file changed" \
   "sed -i 's/window_seen <= window_seen | window_boundary;/window_seen <= 1'\"'\"'b0;/' rtl/reg_file.sv"
-plant extra-file "an RTL file that the copy lacks" "echo 'module spare; endmodule' > rtl/spare.sv"
+plant extra-file "an RTL file that release 3.0 lacks" "echo 'module spare; endmodule' > rtl/spare.sv"
 plant missing-file "an RTL file removed" "rm rtl/clock_gate.sv"
+plant top-changed "the 32-context top sets another count" "sed -i 's/NUM_CONTEXTS (32)/NUM_CONTEXTS (24)/' rtl/$top"
+plant top-extra "a second derived top" "sed 's/kura_fcrx_c32/kura_fcrx_c24/; s/(32)/(24)/' rtl/$top > rtl/kura_fcrx_c24.sv"
+plant top-missing "the 32-context top removed" "rm rtl/$top"
 plant testbench "one line of the testbench changed" "sed -i '\$a // spare line' tb/kura_fcrx_tb.sv"
+plant testbench-default "the bench's default context count changed, which the patch does not declare" \
+  "sed -i 's/^\`define BENCH_CONTEXTS 16/\`define BENCH_CONTEXTS 32/' tb/kura_fcrx_tb.sv"
 plant cell-model "a cell model removed" "rm tb/cells/INVx1_ASAP7_75t_L.v"
 echo "$caught passed, $missed failed"
 [ $missed -eq 0 ]
