@@ -35,10 +35,20 @@ registers_ARGS :=
 top_smoke_ARGS :=
 
 TESTS := sram reset_sync framer timing_loops registers top_smoke
+WIDE_TESTS := timing_loops registers
 
-.PHONY: all four-state $(TESTS) $(addprefix four-state-,$(TESTS)) timing_loops_cases
-all: $(TESTS)
+.PHONY: all four-state $(TESTS) $(addprefix four-state-,$(TESTS)) timing_loops_cases contexts-32 planted-32
+all: $(TESTS) contexts-32
 four-state: $(addprefix four-state-,$(TESTS))
+
+# the register file and the timing loops again at 32 contexts, in build folders of their own
+contexts-32:
+	@echo "== $(WIDE_TESTS): 32 contexts"
+	$(MAKE) --no-print-directory $(WIDE_TESTS) USERS=32
+
+# faults planted in copies of the RTL, which the tests at 32 contexts must fail
+planted-32:
+	$(CURDIR)/planted_32.sh $(REPO)/build/unit/ctl_planted
 
 # write the timing loop reference
 timing_loops_cases:

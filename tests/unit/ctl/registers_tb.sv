@@ -1199,6 +1199,13 @@ module registers_tb;
       read_expect(12'h380 + 12'(4 * NUM_CONTEXTS), 32'd0, SLVERR);
       write_expect(12'h100 + 12'(4 * NUM_CONTEXTS), 32'h1, SLVERR);
       write_expect(12'h300 + 12'(4 * NUM_CONTEXTS), 32'h1, SLVERR);
+    end else begin
+      // the loop pages are full, so the first unmapped words are past the context pages
+      read_expect(12'h180, 32'd0, SLVERR);
+      read_expect(12'h280, 32'd0, SLVERR);
+      write_expect(12'h180, 32'h1, SLVERR);
+      write_expect(12'h280, 32'h1, SLVERR);
+      read_expect(12'h100, 32'd0);
     end
 
     // read-only registers ignore writes
@@ -1366,6 +1373,22 @@ module registers_tb;
     read_expect(12'h00c, (NUM_CONTEXTS < 32) ? 32'd5 : 32'd0);
     write_expect(12'h00c, 32'h0, OKAY);
     read_expect(12'h00c, 32'd0);
+    // users 16 to 31 steer loops of their own at 32 contexts
+    if (NUM_CONTEXTS == 32) begin
+      send_errors(31, 1, 16'd1000);
+      send_errors(16, 1, -16'sd1000);
+      core_cycles(6);
+      read_expect(12'h3fc, 32'd8000);
+      read_expect(12'h37c, 32'd66);
+      read_expect(12'h3c0, -32'sd8000);
+      read_expect(12'h340, -32'sd66);
+      read_expect(12'h3bc, 32'd0);
+      read_expect(12'h33c, 32'd0);
+      read_expect(12'h00c, 32'd0);
+      if (delay_all[13 * 31 +: 13] !== 13'd66 || delay_all[13 * 16 +: 13] !== -13'sd66) begin
+        fail("delay_all after words for users 16 and 31");
+      end
+    end
     if (NUM_CONTEXTS < 32) begin
       send_errors(31, 65540, 16'd5);
       core_cycles(4);
