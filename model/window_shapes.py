@@ -161,7 +161,7 @@ def main():
               f"passband {passband_bins(weights, 1.0)} bins at -1 dB and {passband_bins(weights, 3.0)} at -3 dB")
         print(f"  worst position {figures['worst'].max():.2f} dB at delay {figures['delays'][worst_index]}, "
               f"mean over positions {figures['mean'].max():.2f} dB at worst")
-        for delay in (-2048, -1024, 0, 1024, 2048):
+        for delay in (-2048, -1024, 0, 300, 301, 1024, 2048):
             index = delay + 2048
             print(f"  delay {delay:+5d}: worst {figures['worst'][index]:7.2f} dB, mean {figures['mean'][index]:7.2f} dB")
         print(f"  passes from {figures['pass_low']} to {figures['pass_high']}"
