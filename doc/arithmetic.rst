@@ -401,6 +401,55 @@ samples carry more wrapped energy than the limit allows.
 The price of the limit is a tapered passband, so a 32-bin subband is flat within 1 dB over its middle 6 bins only.
 Place each user's allocation in the middle of its subband.
 
+Users above 16
+--------------
+
+Each user has one subband, and a block has 512 bins. With U users of which W have 32-bin subbands, 16U + 16W must
+not exceed 512, so W is at most 32 - U. With U users above 16, at least 2(U - 16) of them therefore have 16-bin
+subbands, and with 32 users on kura_fcrx_c32 every subband has 16 bins. Those users meet the limit on wrapped energy
+only for delays from -2048 to +300 (-32 to +4.7 samples), so kura_fcrx_c32 holds the full range of ±32 samples only
+for the users that keep 32-bin subbands. When you configure more than 16 users, give the 16-bin subbands to the
+users whose delay stays within that range.
+
+The wrapped energy of prolate16 over the delay range, from ``python3 model/window_shapes.py``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Delay (1/64 sample)
+     - Worst kept position
+     - Mean over kept positions
+     - Limit met
+   * - -2048
+     - -41.62 dB
+     - -46.93 dB
+     - yes
+   * - -1024
+     - -43.44 dB
+     - -47.05 dB
+     - yes
+   * - 0
+     - -41.67 dB
+     - -46.94 dB
+     - yes
+   * - +300
+     - -40.00 dB
+     - -46.36 dB
+     - yes
+   * - +301
+     - -39.99 dB
+     - -46.36 dB
+     - no
+   * - +1024
+     - -25.44 dB
+     - -35.95 dB
+     - no
+   * - +2048
+     - -12.14 dB
+     - -22.92 dB
+     - no
+
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28

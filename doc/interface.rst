@@ -4,7 +4,24 @@ Interface
 
 kura-fcrx has two AXI4-Stream ports for samples, a valid/ready port for timing errors and an AXI4-Lite slave for
 configuration. The top is ``kura_fcrx`` with one parameter, NUM_CONTEXTS (8 to 32, default 16), which sets the number
-of subband contexts and of users. Everything here is seen at the ports. The arithmetic behind each output sample is
+of subband contexts and of users. Two products are built from it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Cell
+     - NUM_CONTEXTS
+     - Top
+   * - kura_fcrx
+     - 16
+     - ``kura_fcrx`` with the default
+   * - kura_fcrx_c32
+     - 32
+     - ``kura_fcrx_c32``, with the ports of kura_fcrx and no parameter, holds one kura_fcrx with NUM_CONTEXTS = 32
+
+The ports are the same in both. Where the context count shows at the ports, this chapter gives the behavior at 16 and
+at 32. Everything here is seen at the ports. The arithmetic behind each output sample is
 in the Arithmetic chapter, and clocks, resets and modes are derived in the Design plan.
 
 
@@ -320,6 +337,29 @@ answered SLVERR. Context, loop and window addresses are mapped only for c and u 
 read-only register has no effect and is answered OKAY. Bits that a register does not list read as 0, and writes to
 them have no effect.
 
+The pages that hold one word per context or user are mapped as below. At 32 the loop pages are fully mapped and
+hold no unmapped word, so the first unmapped context addresses are those past the two context pages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Page
+     - Mapped at 16 contexts (first unmapped)
+     - Mapped at 32 contexts (first unmapped)
+   * - CONTEXT_SHADOW, 0x100 to 0x1FC
+     - 0x100 to 0x13C (0x140)
+     - 0x100 to 0x17C (0x180)
+   * - CONTEXT_ACTIVE, 0x200 to 0x2FC
+     - 0x200 to 0x23C (0x240)
+     - 0x200 to 0x27C (0x280)
+   * - LOOP_DELAY, 0x300 to 0x37C
+     - 0x300 to 0x33C (0x340)
+     - all
+   * - LOOP_FREQ, 0x380 to 0x3FC
+     - 0x380 to 0x3BC (0x3C0)
+     - all
+
 
 Registers
 =========
@@ -361,7 +401,7 @@ Registers
    * - 0x014
      - CONFIG
      - RO
-     - [5:0] NUM_CONTEXTS
+     - [5:0] NUM_CONTEXTS, 16 on kura_fcrx and 32 on kura_fcrx_c32
      - NUM_CONTEXTS
    * - 0x018
      - TLAST_ERRORS
@@ -413,7 +453,8 @@ Commit
 ------
 
 Writing 1 to CONTROL.COMMIT asks for the shadow contexts to become active. If BIN_TOTAL is over 512 the commit is
-refused. Otherwise COMMIT_PENDING is set, and the shadow copy moves to the active copy when the extractor fetches the
+refused (see Collisions and errors). Sixteen contexts of at most 32 bins hold at most 512 bins, so kura_fcrx never
+refuses a commit, and only kura_fcrx_c32 can. Otherwise COMMIT_PENDING is set, and the shadow copy moves to the active copy when the extractor fetches the
 first context of the next block, or at once if the extractor is idle (no block being extracted and none waiting).
 COMMIT_PENDING then clears. Every subband of a block therefore uses one configuration.
 
@@ -474,7 +515,8 @@ free.
    * - Error words for one user in consecutive cycles
      - Applied in order. Each word builds on the result of the one before, through forwarding.
    * - An error word for a user at or above NUM_CONTEXTS
-     - Accepted, dropped and counted in ERR_DROPPED.
+     - Accepted, dropped and counted in ERR_DROPPED. The user field has 5 bits, so this happens only on kura_fcrx
+       (users 16 to 31). On kura_fcrx_c32 every word steers a loop and ERR_DROPPED stays 0.
    * - The block read and an ingress write of one framer SRAM
      - Never in one cycle. The block read takes every second cycle, and a write takes the next free cycle, at most
        one cycle late. A write never overwrites a sample that a waiting or running block still needs, because
