@@ -160,10 +160,11 @@ endif
 model-test:
 	python3 model/test_model.py
 
-# sign-off's function checks on the RTL (CHECKS=... to choose)
+# sign-off's function checks on the RTL (CHECKS=... to choose), in a folder of the product's own
 CHECKS ?= lock,design,bench,coverage,mutants
+FUNCTION_OUT := build/signoff/$(if $(filter kura_fcrx,$(PRODUCT)),function,function_c32)
 function:
-	signoff run $(CONFIG) --only $(CHECKS) --out build/signoff/function
+	signoff run $(CONFIG) --only $(CHECKS) --out $(FUNCTION_OUT)
 
 # the unit tests of the RTL's parts, four at a time, each in a build folder of its own and with its
 # output kept together
@@ -190,13 +191,13 @@ unit-window:
 
 .PHONY: unit $(UNIT_PARTS)
 
-# every testbench run in the simulator
+# every testbench run of the product's design description in the simulator
 bench-runs:
-	@SIMULATE="$(SIMULATE)" scripts/bench_runs.py --work $(BUILD)/bench_runs
+	@SIMULATE="$(SIMULATE)" scripts/bench_runs.py --design $(DESIGN_JSON) --work $(BUILD)/bench_runs
 
 .PHONY: bench-runs
 
-# rtl/ and tb/ against release 2.1's with ECO 2's patches applied, as release 2.2 built them
+# rtl/ against release 3.0's with the derived 32-context top, tb/ against 3.0's with the declared patch
 sources-check:
 	@scripts/sources_check.sh $(BUILD)/sources_check
 

@@ -4,8 +4,8 @@
 bench_runs.py --work DIR [--jobs N] [--plusargs "+cases=DIR"] [--design FILE]
 
 Runs every line of the bench's plusargs in design.json (or FILE, whose paths are relative
-to the project's root) with the command in SIMULATE,
-which takes a file list, then --top and the plusargs. A run passes when its last line
+to the project's root) with the command in SIMULATE, which takes a file list, then --top
+and the plusargs. The bench's defines go at the head of the file list. A run passes when its last line
 is BENCH PASS; any other ending, a non-zero exit or a time-out fails it.
 """
 import argparse
@@ -23,7 +23,9 @@ TIME_LIMIT_S = 600
 
 
 def file_list(design, work):
-    files = list(design["files"])
+    defines = design["bench"].get("defines") or {}
+    files = [f"+define+{name}={value}" for name, value in defines.items()]
+    files += design["files"]
     files += sorted(str(path.relative_to(ROOT)) for path in (ROOT / "macros").glob("*.v"))
     files += sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb/cells").glob("*.v"))
     files += design["bench"]["files"]
