@@ -68,9 +68,9 @@ from = ["core_rst_n", "axil_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that the reset ports control their domains directly during scan"
 
-# power
+# power on the 32-context workload
 [power]
-workload = "test=workload,period_ns=0.9"
+workload = "test=workload,case=workload32,period_ns=0.9"
 
 # ports that the specification gives no budget: test, clocks and resets
 [[timing.port]]
@@ -132,8 +132,8 @@ load_ff = 5
 # coverage: entries and arms that no input reaches
 [[coverage.exclude]]
 module = "reg_file"
-text = ["if (bin_total > 11'd512) begin"]
-reason = "with NUM_CONTEXTS = 16 the shadow copy holds at most 16 contexts of 32 bins, so BIN_TOTAL never exceeds 512 and no commit is refused; the control unit test covers the refusal at 20 and 32 contexts"
+text = ["end else if (err_dropped && dropped_count != 16'hffff) begin"]
+reason = "with NUM_CONTEXTS = 32 the 5-bit user field of an error word always names a user with a loop, so no word is dropped and ERR_DROPPED never counts; kura_fcrx's bench and the control unit test at 16 contexts cover the count"
 
 [[coverage.exclude]]
 module = "rot_sine_rom"
