@@ -110,23 +110,26 @@ for variant in "${variants[@]}"; do
 done
 
 # Sign-off's mutants change one instance alone. Each instance variant is a copy of sram_clock_gate
-# that ties SE high in the gate of the given path only, found through %m at time 0, and names it in
-# the log, so that a path that no longer exists cannot pass unseen.
+# that ties one pin of the cell (SE or ENA) high in the gate of the given path only, found through %m
+# at time 0, and names it in the log, so that a path that no longer exists cannot pass unseen.
 instance_variants=(
-  "stage3-read-scan-open delay_sram delay_sram_tb.u_stage3.u_delay.gen_64.u_regfile.u_read_gate"
+  "stage3-read-scan-open delay_sram delay_sram_tb.u_stage3.u_delay.gen_64.u_regfile.u_read_gate SE"
+  "bins-half0-open bin_buffer_hold bin_buffer_hold_tb.dut.u_half0.u_clock_gate ENA"
 )
+declare -A gate_nets=([SE]=test_en [ENA]=en)
 for variant in "${instance_variants[@]}"; do
-  read -r name test path <<< "$variant"
+  read -r name test path pin <<< "$variant"
+  net=${gate_nets[$pin]}
   copy=$build/variants/$name
   mkdir -p "$copy"
-  sed -e "s|^\( *\.SE *\)(test_en)|\1(tied ? 1'b1 : test_en)|" \
-      -e "s|^  ICGx8DC_ASAP7_75t_L u_icg (|  logic tied;\n  initial begin\n    tied = \$sformatf(\"%m\") == \"$path\";\n    if (tied) \$display(\"sram: SE tied high in %m\");\n  end\n\n&|" \
+  sed -e "s|^\( *\.$pin *\)($net)|\1(tied ? 1'b1 : $net)|" \
+      -e "s|^  ICGx8DC_ASAP7_75t_L u_icg (|  logic tied;\n  initial begin\n    tied = \$sformatf(\"%m\") == \"$path\";\n    if (tied) \$display(\"sram: $pin tied high in %m\");\n  end\n\n&|" \
       rtl/sram_clock_gate.sv > "$copy/sram_clock_gate.sv"
   runs=$((runs + 1))
   if run_test "$test" "$copy/$test" "$copy"; then
     failed=$((failed + 1))
-    echo "sram: FAIL variant $name (SE of $path tied to 1'b1): $test passed"
-  elif ! grep -qx "sram: SE tied high in $path" "$copy/$test/run.log"; then
+    echo "sram: FAIL variant $name ($pin of $path tied to 1'b1): $test passed"
+  elif ! grep -qx "sram: $pin tied high in $path" "$copy/$test/run.log"; then
     failed=$((failed + 1))
     echo "sram: FAIL variant $name: no gate at $path in $test, see $copy/$test/run.log"
   else
