@@ -279,13 +279,28 @@ window-timing:
 
 .PHONY: rtl-compare rtl-compare-selftest window-timing
 
-# continuous integration: the function checks of the sources (the sweep failing on 2.1's RTL and the comparison
-# with 2.1 among them), then the flow through placement and its checks
-ci: model-test unit sources-check sources-check-selftest bench-runs window-sweep-21 rtl-compare rtl-compare-selftest \
-    function ci-flow equivalence early check-floorplan check-selftest power-table-selftest
+# Continuous integration. The checks of the shared RTL run once (the sweep failing on 2.1's RTL and the comparison
+# with 2.1 among them), beside each product's own bench, function checks, flow through placement with its checks and
+# equivalence; the placed design's checks are then run on bad copies of kura_fcrx's inputs.
+CI_SHARED := model-test unit sources-check sources-check-selftest window-sweep-21 rtl-compare rtl-compare-selftest \
+             power-table-selftest
+CI_PRODUCT := bench-runs function ci-flow equivalence early check-floorplan
+ci:
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-shared $(addprefix ci-,$(PRODUCTS))
+	@$(MAKE) --no-print-directory check-selftest
 	@echo "ci: all steps passed"
 
-.PHONY: model-test function ci
+ci-shared:
+	@for step in $(CI_SHARED); do \
+	    echo "ci: $$step"; $(MAKE) --no-print-directory -j 1 $$step || exit 1; \
+	done
+
+$(addprefix ci-,$(PRODUCTS)): ci-%:
+	@for step in $(CI_PRODUCT); do \
+	    echo "ci: $* $$step"; $(MAKE) --no-print-directory -j 1 PRODUCT=$* $$step || exit 1; \
+	done
+
+.PHONY: model-test function ci ci-shared $(addprefix ci-,$(PRODUCTS))
 
 # power of the workload by unit, by class and for each SRAM, from sign-off's power check
 # (POWER_RUN=DIR for another sign-off folder)

@@ -1,0 +1,169 @@
+=====================================================
+Run k1: the 32-context derivative's first layout
+=====================================================
+
+Run k1 lays out kura_fcrx_c32 (``make PRODUCT=kura_fcrx_c32 views``, four threads) with release 3.0's outline, pins,
+SRAM places, power grid, slices and SRAM clock tree, and only the derivative's floorplan settings added
+(flow/settings/c32). It is the first and only layout of the derivative: it met the period at every stage, routed
+with no marker and passed the floorplan check, so no setting was changed after it. Its final DEF (sha256
+52a4c29d1c07cc44...) is signed off by run m1. The flow took 34 s to detailed placement, 90 s for the clock tree,
+51 s for routing and about 6 minutes from synthesis to the views.
+
+First synthesis
+===============
+
+.. list-table:: Synthesis by unit, 16 and 32 contexts (area with the units' SRAMs, flops as plain flops)
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Unit
+     - Cells, 3.0
+     - Cells, c32
+     - Flops, 3.0
+     - Flops, c32
+     - Area um2, c32 (3.0)
+   * - u_loops
+     - 4,330
+     - 7,342
+     - 1,216
+     - 2,192
+     - 1,178.0 (675.3)
+   * - u_regs
+     - 6,634
+     - 8,173
+     - 2,377
+     - 2,953
+     - 1,333.4 (1,070.3)
+   * - u_extractor
+     - 3,165
+     - 3,684
+     - 487
+     - 519
+     - 512.4 (451.6)
+   * - u_rotator
+     - 4,980
+     - 5,434
+     - 814
+     - 814
+     - 747.5 (706.0)
+   * - other units
+     - 37,900
+     - 38,301
+     - 9,244
+     - 9,244
+     - 10,735.9 (10,695.9)
+   * - total
+     - 57,009
+     - 62,934
+     - 14,138
+     - 15,722
+     - 14,507.2 (13,599.1)
+
+Counted with flops as their scan twins, the derivative's synthesis gives 62,925 standard cells of 10,690.4 um2
+against 3.0's 57,000 and 9,666.7 um2, so it is 5,925 cells and 1,023.7 um2 larger. With the 4,962.5 um2 of macros it
+starts at 64.69% of the core L (3.0: 60.46%). The loops carry half of the growth (one second-order loop per user,
+3,012 cells), the register file a quarter (the shadow and active arrays, 576 flops more), and the extractor and
+rotator the wider selection muxes. The other units differ by synthesis's own variation (u_fft +283 cells, u_ifft
++117). The plan's estimate was about 4,800 cells and 1,000 um2.
+
+From these figures flow/settings/c32/floorplan.tcl sets the floorplan check's start at 64.7% with the window to
+72.7%, and the area ceiling at 66% of the core L (15,969.9 um2, 317 um2 above the first synthesis).
+
+Placement
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 3.0 (y8)
+     - kura_fcrx_c32 (k1)
+   * - Setup at SS after placement, ideal clocks
+     - +15.3 ps
+     - +20.1 ps (TNS 0)
+   * - Utilization of the core L, placed
+     - 61.3% (y1)
+     - 65.9%
+   * - Cell density over the free rows
+     - 55.4%
+     - 61.7%
+   * - Free rows in bins below 25%
+     - 2,624 um2 (y6)
+     - 724.5 um2
+   * - Core scan chains
+     - 935 to 936 flops
+     - 1,041 to 1,042 flops
+
+The placer's density stays 0.65 with no padding. The density map (doc/figures/c32/density_placed.png) has no large
+empty region left: the west end of the top arm, which held 0.9% in 3.0, now stands at about 50 to 60%, and the six
+regions below 25% are single bins beside the bin buffer's and framer's SRAMs and in the top-left corner.
+
+The placer put the register file's context arrays, the shadow and active words of all 32 contexts (1,152 flops and 32
+clock gates), into the top arm west of the framer row, together with the extractor's context selection (its one-hot
+select, remaining-bin count and next-context registers). The loops' per-user state stays in the bottom arm's west
+end, under the IFFT. In 3.0 the arrays stood at (46, 36) um; in k1 their centroid is at (14.8, 113.3) um.
+
+.. list-table:: Floorplan check on k1's placement
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Result
+   * - Synthesized cells and macros
+     - 15,652.9 um2 against a ceiling of 15,969.9 um2 (66%)
+   * - Placed utilization of the core L
+     - 65.9%, window 63.7% to 72.7%
+   * - u_regs in the register region (with the top arm's west end)
+     - 100% of 8,148 cells, 2,837 of them in the top arm's west end
+   * - u_loops in the register region
+     - 100% of 7,330 cells, none in the top arm's west end
+   * - Context arrays in the top arm's west end (by query)
+     - 1,048 of 1,184 cells (88.5%), at least 85% required
+   * - Stage 1's five word registers in the corner channel
+     - 160 of 160
+
+The query (``west_arm_state``, flow/settings/c32/place.tcl) and the wider register region
+(``register_region_west_arm``) were each seen to fail the check on a bad settings copy: with the share raised to 95%
+the check stopped on "88.5% of u_regs.active* u_regs.g_context* stand in the top arm west of the framer row, under
+95%", and with the west end left out of the region on "u_regs has 65.2% of its cells in the register region, under
+90%".
+
+Routing
+=======
+
+Global routing ended without overflow, with 22.1% of the tracks used (3.0's y6: 19.2%). The congestion map
+(doc/figures/c32/congestion.png) has its tightest gcells where 3.0's were: on M4 at the pin edge of stage 3's delay
+line (up to 236% of the free tracks, where the pins are reached) and on M2 in the IFFT and egress logic by the west
+edge (up to 183%). The top arm's west end reads 60 to 80% on its worst layer, below the IFFT's rows. Detailed routing
+ended with no marker.
+
+.. list-table:: Slack after each stage, setup at SS and hold at FF (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Setup
+     - Hold
+   * - Clock tree, after repair
+     - +26.6
+     - +6.0
+   * - Global routes, before repair
+     - +18.2
+     - -4.2
+   * - Global routes, after repair
+     - +36.8
+     - +8.6
+   * - Detailed routes, the layout tool's extraction
+     - +43.9
+     - +7.1
+   * - Timing ECO, after (func mode, 183 cells added)
+     - +25.6
+     - +8.9
+
+The register tree's trunk has 201 buffers (3.0: 126), three of them grown one size, with 57.9 ps of slew at its loads
+on the wire estimate, inside the 60 ps limit; the smaller cells gave 66.8 ps of skew, so the trunk was not sized down.
+Skew is 26.4 ps and the port registers lie within 14.7 ps of the mean. The mean insertion at SS is 262.8 ps for
+core_clk and 275.4 ps for axil_clk. The SRAM tree on SLVT buffers led by 101.6 to 112.5 ps before its delay stages,
+and the clock tree stage put the 12 SRAM clock pins at 71.8 to 82.7 ps ahead of their registers. The clock report on
+the routed layout is in run m1's record.
