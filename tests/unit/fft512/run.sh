@@ -28,24 +28,26 @@ for seed in $seeds; do
   fi
 done
 
-# Each variant is a copy of one RTL file with one change, built and run on the first seed's vectors,
-# and the test must fail on it. The change of rom8-w3-im is sign-off's surviving mutant that the
-# testbench does not see (bit 0 of W8^3's imaginary part inverted).
-variants=(
-  "rom8-w3-im|rtl/fft_twiddle_rom8.sv|s/3'd3: word = 32'ha57ea57e;/3'd3: word = 32'ha57fa57e;/"
-)
+# Each variant is a copy of rtl/ with one patch from variants/, built and run on the first seed's
+# vectors, and the test must fail on it with an output mismatch. A patch that needs an offset or fuzz
+# no longer fits the sources and fails.
 first_seed=${seeds%% *}
-for variant in "${variants[@]}"; do
-  IFS='|' read -r name file change <<< "$variant"
+patches=(tests/unit/fft512/variants/*.patch)
+[ -f "${patches[0]}" ] || { echo "FAIL no variant in tests/unit/fft512/variants"; failed=$((failed + 1)); patches=(); }
+for patch in "${patches[@]}"; do
+  name=$(basename "$patch" .patch)
   copy=$build/variants/$name
+  rm -rf "$copy"
   mkdir -p "$copy"
-  sed "$change" "$file" > "$copy/$(basename "$file")"
-  if cmp -s "$file" "$copy/$(basename "$file")"; then
+  cp -r rtl "$copy/"
+  if ! patch -p1 --forward --no-backup-if-mismatch -d "$copy" < "$patch" > "$copy/patch.log" 2>&1 \
+      || grep -q -e '\.rej$' -e 'offset\|fuzz' "$copy/patch.log"; then
     failed=$((failed + 1))
-    echo "FAIL variant $name: '$change' changes nothing in $file"
+    cat "$copy/patch.log"
+    echo "FAIL variant $name: $patch does not apply cleanly to rtl/"
     continue
   fi
-  sed "s|^$file\$|$copy/$(basename "$file")|" tests/unit/fft512/files.f > "$copy/files.f"
+  sed "s|^rtl/|$copy/rtl/|" tests/unit/fft512/files.f > "$copy/files.f"
   echo "building variant $name"
   verilator --binary --timing -j 3 -Wno-WIDTHEXPAND --timescale 1ns/1ps --top-module tb_fft512 \
     -f "$copy/files.f" --Mdir "$copy/obj" -o tb_fft512 > "$copy/build.log" 2>&1 \

@@ -133,7 +133,8 @@ module tb_fft512;
     end
   end
 
-  // feed blocks as the framer does, holding every word while run is low
+  // Feed blocks as the framer does, holding every word while run is low. The tag is valid with
+  // the first sample alone and random on every other cycle, since the FFT must take it only there.
   int     send_sample;
   int     gap_left;
   longint start_cycle [MAX_BLOCKS];
@@ -163,7 +164,7 @@ module tb_fft512;
         fin_valid <= 1'b1;
         fin_first <= (send_sample == 0);
         fin_data <= input_words[send_block * POINTS + send_sample];
-        fin_tag <= tag_of(send_block);
+        fin_tag <= (send_sample == 0) ? tag_of(send_block) : 11'($urandom);
         send_sample = send_sample + 1;
         if (send_sample == POINTS) begin
           send_sample = 0;
