@@ -1,5 +1,5 @@
 #!/bin/bash
-# Short IFFT and egress unit tests
+# Short IFFT and egress unit tests and their failing variants
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -44,6 +44,43 @@ for seed in $seeds; do
     "$build/obj_egress/tb_egress" "+verilator+seed+$seed"
   check "ifft32 and egress seed $seed" "$build/ifft_egress_$seed.log" \
     "$build/obj_ifft_egress/tb_ifft_egress" "+vectors=$build/vectors_$seed" "+verilator+seed+$seed"
+done
+
+# Each variant is a copy of rtl/ with one patch from variants/, and the IFFT test on the first seed's
+# vectors must fail on it with an output mismatch. A patch that needs an offset or fuzz no longer fits
+# the sources and fails.
+first_seed=${seeds%% *}
+for patch in tests/unit/ifft/variants/*.patch; do
+  name=$(basename "$patch" .patch)
+  copy=$build/variants/$name
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r rtl "$copy/"
+  if ! patch -p1 --forward --no-backup-if-mismatch -d "$copy" < "$patch" > "$copy/patch.log" 2>&1 \
+      || grep -q -e '\.rej$' -e 'offset\|fuzz' "$copy/patch.log"; then
+    failed=$((failed + 1))
+    cat "$copy/patch.log"
+    echo "FAIL variant $name: $patch does not apply cleanly to rtl/"
+    continue
+  fi
+  sed "s|^rtl/|$copy/rtl/|" tests/unit/ifft/ifft32.f > "$copy/files.f"
+  echo "building variant $name"
+  if ! verilator --binary --timing -j 3 --timescale 1ns/1ps --top-module tb_ifft32 \
+      -f "$copy/files.f" --Mdir "$copy/obj" -o tb_ifft32 > "$copy/build.log" 2>&1; then
+    failed=$((failed + 1))
+    tail -n 20 "$copy/build.log"
+    echo "FAIL variant $name: the build failed"
+  elif "$copy/obj/tb_ifft32" "+vectors=$build/vectors_$first_seed" "+verilator+seed+$first_seed" \
+      > "$copy/run.log" 2>&1 && grep -q "^[0-9]* passed, 0 failed" "$copy/run.log"; then
+    failed=$((failed + 1))
+    echo "FAIL variant $name: the test passed, see $copy/run.log"
+  elif line=$(grep -m 1 "tb_ifft32: subband [0-9]* " "$copy/run.log"); then
+    passed=$((passed + 1))
+    echo "variant $name fails as required: $line"
+  else
+    failed=$((failed + 1))
+    echo "FAIL variant $name: the test stopped without an output mismatch, see $copy/run.log"
+  fi
 done
 
 echo "$passed passed, $failed failed"

@@ -88,6 +88,8 @@ module tb_ifft32;
 
   // Phases: first reset with run low, random traffic, a reset in the middle of it, then the vectors.
   // Every input is driven from a clocked block, so that it changes after the gated clocks sample it.
+  // The random traffic goes on through the second reset, and a new subband starts at its last edge.
+  // The IFFT must drop all of it, since its inputs count for nothing in reset.
   typedef enum int {RESET, JUNK, RESET_AGAIN, VECTORS} phase_t;
 
   phase_t phase;
@@ -128,14 +130,15 @@ module tb_ifft32;
       JUNK: begin
         if (cycles == 10 + junk_cycles) begin
           rst_n_sync <= 1'b0;
-          reset_left = 8;
+          reset_left <= 8;
           phase <= RESET_AGAIN;
           $display("tb_ifft32: reset after %0d cycles of random traffic", junk_cycles);
         end
       end
       RESET_AGAIN: begin
-        reset_left = reset_left - 1;
-        if (reset_left == 0) begin
+        // count with nonblocking writes, since the input driver reads reset_left at the same edge
+        reset_left <= reset_left - 1;
+        if (reset_left == 1) begin
           rst_n_sync <= 1'b1;
           phase <= VECTORS;
         end
@@ -191,7 +194,9 @@ module tb_ifft32;
   end
 
   always @(posedge clk) begin
-    if (phase == JUNK && run) begin
+    if ((phase == JUNK && run) || (phase == RESET_AGAIN && reset_left > 1)) begin
+      if (phase == RESET_AGAIN && reset_left == 2)
+        junk_index = 0;
       if (junk_index == 0)
         junk_size = ($urandom_range(0, 1) == 1) ? 32 : 16;
       r_valid <= 1'b1;
