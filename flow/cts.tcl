@@ -362,12 +362,12 @@ set sram_delays 0
 set leads [lmap iterm $sram_pins {pin_lead $iterm}]
 puts [format "cts: SRAM tree fed ahead of the register tree's root buffer, leads %.1f to %.1f ps" \
     [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
-while {[tcl::mathfunc::min {*}$leads] > $sram_clock_lead + $sram_clock_tolerance && $sram_delays < 12} {
+while {[tcl::mathfunc::min {*}$leads] > $sram_clock_lead + $sram_clock_tolerance - $sram_clock_guard && $sram_delays < 12} {
     set stage [insert_buffer -buffer_cell $sram_delay_buffer -load_pins [list $sram_root/A] \
         -buffer_name sram_clock_delay -net_name sram_clock_delay]
     estimate_parasitics -placement
     set longer [lmap iterm $sram_pins {pin_lead $iterm}]
-    if {[tcl::mathfunc::min {*}$longer] < $sram_clock_lead - $sram_clock_tolerance} {
+    if {[tcl::mathfunc::min {*}$longer] < $sram_clock_lead - $sram_clock_tolerance + $sram_clock_guard} {
         set stage [$block findInst [get_full_name $stage]]
         set root_input [[$block findInst $sram_root] findITerm A]
         set feed [[$stage findITerm A] getNet]
@@ -414,13 +414,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     foreach iterm $sram_pins gate $sram_gates {
         set pin_stages 0
         set lead [pin_lead $iterm]
-        while {$lead > $sram_clock_lead + $sram_clock_tolerance && $pin_stages < 4} {
+        while {$lead > $sram_clock_lead + $sram_clock_tolerance - $sram_clock_guard && $pin_stages < 4} {
             set best ""
             foreach cell $sram_gate_delay_cells {
                 set stage [add_gate_stage $gate $cell]
                 set trial [pin_lead $iterm]
                 remove_gate_stage $gate $stage
-                if {$trial >= $sram_clock_lead - $sram_clock_tolerance
+                if {$trial >= $sram_clock_lead - $sram_clock_tolerance + $sram_clock_guard
                     && ($best eq "" || abs($trial - $sram_clock_lead) < abs($best_lead - $sram_clock_lead))} {
                     set best $cell
                     set best_lead $trial
@@ -438,7 +438,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         puts [format "cts: pass %d: %s lead %.1f ps after %d delay stages at its gate" $pass [pin_name $iterm] $lead $pin_stages]
     }
     set leads [lmap iterm $sram_pins {pin_lead $iterm}]
-    if {[tcl::mathfunc::max {*}$leads] <= $sram_clock_lead + $sram_clock_tolerance} {
+    if {[tcl::mathfunc::max {*}$leads] <= $sram_clock_lead + $sram_clock_tolerance - $sram_clock_guard} {
         break
     }
 }

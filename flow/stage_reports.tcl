@@ -35,6 +35,23 @@ proc report_markers {file} {
     return $count
 }
 
+# Return the routed signal nets that a router report names at its markers.
+proc marker_nets {file} {
+    set block [ord::get_db_block]
+    set nets {}
+    set report [open $file]
+    while {[gets $report line] >= 0} {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" && $net ni $nets} {
+                lappend nets $net
+            }
+        }
+    }
+    close $report
+    return $nets
+}
+
 # Check the routed layout with the router's own rules and return the number of markers.
 proc router_violations {file} {
     detailed_route -check_only -output_drc $file

@@ -22,6 +22,8 @@ set clock_port_spread_bound 12.0
 # them, within the tolerance
 set sram_clock_lead 80
 set sram_clock_tolerance 10
+# the tree stage keeps each lead this far (ps) inside the tolerance on the wire estimate
+set sram_clock_guard 0
 # The SRAM tree's cells are SLVT: in the compact outline the register tree is shorter (about
 # 256 ps of insertion at SS against 265 and more in release 2.2), and with LVT cells the SRAM
 # pins led by only 68.6 to 77.4 ps, under the tolerance. The faster tree leads by more, and
