@@ -30,6 +30,7 @@ kura_fcrx_900ps,setup_slack_ns,0.039045
 kura_fcrx_900ps,synth_cells,57454
 kura_fcrx_900ps,timed_endpoints,58658
 kura_fcrx_900ps,wire_length_um,436731
+kura_fcrx_900ps_compact,bench_active_contexts,16
 kura_fcrx_900ps_compact,bench_cycles,15153
 kura_fcrx_900ps_compact,bench_msps,750
 kura_fcrx_900ps_compact,cell_area_um2,10305.1
