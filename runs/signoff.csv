@@ -63,6 +63,23 @@ kura_fcrx_900ps_eco2,setup_slack_ns,0.039045
 kura_fcrx_900ps_eco2,synth_cells,57000
 kura_fcrx_900ps_eco2,timed_endpoints,58670
 kura_fcrx_900ps_eco2,wire_length_um,436804
+kura_fcrx_c32,bench_active_contexts,32
+kura_fcrx_c32,bench_cycles,15541
+kura_fcrx_c32,bench_msps,750
+kura_fcrx_c32,cell_area_um2,11414.8
+kura_fcrx_c32,core_area_um2,29492.3
+kura_fcrx_c32,die_area_um2,30254.5
+kura_fcrx_c32,excepted_endpoints,8205
+kura_fcrx_c32,exceptions,7
+kura_fcrx_c32,grade_msps,833.333
+kura_fcrx_c32,hold_slack_ns,0.008127
+kura_fcrx_c32,max_delays_ns,4.5
+kura_fcrx_c32,period_ns,0.9
+kura_fcrx_c32,power_mw,87.9512
+kura_fcrx_c32,setup_slack_ns,0.035966
+kura_fcrx_c32,synth_cells,62925
+kura_fcrx_c32,timed_endpoints,65074
+kura_fcrx_c32,wire_length_um,497445
 kura_fcrx_eco1,bench_cycles,15145
 kura_fcrx_eco1,bench_msps,750
 kura_fcrx_eco1,cell_area_um2,9524.17

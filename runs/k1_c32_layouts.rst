@@ -1,13 +1,14 @@
-=====================================================
-Run k1: the 32-context derivative's first layout
-=====================================================
+===================================================
+Runs k1 and k2: the 32-context derivative's layouts
+===================================================
 
 Run k1 lays out kura_fcrx_c32 (``make PRODUCT=kura_fcrx_c32 views``, four threads) with release 3.0's outline, pins,
 SRAM places, power grid, slices and SRAM clock tree, and only the derivative's floorplan settings added
-(flow/settings/c32). It is the first and only layout of the derivative: it met the period at every stage, routed
-with no marker and passed the floorplan check, so no setting was changed after it. Its final DEF (sha256
-52a4c29d1c07cc44...) is signed off by run m1. The flow took 34 s to detailed placement, 90 s for the clock tree,
-51 s for routing and about 6 minutes from synthesis to the views.
+(flow/settings/c32). It met the period at every stage, routed with no marker and passed the floorplan check, and
+its final DEF (sha256 52a4c29d1c07cc44...) passed every check of sign-off (run m1), but the clock report on the routed
+layout found one SRAM clock lead under its window. Run k2 changed the SRAM tree's delay stages and nothing before the
+clock tree. The flow took 34 s to detailed placement, 90 s for the clock tree, 51 s for routing and about 6 minutes
+from synthesis to the views.
 
 First synthesis
 ===============
@@ -167,3 +168,58 @@ Skew is 26.4 ps and the port registers lie within 14.7 ps of the mean. The mean 
 core_clk and 275.4 ps for axil_clk. The SRAM tree on SLVT buffers led by 101.6 to 112.5 ps before its delay stages,
 and the clock tree stage put the 12 SRAM clock pins at 71.8 to 82.7 ps ahead of their registers. The clock report on
 the routed layout is in run m1's record.
+
+Run k2: SRAM clock leads inside the window
+==========================================
+
+The clock report on k1's routed layout (``make PRODUCT=kura_fcrx_c32 clock-report``) failed::
+
+    clock-report: SRAM u_core.u_framer.g_antenna\[3\].u_buffer.u_macro/clk lead 68.6 ps at SS, 38.0 ps at FF; ...
+    clock-report: SRAM clock lead outside 80 +/- 10 ps at SS in 1 pins (build/c32/clock_report/func_sram.rpt)
+
+The tree stage had put one delay stage on the whole SRAM tree, which took the leads from 101.6 to 112.5 ps down to
+71.8 to 82.7 ps on the wire estimate, and routing took the framer's fourth SRAM 3.2 ps lower. The stage was kept
+because the lowest estimated lead lay inside the window, with no room for the estimate's error. flow/cts.tcl now keeps
+every lead a guard inside the tolerance (``sram_clock_guard``, 0 in kura_fcrx's settings, so its layout is
+unchanged, and 5 ps in flow/settings/c32/cts.tcl). In k2 the shared stage then goes, and each gate gets its own delay
+cells (16 in all), which put the 12 pins at 79.1 to 85.0 ps on the estimate. The routed layout gives 71.8 to 82.9 ps
+at SS: routing took the leads 2 to 7.5 ps below the estimate, most at stage 1's read clock.
+
+The timing ECO of k2 added 282 cells, against 183 in k1, and the router then left three markers (one end-of-line and
+two spacing, on M4) at stage 1's SRAM pin column beside the corner channel, all on the net of one repair buffer
+driving an SRAM input. flow/eco.tcl now routes the nets named at any marker again from their guides, twice at most;
+one round cleared them. kura_fcrx's ECO leaves no marker, so its layout does not take that path, and its rebuild at
+this commit gave release 3.0's final DEF bit for bit.
+
+.. list-table:: Runs k1 and k2, setup at SS and hold at FF (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - k1
+     - k2
+   * - Clock tree, after repair
+     - +26.6 / +6.0
+     - +25.5 / +6.2
+   * - Global routes, before repair
+     - +18.2 / -4.2
+     - +8.1 / -7.0
+   * - Detailed routes, the layout tool's extraction
+     - +43.9 / +7.1
+     - +27.6 / +4.3
+   * - Timing ECO, after (func mode)
+     - +25.6 / +8.9
+     - +27.6 / +9.0
+   * - SRAM clock leads at SS, routed
+     - 68.6 to 82.7 (clock report fails)
+     - 71.8 to 82.9
+   * - Final DEF, sha256
+     - 52a4c29d1c07cc44...
+     - 6b8c011f45a47984...
+
+On k2's layout every project check passes: the clock report in both modes (clock-path slew 54.5 ps at SS), the Vt
+share (SLVT 10.7% of 68,694 cells), the scan flush through all 16 chains (1,041 to 1,042 flops, no mismatch), the
+four-state reset (12 control outputs, no unknown value), the port paths, the slice report (100% within 1 um), the
+floorplan check (67.7% placed; 89.4% of the context arrays in the top arm's west end) and the abstract comparison
+with kura_fcrx (249 pins, size and outline equal). Run m3 signs it off.
+
