@@ -8,8 +8,9 @@ Each held, and the Design plan and the Interface chapter carry its fix. Findings
 plan's ECO 1 section, which release 1.1 implements, against the requirements and the released design's reset logic.
 Findings G1 to G3 come from a review of the plan's section on the 900 ps grade (release 2.0) against the budgets at
 0.9 ns. Findings P1 to P3 come from a review of the plan's power recovery (release 2.1), Q1 to Q5 from a review of
-the plan's ECO 2 section (release 2.2) against the register file's and the AXI4-Lite engine's cycles, and A1 to A5
-from a review of the plan's section on the area recovery of the 900 ps grade (release 3.0).
+the plan's ECO 2 section (release 2.2) against the register file's and the AXI4-Lite engine's cycles, A1 to A5
+from a review of the plan's section on the area recovery of the 900 ps grade (release 3.0), and B1 to B8 from a review
+of the plan's section on the 32-context derivative (release 3.1).
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +316,63 @@ from a review of the plan's section on the area recovery of the 900 ps grade (re
      - The plan describes the tree that the flow builds: fed from the clock port ahead of the register tree's root
        buffer, with its own root buffer, its own tree to the 12 gates and delay stages on the tree and at each gate.
      - The clock report's SRAM leads on release 3.0's layout: 75.1 to 81.6 ps at SS on all 12 pins (run z1).
+   * - B1
+     - At 32 contexts the testbench's registers run expects LOOP_DELAY + 4N and LOOP_FREQ + 4N to be unmapped, but
+       0x380 and 0x400 answer OKAY, and the bench already has twelve runs, sign-off's maximum.
+     - serious
+     - At 32 the loop pages are fully mapped and the first unmapped context addresses are 0x180 and 0x280, as the
+       Interface chapter states. The derivative's configuration points its workload run at the 32-context case
+       instead of adding a run.
+     - The derivative's bench on the RTL and on the synthesized and final netlists, twelve runs passing from four
+       starts each (run m1), and ``make bench-runs`` for both products.
+   * - B2
+     - The sources check compares rtl/ and tb/ with release 2.1 plus ECO 2's patches, so the new top file and the
+       changed testbench fail it, and the Makefile's wildcard puts the new top into kura_fcrx's synthesis.
+     - serious
+     - rtl/ equals release 3.0's with the one added top file, tb/ equals 3.0's with one patch that holds only the
+       declared differences (tests/sources/tb_c32.patch), and kura_fcrx's RTL list leaves the new top out.
+     - ``make sources-check`` and its self-test (9 of 9 planted differences caught) in CI, and kura_fcrx's final DEF
+       equal to release 3.0's bit for bit at HEAD (``make signoff``, scripts/compare_def.sh).
+   * - B3
+     - With U users above 16 at least 2(U - 16) get 16-bin subbands, which meet the 40 dB limit on wrapped energy
+       only for delays of -2048 to +300, so a 32-user carrier with one user at +10 samples breaks the limit.
+     - serious
+     - The Arithmetic chapter, the Integration notes' bring-up rule and the README's targets state the derivative's
+       limit. The 32-context workload's delays span -2048 to +300, both ends included.
+     - The window shapes' figures in the Arithmetic chapter (-40.00 dB at +300, -39.99 dB at +301), and the
+       derivative's workload run at both ends of the range, bit-exact against the model (run m3).
+   * - B4
+     - Release 3.0's CI took 15 min 2 s, and the derivative's own steps add at least 8 minutes if they run after
+       kura_fcrx's.
+     - serious
+     - The steps on the shared RTL run once, and each product's bench, function checks, flow through placement with
+       the floorplan check, early run and equivalence run side by side at a fixed thread count.
+     - CI from a fresh clone with an empty HOME on a quiet machine (run t1), with its time in the README.
+   * - B5
+     - In release 3.0's placement the register region is already near the placer's density, and the sparse rows in it
+       hold about 700 um\ :sup:`2` against the 1,000 that 32 contexts add, while 1,351 um\ :sup:`2` of rows at the
+       top arm's west end stay empty outside it.
+     - serious
+     - The derivative's register region takes in the top arm's west end, and its settings name by query the state
+       that stands there, the 32 contexts' shadow and active arrays, with the reason from the first placement's maps.
+       The placer's density stays 0.65.
+     - The derivative's floorplan check and density map at its first placement (run k1: 88.5% of the arrays in the
+       top arm's west end, u_regs and u_loops 100% in the region, 61.7% of the free rows filled).
+   * - B6
+     - Twice 53,000 plus 16 contexts at 330 cells is 116,560, not the 116,000 first written.
+     - minor
+     - The ceiling is 116,500 with its arithmetic in the locked limits' comment.
+     - Sign-off's size check (run m3: 62,925 synthesized cells) and the placed count (68,694 cells).
+   * - B7
+     - The new locked limits stop HEAD and release 3.0's tag passing the lock check.
+     - minor
+     - The first landing copies the locked limits in. Release 3.0, like 2.1 and 2.2, is rebuilt with no locked files
+       beside it and judged by its final DEF.
+     - The fresh-clone rebuild of v3.0 with no locked files beside it (run a2).
+   * - B8
+     - The plan named the rotator's and IFFT's buses as doubling; they receive one context's record. ctx_active (288
+       to 576 bits) and the loops' delay bus (208 to 416 bits) double.
+     - minor
+     - The plan names these two buses, and the selection of one context stands beside the register file's arrays.
+     - The derivative's congestion map at global route and its worst paths by cause (run k1, ``make worst-paths``).
+

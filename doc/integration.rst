@@ -7,7 +7,7 @@ kura-fcrx is delivered as one flat hard macro, an L-shaped block of 213.03 x 142
 lists what the block needs at its boundary and how software brings it up. Ports and registers are specified in the
 Interface chapter.
 
-This page describes release 3.0, which has release 2.2's function, ports and port budgets in the compact outline,
+This page describes release 3.0's kura_fcrx, which has release 2.2's function, ports and port budgets in the compact outline,
 with core_clk at 1.11 GHz and axil_clk at 556 MHz. Its layout is that of run y8, which repairs setup after
 placement, and run z4 signed it off (SIGNOFF PASS, 28 checks). On the workload the block draws 88.35 mW, and its worst
 slack is +41.9 ps for setup at SS and +7.9 ps for hold at FF. The figures on this page are run z4's unless another run
@@ -16,6 +16,69 @@ crossing slack, port budgets, supply straps and outline, under the titles used h
 build/flow/reports/integration.txt (and integration.json). It reads the final layout and the figures, logs and
 parasitics of sign-off's run folder, and it fails if a figure cannot be found. The notes of releases 1.0 to 2.2 are
 this page at their own commits.
+
+The 32-context derivative kura_fcrx_c32
+=======================================
+
+kura_fcrx_c32 (release 3.1) is kura_fcrx with 32 subband contexts and 32 users, for carriers with more than 16 users.
+It drops into the same place on the chip: its LEF abstract equals kura_fcrx's in size, outline and every pin's name,
+direction, layer and shape (``make lef-compare``), and its ports, port budgets, modes, clocks, resets and supply
+straps are release 3.0's. Every view carries the cell name kura_fcrx_c32 (kura_fcrx_c32.lef, .gds, .v,
+kura_fcrx_c32_ss.lib and _ff.lib, the SPEF and the func and shift SDC), and ``make views`` with
+``PRODUCT=kura_fcrx_c32`` writes them to build/c32/views.
+
+.. list-table:: kura_fcrx_c32 against kura_fcrx
+   :header-rows: 1
+
+   * - Item
+     - kura_fcrx (run m2)
+     - kura_fcrx_c32 (run m3)
+   * - Sign-off
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - Abstract (LEF), pins, supply straps
+     - 213.030 x 142.020 um, 249 pins, 19 VDD and 20 VSS straps on M9
+     - equal in size, outline and every pin and strap (``make lef-compare``)
+   * - Contexts and users, CONFIG
+     - 16
+     - 32
+   * - Power on its workload (16 contexts of 32 bins; 32 contexts of 16 bins)
+     - 88.35 mW
+     - 87.95 mW
+   * - Static IR drop
+     - 0.97%
+     - 0.99%
+   * - Setup slack at SS, func; hold slack at FF
+     - +41.9 ps; +7.9 ps
+     - +36.0 ps; +8.1 ps
+   * - Mean clock insertion at SS, core_clk and axil_clk
+     - 246.9 ps and 238.5 ps (run z4)
+     - 255.8 ps and 260.5 ps
+   * - Skew that your tree may leave between the clock pins (axil_clk against core_clk)
+     - -24.2 ps <= d <= +21.8 ps
+     - -18.0 ps <= d <= +21.8 ps
+   * - Placed cells, SLVT share
+     - 62,024, 11.8%
+     - 68,694, 10.7%
+
+What differs for software is where the context count shows. CONFIG reads 32, the context, loop and window pages are
+mapped for c and u up to 31, so the loop pages 0x300 to 0x3FC hold no unmapped word and the first unmapped context
+addresses are 0x180 and 0x280. A commit of more than 512 bins is refused with STATUS.COMMIT_REFUSED set and the
+configuration kept, and no error word is dropped, since its 5-bit user field always names a loop. The Interface
+chapter gives the pages and outcomes at each count.
+
+Bring-up above 16 users. Sixteen users at 32 bins fill a block's 512 bins, so with U users above 16 at least
+2(U - 16) of them must get 16-bin subbands, and with 32 users every subband is 16 bins. A 16-bin subband meets the
+40 dB limit on wrapped energy only while its user's delay stays within -2048 to +300 (-32 to +4.7 samples), so the
+derivative holds the requirements' +/-32 samples only for users on 32-bin subbands. Give the 32-bin subbands to the
+users whose delays can pass +300, and follow every user on a 16-bin subband as Users on 16-bin subbands describes. At
+most 32 - U users keep 32-bin subbands, so if more users than that can pass +300, the carrier can't be configured
+within the limit.
+
+The clock pins take a narrower skew window in the derivative, because its axil_clk tree is balanced to a longer
+core_clk tree. A chip that may carry either product must keep axil_clk within -18.0 ps <= d <= +21.8 ps of core_clk
+at the pins. The figures above are from ``make integration-figures`` on each product's final layout and sign-off
+folder (``PRODUCT=kura_fcrx_c32 INTEGRATION_RUN=m3``).
 
 What release 3.0 changes for the chip
 =====================================

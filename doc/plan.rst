@@ -458,6 +458,11 @@ outline step's target of 60.5% and eight points above it for the cells that the 
 die's bounding box to die_area_um2. The outline step's target, the check's ceiling and window and the README changed
 together in one commit (finding A4).
 
+The derivative kura_fcrx_c32 keeps this outline, so its 32 contexts start fuller: 10,690 um\ :sup:`2` of cells and
+the same macros take 64.69% of the core L. Its floorplan check, in flow/settings/c32/floorplan.tcl, holds the
+synthesized cells and macros to 66% of the core L (15,970 um\ :sup:`2`) and the placed ones to a window of 63.7% to
+72.7%.
+
 Releases 1.0 to 2.2 were sized instead at the requirements' starting utilization of 54%. The plan's estimate of
 7,500 um\ :sup:`2` of cells gave 204.8 x 136.6 um, release 1.0's first synthesis (52,581 cells, 8,858 um\ :sup:`2`)
 gave 218.7 x 145.8 um at 54.1%, and the 900 ps grade gave 225.18 x 150.12 um (33,804 um\ :sup:`2`) at 54.16% (see
@@ -715,6 +720,13 @@ bins, and 16 is the smallest value that carries it. The planned size of the bloc
 The 900 ps grade (release 2.0) keeps NUM_CONTEXTS at 16. Its synthesis gives 57,495 cells, and the planned size of
 the grade is corrected to its measured count, 62,125 placed cells in the routed layout of run g4 (4,630 more than
 synthesis gives, 8.1%, against 10.6% in release 1.0).
+
+The derivative kura_fcrx_c32 (release 3.1) sets NUM_CONTEXTS to 32. Its first synthesis in the 900 ps grade gives
+62,925 standard cells and 10,690 um\ :sup:`2` with flops counted as scan flops, 5,925 cells and 1,024 um\ :sup:`2`
+more than release 3.0's (run k1). The timing loops take 3,012 of them (one second-order loop per user), the register
+file 1,539 (the shadow and active arrays of 16 more contexts), and the extractor and rotator about 1,000 for their
+wider selection. Its routed layout holds 68,694 placed cells (run k2), within the derivative's ceiling of 116,500 (twice the
+planned 53,000 with 16 more contexts at 330 cells each, 116,560, rounded down).
 
 
 ECO 1: port handshakes at reset assertion
@@ -1163,7 +1175,7 @@ What does not change
 --------------------
 
 * The RTL is release 2.2's patched copy. rtl/ and tb/ are release 2.1's with ECO 2's patches applied, which
-  ``make sources-check`` holds file for file. The sources were switched in one landing (finding A3): it copied the
+  ``make sources-check`` held file for file until release 3.1 based it on 3.0. The sources were switched in one landing (finding A3): it copied the
   locked files, applied the three patches, ran the register unit test and its four variants with release 2.1's
   register file as the case that must fail (``make unit-window``), and retired the copy targets.
 * The ports and SRAM accesses. ``make rtl-compare`` compares them with release 2.1 in every cycle of 2.1's twelve
@@ -1266,3 +1278,97 @@ shorter register tree of the compact outline left leads of only 68.6 to 77.4 ps.
 102.3 ps, and one delay cell at each gate brought every pin to 80.1 to 86.3 ps (run y6). On the routed layout the
 clock report gives 75.1 to 81.6 ps at SS and 40.4 to 45.0 ps at FF, with at most 43.7 ps of slew at the 12 pins at
 SS (run z1).
+
+
+The 32-context derivative (release 3.1)
+=======================================
+
+Release 3.1 adds a second product, kura_fcrx_c32: release 3.0's design with NUM_CONTEXTS = 32, for carriers with up
+to 32 users. It is a drop-in for kura_fcrx on the chip, with 3.0's outline, every pin at 3.0's name, layer and
+position, the 900 ps grade and every other target of 3.0. kura_fcrx itself stays release 3.0, and HEAD rebuilds its
+final DEF bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - kura_fcrx_c32
+   * - Top
+     - rtl/kura_fcrx_c32.sv, which instantiates kura_fcrx as u_core with NUM_CONTEXTS = 32, so that every view carries
+       the cell name kura_fcrx_c32; kura_fcrx's own RTL list leaves this file out
+   * - Sign-off configuration
+     - signoff/kura_fcrx_c32.toml with the locked signoff/kura_fcrx_c32.limits.toml, design description
+       design_c32.json
+   * - Build
+     - ``make PRODUCT=kura_fcrx_c32 ...`` in build/c32, with kura_fcrx's flow settings and the additions in
+       flow/settings/c32
+   * - Clocks, modes, port prefixes
+     - as in the 900 ps grade
+   * - Cells ceiling
+     - 116,500
+   * - Workload figure
+     - bench_active_contexts at least 32, from the workload run's ``FIGURE active_contexts N``
+
+What 32 contexts change
+-----------------------
+
+The datapath, SRAMs and throughput don't change. The register file holds 32 shadow and 32 active context words, and
+the timing loops hold 32 second-order loops. The buses that carry every context or every user's delay double:
+ctx_active from 288 to 576 bits and the loops' delay bus from 208 to 416 bits (finding B8). The rotator and IFFT
+still receive one context's record. CONFIG reads 32, the context, loop and window pages are mapped for c and u up to
+31, a commit of more than 512 bins is refused, and no error word is dropped, since its 5-bit user field always names
+a loop. The Interface chapter gives the pages and outcomes at each count, and the Arithmetic chapter the limit on
+delays that 16-bin subbands bring above 16 users (finding B3).
+
+The testbench takes the design's name and context count from the bench defines BENCH_DUT and BENCH_CONTEXTS. Its
+differences from release 3.0's are held by ``make sources-check`` to one patch, tests/sources/tb_c32.patch (findings
+B1 and B2). The derivative's workload run uses the 32-context case tests/cases/workload32 in place of 3.0's workload,
+so the bench keeps its twelve runs.
+
+Floorplan
+---------
+
+The outline, pins, SRAM places, power grid, slices and SRAM clock tree are release 3.0's. The derivative's cells take
+1,024 um\ :sup:`2` more, and 3.0's register region was already near the placer's density (finding B5). Its
+register region therefore takes in the top arm west of the framer row, 1,381 um\ :sup:`2` with its halo edge, which
+3.0 left nearly empty. The first placement (run k1) put there the register file's context arrays, the shadow and
+active words of all 32 contexts (1,152 flops and their 32 clock gates), with the extractor's context selection beside
+them, while the loops' per-user state fills the bottom arm's west end. The arrays are written a word at a time from
+the register interface and read through the selection, so ctx_active stays inside the top arm and one context's 18
+bits cross to the extractor's datapath. flow/settings/c32/place.tcl names the arrays by query, and the floorplan
+check requires 85% of their cells there (88.5% in run k1).
+
+.. list-table:: Floorplan check of the derivative
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Rule
+     - Run k1
+   * - Synthesized cells and macros
+     - at most 66% of the core L, 15,970 um\ :sup:`2`
+     - 15,652.9 um\ :sup:`2`
+   * - Placed utilization of the core L
+     - 63.7% to 72.7%
+     - 65.9%
+   * - u_regs and u_loops in the register region
+     - at least 90% of each
+     - 100% and 100%
+   * - Context arrays in the top arm's west end
+     - at least 85% of their cells
+     - 88.5%
+   * - Stage 1's five word registers in the corner channel
+     - every flop
+     - 160 of 160
+
+The placer's density stays 0.65 with no padding. The cells fill 61.7% of the free rows, and global routing ends
+without overflow with 22.1% of the tracks used, against 19.2% in release 3.0, with its tightest gcells where 3.0's
+were: stage 3's pin edge on M4 and the IFFT's rows by the west edge on M2 (doc/figures/c32/congestion.png). A higher
+density was not needed. The register tree's trunk grows to 201 buffers, with 57.9 ps of slew at its loads on the wire
+estimate.
+
+.. image:: figures/c32/density_placed.png
+   :width: 800
+   :alt: Cell density of the derivative's first placement in 9.99 um bins
+

@@ -10,7 +10,11 @@ had no row for kura_fcrx_c32 yet::
             error run: runs/signoff.csv has no row for kura_fcrx_c32: run once with --record, and commit it
     SIGNOFF FAIL kura_fcrx_c32 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Run m3 repeats the sign-off on the same layout with ``--record``.
+The clock report then found one SRAM clock lead of k1's routed layout under its window (68.6 ps at SS), so run k2
+changed the SRAM tree's delay stages, and run m3 signed k2's layout with ``--record``: SIGNOFF PASS with 28 checks,
+setup +36.0 ps (func) and +189.2 ps (shift) at SS, hold +8.1 ps at FF, 87.95 mW, IR drop 0.99%, 68,694 placed cells
+of 11,415 um2, wire 497,445 um, skew 27.5 ps and port skew 14.3 ps, the same mutant survivors and 1,121 of 48,146
+compare points of the RTL check on random cycles (25 min 38 s beside run a2).
 
 .. list-table:: kura_fcrx_c32 (m1) against kura_fcrx (release 3.0, run z4)
    :header-rows: 1
@@ -58,7 +62,9 @@ Run m3 repeats the sign-off on the same layout with ``--record``.
 
 The worst setup path is in the long FFT's twiddle multiplier, the same logic as 3.0's. Power is measured on
 the derivative's own workload (32 contexts of 16 bins), so it compares with 3.0's on its workload only as a total;
-``make power-table`` splits it by unit and class (run m2 gives 3.0's split at HEAD).
+``make power-table`` splits it by unit and class. Against kura_fcrx at HEAD (run m2), on the layout of run m3, the
+IFFT draws 6.64 mW against 6.93 and the long FFT 37.98 against 38.22, while the added state draws next to nothing
+(the loops 0.07 mW, the register file 0.18) and the clock tree 6.54 against 6.40.
 
 Mutant survivors
 ================

@@ -25,6 +25,12 @@ Runs y1 and later are release 3.0, the 900 ps grade implemented again from RTL i
 its layouts (y7's final DEF is y6's; y8 is release 3.0's), z1 and z4 their whole sign-offs, z5 the release run, z6 the fresh-clone rebuild and c2 CI; z2 was a release run on
 y6's layout that y8 superseded, and a1 the rebuild of release 2.2 in a fresh clone with no locked files beside it.
 
+Runs k1 and later are release 3.1, which adds the 32-context derivative kura_fcrx_c32 beside release 3.0's kura_fcrx:
+k1 and k2 are the derivative's layouts (k2 is release 3.1's), m1 and m3 their whole sign-offs, m2 kura_fcrx's whole
+sign-off at HEAD with the changed testbench, a2 the rebuild of release 3.0 in a fresh clone with no locked files
+beside it, h1 the readback of both products' views, t1 CI for both products, n1 the release runs and n2 the
+fresh-clone rebuild of release 3.1. Their WNS is at 0.9 ns.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 14 16 9 9 9 9 8 10 16
@@ -679,3 +685,63 @@ y6's layout that y8 superseded, and a1 the rebuild of release 2.2 in a fresh clo
      - not run
      - not read
      - :doc:`z5_release`
+   * - k1
+     - 1d6def0
+     - kura_fcrx_c32: synthesis (62,925 cells, 64.69% of the core L) to views; placed +20.1 ps with ideal clocks; SRAM clock lead 68.6 ps at SS on the routed layout, under its window
+     - +43.9 (routed, own extraction)
+     - 0
+     - +7.1 (FF)
+     - 0 (22.1% of the tracks)
+     - 0 (router)
+     - 11,428
+     - :doc:`k1_c32_layouts`
+   * - m1
+     - 4276e24
+     - whole sign-off of k1: every check passed but the record, which had no row for the derivative
+     - +47.4
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0 (sign-off)
+     - 11,428
+     - :doc:`m1_c32_signoff`
+   * - m2
+     - 4276e24
+     - kura_fcrx (release 3.0's layout, DEF 2cd5a823...) signed at HEAD with --record: SIGNOFF PASS, 28 checks, the figures of z4
+     - +41.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,305
+     - :doc:`m1_c32_signoff`
+   * - k2
+     - e880a3c
+     - kura_fcrx_c32 with the SRAM clock leads kept 5 ps inside their window and the ECO's reroute of marked nets: leads 71.8 to 82.9 ps at SS, every project check passing
+     - +27.6 (routed, own extraction)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0 (router)
+     - 11,415
+     - :doc:`k1_c32_layouts`
+   * - m3
+     - e880a3c
+     - whole sign-off of k2 with --record: SIGNOFF PASS, 28 checks, 87.95 mW, 68,694 placed cells
+     - +36.0
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - 11,415
+     - :doc:`m1_c32_signoff`
+   * - a2
+     - 96622d4
+     - make signoff of v3.0 in a fresh clone with no locked files beside it: lock check not applicable, SIGNOFF PASS, final DEF equal to 3.0's bit for bit
+     - +41.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,305
+     - :doc:`m1_c32_signoff`
