@@ -223,3 +223,13 @@ four-state reset (12 control outputs, no unknown value), the port paths, the sli
 floorplan check (67.7% placed; 89.4% of the context arrays in the top arm's west end) and the abstract comparison
 with kura_fcrx (249 pins, size and outline equal). Run m3 signs it off.
 
+
+Worst paths by cause
+====================
+
+``make PRODUCT=kura_fcrx_c32 worst-paths`` on k2's layout with run m3's parasitics classified 17,850 paths. The worst
+setup paths at SS are in the long FFT's twiddle multipliers (+33.7 ps, 18 to 19 cells of logic), as in release 3.0.
+The paths that start at a context register, which 32 contexts double, are not among them: the worst is +114.2 ps, from
+a shadow word in the top arm's west end to the register file's count of wide contexts, and the arrays reach the
+extractor's fetch with +168.1 ps or more. The worst hold paths at FF are the s_axil_araddr inputs (+8.7 ps) and scan
+links (+9.4 ps).
