@@ -347,7 +347,7 @@ of the plan's section on the 32-context derivative (release 3.1).
      - serious
      - The steps on the shared RTL run once, and each product's bench, function checks, flow through placement with
        the floorplan check, early run and equivalence run side by side at a fixed thread count.
-     - CI from a fresh clone with an empty HOME on a quiet machine (run t1), with its time in the README.
+     - CI from a fresh clone with an empty HOME on a quiet machine (run t1): both products in 12 min 28 s.
    * - B5
      - In release 3.0's placement the register region is already near the placer's density, and the sparse rows in it
        hold about 700 um\ :sup:`2` against the 1,000 that 32 contexts add, while 1,351 um\ :sup:`2` of rows at the

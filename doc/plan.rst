@@ -1372,3 +1372,8 @@ estimate.
    :width: 800
    :alt: Cell density of the derivative's first placement in 9.99 um bins
 
+The SRAM clock tree is release 3.0's, on SLVT buffers, but the derivative keeps each lead 5 ps inside the tolerance on
+the wire estimate (``sram_clock_guard`` in flow/settings/c32/cts.tcl). With one delay stage shared by the whole SRAM
+tree, routing took the framer's fourth SRAM to a lead of 68.6 ps at SS (run k1). With the guard every gate gets its
+own delay cells, and the routed layout gives 71.8 to 82.9 ps at SS (run k2).
+

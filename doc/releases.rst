@@ -2,13 +2,14 @@
 Releases
 ========
 
-kura-fcrx has six signed-off releases. Release 1.0 is the block at 1.0 GHz, release 1.1 is 1.0 changed by a
+kura-fcrx has seven signed-off releases. Release 1.0 is the block at 1.0 GHz, release 1.1 is 1.0 changed by a
 metal-only ECO so that the port handshakes fall at clock edges when a reset is asserted, release 2.0 is release 1.1's
 function implemented again from RTL at 0.9 ns (1.11 GHz), the 900 ps grade, release 2.1 is the 900 ps grade with its
 power recovered, and release 2.2 is 2.1 changed by ECO 2 so that the window table holds exactly the WINDOW writes
-answered OKAY when a core reset cuts one off, and release 3.0 is 2.2's function implemented again from RTL in an outline
-with 10% less die. Each release is one commit with its own tag, and you rebuild and sign it
-from that commit in a fresh clone. HEAD holds release 3.0 and the records made after it. This chapter gives what each release
+answered OKAY when a core reset cuts one off, release 3.0 is 2.2's function implemented again from RTL in an outline
+with 10% less die, and release 3.1 adds a second product, the 32-context derivative kura_fcrx_c32, beside release
+3.0's kura_fcrx. Each release is one commit with its own tag, and you rebuild and sign it from that commit in a fresh
+clone. HEAD holds release 3.1 and the records made after it. This chapter gives what each release
 changed, its measured figures with the runs that produced them, what it closed and what it leaves open. Every run
 named here has its row in the table of runs (Runs) and its record beside it.
 
@@ -59,12 +60,18 @@ named here has its row in the table of runs (Runs) and its record beside it.
      - z4
      - z5
      - z6 (about 1 hour 20 minutes)
+   * - 3.1
+     - tagged v3.1
+     - kura_fcrx_c32, the 32-context derivative, beside 3.0's kura_fcrx, in the same outline and pins
+     - m3 and m2
+     - n1
+     - n2
 
 
 Rebuilding a release
 ====================
 
-HEAD holds release 3.0 and its later records, not the earlier releases. To rebuild and sign a release, clone the repository into a
+HEAD holds release 3.1 and its later records, not the earlier releases. To rebuild and sign a release, clone the repository into a
 folder outside your checkout, check out the release's tag and run its own ``make signoff`` there::
 
     git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-1.0
@@ -85,6 +92,9 @@ folder outside your checkout, check out the release's tag and run its own ``make
     git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-3.0
     cd /tmp/kura-fcrx-3.0 && git checkout v3.0 && make signoff && make views-readback
 
+    git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-3.1
+    cd /tmp/kura-fcrx-3.1 && git checkout v3.1 && make signoff && make views-readback
+
 Release 1.1's ``make signoff`` builds and signs release 1.0 on the way, applies the ECO and signs 1.1, and release
 2.2's does the same for 2.1 and ECO 2. Each of these
 rebuilds gave the same DEF as the release, bit for bit, and every figure of its table below. The times in the table
@@ -92,11 +102,106 @@ above were taken on 8 threads beside other runs, except w8's, which ran on 4.
 
 Each release was signed against the specification's locked files of its time, and sign-off's lock check compares the
 clone with the locked files in the folder beside it. Rebuild an earlier release in a fresh clone with no locked files
-beside it, as releases 1.0, 2.1 and 2.2 are rebuilt. There the lock check is not applicable, and the rebuild is judged
-by its final DEF, which must equal the release's bit for bit. Beside today's locked files the lock check of every
-earlier release fails, because the locked testbench is now release 2.2's, with the WINDOW reset sweep that their tb/
-does not hold, and because their trees lack the locked compact limits
-(``signoff/kura_fcrx_900ps_compact.limits.toml``).
+beside it, as releases 1.0, 2.1, 2.2 and 3.0 are rebuilt (runs a1 and a2). There the lock check is not applicable,
+and the rebuild is judged by its final DEF, which must equal the release's bit for bit. Beside today's locked files
+the lock check of every earlier release fails: their trees lack the derivative's locked limits
+(``signoff/kura_fcrx_c32.limits.toml``), and those before 3.0 also the compact limits and release 2.2's testbench with
+the WINDOW reset sweep. Run a2 rebuilt v3.0 so, with ``make signoff`` in a fresh clone and no locked files beside it:
+sign-off's lock check was not applicable, its verdict SIGNOFF PASS, and the final DEF equal to 3.0's bit for bit
+(sha256 2cd5a823...).
+
+
+Release 3.1
+===========
+
+Release 3.1 adds a second product, kura_fcrx_c32, beside release 3.0's kura_fcrx. The derivative is 3.0's design
+with NUM_CONTEXTS = 32 (plan, "The 32-context derivative (release 3.1)"), signed against its own configuration
+``signoff/kura_fcrx_c32.toml`` with the locked limits ``signoff/kura_fcrx_c32.limits.toml``: release 3.0's limits
+with a ceiling of 116,500 cells and the goal bench_active_contexts of at least 32. kura_fcrx stays release 3.0, and
+``make signoff`` at HEAD builds and signs both products, requires kura_fcrx's final DEF to equal 3.0's
+(sha256 2cd5a823...) and the derivative's abstract to equal kura_fcrx's in size, outline and every pin. Release 3.1
+is the commit tagged v3.1. Its release runs n1 and its rebuild in a fresh clone with the locked files beside it (run
+n2) are recorded after it. CI from a fresh clone with an empty HOME, on a quiet machine, passed in 12 min 28 s for
+both products (run t1, against 15 min 2 s for release 3.0 alone).
+
+What changed:
+
+* rtl/kura_fcrx_c32.sv instantiates kura_fcrx as u_core with NUM_CONTEXTS = 32; kura_fcrx's RTL list leaves it out.
+  The layout scripts find kura_fcrx's units below u_core (flow/product.tcl), and the derivative's settings add to
+  kura_fcrx's from flow/settings/c32.
+* The testbench takes the design and the context count from the bench defines BENCH_DUT and BENCH_CONTEXTS, checks
+  the first unmapped addresses, the refused commit and the error words at either count, and prints ``FIGURE
+  active_contexts N``. The derivative's workload run uses the 32-context case tests/cases/workload32 (32 contexts of
+  16 bins, delays from -2048 to +300, both ends used), so the bench keeps its twelve runs.
+* ``make sources-check`` is based on release 3.0: rtl/ equals 3.0's with the derivative's top, and tb/ equals 3.0's
+  with tests/sources/tb_c32.patch, which may touch the testbench alone. Its self-test catches 9 planted differences.
+* The unit tests of the register file and the timing loops run at 32 contexts as well as 16, and three faults planted
+  in copies of rtl/ must fail them at 32. The long FFT's and IFFT's unit tests catch two of the derivative's mutant
+  survivors with committed variants.
+* The derivative's register region takes in the top arm west of the framer row, where its 32 contexts' shadow and
+  active arrays stand (run k1). Its SRAM clock leads are kept 5 ps inside their tolerance on the wire estimate (run
+  k2), and the timing ECO routes again the nets at a marker that the router leaves.
+* CI runs the shared RTL's checks once and each product's own steps side by side.
+
+kura_fcrx_c32 against kura_fcrx, from runs m3 and m2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - kura_fcrx (m2)
+     - kura_fcrx_c32 (m3)
+   * - Synthesized cells; placed cells; cell area
+     - 57,000; 62,024; 10,305 um\ :sup:`2`
+     - 62,925; 68,694; 11,415 um\ :sup:`2`
+   * - Utilization of the core L, final layout (floorplan check)
+     - 63.1%
+     - 67.7%
+   * - Setup slack at SS, func and shift; hold at FF
+     - +41.9, +114.0; +7.9 ps
+     - +36.0, +189.2; +8.1 ps
+   * - Power on its workload; IR drop
+     - 88.35 mW; 0.97%
+     - 87.95 mW; 0.99%
+   * - Wire length; clock skew and port skew (sign-off's)
+     - 432,193 um; 20.0 and 8.7 ps
+     - 497,445 um; 27.5 and 14.3 ps
+   * - Clock-path slew at SS; SRAM clock leads at SS
+     - 48.5 ps; 74.5 to 86.8 ps
+     - 54.5 ps; 71.8 to 82.9 ps
+   * - SLVT share
+     - 11.8%
+     - 10.7%
+   * - Throughput; active contexts
+     - 750.0 and 833.3 Msps; 16
+     - 750.0 and 833.3 Msps; 32
+   * - Mutants caught, all and control; survivors
+     - 96.7%, 100%; 1
+     - 90.0%, 100%; 3
+
+Open in 3.1, and known weaknesses:
+
+* Power and IR drop rest on the kit's abstract SRAM views, so both are estimates, as in every release since 1.0.
+* Sign-off's DRC ran the deck on 66 of the die's 330 windows, and its LVS has no devices, because the kit has no LVS
+  deck. The router's own check of the whole layout found no marker in either product.
+* Sign-off's RTL check rests 1,120 compare points of kura_fcrx and 1,121 of the derivative on 20,000 random
+  cycles; the equivalence checker proves each layout netlist equal to its RTL, taking a clear that ends at a clock
+  edge as settled and holding scan_en, not test_mode.
+* The derivative's mutant draw left three survivors (the long FFT's input tag loading on every cycle, the bin
+  buffer's first SRAM clock gate enabled, the IFFT's input_valid without reset) and kura_fcrx's one (stage 3's read
+  gate test enable). The top-level testbench can't see them with the inputs that the neighbouring units give, and its
+  differences from 3.0 are fixed, so unit tests with committed variants catch them.
+* Above 16 users, the derivative holds the requirements' delay range of +/-32 samples only for users on 32-bin
+  subbands; at least 2(U - 16) users get 16-bin subbands, which meet the 40 dB limit on wrapped energy only from
+  -2048 to +300. The Integration notes give the bring-up rule.
+* The derivative's SRAM clock leads lie at 71.8 to 82.9 ps at SS, 1.8 ps above the window's floor at stage 1's read
+  clock: routing takes them up to 7.5 ps below the wire estimate.
+* The testbench patch and the derivative's top text are held exactly by the sources check, so a reformatted top or
+  any later change of the testbench needs the patch or the check's expected text rebuilt.
+* Carried over from 3.0: split slices as blocks of 24-row columns; the corner register at the FFT's input; the
+  locked cases' comments; faults at A1 or A2 of a reset that the testbench can't see; the sweep's measured 1,048-cycle
+  boundary offset.
 
 
 Release 3.0

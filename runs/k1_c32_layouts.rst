@@ -233,3 +233,13 @@ The paths that start at a context register, which 32 contexts double, are not am
 a shadow word in the top arm's west end to the register file's count of wide contexts, and the arrays reach the
 extractor's fetch with +168.1 ps or more. The worst hold paths at FF are the s_axil_araddr inputs (+8.7 ps) and scan
 links (+9.4 ps).
+
+Where the two wide buses run
+============================
+
+A read of k2's final DEF (the nets between units, with each cell's place) shows both wide buses ending inside one
+region. 540 nets run from register-file cells in the top arm's west end to extractor cells, ctx_active among them,
+and 990 of their 997 extractor loads stand in that region too, among the 625 extractor cells of the context
+selection. The 418 nets from the loops to the extractor, the delay bus, end at extractor cells whose centroid, at
+(57.4, 27.7) um, is that of the loop cells that drive them: the selection of one user's delay stands beside the loops
+in the bottom arm.

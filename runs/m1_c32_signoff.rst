@@ -88,3 +88,13 @@ Not judged by sign-off
 The notes name what the run left out, as in release 3.0: the SRAMs' power and IR drop are estimates from their
 abstract views, DRC ran on 66 of 330 windows, LVS traces metal to the cells' pins with no device extraction, and
 1,121 of 48,146 compare points of the RTL check rest on 20,000 random cycles.
+
+Run m2: kura_fcrx at HEAD
+=========================
+
+Run m2 is ``signoff run signoff/kura_fcrx_900ps_compact.toml --record`` at commit 4276e24, on kura_fcrx's layout
+rebuilt by the product-aware flow (final DEF sha256 2cd5a823bbcea48b..., release 3.0's bit for bit), with the
+testbench that takes its design and context count from bench defines. It gave SIGNOFF PASS with 28 checks in 30 min
+beside run m1, and every recorded figure equal to run z4's (setup +41.9 ps, hold +7.9 ps, 88.35 mW, 10,305 um2 of
+cells, 750.0 Msps); the record gained one figure, bench_active_contexts = 16. The mutant draw left z4's one survivor
+(stage 3's read gate test enable stuck at 1), which the SRAM unit test catches.

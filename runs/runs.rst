@@ -744,4 +744,24 @@ fresh-clone rebuild of release 3.1. Their WNS is at 0.9 ns.
      - 0
      - 0 (sign-off)
      - 10,305
-     - :doc:`m1_c32_signoff`
+     - :doc:`n1_release_31`
+   * - h1
+     - bd04a66
+     - make views-readback of both products: 24 of 24 comparisons each; largest 0.84 and 7.09 ps (kura_fcrx), 1.51 and 8.19 ps (kura_fcrx_c32)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - :doc:`n1_release_31`
+   * - t1
+     - a5789e4
+     - CI for both products from a fresh clone with an empty HOME on a quiet machine: passed in 12 min 28 s
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - :doc:`n1_release_31`

@@ -1,0 +1,50 @@
+==========================================
+Runs a2, h1, t1, n1 and n2: release 3.1
+==========================================
+
+Run a2: release 3.0 with no locked files beside it
+==================================================
+
+Run a2 is ``make signoff`` of v3.0 (96622d4) in a fresh clone with an empty HOME and no folder of locked files beside
+it, beside runs m3 and h1 (55 min 25 s). Sign-off's lock check was not applicable ("there is no ../shared/lock, so
+nothing was compared"), and its verdict was SIGNOFF PASS with 28 checks. The final DEF equals release 3.0's bit for
+bit (sha256 2cd5a823bbcea48b...). Every project check of that commit passed: the clock report in both modes, the Vt
+share, the scan flush, the four-state reset, the checks' self-tests, the port paths, the slices, the floorplan check,
+the equivalence proof and both negative controls, refuted at s_axil_arready and s_axil_awready. Beside today's
+locked files v3.0's lock check fails, because its tree lacks signoff/kura_fcrx_c32.limits.toml.
+
+Run h1: both products' views read back
+======================================
+
+Run h1 is ``make views-readback`` at commit bd04a66, after runs m2 and m3, on both products' views (20 min).
+Each product's views were timed in 8 mode and corner checks, three ways each, and every comparison passed.
+
+.. list-table:: Largest difference from sign-off's slack (ps)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Comparison
+     - kura_fcrx (m2)
+     - kura_fcrx_c32 (m3)
+   * - (a) the views' netlist and constraints on sign-off's parasitics, within 5 ps
+     - -0.84 (func FF setup)
+     - +1.51 (shift FF setup)
+   * - (b) the views' own SPEF, within 5 ps for hold and 15 ps for setup
+     - -0.84
+     - +1.51
+   * - (c) the layout tool's own extraction, within 5 and 15 ps
+     - -7.09 (shift SS setup)
+     - -8.19 (shift SS setup)
+
+The derivative's largest hold difference is -0.67 ps at FF on sign-off's parasitics. kura_fcrx's figures equal those
+of run v4 on release 3.0's views.
+
+Run t1: CI for both products
+============================
+
+Run t1 is ``.ci/run`` in a fresh clone of a5789e4 with the locked files beside it and an empty HOME, on a machine
+that ran nothing else: "ci: all steps passed" in 12 min 28 s (115 min of CPU). The shared steps ran once beside the
+two products' own steps (``make -j 3 ci-shared ci-kura_fcrx ci-kura_fcrx_c32``), and the placed checks' self-tests
+after them (16 passed). Each product's function checks (lock, design, bench, coverage, mutants) and early run ended
+SIGNOFF PARTIAL with every selected check passed, as ``--only`` and ``--early`` do. Release 3.0's CI, with one
+product and its steps one after another, took 15 min 2 s (run c2).
