@@ -313,27 +313,39 @@ power-table-selftest:
 
 .PHONY: power-table power-table-selftest
 
-# Whole sign-off of both products, side by side: each product's layout and views, sign-off's run, the
-# project's own checks and the equivalence proof of the final netlist with its two negative controls; then
-# kura_fcrx's final DEF against release 3.0's, the derivative's abstract against kura_fcrx's, and the
+# Whole sign-off of both products: their layouts and views side by side, then each product's sign-off run, the
+# project's own checks and the equivalence proof of the final netlist with its two negative controls; the
+# derivative's sign-off run starts only once kura_fcrx's has ended, because two at once ran out of memory (run n1).
+# Then kura_fcrx's final DEF against release 3.0's, the derivative's abstract against kura_fcrx's, and the
 # self-tests of the layout checks.
 RELEASE_30_DEF := runs/release_30_def.sha256
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix signoff-,$(PRODUCTS)) || status=1; \
+	$(MAKE) --no-print-directory -j 2 $(addprefix views-,$(PRODUCTS)) || status=1; \
+	$(MAKE) --no-print-directory PRODUCT=kura_fcrx signoff-run || status=1; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-checks-kura_fcrx signoff-run-kura_fcrx_c32 || status=1; \
+	$(MAKE) --no-print-directory PRODUCT=kura_fcrx_c32 signoff-checks || status=1; \
 	scripts/compare_def.sh build/flow/final/kura_fcrx.def $(RELEASE_30_DEF) || status=1; \
 	$(MAKE) --no-print-directory lef-compare || status=1; \
 	$(MAKE) --no-print-directory backend-selftest || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: all passed"; else echo "signoff: FAILED"; fi; \
 	exit $$status
 
-$(addprefix signoff-,$(PRODUCTS)): signoff-%:
-	@$(MAKE) --no-print-directory PRODUCT=$* signoff-product
+$(addprefix views-,$(PRODUCTS)): views-%:
+	@$(MAKE) --no-print-directory PRODUCT=$* views
+$(addprefix signoff-run-,$(PRODUCTS)): signoff-run-%:
+	@$(MAKE) --no-print-directory PRODUCT=$* signoff-run
+$(addprefix signoff-checks-,$(PRODUCTS)): signoff-checks-%:
+	@$(MAKE) --no-print-directory PRODUCT=$* signoff-checks
 
-# one product: sign-off's run and the project's checks of its final layout
-signoff-product: views
+# one product: sign-off's run, then the project's checks of its final layout
+signoff-product: signoff-run signoff-checks
+
+signoff-run: views
+	signoff run $(CONFIG)
+
+signoff-checks: views
 	@status=0; \
-	signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory backend-checks || status=1; \
 	$(MAKE) --no-print-directory port-paths NETLIST=$(BUILD)/final/$(PRODUCT).v SDC=constraints/func.sdc \
 	    VIEWS=$(BUILD)/views || status=1; \
@@ -344,8 +356,9 @@ signoff-product: views
 	$(MAKE) --no-print-directory power-table || status=1; \
 	$(MAKE) --no-print-directory final-equivalence || status=1; \
 	$(MAKE) --no-print-directory -j 2 equivalence-negative || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff-product: $(PRODUCT) all passed"; else echo "signoff-product: $(PRODUCT) FAILED"; fi; \
+	if [ $$status -eq 0 ]; then echo "signoff-checks: $(PRODUCT) all passed"; else echo "signoff-checks: $(PRODUCT) FAILED"; fi; \
 	exit $$status
 
-.PHONY: signoff-product $(addprefix signoff-,$(PRODUCTS))
+.PHONY: signoff-product signoff-run signoff-checks $(addprefix views-,$(PRODUCTS)) \
+        $(addprefix signoff-run-,$(PRODUCTS)) $(addprefix signoff-checks-,$(PRODUCTS))
 .PHONY: signoff

@@ -48,3 +48,25 @@ two products' own steps (``make -j 3 ci-shared ci-kura_fcrx ci-kura_fcrx_c32``),
 after them (16 passed). Each product's function checks (lock, design, bench, coverage, mutants) and early run ended
 SIGNOFF PARTIAL with every selected check passed, as ``--only`` and ``--early`` do. Release 3.0's CI, with one
 product and its steps one after another, took 15 min 2 s (run c2).
+
+Run n1: release runs
+====================
+
+The first release runs, on 8512476, started both configurations' ``signoff run --release`` at once. kura_fcrx's gave
+SIGNOFF PASS with 29 checks, the record compared (19 of 19) and nothing open, in 29 min 7 s. The derivative's was
+killed by the kernel's out-of-memory handler after 15 min 26 s, with its main process at 7.5 GB and both runs' tools
+at their peak together (47 GB on the machine)::
+
+    Out of memory: Killed process 10990 (python3) total-vm:12783024kB, anon-rss:7490792kB, ...
+
+Runs m1 and m2, and m3 and a2, had shared the machine with their starts ten or more minutes apart. ``make signoff``
+at 8512476 started both products' sign-off runs together as well, so it was changed before any fresh-clone rebuild:
+the two layouts are still built side by side, but the derivative's sign-off run starts when kura_fcrx's has ended,
+beside kura_fcrx's own checks and equivalence proof. Release 3.1 moved to that commit, and both release runs were
+repeated on it.
+
+The layout checks written for this release were seen to fail on bad inputs: ``scripts/compare_def.sh`` on kura_fcrx's
+final SDC in place of its DEF ("compare-def: FAIL build/flow/final/kura_fcrx.sdc has sha256 597725c2...,
+runs/release_30_def.sha256 records 2cd5a823..."), and ``make lef-compare-selftest`` on 14 bad copies of kura_fcrx's
+abstract, a pin moved by one database unit (0.001 um) among them, with two clean copies passing ("all 16 cases as
+expected").
