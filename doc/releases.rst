@@ -61,11 +61,11 @@ named here has its row in the table of runs (Runs) and its record beside it.
      - z5
      - z6 (about 1 hour 20 minutes)
    * - 3.1
-     - tagged v3.1
+     - cbdef61
      - kura_fcrx_c32, the 32-context derivative, beside 3.0's kura_fcrx, in the same outline and pins
      - m3 and m2
      - n1
-     - n2
+     - n2 (2 hours 5 minutes with the readback)
 
 
 Rebuilding a release
@@ -120,8 +120,10 @@ with NUM_CONTEXTS = 32 (plan, "The 32-context derivative (release 3.1)"), signed
 with a ceiling of 116,500 cells and the goal bench_active_contexts of at least 32. kura_fcrx stays release 3.0, and
 ``make signoff`` at HEAD builds and signs both products, requires kura_fcrx's final DEF to equal 3.0's
 (sha256 2cd5a823...) and the derivative's abstract to equal kura_fcrx's in size, outline and every pin. Release 3.1
-is the commit tagged v3.1. Its release runs n1 and its rebuild in a fresh clone with the locked files beside it (run
-n2) are recorded after it. CI from a fresh clone with an empty HOME, on a quiet machine, passed in 12 min 28 s for
+is commit cbdef61 (local tag v3.1). Its release runs n1 give SIGNOFF PASS for both products with 29 checks each, the
+record compared (19 of 19) and nothing open, and run n2 rebuilt it in a fresh clone with the locked files beside it:
+both final DEFs equal the signed ones bit for bit (kura_fcrx 2cd5a823..., kura_fcrx_c32 6b8c011f...), and ``make
+signoff`` and ``make views-readback`` passed. Commits after cbdef61 change only records and documents. CI from a fresh clone with an empty HOME, on a quiet machine, passed in 12 min 28 s for
 both products (run t1, against 15 min 2 s for release 3.0 alone).
 
 What changed:

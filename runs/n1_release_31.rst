@@ -70,3 +70,45 @@ final SDC in place of its DEF ("compare-def: FAIL build/flow/final/kura_fcrx.sdc
 runs/release_30_def.sha256 records 2cd5a823..."), and ``make lef-compare-selftest`` on 14 bad copies of kura_fcrx's
 abstract, a pin moved by one database unit (0.001 um) among them, with two clean copies passing ("all 16 cases as
 expected").
+
+On cbdef61, the release commit (local tag v3.1), the two release runs were started 24 minutes apart, beside run n2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Release run
+     - kura_fcrx
+     - kura_fcrx_c32
+   * - Command
+     - ``signoff run signoff/kura_fcrx_900ps_compact.toml --release``
+     - ``signoff run signoff/kura_fcrx_c32.toml --release``
+   * - Verdict
+     - SIGNOFF PASS, 29 checks passed, nothing open
+     - SIGNOFF PASS, 29 checks passed, nothing open
+   * - Record (runs/signoff.csv)
+     - 19 of 19 figures within their bounds
+     - 19 of 19 figures within their bounds
+   * - Time
+     - 23 min 13 s
+     - 31 min 50 s
+
+The figures equal those of runs m2 and m3.
+
+Run n2: release 3.1 rebuilt from a fresh clone
+==============================================
+
+Run n2 is ``make signoff && make views-readback`` in a fresh clone of cbdef61 with the specification's locked files
+beside it and an empty HOME, beside the release runs (2 h 5 min in all, ``make signoff`` ending after 1 h 47 min).
+
+* Both layouts were rebuilt to the signed final DEFs bit for bit: kura_fcrx 2cd5a823bbcea48b... (release 3.0's, as
+  ``scripts/compare_def.sh`` requires) and kura_fcrx_c32 6b8c011f45a47984... (run k2's).
+* Sign-off: SIGNOFF PASS kura_fcrx_900ps_compact, 29 passed, and SIGNOFF PASS kura_fcrx_c32, 29 passed, each with the
+  lock and record checks passing.
+* Every project check of both products passed ("signoff-checks: kura_fcrx all passed", "signoff-checks:
+  kura_fcrx_c32 all passed"): clock report, Vt share, scan flush, four-state reset, port paths, slices, floorplan
+  check, power table, the equivalence proof and both negative controls. The abstract comparison passed (249 pins,
+  size and outline equal), and the layout checks' self-test passed 11 of 11. ``make signoff`` ended "signoff: all
+  passed".
+* ``make views-readback`` passed for both, with run h1's figures: 0.84, 0.84 and 7.09 ps for kura_fcrx, 1.51, 1.51
+  and 8.19 ps for kura_fcrx_c32.

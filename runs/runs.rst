@@ -765,3 +765,33 @@ fresh-clone rebuild of release 3.1. Their WNS is at 0.9 ns.
      - not run
      - not read
      - :doc:`n1_release_31`
+   * - n1
+     - 8512476
+     - release runs of both products started together: kura_fcrx SIGNOFF PASS (29, record 19 of 19); the derivative's run killed by the out-of-memory handler after 15 min
+     - +41.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,305
+     - :doc:`n1_release_31`
+   * - n1
+     - cbdef61
+     - release runs of release 3.1, 24 min apart: SIGNOFF PASS for kura_fcrx and kura_fcrx_c32, 29 passed each, record 19 of 19, nothing open
+     - +41.9; +36.0
+     - 0
+     - +7.9; +8.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,305; 11,415
+     - :doc:`n1_release_31`
+   * - n2
+     - cbdef61
+     - make signoff and make views-readback in a fresh clone with the locked files beside it: both final DEFs bit for bit, SIGNOFF PASS for both, every project check, both negative controls each, readback
+     - +41.9; +36.0
+     - 0
+     - +7.9; +8.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,305; 11,415
+     - :doc:`n1_release_31`
