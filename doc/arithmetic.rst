@@ -229,8 +229,8 @@ The rotator turns bin l of a subband by the phase
 
    θ\ :sub:`l` = B + step · (ks0 + l)  (mod 65536)
 
-with the terms below. The user delay d is the value that the extractor sampled four cycles after the subband's first
-bin read.
+with the terms below. The user delay d is the value that the extractor sampled as the subband's record left the window
+multiply (see Timing loops).
 
 .. list-table::
    :header-rows: 1
@@ -560,10 +560,12 @@ One error unit therefore moves the delay by 2\ :sup:`-kp_shift` units (1/64 samp
 term. A LOOP_DELAY write sets D to SATD(value · 2\ :sup:`11`) for the 13-bit signed value written, and F to zero.
 
 A word accepted in cycle t steers every subband of its user whose delay is sampled in cycle t + 4 or later, and none
-sampled earlier. The sample is taken four cycles after the subband's first bin read, so a word steers every subband
-whose first bin read falls in cycle t or later, within the requirement of t + 8. Words for one user in consecutive cycles are
-applied in order, each on the result of the one before. A word for a user at or above NUM_CONTEXTS is dropped and has
-no effect on any loop.
+sampled earlier; this holds always. With no stall between a subband's first bin read and its sample, the sample is
+taken four cycles after the read, so a word steers every subband whose first bin read falls in cycle t or later and
+none that starts earlier. Stalled cycles there move the sample later, so a word can also steer a subband that started
+before t. Either way every subband that starts in cycle t + 8 or later is steered, as required. Words for one user in
+consecutive cycles are applied in order, each on the result of the one before. A word for a user at or above
+NUM_CONTEXTS is dropped and has no effect on any loop.
 
 
 Reference model

@@ -45,13 +45,13 @@ qualified by a valid signal.
      - in
      - 1
      -
-     - Core clock, 1.11 GHz in release 2.0 and 1.0 GHz in releases 1.0 and 1.1 (100 MHz in shift)
+     - Core clock, 0.9 ns (1.11 GHz) in both products, 10 ns in shift
      -
    * - axil_clk
      - in
      - 1
      -
-     - AXI4-Lite clock, half of core_clk (556 MHz in release 2.0, 500 MHz before; 100 MHz in shift), from the same source as core_clk with rising edges aligned
+     - AXI4-Lite clock, 1.8 ns (556 MHz) in both products, 10 ns in shift, from the same source as core_clk with rising edges aligned
      -
    * - core_rst_n
      - in
@@ -278,7 +278,7 @@ The next beat is antenna 0, sample 0, and from there the antenna is counted, nev
 s_axis_tlast on another antenna, or an antenna 3 beat without it, is flagged (see Collisions and errors).
 
 s_axis_tready is low during a core reset and while an antenna's buffer is full, which happens only under egress
-back-pressure or when the ingress runs faster than 750 Msps.
+back-pressure or when the ingress runs faster than 384 samples per 512 core_clk cycles (833 Msps at 0.9 ns).
 
 
 Egress
@@ -318,9 +318,10 @@ gives under loop arithmetic, and that user's delay then steers the rotator of ev
 AXI4-Lite
 =========
 
-Addresses are 12-bit byte addresses of 32-bit registers. The engine serves one request at a time. Write address and
-write data can arrive in either order or together. A write with s_axil_wstrb = 0 has no effect and is answered OKAY,
-and any other strobe pattern writes the whole register.
+Addresses are 12-bit byte addresses of 32-bit registers. Address bits 1:0 are ignored. The engine serves one request
+at a time. Write address and write data can arrive in either order or together. A write with s_axil_wstrb = 0 to a
+mapped address has no effect and is answered OKAY, also while COMMIT_PENDING or WINDOW_PENDING is set. To an unmapped
+address it is answered SLVERR. Any other strobe pattern writes the whole register.
 
 Each channel holds one beat. s_axil_awready, s_axil_wready and s_axil_arready fall at the edge that takes their
 channel's beat and rise again at the edge that takes the response to it (s_axil_bready with s_axil_bvalid for a write,
@@ -329,13 +330,14 @@ in reset.
 
 The engine passes a request to the core domain at the first axil_clk edge at which it holds the whole request and
 has no other one open, and takes the core's answer two axil_clk edges later, at edge E. s_axil_bvalid or
-s_axil_rvalid rises just after E. With no other request waiting, E is the third axil_clk edge after the edge that
-takes the request's last beat.
+s_axil_rvalid rises just after E. A request stays open until the edge that takes its response, so E is the third
+axil_clk edge after the later of the edge that takes the request's last beat and the edge that takes the previous
+response.
 
 A read of an address that is not in the register table returns 0 with SLVERR, and a write to it has no effect and is
-answered SLVERR. Context, loop and window addresses are mapped only for c and u below NUM_CONTEXTS. A write to a
-read-only register has no effect and is answered OKAY. Bits that a register does not list read as 0, and writes to
-them have no effect.
+answered SLVERR. Context and loop addresses are mapped only for c and u below NUM_CONTEXTS, and the WINDOW page (0x400
+to 0x5FC) is mapped whole. A write to a read-only register has no effect and is answered OKAY. Bits that a register
+does not list read as 0, and writes to them have no effect.
 
 The pages that hold one word per context or user are mapped as below. At 32 the loop pages are fully mapped and
 hold no unmapped word, so the first unmapped context addresses are those past the two context pages.
@@ -411,7 +413,7 @@ Registers
    * - 0x01C
      - BLOCKS
      - RO
-     - [31:0] blocks extracted, wrapping
+     - [31:0] blocks that have passed the extractor, with or without an enabled context, wrapping
      - 0
    * - 0x020
      - BIN_TOTAL
@@ -454,21 +456,25 @@ Commit
 
 Writing 1 to CONTROL.COMMIT asks for the shadow contexts to become active. If BIN_TOTAL is over 512 the commit is
 refused (see Collisions and errors). Sixteen contexts of at most 32 bins hold at most 512 bins, so kura_fcrx never
-refuses a commit, and only kura_fcrx_c32 can. Otherwise COMMIT_PENDING is set, and the shadow copy moves to the active copy when the extractor fetches the
-first context of the next block, or at once if the extractor is idle (no block being extracted and none waiting).
+refuses a commit, and only kura_fcrx_c32 can. Otherwise COMMIT_PENDING is set, and the shadow copy moves to the
+active copy at the next block boundary (see Window writes), or at once if the extractor is idle (no block being
+extracted and none waiting in the bin buffer; a block still in the framer or the long FFT is not waiting).
 COMMIT_PENDING then clears. Every subband of a block therefore uses one configuration.
 
 Window writes
 -------------
 
-A WINDOW write goes to a one-entry buffer and sets WINDOW_PENDING. The engine passes the request at axil_clk edge P,
-the core domain takes it at the next core_clk edge T, and the engine takes the answer at E, three core_clk edges
-after T (see AXI4-Lite). The buffer is applied to the table at the later of E and the next block boundary. A block
-boundary is an edge at which the extractor fetches the next block's first context, or any edge while the extractor
-is idle (no block being extracted and none waiting). A boundary at T + 1 or T + 2 is remembered, and the buffer is
-then applied at E, still before the first weight load of the block that the extractor has claimed (the Design plan,
-section ECO 2, gives the cycles). WINDOW_PENDING clears when the buffer is applied. A read of WINDOW returns the
-table, not the buffer. To change a shape that is in use, write an unused shape and commit contexts that point to it.
+A WINDOW write with strobes goes to a one-entry buffer and sets WINDOW_PENDING. The engine passes the request at
+axil_clk edge P, the core domain takes it at the next core_clk edge T, and the engine takes the answer at E, three
+core_clk edges after T (see AXI4-Lite). The buffer is applied to the table at the later of E and the next block
+boundary. A block boundary is the edge at which the extractor claims the block, four cycles before its first bin read,
+which is 90 cycles before its first egress beat with no stall (a stall can only lengthen this). A commit or WINDOW
+write taken at T reaches the first block whose boundary is at T + 1 or later. While the extractor is idle (no block
+being extracted and none waiting in the bin buffer; a block still in the framer or the long FFT is not waiting), every
+edge is a boundary. A boundary at T + 1 or T + 2 is remembered, and the buffer is then applied at E, still before the
+first weight load of the block that the extractor has claimed (the Design plan, section ECO 2, gives the cycles).
+WINDOW_PENDING clears when the buffer is applied. A read of WINDOW returns the table, not the buffer. To change a
+shape that is in use, write an unused shape and commit contexts that point to it.
 
 In functional mode a WINDOW write answered OKAY is in the table once the core is out of reset, and a WINDOW write
 answered SLVERR never reaches it, whatever the reset's timing (see Resets at the ports). A buffer still waiting at
@@ -497,7 +503,7 @@ free.
        samples the delay in that cycle gets the old or the written value, and the order is free.
    * - A LOOP_GAIN write meets error words in the update pipeline
      - The words in the pipeline use the old or the new shifts, and the order is free. Later words use the new ones.
-   * - A CONTEXT_SHADOW write while COMMIT_PENDING = 1
+   * - A CONTEXT_SHADOW write with strobes while COMMIT_PENDING = 1
      - No effect, answered SLVERR at once.
    * - A COMMIT while COMMIT_PENDING = 1
      - No effect, answered OKAY.
@@ -505,13 +511,15 @@ free.
      - Refused. COMMIT_REFUSED is set, nothing else changes, and the write is answered OKAY.
    * - A WINDOW write while a block is being extracted
      - Held in the buffer and applied between blocks, as under Window writes.
-   * - A WINDOW write while WINDOW_PENDING = 1
+   * - A WINDOW write with strobes while WINDOW_PENDING = 1
      - No effect, answered SLVERR.
    * - An error word accepted 0 to 8 cycles before a subband of that user starts
-     - A subband starts in the cycle of its first bin read. The extractor samples the user's delay four cycles
-       later, as the subband's record leaves the window multiply, so a word accepted in cycle t steers every
-       extraction of that user that starts in cycle t or later and none that starts earlier. Counted from the delay
-       sample, a word steers its subband if it was accepted at least 4 cycles before it. The requirement is t+8.
+     - A subband starts in the cycle of its first bin read. The extractor samples the user's delay as the
+       subband's record leaves the window multiply. A word steers every subband of its user whose delay is sampled
+       at least 4 cycles after the word is accepted, and no other. With no stall between a subband's first bin read
+       and its sample, the sample comes four cycles after the read, so a word accepted in cycle t steers every
+       extraction of that user that starts in cycle t or later and none that starts earlier. Stalled cycles there
+       move the sample later, so a word can also steer a subband that started before it. The requirement is t+8.
    * - Error words for one user in consecutive cycles
      - Applied in order. Each word builds on the result of the one before, through forwarding.
    * - An error word for a user at or above NUM_CONTEXTS
@@ -539,7 +547,10 @@ No port accepts a transfer while the logic behind it is in reset. Each ready out
 AXI4-Lite response valids fall from registers at an edge of their own clock. A reset asserted between edges A0 and
 A1 of its domain's clock lowers them just after A2, and the logic behind them is reset at A3. A transfer taken at A1
 or A2 while a port was still high belongs to the traffic that the reset clears. In test mode the reset ports act on
-the ports directly.
+the ports directly. With a reset released between edges R0 and R1 of its domain's clock, s_axis_tready and err_ready
+rise just after the fifth core_clk edge (R5) of a core reset's release; the AXI4-Lite readies rise at the first
+axil_clk edge at or after that core_clk edge after a core reset, and just after the fifth axil_clk edge after an axil
+reset.
 
 Release 1.0 lowered these outputs at the assertion itself, before any clock edge, through a gate on the
 synchronizer's asynchronously cleared output. Its Liberty models carry no arc for that path (see the Integration

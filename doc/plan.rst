@@ -210,8 +210,9 @@ are 6 or 3 output samples at those decimations.
 Capacity
 --------
 
-The FFT takes a block every 512 cycles, and each block advances one antenna by 384 samples. At 1.0 GHz that gives
-1000 x 384 / 512 = 750 Msps of capacity against the product's 4 x 122.88 = 491.52 Msps, a margin of 53%.
+The FFT takes a block every 512 cycles, and each block advances one antenna by 384 samples. At the products' 0.9 ns
+core_clk that gives 384 / (512 x 0.9 ns) = 833 Msps of capacity against the product's 4 x 122.88 = 491.52 Msps, a
+margin of 70%.
 
 Each antenna's SRAM holds exactly one block, so a block that waits for the FFT stops the interleaved ingress about
 eight beats after it is ready. With unstaggered grids all four antennas would be ready within four beats of each other
@@ -226,10 +227,10 @@ and three of them would wait, which limits throughput to 500 Msps. The 96-sample
      - Cycles between blocks
      - FFT busy
      - Ingress waits
-   * - Product rate (49.152% of cycles)
+   * - Product rate (44.24% of cycles)
      - 384
-     - 781.25
-     - 66%
+     - 868.1
+     - 59%
      - never
    * - Saturated
      - 384
@@ -237,9 +238,9 @@ and three of them would wait, which limits throughput to 500 Msps. The 96-sample
      - 100%
      - yes, down to 0.75 beats per cycle
 
-At the product rate the previous block's read ended about 260 cycles earlier when the next block is ready, so the
+At the product rate the previous block's read ended about 350 cycles earlier when the next block is ready, so the
 FFT is always free and s_axis_tready stays high after start-up. Under saturated ingress the FFT runs back to back,
-the framer holds the ingress to 384 beats per 512 cycles, and the figure is exactly 750 Msps.
+and the framer holds the ingress to 384 beats per 512 cycles, 833 Msps at 0.9 ns.
 
 The extractor has the same 512-cycle slot. It reads at most 512 bins per block, one per cycle, with no idle cycle
 between subbands, so 16 contexts of 32 bins fill the slot exactly. A commit whose enabled contexts add up to more than
@@ -275,12 +276,12 @@ Clocks
      - Setup uncertainty
      - Hold uncertainty
    * - core_clk
-     - 1.000 ns
+     - 0.900 ns
      - 10.0 ns
      - 30 ps
      - 10 ps
    * - axil_clk
-     - 2.000 ns
+     - 1.800 ns
      - 10.0 ns
      - 60 ps
      - 10 ps
@@ -315,7 +316,7 @@ repeater tree is then built for slew and load.
      - 900 ps
 
 Every port is driven by a BUFx2_ASAP7_75t_L and loaded with 5 fF in the constraints. The AXI4-Lite and error ports
-are registered at their pins, so the 900 ps and 550 ps budgets leave 1,100 ps and 450 ps, less uncertainty and setup,
+are registered at their pins, so the 900 ps and 550 ps budgets leave 900 ps and 350 ps, less uncertainty and setup,
 for the wire between the pin and its register.
 
 
@@ -326,12 +327,16 @@ core_rst_n and axil_rst_n are active low and asserted asynchronously. Each domai
 behind a wrapper, with two outputs:
 
 * rst_n_async, the output of a two-flop synchronizer that is cleared asynchronously. It falls at once and rises two
-  edges after the port is released. It gates the domain's ready outputs and m_axis_tvalid, so that no port accepts
-  or offers a transfer from the moment the reset is asserted. The AXI4-Lite readies are three flops that either
-  domain's rst_n_async clears asynchronously, and the protocol engine takes its beats from the same flops, so the
-  engine and the master always agree on a handshake. These three flops have no scan twin and stay out of the chains.
-* rst_n_sync, which is rst_n_async delayed by two more plain flops. Every other control flop of the domain is reset
-  synchronously from it. Data-path flops have no reset.
+  edges after the port is released. The block leaves it unconnected.
+* rst_n_sync, which is the synchronizer's output delayed by two more plain flops. Every control flop of the domain is
+  reset from it, synchronously except for the three AXI4-Lite ready flops. A reset asserted between edges A0 and A1
+  of the domain's clock makes rst_n_sync fall just after A2, and the ready outputs, m_axis_tvalid and the two
+  AXI4-Lite response valids, gated by it, fall with it (see the Interface chapter, Resets at the ports). The
+  AXI4-Lite readies are three flops that the AXI4-Lite domain's rst_n_sync clears asynchronously, timed by recovery
+  and removal checks, and that a core reset lowers through core_in_reset at the first axil_clk edge after the core
+  domain's rst_n_sync falls. The protocol engine takes its beats from the same flops, so the engine and the master
+  always agree on a handshake. These three flops have no scan twin and stay out of the chains. Data-path flops have
+  no reset.
 
 The two extra flops make the assertion reach the logic on a clock edge. Without them an asynchronous fall could
 reach the D inputs of some flops of the protocol engine in time for an edge and miss others, and the other domain,
@@ -400,7 +405,7 @@ Modes and test
    * - func
      - 0
      - 0
-     - core_clk 1 GHz, axil_clk 500 MHz
+     - core_clk 0.9 ns (1.11 GHz), axil_clk 1.8 ns (556 MHz)
    * - shift
      - 1
      - 1
