@@ -17,7 +17,7 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 PYTHON_EXE ?= python3
 
-.PHONY: cts route finish eco views views-readback views-readback-product layout-picture clock-report vt-share scan-shift reset-x backend-checks \
+.PHONY: cts route finish eco views views-readback views-readback-product layout-picture clock-report vt-share scan-shift reset-x sram-checks backend-checks \
         backend-selftest integration-figures
 
 # stream a stage's DEF out with the cells' layouts; the SRAMs have none in the kit
@@ -139,6 +139,17 @@ integration-figures:
 	    [ $$status -eq 0 ] || { grep -q "^integration: FAIL" $(LOGS)/integration_figures.log \
 	        || tail -n 20 $(LOGS)/integration_figures.log; exit 1; }
 
+# setup and hold at the SRAM inputs with the library check times, one corner a session, on the
+# views' extraction (SRAM_CHECKS_SPEF=DIR for a folder of SS.spef and FF.spef, such as sign-off's parasitics)
+SRAM_CHECKS_SPEF ?=
+sram-checks: $(BUILD)/views/$(PRODUCT)_ff.lib
+	@mkdir -p $(LOGS) $(REPORTS)
+	@status=0; for corner in ss ff; do \
+	    CORNER=$$corner $(if $(SRAM_CHECKS_SPEF),SPEF=$(SRAM_CHECKS_SPEF)/$$(echo $$corner | tr a-z A-Z).spef) $(LAYOUT) scripts/sram_checks.tcl \
+	        > $(LOGS)/sram_checks_$$corner.log 2>&1 || status=1; \
+	    grep "^sram-checks:" $(LOGS)/sram_checks_$$corner.log || { tail -n 20 $(LOGS)/sram_checks_$$corner.log; status=1; }; \
+	done; exit $$status
+
 vt-share: $(BUILD)/eco/$(PRODUCT).gds
 	@$(LAYOUT) scripts/vt_share.tcl > $(LOGS)/vt_share.log 2>&1; status=$$?; \
 	    grep "^vt-share:" $(LOGS)/vt_share.log; exit $$status
@@ -150,7 +161,7 @@ reset-x: $(BUILD)/eco/$(PRODUCT).gds
 	@FOUR_STATE_SIMULATE="$(FOUR_STATE_SIMULATE)" FOUR_STATE_TOP="$(FOUR_STATE_TOP)" \
 	    scripts/reset_x --netlist $(BUILD)/final/$(PRODUCT).v --work $(BUILD)/reset_x
 
-backend-checks: clock-report vt-share scan-shift reset-x
+backend-checks: clock-report vt-share scan-shift reset-x sram-checks
 
 # the same checks, each run on bad copies of the final layout's inputs and required to fail
 backend-selftest: $(BUILD)/eco/$(PRODUCT).gds

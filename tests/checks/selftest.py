@@ -459,6 +459,25 @@ def late_sram_gate(build, work):
     return command, env, folder
 
 
+def check_derate_removed(build, work):
+    """The SRAM check derate taken out of a copy of the constraints, which leaves the SRAM views'
+    typical setup and hold times without a derate."""
+    constraints = work / "check_derate_constraints"
+    shutil.rmtree(constraints, ignore_errors=True)
+    shutil.copytree(ROOT / "constraints", constraints)
+    interfaces = constraints / "interfaces.sdc"
+    lines = interfaces.read_text().splitlines(keepends=True)
+    kept = [line for line in lines if not (line.startswith("set_timing_derate") and "-cell_check" in line)]
+    if len(lines) - len(kept) != 2:
+        raise RuntimeError(f"interfaces.sdc holds {len(lines) - len(kept)} SRAM check derate lines, not 2")
+    interfaces.write_text("".join(kept))
+    folder = layout_folder(work, "check_derate_run", {}, constraints)
+    command, env = layout_command("scripts/sram_checks.tcl")
+    env.update(CORNER="ff", LAYOUT_DB=str((build / "final/kura_fcrx.odb").resolve()),
+               SPEF=str((build / "views/kura_fcrx_ff.spef").resolve()), REPORT=str(work / "sram_checks_ff.tsv"))
+    return command, env, folder
+
+
 # integration_figures.tcl: every figure it reports must be found, so a sign-off folder whose
 # report lacks the SRAM power must fail it
 
@@ -569,6 +588,8 @@ BACKEND = [
     Case("clock_report", "late-sram-gate", late_sram_gate,
          r"clock-report: SRAM clock lead outside 80 \+/- 10 ps at SS in [1-9]\d* pins"),
     Case("check_floorplan", "si-inverted", si_inverted, r"chain \d+: SI of \S+ comes from \('inverted', "),
+    Case("sram_checks", "check-derate-removed", check_derate_removed,
+         r"sram-checks: FAIL library hold time 50\.00 ps at \S+ in func_ff, not 1\.10 times the view's 50\.00 ps"),
     Case("integration_figures", "figure-missing", figure_missing, r"integration: \S+ has no figure macro_power_mw"),
     Case("port_paths", "reset-to-ready-netlist", reset_netlist, r"port-paths: netlist: core_rst_n -> s_axis_tready through \d+ cells"),
     Case("port_paths", "reset-to-ready-views", reset_views,
