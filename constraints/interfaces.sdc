@@ -81,7 +81,11 @@ set_false_path -hold -from $reset_ports
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# The SRAM views are characterized at the typical corner only, so their arcs get 10% either way.
+# The SRAM views are characterized at the typical corner only, so their arcs get 10% either way:
+# the delays 0.90 early and 1.10 late, and the setup and hold checks 1.10 (the early check
+# derate scales the hold check, the late one the setup check).
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells

@@ -136,19 +136,8 @@ puts "eco: [expr {[dict size $cells_after] - [dict size $cells_before]}] cells a
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 detailed_route -output_drc $out/drc_route.rpt -verbose 1
 
-# Route again, from their guides, the signal nets at any marker that the router left. A repair
-# buffer's net reaching stage 1's SRAM pins in the corner channel was left so (run k2).
-for {set round 1} {$round <= 2} {incr round} {
-    set marked [marker_nets $out/drc_route.rpt]
-    if {![llength $marked]} break
-    global_route -start_incremental
-    foreach net $marked {
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $out/drc_route.rpt -verbose 1
-    puts "eco: round $round: [llength $marked] nets at the router's markers routed again"
-}
+# the nets at any marker that the router left, routed again
+reroute_marked_nets eco $out/drc_route.rpt 2
 finish_route
 filler_placement $filler_cells
 global_connect

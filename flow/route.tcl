@@ -56,6 +56,7 @@ if {$antennas > 0} {
 
 # detailed route
 detailed_route -output_drc $out/drc_route.rpt -droute_end_iter $router_iterations -or_seed $router_seed -verbose 1
+reroute_marked_nets route $out/drc_route.rpt $marker_reroute_rounds
 finish_route
 require_clean_routing route $out/drc.rpt
 set antennas [check_antennas -report_file $out/antenna.rpt]

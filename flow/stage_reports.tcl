@@ -58,6 +58,23 @@ proc router_violations {file} {
     report_markers $file
 }
 
+# Route again, from their guides, the signal nets at any marker that the detailed router left
+# in FILE, for up to ROUNDS rounds, such as a net into an SRAM pin column that ends too close
+# to the macro's edge.
+proc reroute_marked_nets {stage file rounds} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set marked [marker_nets $file]
+        if {![llength $marked]} break
+        global_route -start_incremental
+        foreach net $marked {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $file -verbose 1
+        puts "$stage: round $round: [llength $marked] nets at the router's markers routed again"
+    }
+}
+
 # Check the routed layout with the router's own rules, and stop the stage on any marker:
 # a known marker would hide a new one among it.
 proc require_clean_routing {stage file} {

@@ -19,3 +19,5 @@ set route_hold_margin 5
 # detailed routing
 set router_iterations 64
 set router_seed 1
+# rounds in which the nets at the router's markers are routed again from their guides
+set marker_reroute_rounds 2
