@@ -133,9 +133,12 @@ foreach scene $scenes {
     }
 }
 
-# the view's own check times on the same paths: the SRAM check derate set to 1
-set_timing_derate -early -cell_check 1.0 $sram_cells
-set_timing_derate -late -cell_check 1.0 $sram_cells
+# the view's own check times on the same paths: the SRAM check derate set to 1 in each mode
+foreach mode {func shift} {
+    set_mode $mode
+    set_timing_derate -early -cell_check 1.0 $sram_cells
+    set_timing_derate -late -cell_check 1.0 $sram_cells
+}
 file mkdir [file dirname $report_file]
 set out [open $report_file w]
 puts $out [join {scene check endpoint slack_ps check_ps view_check_ps} \t]
