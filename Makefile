@@ -316,16 +316,19 @@ power-table-selftest:
 # Whole sign-off of both products: their layouts and views side by side, then each product's sign-off run, the
 # project's own checks and the equivalence proof of the final netlist with its two negative controls; the
 # derivative's sign-off run starts only once kura_fcrx's has ended, because two at once ran out of memory (run n1).
-# Then kura_fcrx's final DEF against release 3.0's, the derivative's abstract against kura_fcrx's, and the
-# self-tests of the layout checks.
-RELEASE_30_DEF := runs/release_30_def.sha256
+# Then each product's final DEF against release 3.2's, the derivative's abstract against kura_fcrx's, and the
+# self-tests of the layout checks. The checksum files are sha256sum's lines for the final DEFs of release 3.2;
+# runs/release_30_def.sha256 keeps release 3.0's.
+RELEASE_DEFS := kura_fcrx:build/flow/final/kura_fcrx.def kura_fcrx_c32:build/c32/final/kura_fcrx_c32.def
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 $(addprefix views-,$(PRODUCTS)) || status=1; \
 	$(MAKE) --no-print-directory PRODUCT=kura_fcrx signoff-run || status=1; \
 	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-checks-kura_fcrx signoff-run-kura_fcrx_c32 || status=1; \
 	$(MAKE) --no-print-directory PRODUCT=kura_fcrx_c32 signoff-checks || status=1; \
-	scripts/compare_def.sh build/flow/final/kura_fcrx.def $(RELEASE_30_DEF) || status=1; \
+	for entry in $(RELEASE_DEFS); do \
+	    scripts/compare_def.sh $${entry#*:} runs/release_32_$${entry%%:*}_def.sha256 || status=1; \
+	done; \
 	$(MAKE) --no-print-directory lef-compare || status=1; \
 	$(MAKE) --no-print-directory backend-selftest || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: all passed"; else echo "signoff: FAILED"; fi; \

@@ -33,20 +33,20 @@ kura_fcrx_900ps,wire_length_um,436731
 kura_fcrx_900ps_compact,bench_active_contexts,16
 kura_fcrx_900ps_compact,bench_cycles,15153
 kura_fcrx_900ps_compact,bench_msps,750
-kura_fcrx_900ps_compact,cell_area_um2,10305.1
+kura_fcrx_900ps_compact,cell_area_um2,10335.6
 kura_fcrx_900ps_compact,core_area_um2,29492.3
 kura_fcrx_900ps_compact,die_area_um2,30254.5
 kura_fcrx_900ps_compact,excepted_endpoints,5003
 kura_fcrx_900ps_compact,exceptions,7
 kura_fcrx_900ps_compact,grade_msps,833.333
-kura_fcrx_900ps_compact,hold_slack_ns,0.007909
+kura_fcrx_900ps_compact,hold_slack_ns,0.009033
 kura_fcrx_900ps_compact,max_delays_ns,4.5
 kura_fcrx_900ps_compact,period_ns,0.9
-kura_fcrx_900ps_compact,power_mw,88.3524
-kura_fcrx_900ps_compact,setup_slack_ns,0.041938
+kura_fcrx_900ps_compact,power_mw,88.6847
+kura_fcrx_900ps_compact,setup_slack_ns,0.051436
 kura_fcrx_900ps_compact,synth_cells,57000
 kura_fcrx_900ps_compact,timed_endpoints,58670
-kura_fcrx_900ps_compact,wire_length_um,432193
+kura_fcrx_900ps_compact,wire_length_um,433018
 kura_fcrx_900ps_eco2,bench_cycles,15153
 kura_fcrx_900ps_eco2,bench_msps,750
 kura_fcrx_900ps_eco2,cell_area_um2,10423
@@ -66,20 +66,20 @@ kura_fcrx_900ps_eco2,wire_length_um,436804
 kura_fcrx_c32,bench_active_contexts,32
 kura_fcrx_c32,bench_cycles,15541
 kura_fcrx_c32,bench_msps,750
-kura_fcrx_c32,cell_area_um2,11414.8
+kura_fcrx_c32,cell_area_um2,11493.4
 kura_fcrx_c32,core_area_um2,29492.3
 kura_fcrx_c32,die_area_um2,30254.5
 kura_fcrx_c32,excepted_endpoints,8205
 kura_fcrx_c32,exceptions,7
 kura_fcrx_c32,grade_msps,833.333
-kura_fcrx_c32,hold_slack_ns,0.008127
+kura_fcrx_c32,hold_slack_ns,0.008136
 kura_fcrx_c32,max_delays_ns,4.5
 kura_fcrx_c32,period_ns,0.9
-kura_fcrx_c32,power_mw,87.9512
-kura_fcrx_c32,setup_slack_ns,0.035966
+kura_fcrx_c32,power_mw,87.9743
+kura_fcrx_c32,setup_slack_ns,0.038053
 kura_fcrx_c32,synth_cells,62925
 kura_fcrx_c32,timed_endpoints,65074
-kura_fcrx_c32,wire_length_um,497445
+kura_fcrx_c32,wire_length_um,491583
 kura_fcrx_eco1,bench_cycles,15145
 kura_fcrx_eco1,bench_msps,750
 kura_fcrx_eco1,cell_area_um2,9524.17
