@@ -37,6 +37,9 @@ of the plan's section on the 32-context derivative (release 3.1).
      - Flow run of the first clock tree, reporting FF hold slack on every SRAM input before repair and the hold
        buffers that repair adds. In run s5 the SRAM clocks lead by 68.6 to 75.2 ps at SS, no SRAM input misses hold
        before repair, and repair to its 5 ps margin adds 322 buffers on SRAM input paths (``make cell-table``).
+       From release 3.2 the constraints derate the SRAM setup and hold checks by 10% (55 ps), and ``make
+       sram-checks`` requires that derate and non-negative slack: the worst SRAM input hold slack at FF is +15.2 ps
+       for kura_fcrx (run u2) and +14.1 ps for kura_fcrx_c32 (run u3).
    * - R3
      - A delay of -2048 shifts a 16-bin subband's output by one sample, and the real window's response reaches both
        sides of time zero, so wrapped samples land in the kept output.

@@ -7,11 +7,12 @@ kura-fcrx is delivered as one flat hard macro, an L-shaped block of 213.03 x 142
 lists what the block needs at its boundary and how software brings it up. Ports and registers are specified in the
 Interface chapter.
 
-This page describes release 3.0's kura_fcrx, which has release 2.2's function, ports and port budgets in the compact outline,
-with core_clk at 1.11 GHz and axil_clk at 556 MHz. Its layout is that of run y8, which repairs setup after
-placement, and run z4 signed it off (SIGNOFF PASS, 28 checks). On the workload the block draws 88.35 mW, and its worst
-slack is +41.9 ps for setup at SS and +7.9 ps for hold at FF. The figures on this page are run z4's unless another run
-is named. ``make integration-figures INTEGRATION_RUN=z4`` writes the tables of power, IR drop, clock insertion,
+This page describes release 3.2's kura_fcrx, which has release 2.2's function, ports and port budgets in release
+3.0's compact outline, with core_clk at 1.11 GHz and axil_clk at 556 MHz. Its layout is that of run u1, laid out from
+RTL under constraints that derate the SRAM views' setup and hold checks as well as their delays, and run u2 signed it
+off (SIGNOFF PASS, 28 checks). On the workload the block draws 88.68 mW, and its worst slack is +51.4 ps for setup at
+SS and +9.0 ps for hold at FF. The figures on this page are run u2's unless another run is named. ``make
+integration-figures INTEGRATION_RUN=u2`` writes the tables of power, IR drop, clock insertion,
 crossing slack, port budgets, supply straps and outline, under the titles used here, to
 build/flow/reports/integration.txt (and integration.json). It reads the final layout and the figures, logs and
 parasitics of sign-off's run folder, and it fails if a figure cannot be found. The notes of releases 1.0 to 2.2 are
@@ -20,9 +21,9 @@ this page at their own commits.
 The 32-context derivative kura_fcrx_c32
 =======================================
 
-kura_fcrx_c32 (release 3.1) is kura_fcrx with 32 subband contexts and 32 users, for carriers with more than 16 users.
-It drops into the same place on the chip: its LEF abstract equals kura_fcrx's in size, outline and every pin's name,
-direction, layer and shape (``make lef-compare``), and its ports, port budgets, modes, clocks, resets and supply
+kura_fcrx_c32 (from release 3.1) is kura_fcrx with 32 subband contexts and 32 users, for carriers with more than 16
+users. It drops into the same place on the chip: its LEF abstract equals kura_fcrx's in size, outline and every pin's
+name, direction, layer and shape (``make lef-compare``), and its ports, port budgets, modes, clocks, resets and supply
 straps are release 3.0's. Every view carries the cell name kura_fcrx_c32 (kura_fcrx_c32.lef, .gds, .v,
 kura_fcrx_c32_ss.lib and _ff.lib, the SPEF and the func and shift SDC), and ``make views`` with
 ``PRODUCT=kura_fcrx_c32`` writes them to build/c32/views.
@@ -31,8 +32,8 @@ kura_fcrx_c32_ss.lib and _ff.lib, the SPEF and the func and shift SDC), and ``ma
    :header-rows: 1
 
    * - Item
-     - kura_fcrx (run m2)
-     - kura_fcrx_c32 (run m3)
+     - kura_fcrx (run u2)
+     - kura_fcrx_c32 (run u3)
    * - Sign-off
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 28 checks
@@ -43,23 +44,23 @@ kura_fcrx_c32_ss.lib and _ff.lib, the SPEF and the func and shift SDC), and ``ma
      - 16
      - 32
    * - Power on its workload (16 contexts of 32 bins; 32 contexts of 16 bins)
-     - 88.35 mW
-     - 87.95 mW
+     - 88.68 mW
+     - 87.97 mW
    * - Static IR drop
      - 0.97%
-     - 0.99%
+     - 0.97%
    * - Setup slack at SS, func; hold slack at FF
-     - +41.9 ps; +7.9 ps
-     - +36.0 ps; +8.1 ps
+     - +51.4 ps; +9.0 ps
+     - +38.1 ps; +8.1 ps
    * - Mean clock insertion at SS, core_clk and axil_clk
-     - 246.9 ps and 238.5 ps (run z4)
-     - 255.8 ps and 260.5 ps
+     - 245.0 ps and 261.0 ps
+     - 260.9 ps and 259.5 ps
    * - Skew that your tree may leave between the clock pins (axil_clk against core_clk)
-     - -24.2 ps <= d <= +21.8 ps
-     - -18.0 ps <= d <= +21.8 ps
+     - -26.9 ps <= d <= +20.7 ps
+     - -19.3 ps <= d <= +26.9 ps
    * - Placed cells, SLVT share
-     - 62,024, 11.8%
-     - 68,694, 10.7%
+     - 62,112, 15.9%
+     - 69,491, 9.8%
 
 What differs for software is where the context count shows. CONFIG reads 32, the context, loop and window pages are
 mapped for c and u up to 31, so the loop pages 0x300 to 0x3FC hold no unmapped word and the first unmapped context
@@ -75,10 +76,57 @@ users whose delays can pass +300, and follow every user on a 16-bin subband as U
 most 32 - U users keep 32-bin subbands, so if more users than that can pass +300, the carrier can't be configured
 within the limit.
 
-The clock pins take a narrower skew window in the derivative, because its axil_clk tree is balanced to a longer
-core_clk tree. A chip that may carry either product must keep axil_clk within -18.0 ps <= d <= +21.8 ps of core_clk
-at the pins. The figures above are from ``make integration-figures`` on each product's final layout and sign-off
-folder (``PRODUCT=kura_fcrx_c32 INTEGRATION_RUN=m3``).
+The two products' clock-pin skew windows differ, because their axil_clk trees stand differently against their
+core_clk trees: kura_fcrx's axil_clk registers are clocked 16.0 ps after its core_clk mean at SS, the derivative's
+1.4 ps before its longer core_clk tree's. A chip that may carry either product must keep axil_clk within -19.3 ps
+<= d <= +20.7 ps of core_clk at the pins. The figures above are from ``make integration-figures`` on each product's
+final layout and sign-off folder (``PRODUCT=kura_fcrx_c32 INTEGRATION_RUN=u3``).
+
+What release 3.2 changes for the chip
+=====================================
+
+Release 3.2 keeps release 3.1's function, ports, port budgets, outline, pins, supply straps and abstracts. Its
+constraints derate the SRAM views' setup and hold checks by 10% (55 ps for the views' 50 ps) as well as their delays,
+and under them both products were laid out again from the same netlists. For you that changes the timing views and
+the figures below; the Liberty models, SPEF and netlists must be taken again from release 3.2.
+
+.. list-table:: Release 3.2 against release 3.1
+   :header-rows: 1
+
+   * - Item
+     - kura_fcrx, 3.1 (run m2)
+     - kura_fcrx, 3.2 (run u2)
+     - kura_fcrx_c32, 3.1 (run m3)
+     - kura_fcrx_c32, 3.2 (run u3)
+   * - Setup slack at SS, func; hold slack at FF
+     - +41.9 ps; +7.9 ps
+     - +51.4 ps; +9.0 ps
+     - +36.0 ps; +8.1 ps
+     - +38.1 ps; +8.1 ps
+   * - Mean clock insertion at SS, core_clk and axil_clk
+     - 246.9 ps and 238.5 ps (run z4)
+     - 245.0 ps and 261.0 ps
+     - 255.8 ps and 260.5 ps
+     - 260.9 ps and 259.5 ps
+   * - Skew that your tree may leave between the clock pins (axil_clk against core_clk)
+     - -24.2 ps <= d <= +21.8 ps
+     - -26.9 ps <= d <= +20.7 ps
+     - -18.0 ps <= d <= +21.8 ps
+     - -19.3 ps <= d <= +26.9 ps
+   * - Power on its workload; static IR drop
+     - 88.35 mW; 0.97%
+     - 88.68 mW; 0.97%
+     - 87.95 mW; 0.99%
+     - 87.97 mW; 0.97%
+   * - Placed cells, SLVT share
+     - 62,024, 11.8%
+     - 62,112, 15.9%
+     - 68,694, 10.7%
+     - 69,491, 9.8%
+
+Balance the two clock pins again with the new windows. A chip that may carry either product must keep axil_clk
+within -19.3 ps <= d <= +20.7 ps of core_clk at the pins.
+
 
 What release 3.0 changes for the chip
 =====================================
@@ -295,10 +343,10 @@ The SRAM clock pins are taken early on purpose, so that the SRAM inputs meet hol
 is fed from the core_clk pin ahead of the register tree's root buffer and ends at 12 clock gates (ICGx8DC), one
 beside each SRAM clock pin. Each gate passes an edge only in a cycle in which its port is accessed, or while scan_en
 is high, and has its own delay stage where the lead needs it. From release 3.0 on the tree's buffers are SLVT (see
-What release 3.0 changes for the chip). The tables are measured on sign-off's parasitics of run z4, and the last
+What release 3.0 changes for the chip). The tables are measured on sign-off's parasitics of run u2, and the last
 column of the first gives the mean clock arrival among sign-off's own figures.
 
-.. list-table:: Clock insertion at the registers, run z4
+.. list-table:: Clock insertion at the registers, run u2
    :header-rows: 1
 
    * - Clock, sinks
@@ -312,37 +360,37 @@ column of the first gives the mean clock arrival among sign-off's own figures.
    * - core_clk registers
      - SS
      - 14039
-     - 246.9
-     - 235.1
-     - 254.9
-     - 19.9
-     - 247.0
+     - 245.0
+     - 232.0
+     - 258.0
+     - 26.0
+     - 245.1
    * - core_clk registers
      - FF
      - 14039
-     - 151.5
-     - 141.9
-     - 157.1
-     - 15.2
-     - 151.5
+     - 148.8
+     - 139.3
+     - 158.7
+     - 19.3
+     - 148.8
    * - axil_clk registers
      - SS
      - 99
-     - 238.5
-     - 235.6
-     - 239.6
-     - 4.0
-     - 238.5
+     - 261.0
+     - 258.1
+     - 262.4
+     - 4.3
+     - 261.0
    * - axil_clk registers
      - FF
      - 99
-     - 144.3
-     - 142.7
-     - 145.3
-     - 2.6
-     - 144.3
+     - 157.1
+     - 155.6
+     - 158.8
+     - 3.3
+     - 157.1
 
-.. list-table:: Clock insertion at the SRAM clock pins (core_clk), run z4
+.. list-table:: Clock insertion at the SRAM clock pins (core_clk), run u2
    :header-rows: 1
 
    * - SRAM
@@ -353,81 +401,81 @@ column of the first gives the mean clock arrival among sign-off's own figures.
      - Ahead of core_clk's mean, FF (ps)
    * - u_bins.u_half0.u_macro
      - clk
-     - 166.6
-     - 80.3
-     - 106.1
-     - 45.3
+     - 170.0
+     - 74.9
+     - 106.3
+     - 42.5
    * - u_bins.u_half1.u_macro
      - clk
-     - 170.8
-     - 76.1
-     - 107.4
-     - 44.1
+     - 175.5
+     - 69.5
+     - 109.4
+     - 39.5
    * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
      - wclk
-     - 171.4
-     - 75.5
-     - 108.0
-     - 43.5
+     - 170.4
+     - 74.6
+     - 106.6
+     - 42.3
    * - u_fft.u_stage1.gen_sram_line.u_delay.gen_128.u_regfile.u_macro
      - rclk
-     - 165.1
-     - 81.8
-     - 105.4
-     - 46.0
-   * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
-     - wclk
-     - 167.2
-     - 79.7
-     - 104.7
-     - 46.7
-   * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
-     - rclk
-     - 168.2
-     - 78.7
-     - 105.0
-     - 46.5
-   * - u_fft.u_stage3.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
-     - wclk
      - 164.3
-     - 82.6
-     - 104.8
-     - 46.6
+     - 80.7
+     - 104.9
+     - 44.0
+   * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
+     - wclk
+     - 167.5
+     - 77.5
+     - 104.6
+     - 44.3
+   * - u_fft.u_stage2.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
+     - rclk
+     - 167.5
+     - 77.5
+     - 105.6
+     - 43.2
+   * - u_fft.u_stage3.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
+     - wclk
+     - 163.5
+     - 81.5
+     - 104.3
+     - 44.6
    * - u_fft.u_stage3.gen_sram_line.u_delay.gen_64.u_regfile.u_macro
      - rclk
-     - 169.6
-     - 77.2
-     - 107.6
-     - 43.9
+     - 167.9
+     - 77.1
+     - 105.8
+     - 43.0
    * - u_framer.g_antenna\[0\].u_buffer.u_macro
      - clk
-     - 166.5
-     - 80.4
-     - 106.8
-     - 44.6
+     - 165.4
+     - 79.6
+     - 106.2
+     - 42.7
    * - u_framer.g_antenna\[1\].u_buffer.u_macro
      - clk
-     - 170.6
-     - 76.3
-     - 108.1
-     - 43.4
+     - 165.5
+     - 79.5
+     - 106.2
+     - 42.6
    * - u_framer.g_antenna\[2\].u_buffer.u_macro
      - clk
-     - 162.2
-     - 84.6
-     - 104.4
-     - 47.0
+     - 160.3
+     - 84.7
+     - 104.3
+     - 44.6
    * - u_framer.g_antenna\[3\].u_buffer.u_macro
      - clk
-     - 167.1
-     - 79.8
-     - 108.0
-     - 43.4
+     - 162.8
+     - 82.2
+     - 104.8
+     - 44.1
 
-The table measures each SRAM clock pin against the mean of all 14,039 core_clk registers, which it leads by 75.5 to
-84.6 ps at SS and 43.4 to 47.0 ps at FF. The tolerance of 80 +/- 10 ps at SS applies instead to each pin's lead over
-the registers that launch into its port, which the flow's clock report checks. On the final layout it gives 74.5 to
-86.8 ps at SS and 42.3 to 49.3 ps at FF (run z4).
+The table measures each SRAM clock pin against the mean of all 14,039 core_clk registers, which it leads by 69.5 to
+84.7 ps at SS and 39.5 to 44.6 ps at FF. The tolerance of 80 +/- 10 ps at SS applies instead to each pin's lead over
+the registers that launch into its port, which the flow's clock report checks. On the final layout it gives 73.0 to
+81.4 ps at SS and 40.9 to 46.3 ps at FF (run u1's layout, ``make clock-report``).
 
 Skew between the two clock pins
 -------------------------------
@@ -446,7 +494,7 @@ the reset paths between the domains with setup and hold. They already hold the b
 and 10 ps hold across the domains) and the skew of its own trees, so d is what your tree may add on top, at every
 corner.
 
-.. list-table:: Slack of the crossings in func mode, run z4
+.. list-table:: Slack of the crossings in func mode, run u2
    :header-rows: 1
 
    * - Paths
@@ -456,27 +504,27 @@ corner.
      - Bound on d (ps)
    * - core_clk to axil_clk
      - setup
-     - 419.1
-     - 602.1
-     - d >= -419.1
+     - 390.3
+     - 585.0
+     - d >= -390.3
    * - core_clk to axil_clk
      - hold
-     - 54.3
-     - 21.8
-     - d <= +21.8
+     - 51.0
+     - 20.7
+     - d <= +20.7
    * - axil_clk to core_clk
      - setup
-     - 41.4
-     - 404.8
-     - d <= +41.4
+     - 136.2
+     - 437.3
+     - d <= +136.2
    * - axil_clk to core_clk
      - hold
-     - 61.6
-     - 24.2
-     - d >= -24.2
+     - 60.9
+     - 26.9
+     - d >= -26.9
 
-For release 3.0 (run z4) this gives -24.2 ps <= d <= +21.8 ps: axil_clk may reach its pin at most 24.2 ps before
-core_clk reaches its own, and at most 21.8 ps after. The hold paths at FF set both limits. Balance the two pins as
+For release 3.2 (run u2) this gives -26.9 ps <= d <= +20.7 ps: axil_clk may reach its pin at most 26.9 ps before
+core_clk reaches its own, and at most 20.7 ps after. The hold paths at FF set both limits. Balance the two pins as
 one tree, at every corner.
 
 
@@ -530,12 +578,12 @@ built tree whose arrival is nearest the mean, at every corner.
 
 As an example, the ingress takes 350 ps of the 900 ps cycle outside the block and leaves 550 ps to the block. Your
 registers that exchange data with the block must therefore be clocked at the block's pin arrival plus the mean
-insertion of the clock (in run z4, 246.9 ps at SS and 151.5 ps at FF for core_clk, 238.5 ps and 144.3 ps for
+insertion of the clock (in run u2, 245.0 ps at SS and 148.8 ps at FF for core_clk, 261.0 ps and 157.1 ps for
 axil_clk), or the difference comes out of your part of the cycle. Every port is timed with a BUFx2_ASAP7_75t_L
 driving it and 5 fF on each output. The scan ports are timed in shift mode at 100 MHz. scan_en and test_mode are held
 constant in both modes, so they have no budget.
 
-.. list-table:: Port budgets, as the block was closed (run z4)
+.. list-table:: Port budgets, as the block was closed (run u2)
    :header-rows: 1
 
    * - Interface
@@ -642,7 +690,7 @@ obstruction inside the notch, and the notch holds no cells, wires or obstruction
 final decimator, which abuts the notch's inner vertical edge where the ingress pins are. Check that your placer treats
 the notch as free, since a bounding-box abstract would block it. The block has no pins on the notch's horizontal edge.
 
-.. list-table:: Outline, database and LEF abstract (run z4)
+.. list-table:: Outline, database and LEF abstract (run u2)
    :header-rows: 1
 
    * - Item
@@ -662,9 +710,9 @@ the notch as free, since a bounding-box abstract would block it. The block has n
      - no shape east of x = 138.456 above y = 71.010
    * - Notch
      - (138.456, 71.010) to (213.030, 142.020), 74.574 x 71.010 um
-     - 0 of 36296 pins and obstructions inside
+     - 0 of 40572 pins and obstructions inside
 
-The abstract holds 36,296 pins and obstructions, none of them in the notch. Release 2.2's outline is compared with
+The abstract holds 40,572 pins and obstructions, none of them in the notch. Release 2.2's outline is compared with
 this one in What release 3.0 changes for the chip.
 
 .. list-table:: Pins
@@ -693,7 +741,7 @@ The supply pins are the block's M9 straps, which the database holds as special w
 north. West of the notch they span the die, and under the notch they end below its floor. Connect your grid to them
 along their length.
 
-.. list-table:: Supply straps on M9, from the database (run z4)
+.. list-table:: Supply straps on M9, from the database (run u2)
    :header-rows: 1
 
    * - Net
@@ -723,11 +771,11 @@ along their length.
 
 Sign-off analyses the static IR drop from those pins inward at the workload's power (see Power) and at 0.70 V, the
 supply of the typical corner. The limit is 3% per rail. If your chip allows 3% from its bumps to any cell, the part
-left to your grid from the bumps to the block's pins is the difference below. In run z4 the IR drop figure
-(ir_drop_pct, the worse rail, VDD) is 0.97% (6.78 mV) at 88.35 mW, so 2.03% of the supply, 68% of the budget, is left
+left to your grid from the bumps to the block's pins is the difference below. In run u2 the IR drop figure
+(ir_drop_pct, the worse rail, VDD) is 0.97% (6.78 mV) at 88.68 mW, so 2.03% of the supply, 68% of the budget, is left
 to your grid.
 
-.. list-table:: Static IR drop, run z4, at 0.70 V
+.. list-table:: Static IR drop, run u2, at 0.70 V
    :header-rows: 1
 
    * - Net
@@ -741,7 +789,7 @@ to your grid.
      - 3%
      - 2.03% (14.2 mV)
    * - VSS
-     - 6.50
+     - 6.52
      - 0.93%
      - 3%
      - 2.07% (14.5 mV)
@@ -751,9 +799,9 @@ Power
 =====
 
 Sign-off's power check runs the sustained workload on the final netlist with sign-off's parasitics at the typical
-corner. The table groups its figures for release 3.0.
+corner. The table groups its figures for release 3.2.
 
-.. list-table:: Power on the workload, run z4
+.. list-table:: Power on the workload, run u2
    :header-rows: 1
 
    * - Group
@@ -763,26 +811,26 @@ corner. The table groups its figures for release 3.0.
    * - SRAMs
      - ``macro_power_mw``
      - 51.20
-     - 58.0%
+     - 57.7%
    * - Clock tree
      - ``clock_power_mw``
-     - 6.89
-     - 7.8%
+     - 6.72
+     - 7.6%
    * - Registers
      - ``sequential_power_mw``
-     - 17.81
+     - 17.90
      - 20.2%
    * - Other logic
      - ``combinational_power_mw``
-     - 12.45
-     - 14.1%
+     - 12.86
+     - 14.5%
    * - Total
      - ``power_mw``
-     - 88.35
+     - 88.68
      - 100%
 
 Both analyses count each SRAM at its Liberty power on the workload plus 4 mW. The SRAM views carry internal and
-leakage power, which the power analysis uses (15.20 mW for the nine SRAMs in run z4). The limits give 4 mW per SRAM
+leakage power, which the power analysis uses (15.20 mW for the nine SRAMs in run u2). The limits give 4 mW per SRAM
 (macro_mw in the [power] table), and sign-off adds that figure to each SRAM instance, so macro_power_mw is 15.20 + 9 x 4
 = 51.20 mW and power_mw includes it. The static IR analysis runs at that same total, so it also counts each SRAM at
 its Liberty power plus 4 mW, not at 4 mW alone. These lines of sign-off's run show it, for the first bin-buffer SRAM
@@ -790,16 +838,16 @@ and both rails (power in watts):
 
 ::
 
-    power/instances.tsv:  u_bins.u_half0.u_macro  fakeram_256x64  0.0015246754046529531  3.745960157175432e-6
-                          0.00012889999197795987  0.0016573213506489992
-    ir/VDD.tcl:           "u_bins.u_half0.u_macro" "0.005657321350649"
-    ir/VDD.log:           Total power      : 8.84e-02 W
+    power/instances.tsv:  u_bins.u_half0.u_macro  fakeram_256x64  0.0015246754046529531  3.857020601572003e-6
+                          0.00012889999197795987  0.0016574324108660221
+    ir/VDD.tcl:           "u_bins.u_half0.u_macro" "0.005657432410866022"
+    ir/VDD.log:           Total power      : 8.87e-02 W
     ir/VDD.log:           Supply voltage   : 7.00e-01 V
     ir/VDD.log:           Percentage drop  : 0.97 %
-    ir/VSS.log:           Total power      : 8.84e-02 W
+    ir/VSS.log:           Total power      : 8.87e-02 W
     ir/VSS.log:           Percentage drop  : 0.93 %
 
-``make power-table`` splits the power check's instance table by cell class. The table compares release 3.0 with
+``make power-table`` splits the power check's instance table by cell class. The table compares release 3.2 with
 release 2.0, the last release without SRAM clock gates:
 
 .. list-table:: Power by class on the workload
@@ -807,7 +855,7 @@ release 2.0, the last release without SRAM clock gates:
 
    * - Class
      - 2.0, run w0 (mW)
-     - 3.0, run z4 (mW)
+     - 3.2, run u2 (mW)
    * - SRAM clock pins
      - 36.00
      - 13.99
@@ -816,26 +864,26 @@ release 2.0, the last release without SRAM clock gates:
      - 36.05
    * - Scan flops
      - 17.98
-     - 17.77
+     - 17.86
    * - Clock gates
      - 0.34
-     - 0.39
+     - 0.40
    * - Clock buffers and inverters
      - 6.99
-     - 6.40
+     - 6.22
    * - Other logic
      - 12.35
-     - 12.47
+     - 12.84
    * - Leakage
      - 1.31
-     - 1.30
+     - 1.32
    * - Total
      - 111.01
-     - 88.35
+     - 88.68
 
-Run w0 reads the power check of release 2.0's layout, that of run g4. Against release 2.0, release 3.0 draws
-22.66 mW less. Of that, 22.01 mW is saved in the SRAM clock pins and 0.59 mW in the clock buffers and inverters, and
-no other class moves by more than 0.21 mW. With its 4 mW, each bin-buffer half takes 5.66 mW, each FFT register file
+Run w0 reads the power check of release 2.0's layout, that of run g4. Against release 2.0, release 3.2 draws
+22.33 mW less. Of that, 22.01 mW is saved in the SRAM clock pins and 0.77 mW in the clock buffers and inverters, and
+no other class moves by more than 0.49 mW. With its 4 mW, each bin-buffer half takes 5.66 mW, each FFT register file
 7.15 to 7.16 mW and each framer SRAM 4.60 to 4.61 mW, against 7.13, 10.14 to 10.15 and 7.13 mW in release 2.0.
 The workload sends no error words, so it never clocks the timing loops' gated update stages. With error words
 arriving, those stages draw a little more.
@@ -853,10 +901,13 @@ SRAM views
 
 The nine SRAMs are the ASAP7 kit's abstract memories, whose Liberty views are typical only. What follows from that:
 
-* The block's SS and FF Liberty carry the same SRAM timing at both corners, with a 10% derate on the SRAM views.
-* The SRAMs' 50 ps input hold applies at FF as well, which is why each SRAM clock pin leads the registers that launch
-  into its port by 80 +/- 10 ps at SS (74.5 to 86.8 ps at SS and 42.3 to 49.3 ps at FF in run z4, see Insertion
-  delay).
+* The block's SS and FF Liberty carry the same SRAM timing at both corners, with a 10% derate on the SRAM views'
+  delays (0.90 early, 1.10 late) and on their setup and hold checks (1.10), which the constraints set on the three
+  SRAM cells in every mode.
+* The SRAMs' 50 ps input hold, 55 ps with the derate, applies at FF as well, which is why each SRAM clock pin leads
+  the registers that launch into its port by 80 +/- 10 ps at SS (73.0 to 81.4 ps at SS and 40.9 to 46.3 ps at FF on
+  run u1's layout, see Insertion delay). With the derate the worst SRAM input has +15.2 ps of hold slack at FF and
+  +266.2 ps of setup slack at SS (``make sram-checks`` on sign-off's parasitics of run u2).
 * The views' power is that of the typical corner, and sign-off adds 4 mW to each SRAM (see Power).
 * Every figure that rests on these views is an estimate. When real memory views replace them, the SRAM clock offset
   and the SRAM paths must be timed again. With real memories the saving of the SRAM clock gates and the lead must be
@@ -933,13 +984,16 @@ constraints name the register nearest the mean clock arrival on the views' paras
 at SS. Chosen on unextracted wires, the first views of release 2.0 named one whose clock sign-off's extraction put
 5.1 ps off the mean.
 
-The readback of release 3.0's views (run v4, against sign-off run z4) passed every check: 8 timing checks (func and
-shift, SS and FF, setup and hold), each compared three ways. The largest differences from sign-off are -0.84 ps in
-(a) and in (b) (setup at FF, in func and shift mode alike, since the views choose the port budgets' reference
-register at SS and sign-off at each corner) and -7.09 ps in (c) (shift mode, setup at SS). The layout tool's own
-extraction reads 10.6% more wire capacitance than sign-off's, as run v2 found on release 2.1, where the same
-comparison read 12.54 ps below sign-off. The views' SPEF is sign-off's extraction, so (b) repeats (a) and checks the
-file as written, and (c) is the independent comparison.
+The readback of release 3.2's views (run u5, against sign-off runs u2 and u3) passed every check for both products, 24
+comparisons each. The largest differences from sign-off are -1.74 ps for kura_fcrx and +1.23 ps for the derivative in
+(a) and (b), both setup at FF in shift mode, and -9.39 ps and -5.18 ps in (c), setup at SS in shift mode. The readback
+of release 3.0's views (run v4, against sign-off run z4) passed every check: 8 timing checks (func and shift, SS and
+FF, setup and hold), each compared three ways. The largest differences from sign-off are -0.84 ps in (a) and in (b)
+(setup at FF, in func and shift mode alike, since the views choose the port budgets' reference register at SS and
+sign-off at each corner) and -7.09 ps in (c) (shift mode, setup at SS). The layout tool's own extraction reads 10.6%
+more wire capacitance than sign-off's, as run v2 found on release 2.1, where the same comparison read 12.54 ps below
+sign-off. The views' SPEF is sign-off's extraction, so (b) repeats (a) and checks the file as written, and (c) is the
+independent comparison.
 
 Scan has 16 chains. Chain 0 holds the axil_clk flops and chains 1 to 15 hold the core_clk flops. For shift, set
 scan_en and test_mode high and run both clocks at 100 MHz.

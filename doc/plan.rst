@@ -641,9 +641,10 @@ The core_clk tree is rooted at the south edge, next to its pin, and is built wit
 axil_clk tree is small and sits near the south edge. It is balanced to the mean insertion delay of core_clk, so that
 the crossings between the two clocks close as ordinary synchronous paths.
 
-The SRAM views are typical only, so their 50 ps input hold applies at FF too. A clock tree that reaches the SRAM clock
-pins late fails hold at FF on every SRAM input. With 28 ps of late SRAM clock, 27 ps of clock-to-Q, 50 ps of hold and
-10 ps of uncertainty, the slack is -61 ps, which would take about 5,000 delay cells over the 680 SRAM inputs. The SRAM
+The SRAM views are typical only, so their 50 ps input hold applies at FF too, and the constraints derate their
+setup and hold checks by 10% to 55 ps, as they derate the views' delays. A clock tree that reaches the SRAM clock
+pins late fails hold at FF on every SRAM input. With 28 ps of late SRAM clock, 27 ps of clock-to-Q, 55 ps of hold and
+10 ps of uncertainty, the slack is -66 ps, which would take over 5,000 delay cells over the 680 SRAM inputs. The SRAM
 clock pins are therefore taken from the tree about 80 ps (SS) before the registers that launch into them. Buffer delays
 at FF are about 0.55 to 0.6 of those at SS in the LVT library, so the offset is about 45 ps at FF.
 

@@ -2,14 +2,15 @@
 Releases
 ========
 
-kura-fcrx has seven signed-off releases. Release 1.0 is the block at 1.0 GHz, release 1.1 is 1.0 changed by a
+kura-fcrx has eight signed-off releases. Release 1.0 is the block at 1.0 GHz, release 1.1 is 1.0 changed by a
 metal-only ECO so that the port handshakes fall at clock edges when a reset is asserted, release 2.0 is release 1.1's
 function implemented again from RTL at 0.9 ns (1.11 GHz), the 900 ps grade, release 2.1 is the 900 ps grade with its
 power recovered, and release 2.2 is 2.1 changed by ECO 2 so that the window table holds exactly the WINDOW writes
 answered OKAY when a core reset cuts one off, release 3.0 is 2.2's function implemented again from RTL in an outline
-with 10% less die, and release 3.1 adds a second product, the 32-context derivative kura_fcrx_c32, beside release
-3.0's kura_fcrx. Each release is one commit with its own tag, and you rebuild and sign it from that commit in a fresh
-clone. HEAD holds release 3.1 and the records made after it. This chapter gives what each release
+with 10% less die, release 3.1 adds a second product, the 32-context derivative kura_fcrx_c32, beside release
+3.0's kura_fcrx, and release 3.2 lays out and signs both products again with the SRAM views' setup and hold checks
+derated. Each release is one commit with its own tag, and you rebuild and sign it from that commit in a fresh
+clone. HEAD holds release 3.2 and the records made after it. This chapter gives what each release
 changed, its measured figures with the runs that produced them, what it closed and what it leaves open. Every run
 named here has its row in the table of runs (Runs) and its record beside it.
 
@@ -66,13 +67,19 @@ named here has its row in the table of runs (Runs) and its record beside it.
      - m3 and m2
      - n1
      - n2 (2 hours 5 minutes with the readback)
+   * - 3.2
+     - tag v3.2
+     - SRAM setup and hold checks derated by 10%; both products laid out again from RTL and signed
+     - u2 and u3
+     - u4
+     - recorded after the release commit
 
 
 Rebuilding a release
 ====================
 
-HEAD holds release 3.1 and its later records, not the earlier releases. To rebuild and sign a release, clone the repository into a
-folder outside your checkout, check out the release's tag and run its own ``make signoff`` there::
+HEAD holds release 3.2 and its later records, not the earlier releases. To rebuild and sign a release, clone the
+repository into a folder outside your checkout, check out the release's tag and run its own ``make signoff`` there::
 
     git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-1.0
     cd /tmp/kura-fcrx-1.0 && git checkout v1.0 && make signoff
@@ -95,6 +102,9 @@ folder outside your checkout, check out the release's tag and run its own ``make
     git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-3.1
     cd /tmp/kura-fcrx-3.1 && git checkout v3.1 && make signoff && make views-readback
 
+    git clone PATH/TO/kura-fcrx /tmp/kura-fcrx-3.2
+    cd /tmp/kura-fcrx-3.2 && git checkout v3.2 && make signoff && make views-readback
+
 Release 1.1's ``make signoff`` builds and signs release 1.0 on the way, applies the ECO and signs 1.1, and release
 2.2's does the same for 2.1 and ECO 2. Each of these
 rebuilds gave the same DEF as the release, bit for bit, and every figure of its table below. The times in the table
@@ -102,13 +112,126 @@ above were taken on 8 threads beside other runs, except w8's, which ran on 4.
 
 Each release was signed against the specification's locked files of its time, and sign-off's lock check compares the
 clone with the locked files in the folder beside it. Rebuild an earlier release in a fresh clone with no locked files
-beside it, as releases 1.0, 2.1, 2.2 and 3.0 are rebuilt (runs a1 and a2). There the lock check is not applicable,
-and the rebuild is judged by its final DEF, which must equal the release's bit for bit. Beside today's locked files
-the lock check of every earlier release fails: their trees lack the derivative's locked limits
-(``signoff/kura_fcrx_c32.limits.toml``), and those before 3.0 also the compact limits and release 2.2's testbench with
-the WINDOW reset sweep. Run a2 rebuilt v3.0 so, with ``make signoff`` in a fresh clone and no locked files beside it:
-sign-off's lock check was not applicable, its verdict SIGNOFF PASS, and the final DEF equal to 3.0's bit for bit
-(sha256 2cd5a823...).
+beside it, as releases 1.0, 2.1, 2.2 and 3.0 are rebuilt (runs a1 and a2). There the lock check is not applicable, and
+the rebuild is judged by its final DEF, which must equal the release's bit for bit. Releases 3.1 and 3.2 were signed
+against today's locked files. Beside them the lock check of every release before 3.1 fails: their trees lack the
+derivative's locked limits (``signoff/kura_fcrx_c32.limits.toml``), and those before 3.0 also the compact limits and
+release 2.2's testbench with the WINDOW reset sweep. Run a2 rebuilt v3.0 so, with ``make signoff`` in a fresh clone
+and no locked files beside it: sign-off's lock check was not applicable, its verdict SIGNOFF PASS, and the final DEF
+equal to 3.0's bit for bit (sha256 2cd5a823...).
+
+
+Release 3.2
+===========
+
+Release 3.2 times the SRAM inputs with the 10% derate on the SRAM views' setup and hold checks that the plan's SRAM
+margins count on. The constraints had derated the views' delays alone (``-cell_delay``), which scales no check arc,
+so every release from 2.0 to 3.1 was timed with the typical views' 50 ps setup and hold at SS and FF. They now set
+``-cell_check 1.10`` early and late on the three SRAM cells as well (55 ps), in both modes, in the flow's own timing
+and in the hand-off views. Synthesis gives the same netlists, but the flow's timing-driven placement gives new layouts
+for both products (run u1), and both are signed again (runs u2 and u3, SIGNOFF PASS, 28 checks each). Release 3.2 is
+the commit tagged v3.2; its release runs and its rebuild in a fresh clone are recorded in the commits after it. Both
+products' views were read back (run u5): 24 of 24 comparisons passed for each.
+
+What changed:
+
+* constraints/interfaces.sdc derates the SRAM cells' setup and hold checks by 1.10 beside their delays.
+* ``make sram-checks`` (scripts/sram_checks.tcl) reads the worst setup and hold path into an SRAM input at SS and FF,
+  one corner a session, and requires each check time as timed to be 1.10 times the view's; it is one of the project's
+  layout checks, and its self-test case removes the check derate from a copy of the constraints.
+* The route stage routes the nets at the router's markers again from their guides, as the ECO stage has done since
+  release 3.1: kura_fcrx's new route left three markers on one net into stage 1's SRAM pin column, and one round
+  cleared them.
+* ``make signoff`` compares both products' final DEFs with release 3.2's (runs/release_32_kura_fcrx_def.sha256 and
+  runs/release_32_kura_fcrx_c32_def.sha256).
+* The Interface chapter, the Arithmetic chapter and the plan state the block's behaviour where they had left it open
+  or misstated it: unaligned addresses, writes with no strobes, when a request stops being open, the WINDOW page, the
+  BLOCKS count, where a block waits, the block boundary's cycle, when the readies rise after a reset, the error
+  word's timing under a stall, the plan's Resets section since release 1.1, and the products' clock periods. The RTL
+  is unchanged.
+
+Both products against release 3.1, from runs u2, u3, m2 and m3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - kura_fcrx, 3.1 (m2)
+     - kura_fcrx, 3.2 (u2)
+     - kura_fcrx_c32, 3.1 (m3)
+     - kura_fcrx_c32, 3.2 (u3)
+   * - Worst SRAM input, setup at SS; hold at FF (check time)
+     - +291.1; +16.5 ps (50 ps)
+     - +266.2; +15.2 ps (55 ps)
+     - +233.5; +16.0 ps (50 ps)
+     - +248.0; +14.1 ps (55 ps)
+   * - Setup slack at SS, func and shift; hold at FF
+     - +41.9, +114.0; +7.9 ps
+     - +51.4, +265.4; +9.0 ps
+     - +36.0, +189.2; +8.1 ps
+     - +38.1, +188.1; +8.1 ps
+   * - Power on its workload; IR drop
+     - 88.35 mW; 0.97%
+     - 88.68 mW; 0.97%
+     - 87.95 mW; 0.99%
+     - 87.97 mW; 0.97%
+   * - Placed cells; cell area
+     - 62,024; 10,305 um\ :sup:`2`
+     - 62,112; 10,336 um\ :sup:`2`
+     - 68,694; 11,415 um\ :sup:`2`
+     - 69,491; 11,493 um\ :sup:`2`
+   * - Utilization of the core L, final layout
+     - 63.1%
+     - 63.2%
+     - 67.7%
+     - 68.0%
+   * - Wire length; clock skew and port skew (sign-off's)
+     - 432,193 um; 20.0 and 8.7 ps
+     - 433,018 um; 26.0 and 13.0 ps
+     - 497,445 um; 27.5 and 14.3 ps
+     - 491,583 um; 32.7 and 11.6 ps
+   * - Clock-path slew at SS; SRAM clock leads at SS
+     - 48.5 ps; 74.5 to 86.8 ps
+     - 47.8 ps; 73.0 to 81.4 ps
+     - 54.5 ps; 71.8 to 82.9 ps
+     - 47.8 ps; 72.5 to 84.9 ps
+   * - SLVT share
+     - 11.8%
+     - 15.9%
+     - 10.7%
+     - 9.8%
+   * - Clock-pin skew window (axil_clk less core_clk)
+     - -24.2 to +21.8 ps
+     - -26.9 to +20.7 ps
+     - -18.0 to +21.8 ps
+     - -19.3 to +26.9 ps
+
+The 3.1 columns' SRAM input figures are from ``make sram-checks`` on release 3.1's layouts with the constraints before
+the change, and the 3.2 columns' on sign-off's parasitics of runs u2 and u3. Timed with the new constraints, release
+3.1's layouts lose exactly the derate's 5 ps at every SRAM input (+11.5 and +11.0 ps of hold), so they would have
+passed as they stood; they are not kept, because a build from the sources gives run u1's layouts.
+
+Open in 3.2, and known weaknesses:
+
+* Power and IR drop rest on the kit's abstract SRAM views, so both are estimates, as in every release since 1.0. The
+  10% derate on the views' delays and checks is the only allowance for their being typical only.
+* Sign-off's DRC samples windows of the die, and its LVS has no devices, because the kit has no LVS deck. The
+  router's own check of the whole layout found no marker in either product.
+* Sign-off's RTL check rests part of its compare points on random cycles; the equivalence checker proves each layout
+  netlist equal to its RTL, taking a clear that ends at a clock edge as settled and holding scan_en, not test_mode.
+* The mutant survivors of release 3.1 (three of the derivative's, one of kura_fcrx's) are caught only by unit tests
+  with committed variants, since the RTL and testbench are unchanged.
+* Above 16 users, the derivative holds the requirements' delay range of +/-32 samples only for users on 32-bin
+  subbands, as in 3.1.
+* The SRAM clock leads come within 3.0 ps (kura_fcrx) and 2.5 ps (the derivative) of the window's floor at SS.
+* kura_fcrx's axil_clk registers are now clocked 16.0 ps after its core_clk mean at SS, and its clock-pin skew window
+  moved to -26.9 to +20.7 ps, the derivative's to -19.3 to +26.9 ps; a chip that may carry either product must keep
+  to -19.3 to +20.7 ps (Integration notes).
+* CI was not timed again on a quiet machine for release 3.2; its steps are those of release 3.1.
+* Carried over from 3.1: split slices as blocks of 24-row columns; the corner register at the FFT's input; the
+  locked cases' comments; faults at A1 or A2 of a reset that the testbench can't see; the sweep's measured
+  1,048-cycle boundary offset; the sources check holds the derivative's top text and testbench patch exactly.
 
 
 Release 3.1

@@ -31,6 +31,11 @@ sign-off at HEAD with the changed testbench, a2 the rebuild of release 3.0 in a 
 beside it, h1 the readback of both products' views, t1 CI for both products, n1 the release runs and n2 the
 fresh-clone rebuild of release 3.1. Their WNS is at 0.9 ns.
 
+Runs u1 and later are release 3.2, which derates the SRAM views' setup and hold checks by 10%: u1 is the SRAM input
+check on release 3.1's layouts and both products' new layouts under the new constraints, u2 and u3 their whole
+sign-offs, u4 the release runs, u5 the readback of both products' views and u6 the fresh-clone rebuild of release
+3.2. Their WNS is at 0.9 ns.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 14 16 9 9 9 9 8 10 16
@@ -795,3 +800,43 @@ fresh-clone rebuild of release 3.1. Their WNS is at 0.9 ns.
      - 0 (sign-off)
      - 10,305; 11,415
      - :doc:`n1_release_31`
+   * - u1
+     - 1057f86
+     - make sram-checks on release 3.1's layouts (fails with the old constraints, passes with the new: hold at SRAM inputs +11.5 and +11.0 ps at FF); both products laid out again under the new constraints, route markers cleared by one reroute round on kura_fcrx
+     - +46.9; +29.1 (the flow's extraction)
+     - 0
+     - +8.6; +8.3 (FF)
+     - 0
+     - 0 (router's own check)
+     - 10,336; 11,493
+     - :doc:`u1_sram_check_derate`
+   * - u2
+     - 1057f86
+     - whole sign-off of kura_fcrx on u1 with --record: SIGNOFF PASS, 28 checks; project checks all passed
+     - +51.4
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,336
+     - :doc:`u1_sram_check_derate`
+   * - u3
+     - 1057f86
+     - whole sign-off of kura_fcrx_c32 on u1 with --record: SIGNOFF PASS, 28 checks; project checks all passed
+     - +38.1
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - 11,493
+     - :doc:`u1_sram_check_derate`
+   * - u5
+     - 679a1d3
+     - make views-readback-product for both products on u1's views against u2 and u3: 24 of 24 comparisons each; largest 1.74 and 1.23 ps on sign-off's parasitics, 9.39 and 5.18 ps on the layout tool's
+     - +51.4; +38.1
+     - 0
+     - +9.0; +8.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,336; 11,493
+     - :doc:`u1_sram_check_derate`
