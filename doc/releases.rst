@@ -228,7 +228,6 @@ Open in 3.2, and known weaknesses:
 * kura_fcrx's axil_clk registers are now clocked 16.0 ps after its core_clk mean at SS, and its clock-pin skew window
   moved to -26.9 to +20.7 ps, the derivative's to -19.3 to +26.9 ps; a chip that may carry either product must keep
   to -19.3 to +20.7 ps (Integration notes).
-* CI was not timed again on a quiet machine for release 3.2; its steps are those of release 3.1.
 * Carried over from 3.1: split slices as blocks of 24-row columns; the corner register at the FFT's input; the
   locked cases' comments; faults at A1 or A2 of a reset that the testbench can't see; the sweep's measured
   1,048-cycle boundary offset; the sources check holds the derivative's top text and testbench patch exactly.

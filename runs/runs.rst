@@ -33,8 +33,8 @@ fresh-clone rebuild of release 3.1. Their WNS is at 0.9 ns.
 
 Runs u1 and later are release 3.2, which derates the SRAM views' setup and hold checks by 10%: u1 is the SRAM input
 check on release 3.1's layouts and both products' new layouts under the new constraints, u2 and u3 their whole
-sign-offs, u4 the release runs, u5 the readback of both products' views and u6 the fresh-clone rebuild of release
-3.2. Their WNS is at 0.9 ns.
+sign-offs, u4 the release runs, u5 the readback of both products' views, u6 the fresh-clone rebuild of release 3.2
+and u7 its CI. Their WNS is at 0.9 ns.
 
 .. list-table::
    :header-rows: 1
@@ -840,3 +840,23 @@ sign-offs, u4 the release runs, u5 the readback of both products' views and u6 t
      - 0 (sign-off)
      - 10,336; 11,493
      - :doc:`u1_sram_check_derate`
+   * - u4
+     - 1c02d09
+     - release runs of release 3.2, 11 min apart: SIGNOFF PASS for kura_fcrx and kura_fcrx_c32, 29 passed each, record 19 of 19, nothing open
+     - +51.4; +38.1
+     - 0
+     - +9.0; +8.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,336; 11,493
+     - :doc:`u4_release_32`
+   * - u7
+     - 1c02d09
+     - .ci/run in a fresh clone with an empty HOME on a quiet machine: all steps passed in 13 min 7 s
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - :doc:`u4_release_32`
