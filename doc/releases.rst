@@ -68,11 +68,11 @@ named here has its row in the table of runs (Runs) and its record beside it.
      - n1
      - n2 (2 hours 5 minutes with the readback)
    * - 3.2
-     - tag v3.2
+     - 1c02d09
      - SRAM setup and hold checks derated by 10%; both products laid out again from RTL and signed
      - u2 and u3
      - u4
-     - recorded after the release commit
+     - u6 (2 hours 28 minutes with the readback)
 
 
 Rebuilding a release
@@ -125,13 +125,17 @@ Release 3.2
 ===========
 
 Release 3.2 times the SRAM inputs with the 10% derate on the SRAM views' setup and hold checks that the plan's SRAM
-margins count on. The constraints had derated the views' delays alone (``-cell_delay``), which scales no check arc,
-so every release from 2.0 to 3.1 was timed with the typical views' 50 ps setup and hold at SS and FF. They now set
+margins count on. The constraints had derated the views' delays alone (``-cell_delay``), which scales no check arc, so
+every release from 1.0 to 3.1 was timed with the typical views' 50 ps setup and hold at SS and FF. They now set
 ``-cell_check 1.10`` early and late on the three SRAM cells as well (55 ps), in both modes, in the flow's own timing
 and in the hand-off views. Synthesis gives the same netlists, but the flow's timing-driven placement gives new layouts
 for both products (run u1), and both are signed again (runs u2 and u3, SIGNOFF PASS, 28 checks each). Release 3.2 is
-the commit tagged v3.2; its release runs and its rebuild in a fresh clone are recorded in the commits after it. Both
-products' views were read back (run u5): 24 of 24 comparisons passed for each.
+commit 1c02d09 (local tag v3.2). Its release runs u4 give SIGNOFF PASS for both products with 29 checks each, the
+record compared (19 of 19) and nothing open, and run u6 rebuilt it in a fresh clone with the locked files beside it:
+both final DEFs equal the signed ones bit for bit (kura_fcrx 369dba81..., kura_fcrx_c32 29ae98f0...), and ``make
+signoff`` and ``make views-readback`` passed (24 of 24 comparisons for each product, as in run u5). Commits after
+1c02d09 change only records and documents. CI from a fresh clone with an empty HOME, on a quiet machine, passed in 13
+min 7 s (run u7).
 
 What changed:
 

@@ -860,3 +860,13 @@ and u7 its CI. Their WNS is at 0.9 ns.
      - not run
      - not run
      - :doc:`u4_release_32`
+   * - u6
+     - 1c02d09
+     - make views, make signoff and make views-readback in a fresh clone with the locked files beside it and an empty HOME: both final DEFs bit for bit, SIGNOFF PASS for both (29 each), every project check, both negative controls each, readback 24 of 24 each
+     - +51.4; +38.1
+     - 0
+     - +9.0; +8.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - 10,336; 11,493
+     - :doc:`u4_release_32`

@@ -4,7 +4,7 @@ Runs u1 to u3: the SRAM check derate and both new layouts
 
 The constraints derated the SRAM views' delay arcs by 10% (``-cell_delay``, 0.90 early and 1.10 late) but left their
 setup and hold checks at the typical views' 50 ps, because a delay derate scales no check arc. Every mode, the flow's
-own timing and the hand-off views timed the SRAM inputs so in releases 2.0 to 3.1. Commit 1057f86 adds
+own timing and the hand-off views timed the SRAM inputs so in releases 1.0 to 3.1. Commit 1057f86 adds
 ``set_timing_derate -early -cell_check 1.10`` and ``-late -cell_check 1.10`` on the three SRAM lib cells in
 constraints/interfaces.sdc. In OpenSTA the early check derate scales the hold check and the late one the setup check:
 with one of the two lines alone only the hold time or only the setup time of a fakeregfile_64x64 input moved from

@@ -34,6 +34,24 @@ on run u1's layouts, beside the first half of run u6.
 
 The figures equal those of runs u2 and u3. Nothing was pending: the project has no signoff/pending or tb/pending file.
 
+Run u6: release 3.2 rebuilt in a fresh clone
+============================================
+
+Run u6 rebuilt 1c02d09 (tag v3.2) in a fresh clone with the locked files beside it and an empty HOME. Its two layouts
+were built first with ``make -j 2 views-kura_fcrx views-kura_fcrx_c32`` (20 min, beside the release runs of u4), then
+``make signoff`` and ``make views-readback`` ran in the same clone (1 h 30 min and 38 min, after run u7). Make
+found the views up to date, so ``make signoff`` went on to the sign-off runs:
+
+* Both final DEFs equal release 3.2's bit for bit (kura_fcrx 369dba81..., kura_fcrx_c32 29ae98f0...), as
+  ``make signoff``'s comparison with runs/release_32_*_def.sha256 printed.
+* SIGNOFF PASS for both products, 29 checks each, the record compared; the derivative's run started when kura_fcrx's
+  had ended, beside kura_fcrx's own checks.
+* Every project check passed for both ("signoff-checks: kura_fcrx all passed", the same for kura_fcrx_c32), the
+  abstracts compared equal (249 pins, size and outline), the layout checks' self-test passed 12 of 12, and
+  ``make signoff`` ended with "signoff: all passed".
+* ``make views-readback`` passed for both products, 24 of 24 comparisons each, with the figures of run u5 (kura_fcrx
+  -1.74 ps on sign-off's parasitics and -9.39 ps on the layout tool's extraction; the derivative +1.23 and -5.18 ps).
+
 Run u7: CI of release 3.2
 =========================
 
